@@ -2,7 +2,7 @@
 package elorn_pkg;
 
   // basis terms per sample, set from the first synthesis counts (5 to 7)
-  localparam int K = 6;
+  localparam int K = 5;
 
   localparam int LANES = 8;
   localparam int N = LANES * K;
@@ -19,7 +19,7 @@ package elorn_pkg;
   localparam int LANE_HANDOFF_DEPTH = 8;
 
   // FP32 fused multiply-add pipe depth in clk_half cycles
-  localparam int FMA_LATENCY = 4;
+  localparam int FMA_LATENCY = 5;
 
   // P triangle over the five P macros, two FP32 per word
   localparam int P_ELEMS = N * (N + 1) / 2;
