@@ -1,0 +1,11 @@
+// Clock mux wrapper, mapped to a kit mux cell by the flow
+module elorn_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select_test,
+  output logic clk_out
+);
+
+  assign clk_out = select_test ? clk_test : clk_func;
+
+endmodule
