@@ -1,7 +1,4 @@
-"""Closed-loop workload with known mismatch per sub-ADC, and the testbench cases made from it.
-
-python3 -m model.scenario writes tests/cases/ for the K in rtl/elorn_pkg.sv.
-"""
+"""Closed-loop workload with known mismatch per sub-ADC, and the testbench cases made from it."""
 
 import argparse
 import math
@@ -23,7 +20,7 @@ TONES = ((1200.0, 1531, 0.0), (500.0, 10007, 1.1))
 NOISE_SCALE = 256
 NOISE_RMS = 0.5
 
-# term scale of each c* entry, in coefficient units, for a residual of a few LSB at full scale
+# span of each c* term, a few LSB of residual at full scale
 TRUTH_RANGE = (8.0 / 1024, 0.01, 0.003, 0.003, 0.02, 0.003, 0.002)
 TRUTH_STEP = 2.0**-16
 

@@ -1,13 +1,8 @@
-"""Checks of the reference model. Run as python3 -m model.selftest; exits non-zero on any miss.
-
-Every check is run once as written and once on a deliberately wrong input or implementation,
-and the second run must report a mismatch, so that no check can pass by accident.
-"""
+"""Checks of the reference model, each also run once on a deliberately wrong input that it must reject."""
 
 import random
 import re
 import shutil
-import struct
 import sys
 import tempfile
 from fractions import Fraction
@@ -344,9 +339,9 @@ def check_solver(update, K=6, p_init=2.0**-20, samples=600, tolerance=1e-3):
     c_error = np.max(np.abs(model.c_floats() - reference.c)) / np.max(np.abs(reference.c))
     p_error = np.max(np.abs(model.p_floats() - reference.P)) / np.max(np.abs(reference.P))
     if not c_error < tolerance:
-        misses.append(f"coefficients differ from the float64 reference by {c_error:.3g} of their largest")
+        misses.append(f"K={K}: coefficients differ from the float64 reference by {c_error:.3g} of their largest")
     if not p_error < tolerance:
-        misses.append(f"P differs from the float64 reference by {p_error:.3g} of its largest")
+        misses.append(f"K={K}: P differs from the float64 reference by {p_error:.3g} of its largest")
     return misses
 
 
@@ -465,7 +460,8 @@ CHECKS = [
     ("lane banks against direct sums", lambda: check_banks(lane.Banks), lambda: check_banks(BanksWithoutReplace)),
     ("memory maps at K = 5, 6, 7", lambda: check_memory_fit(memory_map.sizes),
      lambda: check_memory_fit(figures_with_square_inner)),
-    ("FP32 pass against float64", lambda: check_solver("correct"), lambda: check_solver("old")),
+    ("FP32 pass against float64 at K = 5, 6, 7", lambda: sum((check_solver("correct", K) for K in (5, 6, 7)), []),
+     lambda: check_solver("old")),
     ("P_INIT at most 2^-8 / BLOCK_LEN", lambda: check_solver("correct", p_init=2.0**-14, samples=256, tolerance=0.02),
      lambda: check_solver("correct", p_init=1.0, samples=256, tolerance=0.02)),
     ("idle input with LEAK = (1 - lambda) / P_INIT", lambda: check_idle_leak(True), lambda: check_idle_leak(False)),
