@@ -146,9 +146,11 @@ edge later. From then on clk_half_out rises on every second clk_smp edge.
 
 While rst_n is low, clk_half_out stops low and coef_valid is low, both from
 the first clk_smp rising edge after rst_n falls. The tap inputs are ignored
-until the end of the reset. Leaving shift mode acts like a pulse on both
-rst_n and presetn, and edge 0 is again the third clk_smp rising edge after
-scan_mode falls.
+until the end of the reset. A pulse of any width is caught, even one that
+no clk_smp edge samples low, and gives exactly one restart: clk_half_out has
+no rising edge from the first clk_smp edge after rst_n falls until edge 0.
+Leaving shift mode acts like a pulse on both rst_n and presetn, and edge 0 is
+again the third clk_smp rising edge after scan_mode falls.
 
 Tap bus
 -------

@@ -7,6 +7,7 @@ module elorn_apb_bridge (
   input  logic         rst_half_n,
 
   input  logic         apb_alive,
+  input  logic         func_alive,
 
   input  logic         cfg_toggle,
   input  logic [125:0] cfg_word,
@@ -107,8 +108,10 @@ module elorn_apb_bridge (
   end
 
   // status and counter snapshots
+  // The first snapshot waits for func_alive. Until then the pclk side may not
+  // yet have seen snap_toggle's reset value, so its acknowledge means nothing.
   always_ff @(posedge clk_half) begin
-    if (!rst_half_n) begin
+    if (!rst_half_n || !func_alive) begin
       snap_toggle <= 1'b0;
       snap_word <= '0;
       snap_busy <= 1'b0;

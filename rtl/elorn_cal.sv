@@ -279,6 +279,7 @@ module elorn_cal
     .clk_half(clk_half),
     .rst_half_n(rst_half_n),
     .apb_alive(apb_alive),
+    .func_alive(func_alive),
     .cfg_toggle(cfg_toggle),
     .cfg_word(cfg_word),
     .cfg_ack(cfg_ack),
