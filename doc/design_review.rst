@@ -1,0 +1,256 @@
+Design review
+=============
+
+Before design work started, the plan was checked against the requirements
+alone by working concrete cases through it: ordinary operation, limits,
+errors and mode changes, and the budgets of area, pins, timing, clocks and
+power. Every finding below was shown with a failing case and led to a change
+in the plan, which the specification now carries. A finding is serious when
+the design as planned would compute a wrong result, hang or miss a limit, and
+minor when it only costs margin or clarity.
+
+Bench runs are named by their plusargs. Flow checks are named by the signoff
+check or the project script that reports them. The status column gives the
+result of each check as last run on the RTL and flow of this revision, and a
+check marked planned has not run yet.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 22 10
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - O1
+     - The residual already contains the coefficients in force, so forming
+       the update from r alone counts them twice and the estimate settles
+       halfway (a 1% gain error on sub-ADC 3 ends at 0.5%). Streaming
+       coefficients mid-block also mixed two sets in one block.
+     - serious
+     - The update uses v = r + R(c_a − c), with c_a the set that was in force
+       during the block, kept in the gain memory. A new set is released only
+       at a bank swap.
+     - Model closed-loop test with known offset, gain, skew and nonlinearity
+       per sub-ADC, and ``test=workload``, which compares every burst with
+       the model bit for bit and checks convergence within 2^−11.
+     - Model test passes. ``test=workload`` passes, with every burst equal
+       to the model's and the estimate within 2^−11 from the second burst.
+   * - O2
+     - At K = 7 the non-symmetric inner matrix I + U_ll R needs 49 values, and
+       with the coefficients and the bank the work memory needs 71 words of 64.
+     - minor
+     - R is factored as L Lᵀ in place and the symmetric T = I + Lᵀ U_ll L
+       is inverted as a triangle (60 words at K = 7).
+     - Model memory-map check at K = 5, 6 and 7. The bench runs at the chosen K.
+     - Model check passes at K = 5, 6 and 7, with T⁻¹ in spare words of
+       macro p0.
+   * - L1
+     - After an odd number of writes, presetn alone clears the pclk toggle and
+       the clk_half side takes the change as a new transfer of cleared data.
+       A window access during rst_n never completes because clk_half is
+       stopped, and it is replayed after release.
+     - serious
+     - Each domain's reset is synchronized into the other. The far side
+       ignores toggles while the near side is in reset and takes the toggle
+       as it stands when the reset ends. An access that needs clk_half during
+       rst_n ends at once with PSLVERR.
+     - ``test=reset_functional`` and ``test=reset_apb``, which assert rst_n
+       alone and presetn alone in mid-traffic, after odd and even write
+       counts, each followed by an access in the first cycle after release.
+     - Both pass.
+   * - L2
+     - Flops with an asynchronous clear on rst_n are held by scan_mode, so
+       their chains shift constants.
+     - serious
+     - Every register except the two reset synchronizers has a synchronous
+       reset. The synchronizers stay off the chains and are held in reset by
+       scan_mode, so leaving shift mode restarts both domains together.
+     - Scan shift simulation through every chain on both netlists, and
+       ``test=shift``, which leaves shift mode and checks that both domains
+       restart aligned and the next release is still bit-exact.
+     - ``test=shift`` passes. Scan shift simulation planned.
+   * - L3
+     - With x_next = 2047 and x_prev = −2048 the derivative rounds to 2048,
+       which wraps to −2048 in 12 bits. The square at x = −2048 wraps the
+       same way.
+     - serious
+     - Every term is rounded and then saturated to −2048 to 2047.
+     - Lane bench run ``test=fullscale``, full-scale codes on the sample and
+       both neighbours, and ``test=cases``, which compares every full-scale
+       combination with the model's bank values.
+     - Both pass on the lane RTL.
+   * - L4
+     - A window write issued after an idle status can land after a swap has
+       started a pass and collide with the single-port P memory. A
+       forgetting-factor write between lane 0's copy and its sweep scales the
+       two differently.
+     - serious
+     - The window is granted in clk_half, and a granted access holds off the
+       pass start. An access during a pass ends with PSLVERR. The forgetting
+       factor and initial scale are taken at pass start, the block length at
+       block start.
+     - ``test=window``, with window accesses and a BLOCK_LEN write around the
+       end of block 1, landing once early and once late.
+     - Passes.
+   * - L5
+     - With enable low during reset, registers behind the enable clock gate
+       never see their synchronous reset, so the first block after enable
+       adds unknown sums. With enable low the banks kept adding a frozen
+       hand-off value.
+     - serious
+     - Valid bits, group phase and read-out stay outside the gates with their
+       resets. Reset opens the gates, the valid bits clear when enable falls,
+       and a bank adds only a valid hand-off value.
+     - Lane bench run ``test=enable``, which toggles enable in mid-block and
+       through reset and checks that every four-sample sum is taken once, the
+       top run ``test=enable``, and the four-state simulation after reset.
+     - Both ``test=enable`` runs pass. The four-state simulation
+       (scripts/xcheck/run.sh) passes on the RTL of both levels. Netlist runs
+       not yet judged here.
+   * - B1
+     - At K = 6 the lane needs about 3,450 µm² of cells (1,820 µm² of them
+       scan flops), which is 71% of the planned 46 × 106 µm.
+     - serious
+     - The lane is about 54 × 110 µm (58%) and the top about 535 × 180 µm.
+       The final outline is set from the synthesized area.
+     - scripts/check_floorplan.tcl on the placed lane, and signoff
+       ``placement``.
+     - The first floorplan (K = 6) sized the lane from its synthesized
+       6,121 µm² to 71.9 × 146.9 µm at 57.9%, well above the plan, and K
+       became 5. Check script not yet run.
+   * - B2
+     - The divider sits about 50 ps from the clock pin, so the two trees
+       share little. A divided sink at 650 ps against a clk_smp sink at
+       600 ps gives 1.05 × 600 − 0.95 × 550 = 107 ps of skew under 5% OCV.
+     - serious
+     - Divided clocks reach lane registers within 15 ps of the clk_smp
+       figure, with a delay on the clk_smp branch matching the divider and
+       its mux. The skew is then 71 ps.
+     - Skew and insertion figures at lane registers after clock tree
+       synthesis (SS with OCV), signoff ``clocks``, and the flat timing
+       script across the hierarchy.
+     - planned
+   * - B3
+     - The required insertion delays of 600 and 715 ps differ by 115 ps,
+       more than the 100 ps allowed between clk_smp and a divided clock at a
+       lane register. This conflict is in the requirements.
+     - serious
+     - Both insertion figures are read as maxima from the block's clk_smp
+       pin, and the skew limits bind (B2). Measured figures go into the
+       timing model and the integration notes.
+     - Same script as B2.
+     - planned
+   * - B4
+     - The pass estimate (about 53,000 clk_half cycles) was half the figure
+       used for the bank width.
+     - minor
+     - The bound 512 K³ clk_half cycles is used everywhere. The expected
+       figure is kept apart from it (about 40,000 at K = 5 from the solver's
+       schedule).
+     - ``FIGURE pass_cycles`` from ``test=workload``, held to the bound by
+       signoff ``goals``.
+     - ``test=workload`` measures 39,880 cycles at K = 5 against 64,000.
+       signoff ``goals`` not yet run.
+   * - B5
+     - M5 and M7 both run vertically in ASAP7, so M7 straps cannot land on an
+       SRAM grid of M5 straps alone.
+     - minor
+     - Each SRAM's grid has M5 straps on its M4 pins and M6 straps above them.
+     - ``make -f flow/flow.mk cal-gpl-check`` (unconnected supplies after
+       global placement, run in CI), and signoff ``grid``.
+     - planned
+
+Further cases
+-------------
+
+These cases were found by reading the fixed plan and while writing the
+specification. Their fixes are part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 18 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or timing check
+     - Status
+   * - 1
+     - Blocks are pipelined with passes, so while pass n runs, block n + 1 is
+       already taken under a newer set. One stored applied set cannot serve
+       both.
+     - serious
+     - Two applied-coefficient slots in the gain memory. Pass n uses the slot
+       of block n.
+     - ``test=workload``, whose bit-exact bursts need the right slot in
+       every pass
+     - Model closed-loop test and ``test=workload`` pass.
+   * - 2
+     - With idle input every pass divides P by the forgetting factor, so P
+       grows until FP32 overflows and the first data after idle gets a huge
+       gain.
+     - serious
+     - A leak term is added to the diagonal of R in every lane, which bounds
+       P by P_INIT when LEAK is at least (1 − λ)/P_INIT, with λ the
+       forgetting factor.
+     - Model test with idle input: 12 passes with all banks zero
+     - Passes. P stays at P_INIT with the leak and grows to 2.07 P_INIT
+       without it, which the test rejects.
+   * - 3
+     - After rst_n alone, the correction path keeps its old coefficients
+       while the solver restarts from zero, so it fits the wrong residual.
+     - serious
+     - The all-zero set is sent after every functional reset, and block 1
+       starts at the boundary that its last word fixes, as after any
+       release.
+     - ``test=review`` and ``test=reset_functional``, which check the zero
+       set after every reset
+     - Both pass.
+   * - 4
+     - coef_valid is a clk_half register, and clk_half is stopped while
+       rst_n is asserted, so its synchronous reset cannot act.
+     - serious
+     - coef_valid is forced low by a clk_smp-timed signal during reset, and
+       the clk_half and clk_qtr resets are held for two clk_qtr edges after
+       the divider starts.
+     - ``test=review``, with a reset that hits a burst, and the four-state
+       simulation
+     - ``test=review`` passes, and the four-state simulation passes on the
+       RTL.
+   * - 5
+     - The falling-edge tap capture assumes a 50% clk_smp duty cycle. A duty
+       error moves the capture edge and eats the hold or setup margin.
+     - serious
+     - The clk_smp high time is specified as 45% to 55% of the period. The
+       SDC checks hold at the latest and setup at the earliest falling edge.
+     - signoff ``slack`` and ``sdc`` in func mode at SS and FF
+     - The functional SDC now adds 50 ps to setup and hold uncertainty on
+       the half-cycle clk_smp paths. Timing not yet run.
+   * - 6
+     - A rst_n pulse shorter than the pclk synchronizer can see, during a
+       window access, loses the clk_half request and leaves pready low.
+     - serious
+     - A clk_smp flag drops on the first clk_smp edge after rst_n falls and
+       stays low for 66 clk_smp cycles after release, so the pclk side sees
+       any pulse through a two-flop synchronizer and ends the pending access
+       with PSLVERR.
+     - ``test=review``, with a short rst_n pulse in a window access
+     - Passes.
+   * - 7
+     - The first sweep forms P − U·M·Uᵀ, about 1/R, from two terms near
+       P_INIT, so FP32 cancels most of its bits when P_INIT·R is large. With
+       P_INIT = 1.0 and blocks of 64 groups, the estimate after two passes is
+       off by ten times its own size.
+     - serious
+     - P_INIT · BLOCK_LEN must not exceed 2^−8, which gives P_INIT ≤ 2^−20 at
+       the reset block length.
+     - Model test of two passes against the float64 reference, at the
+       limit and at P_INIT = 1.0
+     - Model test passes. The reset value of P_INIT is 2^−20.
