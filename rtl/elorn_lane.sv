@@ -43,6 +43,7 @@ module elorn_lane
   logic [LANE_HANDOFF_DEPTH:1] stage_first;
   logic                        group_valid;
   logic                        handoff_load;
+  logic                        reset_hold;
   logic                        handoff_valid;
   logic                        sample_clk;
   logic                        handoff_clk;
@@ -107,17 +108,24 @@ module elorn_lane
     end
   end
 
+  // reset copy for the gate enables
+  // A gate's enable is due at its clock pin, which sits early on the tree, so
+  // the port reset opens the gates through this register, one cycle late.
+  always_ff @(posedge clk_smp) begin
+    reset_hold <= ~rst_smp_n;
+  end
+
   // clock gates
   elorn_clock_gate u_sample_gate (
     .clk         (clk_smp),
-    .enable      (~rst_smp_n | (|stage_valid[LANE_HANDOFF_DEPTH:2])),
+    .enable      (reset_hold | (|stage_valid[LANE_HANDOFF_DEPTH:2])),
     .test_enable (scan_en),
     .gated_clk   (sample_clk)
   );
 
   elorn_clock_gate u_handoff_gate (
     .clk         (clk_smp),
-    .enable      (~rst_smp_n | (handoff_load & group_valid)),
+    .enable      (reset_hold | (handoff_load & group_valid)),
     .test_enable (scan_en),
     .gated_clk   (handoff_clk)
   );

@@ -24,7 +24,7 @@ module elorn_lane_tb;
     end
   end
 
-  // clk_qtr comes from a register on clk_smp, as the top's divider makes it, so both rise in one time step
+  // clk_qtr comes from a register on clk_smp, as in the top's divider, so both rise in one time step.
   always @(posedge clk_smp) begin
     divider <= divider + 2'd1;
     clk_qtr <= (divider == 2'd3) || (divider == 2'd0);
@@ -117,7 +117,7 @@ module elorn_lane_tb;
     return i * K - i * (i - 1) / 2 + (j - i);
   endfunction
 
-  // port history, indexed by the clk_smp edge that takes the value
+  // port history by capture edge
   longint x_at [RING];
   longint e_at [RING];
   longint prev_at [RING];
@@ -137,7 +137,7 @@ module elorn_lane_tb;
   int added_groups = 0;
   int dropped_groups = 0;
 
-  // clk_qtr inputs as taken at the next clk_qtr edge
+  // clk_qtr inputs
   bit swap_pending = 1'b0;
   bit rst_qtr_pending = 1'b0;
   int sel_pending = 0;
@@ -170,7 +170,7 @@ module elorn_lane_tb;
   int sweep_position = 0;
   int fullscale_count = 0;
 
-  // model cases: rows of port values, and the model's banks for each strap setting
+  // model cases
   localparam int CASE_ROWS = 4096;
   localparam int CASE_BLOCKS = 8;
   logic [31:0] case_config [16];
@@ -218,7 +218,7 @@ module elorn_lane_tb;
     return (value <<< 16) >>> 16;
   endfunction
 
-  // the bench's own sums against the model's, then the model's values become the expected held set
+  // The bench's own sums are held against the model's, and the model's then become the expected held set.
   task automatic compare_case_block(int k);
     for (int i = 1; i <= case_blocks; i++) begin
       if (case_swaps[i] == k) begin
@@ -237,12 +237,12 @@ module elorn_lane_tb;
     end
   endtask
 
-  // work done after each clk_qtr edge, in the order the lane sees it
+  // after each clk_qtr edge
   task automatic after_qtr_edge(int unsigned k);
     longint expected;
     bit known;
 
-    // bank_data loaded at this edge, from bank_sel as seen here and the held set as it stood before
+    // read-out loaded at this edge
     known = 1'b1;
     expected = 0;
     if (rst_qtr_pending && sel_pending < NBANK) begin
@@ -275,7 +275,7 @@ module elorn_lane_tb;
         blocks_checked++;
       end
 
-      // the add at a swap edge is the first add of the new block
+      // The add at a swap edge is the first add of the new block.
       first = int'(k) - ADD_DELAY;
       if (first > 0 && start_at[first % RING]) begin
         if (group_valid(first)) begin
@@ -404,7 +404,7 @@ module elorn_lane_tb;
     wrap_next_at[slot] = wrap_next;
   endtask
 
-  // one clk_smp cycle: settle after the edge, then drive what the next edge takes
+  // one clk_smp cycle
   task automatic step();
     int unsigned k;
     @(posedge clk_smp);
@@ -418,7 +418,7 @@ module elorn_lane_tb;
     repeat (count) step();
   endtask
 
-  // both lane resets, held over the whole pipeline, released as the top releases them
+  // both lane resets
   task automatic lane_reset(bit new_wrap_prev, bit new_wrap_next);
     want_rst_smp_n = 1'b0;
     want_rst_qtr_n = 1'b0;
@@ -442,8 +442,8 @@ module elorn_lane_tb;
 
   // watchdog
   initial begin
-    #(200000.0 * period_ns);
-    $display("watchdog: run %s still going after 200000 clk_smp cycles", test_name);
+    #(400000.0 * period_ns);
+    $display("watchdog: run %s still going after 400000 clk_smp cycles", test_name);
     $display("BENCH FAIL");
     $finish;
   end
@@ -471,7 +471,7 @@ module elorn_lane_tb;
     $display("lane bench: run %s, K = %0d, %0d banks, group start on edge phase %0d", test_name, K, NBANK, GROUP_PHASE);
 
     case (test_name)
-      // random codes, with one reset in mid-traffic
+      // random codes
       "random": begin
         want_enable = 1'b1;
         lane_reset(1'b0, 1'b0);
@@ -492,7 +492,7 @@ module elorn_lane_tb;
         blocks(12);
       end
 
-      // full-scale codes on the sample and both neighbours
+      // full-scale codes
       "fullscale": begin
         pattern = CORNER_CODES;
         want_enable = 1'b1;
@@ -502,9 +502,17 @@ module elorn_lane_tb;
         blocks(8);
         lane_reset(1'b1, 1'b1);
         blocks(6);
+
+        // A block of 24000 groups carries the offset bank into bit 37, and a short one follows to read it.
+        block_min = 24000;
+        block_max = 24000;
+        blocks(1);
+        block_min = 40;
+        block_max = 40;
+        blocks(2);
       end
 
-      // enable toggled in mid-block, low through reset and its release
+      // enable toggled in mid-block
       "enable": begin
         want_enable = 1'b0;
         lane_reset(1'b0, 1'b0);
@@ -522,7 +530,7 @@ module elorn_lane_tb;
         blocks(8);
       end
 
-      // both wrap straps alone and together, then with enable toggling
+      // wrap straps
       "wrap": begin
         want_enable = 1'b1;
         lane_reset(1'b1, 1'b0);
@@ -537,7 +545,7 @@ module elorn_lane_tb;
         blocks(12);
       end
 
-      // the model's rows, with the model's banks for each strap setting
+      // model rows and banks
       "cases": begin
         $readmemh("tests/cases/lane_config.hex", case_config);
         $readmemh("tests/cases/lane_rows.hex", case_rows);
