@@ -1,0 +1,100 @@
+# Elorn-CAL top level, ASAP7
+
+export ELORN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# Views of the hardened lane. Before the lane is routed, views written from its placed database can stand in
+# (ELORN_LANE_VIEWS=FOLDER on make's command line).
+ELORN_LANE_VIEWS ?= $(ELORN_ROOT)/build/elorn_lane
+
+export DESIGN_NAME = elorn_cal
+export DESIGN_NICKNAME = elorn_cal
+export PLATFORM = asap7
+
+# sources
+# The lane is a hardened block: synthesis keeps it as a black box with its RTL's ports, and later stages take its
+# abstract and timing views. The clock gate, clock mux and clock buffer wrappers are replaced by kit cells.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(ELORN_ROOT)/rtl/elorn_pkg.sv \
+                       $(ELORN_ROOT)/rtl/elorn_solver_pkg.sv \
+                       $(filter-out %/elorn_pkg.sv %/elorn_solver_pkg.sv %/elorn_clock_gate.sv %/elorn_clock_mux.sv %/elorn_clock_buffer.sv, \
+                         $(sort $(wildcard $(ELORN_ROOT)/rtl/*.sv))) \
+                       $(ELORN_ROOT)/flow/cells/elorn_clock_gate_asap7.v \
+                       $(ELORN_ROOT)/flow/cells/elorn_clock_mux_asap7.v \
+                       $(ELORN_ROOT)/flow/cells/elorn_clock_buffer_asap7.v
+export SYNTH_BLACKBOXES = elorn_lane
+export SDC_FILE = $(ELORN_ROOT)/constraints/elorn_cal_func.sdc
+export ELORN_SDC = $(SDC_FILE)
+export ELORN_SCAN_FREE = 1
+
+# macros
+# The lane's Liberty goes only into the corner lists, so that synthesis can run before the lane has views.
+MEMORY_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(MEMORY_LEFS) $(ELORN_LANE_VIEWS)/elorn_lane.lef
+export ADDITIONAL_LIBS = $(MEMORY_LIBS)
+export ADDITIONAL_GDS = $(ELORN_ROOT)/build/elorn_lane/final.gds
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners and threshold voltages
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(ELORN_LANE_VIEWS)/elorn_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(ELORN_LANE_VIEWS)/elorn_lane_fast.lib
+
+# synthesis
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export DFF_MAP_FILE = $(ELORN_ROOT)/flow/cells/elorn_dff_map_asap7.v
+
+# floorplan
+# Channels and margins are whole placement sites (0.054 um), so that the lanes stay on the row grid.
+export ELORN_CHANNEL = 8.64
+export ELORN_SOUTH_STRIP = 10.8
+export ELORN_EAST_MARGIN = 30.24
+export ELORN_NORTH_BAND = 10.8
+export ELORN_TOP_UTILIZATION = 45
+export ELORN_MEMORY_CHANNEL = 10.044
+export ELORN_M5_STRAP_PITCH = 5.4
+export ELORN_M5_STRAP_OFFSET = 0.3
+export PRE_FLOORPLAN_TCL = $(ELORN_ROOT)/flow/scripts/elorn_cal_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(ELORN_ROOT)/flow/scripts/elorn_cal_pins.tcl
+export MACRO_PLACEMENT_TCL = $(ELORN_ROOT)/flow/scripts/elorn_cal_macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(ELORN_ROOT)/flow/scripts/elorn_cal_tapcell.tcl
+export PDN_TCL = $(ELORN_ROOT)/flow/scripts/elorn_cal_pdn.tcl
+
+# placement
+# The top's own cells fill a sixth of the area beside the macros, so global placement skips its routability passes.
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
+# Repair puts buffers on the long wires through the plain channels between lanes, up to 63 um from the nearest row.
+# Legalization may move them that far, out to the mouth of the channel.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 300}
+export ELORN_SCAN_CHAINS = {scan_in[16] scan_out[16] {u_clocks.u_mux_half.mux:H}} \
+                           {scan_in[17] scan_out[17] {u_clocks.u_mux_smp.mux:L u_clocks.u_mux_pclk.mux:H u_clocks.u_mux_smp.mux:H u_clocks.u_mux_qtr.mux:H}}
+# The database keeps the netlist's escaped brackets in the lanes' instance names, hence the doubled backslashes.
+export ELORN_SCAN_THROUGH = scan_out[0] g_lane\\[0\\].u_lane/scan_out[0] scan_out[1] g_lane\\[0\\].u_lane/scan_out[1] \
+                            scan_out[2] g_lane\\[1\\].u_lane/scan_out[0] scan_out[3] g_lane\\[1\\].u_lane/scan_out[1] \
+                            scan_out[4] g_lane\\[2\\].u_lane/scan_out[0] scan_out[5] g_lane\\[2\\].u_lane/scan_out[1] \
+                            scan_out[6] g_lane\\[3\\].u_lane/scan_out[0] scan_out[7] g_lane\\[3\\].u_lane/scan_out[1] \
+                            scan_out[8] g_lane\\[4\\].u_lane/scan_out[0] scan_out[9] g_lane\\[4\\].u_lane/scan_out[1] \
+                            scan_out[10] g_lane\\[5\\].u_lane/scan_out[0] scan_out[11] g_lane\\[5\\].u_lane/scan_out[1] \
+                            scan_out[12] g_lane\\[6\\].u_lane/scan_out[0] scan_out[13] g_lane\\[6\\].u_lane/scan_out[1] \
+                            scan_out[14] g_lane\\[7\\].u_lane/scan_out[0] scan_out[15] g_lane\\[7\\].u_lane/scan_out[1]
+export ELORN_SCAN_NOT_LAST = *u_sync_*.first*
+export POST_GLOBAL_PLACE_TCL = $(ELORN_ROOT)/flow/scripts/scan_stitch.tcl
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ELORN_ROOT)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
+export SKIP_REPORT_METRICS = 1
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4

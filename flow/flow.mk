@@ -1,0 +1,95 @@
+# Flow targets for both levels: make -f flow/flow.mk lane-place, or include this file from the top Makefile
+
+ELORN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+# DFFHQx4 and DFFLQx4 have Q but no scan twin. Synthesis maps flops to the scan twins itself, so SDF* is left free
+# for the resizer. The platform sets DONT_USE_CELLS itself, so only make's command line can change it.
+ELORN_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+# ORFS runs from the project's root, where the SDC files find their sourced parts.
+elorn_orfs = $(MAKE) -C $(ELORN_ROOT) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ELORN_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(ELORN_ROOT)/build/$(1) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(ELORN_DONT_USE)'
+
+elorn_results = $(ELORN_ROOT)/build/$(1)/results/asap7/$(1)/base
+
+# ORFS does not know that synthesis reads flow/cells, so a newer cell map clears the level's results first.
+elorn_fresh = if [ -n "$$(find $(ELORN_ROOT)/flow/cells -newer $(call elorn_results,$(1))/1_2_yosys.v 2>/dev/null)" ]; then \
+  rm -rf $(call elorn_results,$(1)); fi
+
+# Stage report at the slow corner: cells, area, utilization, threshold voltages and slack per clock.
+elorn_report = $(call elorn_orfs,$(1)) run RUN_SCRIPT=$(ELORN_ROOT)/flow/scripts/report_stage.tcl \
+  RUN_LOG_NAME_STEM=elorn_$(2) ELORN_STAGE=$(2)
+
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-clean
+.PHONY: cal-synth cal-floorplan cal-place cal-cts cal-route cal-final cal-clean
+
+lane-synth cal-synth: %-synth:
+	$(call elorn_fresh,$(elorn_$*))
+	$(call elorn_orfs,$(elorn_$*)) synth
+	cp $(call elorn_results,$(elorn_$*))/1_2_yosys.v $(ELORN_ROOT)/build/$(elorn_$*)/synth.v
+	$(call elorn_report,$(elorn_$*),1_synth)
+
+lane-floorplan cal-floorplan: %-floorplan:
+	$(call elorn_fresh,$(elorn_$*))
+	$(call elorn_orfs,$(elorn_$*)) floorplan
+	$(call elorn_report,$(elorn_$*),2_floorplan)
+
+lane-place cal-place: %-place:
+	$(call elorn_fresh,$(elorn_$*))
+	$(call elorn_orfs,$(elorn_$*)) place
+	cp $(call elorn_results,$(elorn_$*))/1_2_yosys.v $(ELORN_ROOT)/build/$(elorn_$*)/synth.v
+	cp $(call elorn_results,$(elorn_$*))/3_place.odb $(ELORN_ROOT)/build/$(elorn_$*)/placed.odb
+	$(call elorn_report,$(elorn_$*),3_place)
+
+lane-cts cal-cts: %-cts:
+	$(call elorn_fresh,$(elorn_$*))
+	$(call elorn_orfs,$(elorn_$*)) cts
+	$(call elorn_report,$(elorn_$*),4_cts)
+
+lane-route cal-route: %-route:
+	$(call elorn_fresh,$(elorn_$*))
+	$(call elorn_orfs,$(elorn_$*)) route
+	$(call elorn_report,$(elorn_$*),5_route)
+
+lane-final cal-final: %-final:
+	$(call elorn_fresh,$(elorn_$*))
+	$(call elorn_orfs,$(elorn_$*)) finish
+	cp $(call elorn_results,$(elorn_$*))/6_final.odb $(ELORN_ROOT)/build/$(elorn_$*)/final.odb
+	cp $(call elorn_results,$(elorn_$*))/6_final.gds $(ELORN_ROOT)/build/$(elorn_$*)/final.gds
+
+lane-clean cal-clean: %-clean:
+	rm -rf $(ELORN_ROOT)/build/$(elorn_$*)
+
+elorn_lane = elorn_lane
+elorn_cal = elorn_cal
+
+# CI: global placement of a level, then its constraints, supplies and macros in both modes. A constraint that names
+# nothing only warns in OpenSTA, so the log is searched for those warnings as well.
+.PHONY: lane-gpl-check cal-gpl-check
+lane-gpl-check cal-gpl-check: %-gpl-check:
+	$(call elorn_fresh,$(elorn_$*))
+	$(call elorn_orfs,$(elorn_$*)) $(call elorn_results,$(elorn_$*))/3_3_place_gp.odb
+	for mode in func shift; do \
+	  $(call elorn_orfs,$(elorn_$*)) run RUN_SCRIPT=$(ELORN_ROOT)/flow/scripts/gpl_check.tcl \
+	    RUN_LOG_NAME_STEM=elorn_gpl_check_$$mode ELORN_CHECK_SDC=$(ELORN_ROOT)/constraints/$(elorn_$*)_$$mode.sdc || exit 1; \
+	  if grep -E "(WARNING STA-[0-9]+|Warning[ 0-9]*:).* '[^']+' not found" \
+	      $(ELORN_ROOT)/build/$(elorn_$*)/logs/asap7/$(elorn_$*)/base/elorn_gpl_check_$$mode.log; then \
+	    echo "GPL CHECK FAIL: a constraint in $(elorn_$*)_$$mode.sdc names nothing"; exit 1; \
+	  fi; \
+	done
+
+# Lane views for the top: a Liberty view per corner, each in a session of its own, and the abstract. The source stage
+# is the routed lane by default; an earlier one (ELORN_VIEW_SOURCE=3_place) lets the top start sooner.
+ELORN_VIEW_SOURCE ?= 6_final
+.PHONY: lane-views
+lane-views:
+	for corner in slow fast typ; do \
+	  $(call elorn_orfs,elorn_lane) run RUN_SCRIPT=$(ELORN_ROOT)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=elorn_views_$$corner CORNERS=$$corner ELORN_VIEW_SOURCE=$(ELORN_VIEW_SOURCE) \
+	    ELORN_VIEW_DIR=$(ELORN_ROOT)/build/elorn_lane || exit 1; \
+	done

@@ -1,0 +1,2 @@
+# Supplies of the cells that the last step added
+global_connect
