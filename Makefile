@@ -1,0 +1,56 @@
+# Elorn-CAL: tests, flow and sign-off
+#   make test      the landing checks (what CI runs), about half an hour on 8 cores
+#   make signoff   every level from a clean checkout to GDS, then the sign-off runs (hours)
+# Flow targets per level (lane-synth ... lane-final, cal-synth ... cal-final) come from flow/flow.mk.
+
+SHELL := /bin/bash
+NUM_CORES ?= 8
+SIGNOFF_CORES ?= 8
+
+include flow/flow.mk
+
+LANE_GPL_ODB := build/elorn_lane/results/asap7/elorn_lane/base/3_3_place_gp.odb
+
+.PHONY: test model-test fp-test xcheck cases function-lane function-cal lane-gpl-views early-lane early-cal
+.PHONY: floorplan-check signoff
+
+# landing checks
+test: model-test fp-test xcheck function-lane function-cal lane-gpl-check early-lane floorplan-check early-cal
+
+model-test:
+	python3 -m model.selftest
+
+fp-test:
+	BUILD_DIR=build/check/fp bash tests/unit/fp/run.sh
+
+xcheck:
+	scripts/xcheck/run.sh all
+
+# The bench cases are generated; this rewrites them and fails if they differ from the committed ones.
+cases:
+	python3 -m model.scenario
+	git diff --exit-code -- tests/cases
+
+function-lane:
+	signoff run signoff/elorn_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/check/lane-function
+
+function-cal:
+	signoff run signoff/elorn_cal.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/check/cal-function
+
+early-lane: lane-gpl-check
+	signoff run signoff/elorn_lane.toml --early $(LANE_GPL_ODB) -j $(SIGNOFF_CORES) --out build/check/lane-early
+
+floorplan-check: lane-gpl-check
+	ELORN_LEVEL=elorn_lane ELORN_ODB=$(LANE_GPL_ODB) openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The top's early run takes the lane's views written from its global placement.
+lane-gpl-views: lane-gpl-check
+	$(MAKE) -f flow/flow.mk lane-views ELORN_VIEW_SOURCE=3_3_place_gp NUM_CORES=$(NUM_CORES)
+
+early-cal: cal-synth lane-gpl-views
+	signoff run signoff/elorn_cal.toml --early build/elorn_cal/synth.v -j $(SIGNOFF_CORES) --out build/check/cal-early
+
+# full rebuild and sign-off
+signoff: lane-final cal-final
+	signoff run signoff/elorn_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/elorn_lane
+	signoff run signoff/elorn_cal.toml -j $(SIGNOFF_CORES) --out build/signoff/elorn_cal
