@@ -43,11 +43,12 @@ early-lane: lane-gpl-check
 floorplan-check: lane-gpl-check
 	ELORN_LEVEL=elorn_lane ELORN_ODB=$(LANE_GPL_ODB) openroad -exit -no_init scripts/check_floorplan.tcl
 
-# The top's early run takes the lane's views written from its global placement.
+# The top's synthesis and early run take the lane's views written from its global placement.
 lane-gpl-views: lane-gpl-check
 	$(MAKE) -f flow/flow.mk lane-views ELORN_VIEW_SOURCE=3_3_place_gp NUM_CORES=$(NUM_CORES)
 
-early-cal: cal-synth lane-gpl-views
+early-cal: lane-gpl-views
+	$(MAKE) cal-synth NUM_CORES=$(NUM_CORES)
 	signoff run signoff/elorn_cal.toml --early build/elorn_cal/synth.v -j $(SIGNOFF_CORES) --out build/check/cal-early
 
 # full rebuild and sign-off
