@@ -159,6 +159,11 @@ module elorn_clocks
   assert property (@(posedge clk_half) disable iff (!slow_n || scan_mode)
     !($past(rst_half_n) && rst_half_n) || (half_mid != $past(half_mid)));
 
+  // port_open rises only with the clk_half register, which the coefficient
+  // port's two-cycle multicycle to clk_half_out relies on
+  assert property (@(posedge clk_smp_tree) disable iff (!smp_sync_n || scan_mode)
+    !$rose(port_open) || (half_divided && !$past(half_divided)));
+
   // the divided clocks rise together on every fourth clk_smp edge
   assert property (@(posedge clk_smp_tree) disable iff (!smp_sync_n || scan_mode)
     !$past(smp_sync_n && (phase == 2'd0)) || (half_divided && qtr_divided));
