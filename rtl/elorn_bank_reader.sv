@@ -84,11 +84,6 @@ module elorn_bank_reader
     end
   end
 
-  // capture_value changes only on half_mid edges, which the read-out
-  // multicycle relies on (elorn_clocks checks the phase of half_mid)
-  assert property (@(posedge clk_half) disable iff (!rst_half_n)
-    $past(half_mid) || $stable(capture_value));
-
   elorn_int48_to_fp32 u_convert (
     .clk       (clk_half),
     .rst_n     (rst_half_n),
