@@ -85,7 +85,8 @@
       "+test=shift +seed=5",
       "+test=window +seed=6",
       "+test=enable +seed=7",
-      "+test=review +seed=8"
+      "+test=review +seed=8",
+      "+test=lanes +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

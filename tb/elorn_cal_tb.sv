@@ -278,6 +278,8 @@ module elorn_cal_tb;
   longint stream_origin = 0;
   int coef_latency_now = 4;
 
+  bit mirrored_taps = 1'b0;
+
   function automatic int residual_code(int lane, int index);
     real accumulator;
     accumulator = real'($signed(stream_noise[index][16*lane +: 16])) / 256.0;
@@ -294,6 +296,8 @@ module elorn_cal_tb;
     end
     forever begin
       longint cycle;
+      logic [11:0] random_sample [LANES];
+      logic [11:0] random_residual [LANES];
       @(posedge clk_smp);
       cycle = smp_edge;
       #(TAP_DELAY_NS);
@@ -308,8 +312,18 @@ module elorn_cal_tb;
         for (int lane = 0; lane < LANES; lane++) tap_residual[12*lane +: 12] <= 12'(residual_code(lane, index));
       end else begin
         for (int lane = 0; lane < LANES; lane++) begin
-          tap_sample[12*lane +: 12] <= 12'(next_random());
-          tap_residual[12*lane +: 12] <= 12'(next_random());
+          random_sample[lane] = 12'(next_random());
+          random_residual[lane] = 12'(next_random());
+        end
+        if (mirrored_taps) begin
+          for (int lane = 3; lane < LANES; lane++) begin
+            random_sample[lane] = random_sample[lane - 3];
+            random_residual[lane] = random_residual[lane - 3];
+          end
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          tap_sample[12*lane +: 12] <= random_sample[lane];
+          tap_residual[12*lane +: 12] <= random_residual[lane];
         end
       end
     end
@@ -889,6 +903,47 @@ module elorn_cal_tb;
   endtask
 
 
+  // Lanes with equal banks give equal coefficients
+  // With FORGET_INV at 1.0, P stays block-diagonal from initialization on, so
+  // each lane's coefficients come from its own banks by the same operations.
+  // Sub-ADCs 3 to 7 repeat 0 to 4, which gives lanes 1 and 4, 2 and 5, and 3
+  // and 6 the same samples, neighbours and residuals. The taps are random over
+  // the full scale, so that the large Booth digits of the lane multipliers occur.
+  function automatic logic [31:0] coefficient(int index, int position);
+    return position % 2 == 0 ? burst_words[index][position / 2][31:0] : burst_words[index][position / 2][63:32];
+  endfunction
+
+  task automatic run_lanes();
+    coef_latency_word = 32'd4;
+    p_init_word = P_INIT_RESET;
+    forget_inv_word = 32'h3F80_0000;
+    leak_word = 32'd0;
+    mirrored_taps = 1'b1;
+    power_on();
+    start_scenario(32'd256);
+    wait_bursts(1, 4000, "zero set");
+    if (bursts < 1) return;
+    expect_zero_set(0, "initialization");
+    wait_bursts(2, 2 * 512 * K * K * K + 20000, "release of block 1");
+    if (bursts < 2) return;
+
+    for (int lane = 1; lane < 4; lane++) begin
+      bit moved;
+      moved = 1'b0;
+      for (int k = 0; k < K; k++) begin
+        logic [31:0] value;
+        logic [31:0] twin;
+        value = coefficient(1, lane * K + k);
+        twin = coefficient(1, (lane + 3) * K + k);
+        if (value[30:0] != 31'd0) moved = 1'b1;
+        expect_true(value[30:23] != 8'hFF, $sformatf("lane %0d coefficient %0d is %h, not finite", lane, k, value));
+        expect_true(value === twin, $sformatf("lane %0d coefficient %0d is %h, and %h in lane %0d with the same banks", lane,
+                                              k, value, twin, lane + 3));
+      end
+      expect_true(moved, $sformatf("the pass on block 1 left every coefficient of lane %0d at zero", lane));
+    end
+  endtask
+
   //------------------------------------------------------------------------------------------------------------------
 
   // rst_n alone in mid-traffic
@@ -1318,6 +1373,7 @@ module elorn_cal_tb;
       "window": run_window();
       "enable": run_enable();
       "review": run_review();
+      "lanes": run_lanes();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -13,7 +13,6 @@ module elorn_lane_tb;
   real period_ns = 1.0;
   logic clk_smp = 1'b0;
   logic clk_qtr = 1'b0;
-  logic [1:0] divider = 2'd0;
   int unsigned edge_index = 0;
 
   initial begin
@@ -25,9 +24,18 @@ module elorn_lane_tb;
   end
 
   // clk_qtr comes from a register on clk_smp, as in the top's divider, so both rise in one time step.
+  // The divider can be stopped and restarted at another phase, as the top's does through a functional reset.
+  bit qtr_running = 1'b1;
+  int qtr_phase = 0;
+  int unsigned qtr_rise_edge = 0;
+
   always @(posedge clk_smp) begin
-    divider <= divider + 2'd1;
-    clk_qtr <= (divider == 2'd3) || (divider == 2'd0);
+    bit rise;
+    bit high;
+    rise = qtr_running && ((edge_index + 5 - qtr_phase) % 4 == 0);
+    high = qtr_running && clk_qtr && ((edge_index + 5 - qtr_phase) % 4 == 1);
+    clk_qtr <= rise || high;
+    if (rise) qtr_rise_edge <= edge_index + 1;
     edge_index <= edge_index + 1;
   end
 
@@ -169,6 +177,7 @@ module elorn_lane_tb;
   bit want_wrap_next = 1'b0;
   int sweep_position = 0;
   int fullscale_count = 0;
+  int restarts = 0;
 
   // model cases
   localparam int CASE_ROWS = 4096;
@@ -317,6 +326,10 @@ module elorn_lane_tb;
     bank_sel = 6'(sel_pending);
   endtask
 
+  function automatic bit starts_group(int unsigned m);
+    return (m + 4 - qtr_phase) % 4 == GROUP_PHASE;
+  endfunction
+
   task automatic drive_sample(int unsigned m);
     int slot;
     longint x;
@@ -335,7 +348,7 @@ module elorn_lane_tb;
         if (below(8) == 0) x = random_code();
       end
       ROWS_ARMED, ROWS: begin
-        if (pattern == ROWS_ARMED && (m % 4) == GROUP_PHASE) begin
+        if (pattern == ROWS_ARMED && starts_group(m)) begin
           pattern = ROWS;
           case_row = 0;
           for (int i = 0; i <= case_blocks; i++) begin
@@ -354,7 +367,7 @@ module elorn_lane_tb;
           x_prev = longint'($signed(row[23:12]));
           x_next = longint'($signed(row[11:0]));
           want_enable = row[49];
-          if (row[48] != ((m % 4) == GROUP_PHASE)) begin
+          if (row[48] != starts_group(m)) begin
             errors++;
             $display("case row %0d has group_start %0d off the lane's group phase", case_row, row[48]);
           end
@@ -391,7 +404,7 @@ module elorn_lane_tb;
     sample_prev = 12'(x_prev);
     sample_next = 12'(x_next);
     residual = 12'(e);
-    group_start = (m % 4) == GROUP_PHASE;
+    group_start = starts_group(m);
 
     x_at[slot] = x;
     prev_at[slot] = x_prev;
@@ -410,7 +423,7 @@ module elorn_lane_tb;
     @(posedge clk_smp);
     #(period_ns * 0.25);
     k = edge_index;
-    if (k % 4 == 0) after_qtr_edge(k);
+    if (qtr_rise_edge == k) after_qtr_edge(k);
     drive_sample(k + 1);
   endtask
 
@@ -432,6 +445,27 @@ module elorn_lane_tb;
     want_rst_qtr_n = 1'b1;
     swap_countdown = block_min + below(block_max - block_min + 1);
     swaps_on = 1'b1;
+  endtask
+
+  // both lane resets with the divider restarted
+  // The old group phase runs on through a short rst_smp_n, so any phase marker
+  // the lane kept from before the reset is still in its pipeline at release.
+  task automatic lane_restart(int shift);
+    want_rst_smp_n = 1'b0;
+    want_rst_qtr_n = 1'b0;
+    rst_qtr_n = 1'b0;
+    rst_qtr_pending = 1'b0;
+    swaps_on = 1'b0;
+    qtr_running = 1'b0;
+    cycles(3 + below(4));
+    qtr_phase = (qtr_phase + shift) % 4;
+    qtr_running = 1'b1;
+    want_rst_smp_n = 1'b1;
+    cycles(12);
+    want_rst_qtr_n = 1'b1;
+    swap_countdown = block_min + below(block_max - block_min + 1);
+    swaps_on = 1'b1;
+    restarts++;
   endtask
 
   task automatic blocks(int count);
@@ -490,6 +524,15 @@ module elorn_lane_tb;
         block_min = 40;
         block_max = 200;
         blocks(12);
+
+        // restarts in mid-block, one for each new group phase
+        block_min = 20;
+        block_max = 60;
+        for (int shift = 1; shift < 4; shift++) begin
+          cycles(1 + below(160));
+          lane_restart(shift);
+          blocks(4);
+        end
       end
 
       // full-scale codes
@@ -528,6 +571,9 @@ module elorn_lane_tb;
         lane_reset(1'b0, 1'b0);
         enable_toggling = 1'b1;
         blocks(8);
+        cycles(1 + below(160));
+        lane_restart(1 + below(3));
+        blocks(6);
       end
 
       // wrap straps
@@ -589,8 +635,8 @@ module elorn_lane_tb;
     endcase
 
     cycles(8);
-    $display("lane bench: %0d blocks checked, %0d bank reads compared, %0d groups added, %0d groups dropped", blocks_checked,
-             checks, added_groups, dropped_groups);
+    $display("lane bench: %0d blocks checked, %0d bank reads compared, %0d groups added, %0d groups dropped, %0d restarts",
+             blocks_checked, checks, added_groups, dropped_groups, restarts);
     for (int b = 0; b < NBANK; b++) begin
       if (checks_per_bank[b] == 0) begin
         $display("bank %0d was never compared", b);
