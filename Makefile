@@ -32,7 +32,7 @@ cases:
 	git diff --exit-code -- tests/cases
 
 function-lane:
-	signoff run signoff/elorn_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/check/lane-function
+	signoff run signoff/elorn_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/check/lane-function
 
 function-cal:
 	signoff run signoff/elorn_cal.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/check/cal-function

@@ -50,11 +50,8 @@ set_clock_uncertainty -hold 58 -fall_from [get_clocks clk_smp] -rise_to [get_clo
 # scan off
 # scan_mode is low in this mode, so the muxes pass the functional clocks and the reset synchronizers follow their pins.
 set_case_analysis 0 [get_ports scan_mode]
-if {![info exists ::env(ELORN_SCAN_FREE)]} {
-  # scan_en is held low in this mode. The flow leaves it free (ELORN_SCAN_FREE) so that the shift paths get hold
-  # repair too.
-  set_case_analysis 0 [get_ports scan_en]
-}
+# scan_en is low as well. The scan flops keep a hold check on SI with it held, so the flow still repairs shift hold.
+set_case_analysis 0 [get_ports scan_en]
 
 source constraints/elorn_common.sdc
 

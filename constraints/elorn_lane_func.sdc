@@ -19,7 +19,7 @@ source constraints/elorn_common.sdc
 # clock-to-output and the wrap-around wires of up to 400 um, and the lane gets the rest. Both sides count from the
 # registers' mean clock arrival, so the delay outside is a known figure (DC Overview: I/O Constraints, inputs with
 # known delay).
-set smp_inputs [get_ports {rst_smp_n enable group_start sample* residual* scan_en scan_in*}]
+set smp_inputs [get_ports {rst_smp_n enable group_start sample* residual* scan_en scan_in[0]}]
 set smp_outside [at_mean_arrival clk_smp]
 set_input_delay {*}$smp_outside -max 600 $smp_inputs
 set_input_delay {*}$smp_outside -min 0 $smp_inputs
@@ -28,14 +28,20 @@ set_input_delay {*}$smp_outside -min 0 $smp_inputs
 set_input_delay {*}$smp_outside -max 100 [get_ports {wrap_prev wrap_next}]
 set_input_delay {*}$smp_outside -min 0 [get_ports {wrap_prev wrap_next}]
 
-# chain outputs
-set_output_delay {*}$smp_outside -max 600 [get_ports scan_out*]
-set_output_delay {*}$smp_outside -min 0 [get_ports scan_out*]
+# scan chain 0, which holds the clk_smp flops
+set_output_delay {*}$smp_outside -max 600 [get_ports {scan_out[0]}]
+set_output_delay {*}$smp_outside -min 0 [get_ports {scan_out[0]}]
 
 # bank side, clk_qtr
 set qtr_outside [at_mean_arrival clk_qtr]
 set_input_delay {*}$qtr_outside -max 1500 [get_ports {rst_qtr_n bank_swap bank_sel*}]
 set_input_delay {*}$qtr_outside -min 0 [get_ports {rst_qtr_n bank_swap bank_sel*}]
+
+# scan chain 1, which holds the clk_qtr flops
+set_input_delay {*}$qtr_outside -max 600 [get_ports {scan_in[1]}]
+set_input_delay {*}$qtr_outside -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$qtr_outside -max 600 [get_ports {scan_out[1]}]
+set_output_delay {*}$qtr_outside -min 0 [get_ports {scan_out[1]}]
 
 # The top's bank reader takes bank_data on the clk_half edge midway between clk_qtr edges, 2000 ps after launch. Those
 # 2000 ps, and 1500 ps for the wires and the lane select in the top, are given away here.

@@ -107,8 +107,11 @@ module elorn_cal
   logic [31:0]  defer_count;
   logic [31:0]  block_count;
 
-  // chains are stitched in the flow
-  assign scan_out = '0;
+  // scan outputs
+  // The sixteen lane chains end on scan_out[15:0]. The flow stitches the
+  // top's own two chains onto scan_out[17:16] after placement.
+  assign scan_out[2*LANES-1:0] = lane_scan_out;
+  assign scan_out[17:2*LANES] = '0;
 
   elorn_clocks u_clocks (
     .clk_smp(clk_smp),

@@ -24,7 +24,6 @@ export VERILOG_FILES = $(ELORN_ROOT)/rtl/elorn_pkg.sv \
 export SYNTH_BLACKBOXES = elorn_lane
 export SDC_FILE = $(ELORN_ROOT)/constraints/elorn_cal_func.sdc
 export ELORN_SDC = $(SDC_FILE)
-export ELORN_SCAN_FREE = 1
 
 # macros
 # The lane's Liberty goes only into the corner lists, so that synthesis can run before the lane has views.
@@ -76,15 +75,6 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 300}
 export ELORN_SCAN_CHAINS = {scan_in[16] scan_out[16] {u_clocks.u_mux_half.mux:H}} \
                            {scan_in[17] scan_out[17] {u_clocks.u_mux_smp.mux:L u_clocks.u_mux_pclk.mux:H u_clocks.u_mux_smp.mux:H u_clocks.u_mux_qtr.mux:H}}
-# The database keeps the netlist's escaped brackets in the lanes' instance names, hence the doubled backslashes.
-export ELORN_SCAN_THROUGH = scan_out[0] g_lane\\[0\\].u_lane/scan_out[0] scan_out[1] g_lane\\[0\\].u_lane/scan_out[1] \
-                            scan_out[2] g_lane\\[1\\].u_lane/scan_out[0] scan_out[3] g_lane\\[1\\].u_lane/scan_out[1] \
-                            scan_out[4] g_lane\\[2\\].u_lane/scan_out[0] scan_out[5] g_lane\\[2\\].u_lane/scan_out[1] \
-                            scan_out[6] g_lane\\[3\\].u_lane/scan_out[0] scan_out[7] g_lane\\[3\\].u_lane/scan_out[1] \
-                            scan_out[8] g_lane\\[4\\].u_lane/scan_out[0] scan_out[9] g_lane\\[4\\].u_lane/scan_out[1] \
-                            scan_out[10] g_lane\\[5\\].u_lane/scan_out[0] scan_out[11] g_lane\\[5\\].u_lane/scan_out[1] \
-                            scan_out[12] g_lane\\[6\\].u_lane/scan_out[0] scan_out[13] g_lane\\[6\\].u_lane/scan_out[1] \
-                            scan_out[14] g_lane\\[7\\].u_lane/scan_out[0] scan_out[15] g_lane\\[7\\].u_lane/scan_out[1]
 export ELORN_SCAN_NOT_LAST = *u_sync_*.first*
 export POST_GLOBAL_PLACE_TCL = $(ELORN_ROOT)/flow/scripts/scan_stitch.tcl
 

@@ -2,6 +2,13 @@
 
 source $::env(ELORN_ROOT)/flow/scripts/scan_connect.tcl
 
+# forwarded clock
+# Repair and timing-driven placement remove buffers. The one that drives clk_half_out is kept, and its port gets no
+# second buffer, so that clk_half_out leaves the clk_half branch of the output registers through exactly one cell.
+set forwarded [get_nets clk_half_out]
+set_dont_touch $forwarded
+set_dont_touch [get_cells -of_objects [get_pins -of_objects $forwarded -filter "direction == output"]]
+
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
