@@ -28,5 +28,22 @@ if {[string match {[4-6]*} $stage]} {
 # The block's clock latency belongs in its arcs, measured from its own clock pins.
 set_clock_latency -source 0 [all_clocks]
 set corner $::env(CORNERS)
-write_timing_model -scene $corner $::env(ELORN_VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set view $::env(ELORN_VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -scene $corner $view
+
+# Before the tree, the clock tree path would be the delay of the unbuffered clock net (several ns), which the top
+# then takes off every output arc and balances its own tree to. The arcs count from the clock pins, so it is zero.
+if {![string match {[4-6]*} $stage]} {
+  set file [open $view r]
+  set text [read $file]
+  close $file
+  set pattern {((?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[-0-9.e]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[-0-9.e]+}
+  if {[regsub -all $pattern $text {\10.00000\20.00000} text] == 0} {
+    utl::error FLW 941 "no clock tree path in $view"
+  }
+  set file [open $view w]
+  puts -nonewline $file $text
+  close $file
+}
+
 write_abstract_lef -bloat_occupied_layers $::env(ELORN_VIEW_DIR)/$::env(DESIGN_NAME).lef
