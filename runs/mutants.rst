@@ -128,20 +128,139 @@ group adds at most 2^24 to that bank, so reaching bit 45 takes more than 2^21
 adds, and the longest block, 2^20 − 1 groups with one deferred pass, has
 fewer.
 
-The draw of ``--seed 2`` at the top left six survivors, which we have not
-yet worked through. They are in the solver, the APB bridge and block
-control, not in the lanes::
-
-   survivor 17 (all): rtl/elorn_solver_stream.sv:69: u_solver.u_stream.write_address[7] stuck at 0
-   survivor 27 (all): rtl/elorn_fma.sv:69: u_solver.u_exec.u_fma_first.exp_b[2] stuck at 0 in 'exp_b == 8'd0'
-   survivor 30 (all): rtl/elorn_solver.sv:386: bit 1 of 'bank_index[0] ? ...' stuck at 1, in u_solver.u_work.write_mask
-   survivor 90 (control): rtl/elorn_apb_bridge.sv:85: 'cfg_toggle_sync != cfg_ack' inverted, in u_apb_bridge.cfg_p_init
-   survivor 93 (control): rtl/elorn_solver.sv:275: 'win_mem == 3'(macro)' stuck at 1, in u_solver.g_p[4].u_p.enable
-   survivor 101 (control): rtl/elorn_block_ctrl.sv:106: u_block_ctrl.run_active stuck at 0 in '!cfg_run && run_active'
-
-These six are the next work on the top testbench.
-
 The bars pass at both levels before and after the changes, and with both
 draws. The proofs did not settle the lane mutants above within their time,
 so they stay listed as survivors. Gate-level runs and coverage were not part
 of these runs.
+
+Top: the ``--seed 2`` draw
+--------------------------
+
+The draw of ``--seed 2`` at the top left six survivors, in the solver, the
+APB bridge and block control. We ran it again on the current sources with
+
+.. code-block:: sh
+
+   signoff run signoff/elorn_cal.toml --only lock,design,bench,mutants -j 8 --seed 2
+
+and got the same six::
+
+   survivor 17 (all): rtl/elorn_solver_stream.sv:69: u_solver.u_stream.write_address[7] stuck at 0 (Yosys's $dff, pin Q, bit 7 of 8)
+   survivor 27 (all): rtl/elorn_fma.sv:69: u_solver.u_exec.u_fma_first.exp_b[2] stuck at 0 in 'exp_b == 8'd0'
+   survivor 30 (all): rtl/elorn_solver.sv:386: bit 1 of 'bank_index[0] ? ...' stuck at 1 ... u_solver.u_work.write_mask (Yosys's $mux, pin B, bit 1 of 2)
+   survivor 90 (control): rtl/elorn_apb_bridge.sv:85: 'cfg_toggle_sync != cfg_ack' inverted ... in the logic of u_apb_bridge.cfg_p_init
+   survivor 93 (control): rtl/elorn_solver.sv:275: 'win_mem == 3'(macro)' stuck at 1, in the logic of u_solver.g_p[4].u_p.enable
+   survivor 101 (control): rtl/elorn_block_ctrl.sv:106: u_block_ctrl.run_active stuck at 0 in '!cfg_run && run_active' ... leave_idle
+
+Three of them are now caught by stronger checks in two existing runs, and
+no input that the interface allows reaches the other three. Each new check
+was first run on a scratch copy of the RTL with the mutant's change written
+in by hand, and failed there.
+
+=======  ========  ========  ========  ========
+Seed     Draw      Bar       Before    After
+=======  ========  ========  ========  ========
+default  all       26 of 30  30 of 30  30 of 30
+default  control   14 of 20  20 of 20  20 of 20
+2        all       26 of 30  27 of 30  28 of 30
+2        control   14 of 20  17 of 20  19 of 20
+=======  ========  ========  ========  ========
+
+The default draw's figures before the change are those of the section
+above, and we ran it again afterwards with the same command without
+``--seed``. After the change the seed 2 draw leaves survivors 17, 30 and
+101, the three that no input reaches.
+
+Window writes to one word address
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Survivor 93 enables P macro 4 on every window access, so a window write to
+any memory also writes macro 4 at the same word address. The registers run
+wrote and read back each memory at its own random address, and those never
+met. It now writes seven different values to one word address in memories 0
+to 6, then reads all seven back. The faulty copy fails::
+
+   error at 8749.8 ns: shared word address: memory 4 word 29 reads f56f7d4f4c191075, expected ff4e9a61c270bf15
+
+P_INIT through presetn
+~~~~~~~~~~~~~~~~~~~~~~
+
+Survivor 90 inverts the handshake test for P_INIT alone on the functional
+side, so that copy follows the APB side's held word whenever no transfer is
+pending. The two agree after every transfer. They part only after presetn,
+which clears the held word while the functional side keeps its
+configuration, and only an initialization that starts before the next
+configuration write can show it. Such an initialization exists: RUN set
+again while the first initialization still runs is queued until it ends.
+
+The registers run now ends with that sequence. P_INIT is set to 0.001, RUN is
+set, cleared and set again 80 ns apart, so that no write replaces the one
+before it in flight, and presetn follows while the first initialization is
+still running. The second initialization must fill P with 0.001, and eight
+diagonal elements are read back through the window during block 1. The run
+also checks that the zero sets are the only bursts, that BLOCK_COUNT is 1,
+and that clearing RUN in mid-block stops the sequence with no pass. The
+faulty copy fails in every element read::
+
+   error at 11809.8 ns: after the second initialization, P(0,0): memory 0 word 0 reads 0000000000000000, expected 000000003a83126f
+
+Our first version wrote the three CTRL values back to back. The second and
+third then met in flight, the functional side never saw RUN low, and the
+faulty copy passed. The 80 ns gaps come from the 70 ns bound on a write
+that waits for another.
+
+An FMA operand just above the subnormal range
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Survivor 27 ties bit 2 of operand b's exponent low in the zero test of the
+first FMA pipe, so a b with an exponent field of exactly 4 reads as zero.
+FORGET_INV reaches operand b directly from a register, and every run kept
+it near 1. The lanes run now sets FORGET_INV to 1.25·2^-123 (exponent
+field 4) and P_INIT to 1.5·2^100. Lane 0's fold scales every element of P
+by FORGET_INV, which puts the diagonal at 1.875·2^-23 and keeps the blocks of
+lanes 1 to 7 equal, so the run's twin-lane check still holds on the RTL. In
+the faulty copy, with the change in the first pipe only, the elements that
+this pipe scales become zero and the twin lanes part::
+
+   error at 82005.5 ns: lane 3 coefficient 0 is b99e0700, and 00000000 in lane 6 with the same banks
+
+Survivors that no input reaches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Survivor 17 holds bit 7 of the sweep's P write address at 0. At K = 5, P has
+820 elements in 410 words over five macros, so the address runs from 0 to 82
+and is cleared at every pass start. It never reaches 128. At K = 7 it reaches
+159, and the mutant would matter there.
+
+Survivor 30 is in the bank write mask, which Yosys reduces to two half
+enables, and holds the high-half enable on. The bank reader writes the banks
+in index order, the even bank into the low half of a word and the odd bank
+into the high half. With the mutant each even bank is written into both
+halves, and the odd bank overwrites the high half on the next write. NBANK is
+20 at K = 5, so every word gets its odd bank, and the sequencer reads the bank
+region only after the reader has gone idle. The window is refused while the
+pass runs, so nothing reads a word between the two writes. The change we
+first tried by hand, the low-half bit 1 held on, is caught by the workload in
+7 of the 20 words of burst 1.
+
+Survivor 101 drops the term that refuses a window access on the clk_half
+edge where block control sees RUN cleared. It changes only an access that
+reaches block control on exactly that edge while the sequence idles in
+mid-block. The interface specification grants an access whenever no
+initialization, release or pass is running or waiting, which holds on both
+sides of that edge, so granting it there is within the specification, and
+refusing it is a margin of the RTL's own. No test can ask for the refusal
+without asking for more than the specification states. Both requests also
+cross from pclk through their own synchronizers, so a testbench cannot
+choose to put them on one clk_half edge.
+
+Run time
+~~~~~~~~
+
+The registers run now simulates 13 µs instead of 7 µs, and the lanes run is
+unchanged at 82 µs, so the benches keep their nine runs. Run one after
+another on this machine with other jobs running, the nine top runs took
+28.1 s of CPU time against the 40 s limit, of which the workload took 15.0 s
+and the registers run 0.3 s. Inside the sign-off runs, with two of them and
+other jobs sharing the machine, the nine runs took 35.8 s of CPU time after
+the change and 37.0 s before it, so the difference is lost in the load.

@@ -39,6 +39,7 @@ module elorn_cal_tb;
   localparam int BOUNDARY_CONSTANT = -10;
   localparam int DUE_CONSTANT = 10;
   localparam logic [31:0] P_INIT_RESET = 32'h3580_0000;
+  localparam logic [31:0] P_INIT_RESTART = 32'h3A83_126F;
 
   // clocks
   real period_ns = 1.0;
@@ -828,6 +829,18 @@ module elorn_cal_tb;
     window_read_checked(6, 63, 64'h0123_4567_89AB_CDEF, "work memory top word");
     window_read_checked(6, 0, 64'hFEDC_BA98_7654_3210, "work memory word 0");
 
+    // one word address in every memory
+    begin
+      int word;
+      logic [63:0] values [7];
+      word = below(64);
+      for (int memory = 0; memory <= 6; memory++) begin
+        values[memory] = {32'(next_random()), 32'(next_random())};
+        window_write_checked(memory, word, values[memory]);
+      end
+      for (int memory = 0; memory <= 6; memory++) window_read_checked(memory, word, values[memory], "shared word address");
+    end
+
     // window command during rst_n
     fork
       functional_reset(300.0);
@@ -841,6 +854,72 @@ module elorn_cal_tb;
       end
     join
     wait_ready("after rst_n");
+
+    restart_in_initialization();
+  endtask
+
+  // P element (row, column) of the upper triangle, row <= column
+  function automatic int p_element(int row, int column);
+    return row * N - row * (row - 1) / 2 + (column - row);
+  endfunction
+
+  task automatic expect_p_diagonal(int row, logic [31:0] value, string what);
+    int element;
+    int word;
+    element = p_element(row, row);
+    word = element / 2;
+    window_read_checked(word % 5, word / 5, element % 2 == 1 ? {value, 32'd0} : {32'd0, value},
+                        $sformatf("%s, P(%0d,%0d)", what, row, row));
+  endtask
+
+  // RUN is set, cleared and set again while the first initialization runs, and presetn follows before the
+  // second one starts. The functional side keeps the P_INIT that it was sent, so the second initialization
+  // must fill P with it although the APB side has gone back to its reset values.
+  task automatic restart_in_initialization();
+    logic [31:0] data;
+    longint deadline;
+    int burst_mark;
+
+    burst_mark = bursts;
+    write_register(BLOCK_LEN, 32'd3000);
+    write_register(P_INIT, P_INIT_RESTART);
+    write_register(FORGET_INV, 32'h3F80_0000);
+    write_register(LEAK, 32'd0);
+    write_register(COEF_LATENCY, 32'd4);
+    // Each CTRL write is left 80 ns to arrive, because a later write would otherwise replace it in flight.
+    write_register(CTRL, RUN);
+    smp_cycles(80);
+    write_register(CTRL, 32'd0);
+    smp_cycles(80);
+    write_register(CTRL, RUN);
+    smp_cycles(80);
+    apb_reset(60.0);
+    repeat (5) @(posedge pclk);
+    expect_register(P_INIT, P_INIT_RESET, "after presetn");
+    expect_register(CTRL, 32'd0, "after presetn");
+
+    // second initialization
+    deadline = smp_edge + 8000;
+    do begin
+      smp_cycles(100);
+      read_register(STATUS, data);
+    end while (!data[1] && smp_edge < deadline);
+    expect_true(data[1], $sformatf("STATUS %h: RUN is not active after the second initialization", data));
+    expect_true(bursts - burst_mark >= 1 && bursts - burst_mark <= 2,
+                $sformatf("%0d bursts after RUN was set twice, expected one or two", bursts - burst_mark));
+    for (int index = burst_mark; index < bursts; index++) expect_zero_set(index, "RUN set twice");
+    read_register(BLOCK_COUNT, data);
+    expect_true(data == 32'd1, $sformatf("BLOCK_COUNT %0d after RUN was set twice, expected block 1 alone", data));
+    for (int row = 0; row < N; row += 6) expect_p_diagonal(row, P_INIT_RESTART, "after the second initialization");
+    expect_p_diagonal(N - 1, P_INIT_RESTART, "after the second initialization");
+
+    // RUN cleared in mid-block
+    write_register(CTRL, 32'd0);
+    smp_cycles(200);
+    read_register(STATUS, data);
+    expect_true(data[2:0] == 3'd0, $sformatf("STATUS %h after RUN was cleared in block 1", data));
+    read_register(PASS_COUNT, data);
+    expect_true(data == 32'd0, $sformatf("PASS_COUNT %0d after RUN was cleared in block 1", data));
   endtask
 
   //------------------------------------------------------------------------------------------------------------------
@@ -904,19 +983,25 @@ module elorn_cal_tb;
 
 
   // Lanes with equal banks give equal coefficients
-  // With FORGET_INV at 1.0, P stays block-diagonal from initialization on, so
-  // each lane's coefficients come from its own banks by the same operations.
-  // Sub-ADCs 3 to 7 repeat 0 to 4, which gives lanes 1 and 4, 2 and 5, and 3
-  // and 6 the same samples, neighbours and residuals. The taps are random over
-  // the full scale, so that the large Booth digits of the lane multipliers occur.
+  // P = p0·I after initialization, and lane 0's fold scales every element by
+  // FORGET_INV, so P stays block-diagonal with equal blocks for lanes 1 to 7
+  // and each lane's coefficients come from its own banks by the same
+  // operations. Sub-ADCs 3 to 7 repeat 0 to 4, which gives lanes 1 and 4, 2
+  // and 5, and 3 and 6 the same samples, neighbours and residuals. The taps are
+  // random over the full scale, so that the large Booth digits of the lane
+  // multipliers occur.
+  //
+  // FORGET_INV is 1.25·2^-123 (exponent field 4), just above the subnormal
+  // range, so that the FMA zero test on operand b sees a small nonzero value.
+  // P_INIT is 1.5·2^100, which puts the scaled diagonal at 1.875·2^-23.
   function automatic logic [31:0] coefficient(int index, int position);
     return position % 2 == 0 ? burst_words[index][position / 2][31:0] : burst_words[index][position / 2][63:32];
   endfunction
 
   task automatic run_lanes();
     coef_latency_word = 32'd4;
-    p_init_word = P_INIT_RESET;
-    forget_inv_word = 32'h3F80_0000;
+    p_init_word = 32'h71C0_0000;
+    forget_inv_word = 32'h0220_0000;
     leak_word = 32'd0;
     mirrored_taps = 1'b1;
     power_on();
