@@ -51,13 +51,14 @@ set_clock_uncertainty -hold 58 -fall_from [get_clocks clk_smp] -rise_to [get_clo
 # Until the tree exists, the register and lane clock pins take the insertion that it is built to, with 575 ps at
 # the tap registers. Pins carry it rather than clk_smp, since a clock latency would also delay the tap inputs, which
 # count from the clock at the pin. pclk and clk_half_out take it as clocks, as their port budgets count from the
-# registers. None of this is read once clock_tree_built is 1, so sign-off and the repair after the tree see the
-# built tree.
+# registers. The divider gates take it as source latency, because their outputs also reach group_start as data.
+# None of this is read once clock_tree_built is 1, so sign-off and the repair after the tree see the built tree.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set_clock_latency 600 [all_registers -clock_pins]
   set tap_registers [get_cells {u_taps.tap_sample_q* u_taps.tap_residual_q*}]
   set_clock_latency 575 [get_pins -of_objects $tap_registers -filter is_clock]
   set_clock_latency 600 [get_clocks {pclk clk_half_out}]
+  set_clock_latency -source 600 [get_clocks {clk_half_divider clk_qtr_divider}]
 }
 
 # scan off
