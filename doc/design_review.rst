@@ -123,7 +123,8 @@ Findings
        ``placement``.
      - The first floorplan (K = 6) sized the lane from its synthesized
        6,121 µm² to 71.9 × 146.9 µm at 57.9%, well above the plan, and K
-       became 5. Check script not yet run.
+       became 5. At K = 5 the check script passes in CI: 57.8% at the
+       floorplan, 56.9% placed, core 60.48 × 123.66 µm.
    * - B2
      - The divider sits about 50 ps from the clock pin, so the two trees
        share little. A divided sink at 650 ps against a clk_smp sink at
@@ -231,8 +232,11 @@ specification. Their fixes are part of the specification.
      - The clk_smp high time is specified as 45% to 55% of the period. The
        SDC checks hold at the latest and setup at the earliest falling edge.
      - signoff ``slack`` and ``sdc`` in func mode at SS and FF
-     - The functional SDC now adds 50 ps to setup and hold uncertainty on
-       the half-cycle clk_smp paths. Timing not yet run.
+     - The functional SDC adds 50 ps to setup and hold uncertainty on the
+       half-cycle clk_smp paths. At placement, with the planned insertion,
+       the tap bits have about 450 ps of setup and miss hold at FF by up to
+       78 ps, the input delay that the repair after the tree must add.
+       Sign-off timing not yet run.
    * - 6
      - A rst_n pulse shorter than the pclk synchronizer can see, during a
        window access, loses the clk_half request and leaves pready low.
