@@ -52,6 +52,10 @@ early-cal: lane-gpl-views
 	signoff run signoff/elorn_cal.toml --early build/elorn_cal/synth.v -j $(SIGNOFF_CORES) --out build/check/cal-early
 
 # full rebuild and sign-off
-signoff: lane-final cal-final
+# The top is built on the views of the finished lane.
+signoff:
+	$(MAKE) lane-final NUM_CORES=$(NUM_CORES)
+	$(MAKE) lane-views ELORN_VIEW_SOURCE=6_final NUM_CORES=$(NUM_CORES)
+	$(MAKE) cal-final NUM_CORES=$(NUM_CORES)
 	signoff run signoff/elorn_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/elorn_lane
 	signoff run signoff/elorn_cal.toml -j $(SIGNOFF_CORES) --out build/signoff/elorn_cal
