@@ -53,7 +53,10 @@ export DFF_MAP_FILE = $(ELORN_ROOT)/flow/cells/elorn_dff_map_asap7.v
 export ELORN_CHANNEL = 8.64
 export ELORN_SOUTH_STRIP = 10.8
 export ELORN_EAST_MARGIN = 30.24
-export ELORN_NORTH_BAND = 10.8
+# The north band carries the memory buses east and west under the memory row, where the macros leave only M6 free
+# for horizontal wires. At 10.8 um global routing overflowed by 3,245 at the channel mouths. At 27 um the solver
+# sits under its memories and a global route of the placed top has no overflow.
+export ELORN_NORTH_BAND = 27.0
 export ELORN_TOP_UTILIZATION = 45
 export ELORN_MEMORY_CHANNEL = 10.044
 export ELORN_M5_STRAP_PITCH = 5.4
