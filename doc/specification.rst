@@ -673,8 +673,14 @@ and banks and read-out in the north third. Lanes route on M1 to M6.
 The top's width is the lane row, in which every lane has an 8.64 µm channel
 (placement blocked) on its west side, plus a 30.24 µm east margin. Its height
 is a 10.8 µm south strip, the lane row, a north band and the SRAM row. The band
-is at least 10.8 µm and grows until the top's own cells fill at most 45% of
-the area that lanes, channels and memories leave. The top routes on M1 to M7.
+is at least 27 µm and grows until the top's own cells fill at most 45% of the
+area that lanes, channels and memories leave. The top routes on M1 to M7.
+
+The band's height is set by routing, not by the cell area. The memories block
+M1 to M4, so under the SRAM row only M6 runs east and west, and the memory
+buses reach the solver through the band. With a 10.8 µm band global routing
+overflowed by 3,245 at the channel mouths, and with 27 µm a global route of the
+placed top has none (``runs/elorn_cal_route.rst``).
 
 ============  ===================================================================
 Region        Contents
@@ -699,8 +705,8 @@ Lane core at 58%           54 × 110 µm              60.6 × 123.7 µm
 Lane die                                            61.7 × 125.8 µm
 Top width                  535 µm                   8 × (61.7 + 8.64) + 30.24
                                                     = 593 µm
-Top height                 180 µm                   10.8 + 125.8 + band + 42.0,
-                                                    at least 189 µm
+Top height                 180 µm                   10.8 + 125.8 + 27.0 + 42.0
+                                                    = 205.7 µm (core)
 =========================  =======================  ===========================
 
 The plan assumed a smaller lane, and the first synthesis set both outlines

@@ -62,12 +62,15 @@ lane-route cal-route: %-route:
 	$(call elorn_orfs,$(elorn_$*)) route
 	$(call elorn_report,$(elorn_$*),5_route)
 
-# Hold ECO on the routed top, one mode at the fast corner per session, written back to 5_route before the finish
+# ECO on the routed top, written back to 5_route before the finish: setup at the slow corner first, then hold at the
+# fast corner in each mode, one mode and corner per session
 .PHONY: cal-eco
 cal-eco:
-	for mode in shift func; do \
+	for round in func:setup:slow shift:hold:fast func:hold:fast; do \
+	  set -- $$(echo $$round | tr : ' '); mode=$$1; check=$$2; corner=$$3; \
 	  $(call elorn_orfs,elorn_cal) run RUN_SCRIPT=$(ELORN_ROOT)/flow/scripts/elorn_cal_eco.tcl \
-	    RUN_LOG_NAME_STEM=elorn_eco_$$mode CORNERS=fast ELORN_ECO_MODE=$$mode || exit 1; \
+	    RUN_LOG_NAME_STEM=elorn_eco_$${mode}_$$check CORNERS=$$corner ELORN_ECO_MODE=$$mode ELORN_ECO_CHECK=$$check \
+	    || exit 1; \
 	done
 
 lane-final cal-final: %-final:

@@ -1,10 +1,13 @@
-# Hold ECO on the routed top, one mode per session at the fast corner
+# ECO on the routed top, one mode and one corner per session
 
-# The flow repairs hold in one functional session with both corners loaded. Two kinds of hold are left for here:
-# shift-mode paths between trees that are asynchronous in functional mode, and the coefficient port, whose
-# forwarded clock gets the slow corner's latency in a two-corner session. Each round reads the committed SDC of
-# one mode with the fast corner alone, repairs hold on the routed database and routes the changes.
+# The flow repairs in one functional session with both corners loaded and without the SDC's derates, which its
+# written SDC drops. Three kinds of miss are left for here: setup with 5% OCV where a path crosses the whole
+# insertion (the reset synchronizer into the root-clocked dividers), shift-mode hold between trees that are
+# asynchronous in functional mode, and the coefficient port, whose forwarded clock gets the slow corner's latency
+# in a two-corner session. Each round reads the committed SDC of one mode with one corner, repairs setup (slow) or
+# hold (fast) on the routed database and routes the changes.
 set mode $::env(ELORN_ECO_MODE)
+set check $::env(ELORN_ECO_CHECK)
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -16,7 +19,15 @@ set_propagated_clock [all_clocks]
 # parasitics of the routed wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# A round without a miss leaves the database as it is.
+set worst [expr {$check eq "setup" ? [sta::worst_slack_cmd max] : [sta::worst_slack_cmd min]}]
+if {$worst >= 0} {
+  puts [format "eco: %s %s, worst slack %.1f ps, nothing to repair" $mode $check [sta::time_sta_ui $worst]]
+  exit
+}
 
 # repair
 set block [ord::get_db_block]
@@ -24,7 +35,11 @@ set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 10 -verbose
+if {$check eq "setup"} {
+  repair_timing -setup -setup_margin 5 -verbose
+} else {
+  repair_timing -hold -hold_margin 10 -verbose
+}
 
 # Only new and resized cells may move, so the rest of the routing stays valid.
 set moved {}
@@ -40,7 +55,7 @@ detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
-puts "eco: $mode, [llength $moved] new or resized cells"
+puts "eco: $mode $check, [llength $moved] new or resized cells"
 
 # The wires of every net on a new or resized cell are routed again.
 foreach inst $moved {
@@ -50,7 +65,7 @@ foreach inst $moved {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/elorn_eco_${mode}_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/elorn_eco_${mode}_${check}_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 
@@ -58,5 +73,5 @@ global_connect
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
-file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco_$mode.odb
+file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco_${mode}_$check.odb
 write_db $::env(RESULTS_DIR)/5_route.odb
