@@ -62,14 +62,14 @@ lane-route cal-route: %-route:
 	$(call elorn_orfs,$(elorn_$*)) route
 	$(call elorn_report,$(elorn_$*),5_route)
 
-# ECO on the routed top, written back to 5_route before the finish: setup at the slow corner first, then hold at the
-# fast corner in each mode, one mode and corner per session
+# ECO on the routed top, written back to 5_route before the finish: setup at the slow corner first, then hold at both
+# corners in each mode, one mode and corner per session
 .PHONY: cal-eco
 cal-eco:
-	for round in func:setup:slow shift:hold:fast func:hold:fast; do \
+	for round in func:setup:slow shift:hold:fast shift:hold:slow func:hold:fast func:hold:slow; do \
 	  set -- $$(echo $$round | tr : ' '); mode=$$1; check=$$2; corner=$$3; \
 	  $(call elorn_orfs,elorn_cal) run RUN_SCRIPT=$(ELORN_ROOT)/flow/scripts/elorn_cal_eco.tcl \
-	    RUN_LOG_NAME_STEM=elorn_eco_$${mode}_$$check CORNERS=$$corner ELORN_ECO_MODE=$$mode ELORN_ECO_CHECK=$$check \
+	    RUN_LOG_NAME_STEM=elorn_eco_$${mode}_$${check}_$$corner CORNERS=$$corner ELORN_ECO_MODE=$$mode ELORN_ECO_CHECK=$$check \
 	    || exit 1; \
 	done
 

@@ -4,10 +4,11 @@
 # written SDC drops. Three kinds of miss are left for here: setup with 5% OCV where a path crosses the whole
 # insertion (the reset synchronizer into the root-clocked dividers), shift-mode hold between trees that are
 # asynchronous in functional mode, and the coefficient port, whose forwarded clock gets the slow corner's latency
-# in a two-corner session. Each round reads the committed SDC of one mode with one corner, repairs setup (slow) or
-# hold (fast) on the routed database and routes the changes.
+# in a two-corner session. Each round reads the committed SDC of one mode with one corner, repairs setup or hold on
+# the routed database and routes the changes.
 set mode $::env(ELORN_ECO_MODE)
 set check $::env(ELORN_ECO_CHECK)
+set round ${mode}_${check}_$::env(CORNERS)
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -25,7 +26,7 @@ report_worst_slack -min -digits 1
 # A round without a miss leaves the database as it is.
 set worst [expr {$check eq "setup" ? [sta::worst_slack_cmd max] : [sta::worst_slack_cmd min]}]
 if {$worst >= 0} {
-  puts [format "eco: %s %s, worst slack %.1f ps, nothing to repair" $mode $check [sta::time_sta_ui $worst]]
+  puts [format "eco: %s, worst slack %.1f ps, nothing to repair" $round [sta::time_sta_ui $worst]]
   exit
 }
 
@@ -55,7 +56,7 @@ detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
-puts "eco: $mode $check, [llength $moved] new or resized cells"
+puts "eco: $round, [llength $moved] new or resized cells"
 
 # The wires of every net on a new or resized cell are routed again.
 foreach inst $moved {
@@ -65,7 +66,7 @@ foreach inst $moved {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/elorn_eco_${mode}_${check}_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/elorn_eco_${round}_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 
@@ -73,5 +74,5 @@ global_connect
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
-file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco_${mode}_$check.odb
+file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco_$round.odb
 write_db $::env(RESULTS_DIR)/5_route.odb
