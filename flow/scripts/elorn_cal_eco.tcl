@@ -15,6 +15,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 read_sdc $::env(ELORN_ROOT)/constraints/elorn_cal_$mode.sdc
 source $::env(LAYER_PARASITICS_FILE)
+source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 
 # parasitics of the routed wires
@@ -65,7 +66,9 @@ foreach inst $moved {
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
 }
-global_route -end_incremental
+# On the routed database the incremental pass stopped with GRT-0116 after 61 hold buffers, where the full global
+# route had no overflow. Congestion is allowed here, and the detailed router settles the few new nets.
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/elorn_eco_${round}_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
