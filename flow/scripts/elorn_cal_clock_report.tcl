@@ -1,7 +1,8 @@
 # Clock arrivals at the top's sinks and at the lanes' registers, slow corner
 
-# The lane's own insertion, as its slow Liberty view states it (max_clock_tree_path of each clock pin)
-proc lane_insertion {} {
+# The lane's own insertion, as its slow Liberty view states it (max_clock_tree_path of each clock pin, or
+# min_clock_tree_path)
+proc lane_insertion {{path max_clock_tree_path}} {
   set view [lsearch -inline $::env(SLOW_LIB_FILES) *elorn_lane_slow.lib]
   if {$view eq ""} {
     utl::error FLW 952 "no lane Liberty view among SLOW_LIB_FILES"
@@ -13,7 +14,7 @@ proc lane_insertion {} {
   while {[gets $file line] >= 0} {
     if {[regexp {^\s*pin\s*\(\s*"?([A-Za-z_0-9]+)"?\s*\)} $line -> pin]} { set kind "" }
     if {[regexp {timing_type\s*:\s*(\w+)} $line -> kind]} { continue }
-    if {$kind eq "max_clock_tree_path" && [regexp {values\s*\(\s*"([-0-9.eE]+)"} $line -> value]} {
+    if {$kind eq $path && [regexp {values\s*\(\s*"([-0-9.eE]+)"} $line -> value]} {
       dict set insertion $pin $value
       set kind ""
     }
@@ -21,7 +22,7 @@ proc lane_insertion {} {
   close $file
   foreach pin {clk_smp clk_qtr} {
     if {![dict exists $insertion $pin]} {
-      utl::error FLW 953 "$view gives no max_clock_tree_path for $pin"
+      utl::error FLW 953 "$view gives no $path for $pin"
     }
   }
   return $insertion

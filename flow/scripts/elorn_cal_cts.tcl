@@ -65,6 +65,24 @@ foreach register $root_registers {
 
 set_cts_config -skip_nets $gate_nets
 
+# Lanes and strip registers
+# The lane clock pins and every register left on clk_smp (all of them in the south strip) leave the builder too.
+# Its trees reached the outer lanes 67 ps after the inner ones and the strip through leaves up to 190 um long, so
+# elorn_cal_post_cts.tcl gives them matched trunks of its own.
+foreach inst [$block getInsts] {
+  if {![$inst isBlock] || [[$inst getMaster] getName] ne "elorn_lane"} { continue }
+  foreach pin {clk_smp clk_qtr} {
+    set iterm [$inst findITerm $pin]
+    lappend elorn_detached [list lane $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+foreach iterm [$root_net getITerms] {
+  if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} { continue }
+  lappend elorn_detached [list strip $iterm [$root_net getName]]
+  $iterm disconnect
+}
+
 # Clock entry
 # The muxes, the divider registers with their gates and feeders go right beside the clk_smp pin, and pclk's mux
 # beside pclk. The placer spreads them out, and legalization after the tree moved the muxes 130 um north, which cost 300 ps at the
@@ -124,8 +142,30 @@ foreach register [concat $root_registers $feeders] {
   }
 }
 
+# Mux select and test inputs
+# scan_mode is held by case analysis and never buffered, so it reaches the muxes with 1.7 ns of slew at the slow
+# corner, and tclk reaches mux_smp with 350 ps. OpenSTA merges the slew of every arc into a mux's output, so those
+# constant or stopped inputs gave the functional clocks 95 to 160 ps of slew at the muxes in late analysis (28 to
+# 42 ps in early analysis), about 20 ps of extra insertion and 40 ps of extra spread between early and late. Each
+# mux therefore gets its own select buffers and a buffer on its test clock input, right beside it.
+set mux_buffers {}
+foreach name {u_mux_smp u_mux_half u_mux_qtr u_mux_pclk} {
+  set mux [$block findInst u_clocks.$name.mux]
+  lassign [$mux getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y + [[$mux getMaster] getHeight]) / $dbu}]]
+  set select_loads [list [get_pins u_clocks.$name.mux/B2] [get_pins u_clocks.$name.select_inverter/A]]
+  foreach cell {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+    lappend mux_buffers [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $select_loads 0]] \
+      -load_pins $select_loads -location $location -buffer_name ${name}_select_buffer]
+  }
+  set test_input [get_pins u_clocks.$name.mux/B1]
+  lappend mux_buffers [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $test_input] \
+    -load_pins [list $test_input] -location $location -buffer_name ${name}_test_buffer]
+}
+set mux_buffers [lmap buffer $mux_buffers {$block findInst [get_full_name $buffer]}]
+
 detailed_placement
-foreach inst [concat $entry_cells $pclk_mux] {
+foreach inst [concat $entry_cells $pclk_mux $mux_buffers] {
   $inst setPlacementStatus FIRM
   puts "cts: [$inst getName] at [$inst getLocation]"
 }
@@ -139,4 +179,6 @@ $forward_buffer setDoNotTouch 0
 $forward_input disconnect
 $forward_buffer setDoNotTouch 1
 
-puts "cts: [llength $elorn_detached] clock pins detached: [lmap entry $elorn_detached {[lindex $entry 1] getName}]"
+set kinds {}
+foreach entry $elorn_detached { dict incr kinds [lindex $entry 0] }
+puts "cts: clock pins detached: $kinds"

@@ -35,6 +35,7 @@ proc distance {a b} {
 # detached sinks back
 foreach entry $elorn_detached {
   lassign $entry kind iterm net_name
+  if {$kind in {lane strip}} { continue }
   set root [$block findNet $net_name]
   switch $kind {
     root {
@@ -82,64 +83,228 @@ set ::clock_tree_built 1
 read_sdc $::env(ELORN_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_clock_arrivals "after the builder"
 global insertion
 
+# Lane and strip trunks
+# Each lane clock gets a binary trunk of SLVT buffers along the south strip, from the centre of the lane row to the
+# lane pins, with wires of equal length on both sides of every branch point. The strip registers get a third trunk
+# of the same shape whose leaves sit a quarter lane to either side of each lane's pins, and each register joins the
+# nearest leaf. The trunk buffers are legalized once and then held.
+set ::trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set ::trunk_buffers {}
+
+proc clock_buffer {name input_net x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block $::trunk_master $name]
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {round($x * $dbu - $width / 2)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  lappend ::trunk_buffers $inst
+  return $net
+}
+
+# One buffer at the middle of the positions, and below it one subtree for each half. Returns the nets that each
+# drive two neighbouring positions, from west to east.
+proc clock_trunk {name input_net positions y} {
+  set x [expr {[tcl::mathop::+ {*}$positions] / [llength $positions]}]
+  set output [clock_buffer $name $input_net $x $y]
+  if {[llength $positions] <= 2} { return [list $output] }
+  set half [expr {[llength $positions] / 2}]
+  return [concat [clock_trunk ${name}_0 $output [lrange $positions 0 [expr {$half - 1}]] $y] \
+    [clock_trunk ${name}_1 $output [lrange $positions $half end] $y]]
+}
+
+proc pin_x {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  return [expr {double($x) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set strip_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set lane_pins {}
+set strip_pins {}
+foreach entry $elorn_detached {
+  lassign $entry kind iterm net_name
+  if {$kind eq "lane"} { dict lappend lane_pins $net_name [list [pin_x $iterm] $iterm] }
+  if {$kind eq "strip"} { lappend strip_pins [list [pin_x $iterm] $iterm $net_name] }
+}
+
+set trunk_roots {}
+set row 30
+dict for {net_name pins} $lane_pins {
+  set pins [lsort -real -index 0 $pins]
+  set name "lane_trunk_[string map {_tree {}} $net_name]"
+  set nets [clock_trunk $name [$block findNet $net_name] [lmap pin $pins {lindex $pin 0}] \
+    [expr {$strip_bottom + $row * $row_height}]]
+  for {set index 0} {$index < [llength $pins]} {incr index} {
+    [lindex $pins $index 1] connect [lindex $nets [expr {$index / 2}]]
+  }
+  dict set trunk_roots $net_name [[$block findInst $name] findITerm A]
+  incr row 3
+}
+
+set lane_x [lsort -real [lmap pin [dict get $lane_pins clk_smp_tree] {lindex $pin 0}]]
+set quarter [expr {([lindex $lane_x end] - [lindex $lane_x 0]) / ([llength $lane_x] - 1) / 4.0}]
+set leaf_x {}
+foreach x $lane_x { lappend leaf_x [expr {$x - $quarter}] [expr {$x + $quarter}] }
+global leaf_nets leaf_count
+set leaf_y [expr {$strip_bottom + 20 * $row_height}]
+set nets [clock_trunk strip_trunk [$block findNet [lindex $strip_pins 0 2]] $leaf_x $leaf_y]
+set leaf_nets {}
+foreach x $leaf_x {
+  set index [llength $leaf_nets]
+  lappend leaf_nets [clock_buffer strip_leaf_$index [lindex $nets [expr {$index / 2}]] $x $leaf_y]
+}
+set leaf_count {}
+foreach pin $strip_pins {
+  lassign $pin x iterm
+  set best 0
+  foreach candidate $leaf_x {
+    if {abs($candidate - $x) < abs([lindex $leaf_x $best] - $x)} { set best [lsearch -exact $leaf_x $candidate] }
+  }
+  $iterm connect [lindex $leaf_nets $best]
+  dict incr leaf_count $best
+}
+puts "cts: [llength $::trunk_buffers] trunk buffers, strip registers per leaf: [dict values $leaf_count]"
+
+detailed_placement
+foreach inst $::trunk_buffers { $inst setPlacementStatus FIRM }
+estimate_parasitics -placement
+report_clock_arrivals "with the trunks"
+
 # Balance across the divider
-# The divider registers sit at the root, so clk_half and clk_qtr reach their trees one register, one gate and one
-# mux later than clk_smp. The clk_smp tree therefore gets a delay of the same size between its mux and its first
-# buffer, which levels the lanes' clk_smp and clk_qtr registers. The solver's tree is much deeper than the lanes'
-# clk_qtr trunk, but shorter than trunk and lane together, so clk_half gets a delay of its own until its registers
-# meet the lanes' clk_qtr figure. Both delays are built one buffer at a time until the figures agree within 5 ps.
+# The divider registers sit at the root, so clk_qtr reaches its lane trunk one register, one gate and one mux
+# later than clk_smp. The clk_smp lane trunk gets a delay ahead of it until the middle of the lanes' clk_smp window
+# (lane pin plus the lane's own minimum and maximum insertion) meets that of clk_qtr. Every other tree is delayed
+# at its root until the mean of its registers meets the lane window of its clock: the strip trunk for clk_smp, the
+# builder's block control tree for clk_qtr and the solver's tree for clk_half. The two builder trees go first,
+# because their delay also takes the long wires north off the mux outputs, which speeds up the lane trunks.
+global insertion_min
+set insertion [lane_insertion]
+set insertion_min [lane_insertion min_clock_tree_path]
+
 proc mean_arrival {pins {offset 0.0}} {
   return [lindex [arrival_summary $pins $offset] 2]
 }
 
-proc lane_registers {pin} {
+proc lane_window {pin} {
+  global insertion insertion_min
+  set middle [expr {([dict get $insertion $pin] + [dict get $insertion_min $pin]) / 2.0}]
+  return [mean_arrival [get_pins g_lane*.u_lane/$pin] $middle]
+}
+
+proc lane_latest {pin} {
   global insertion
   return [mean_arrival [get_pins g_lane*.u_lane/$pin] [dict get $insertion $pin]]
 }
 
 proc top_registers {clock} {
-  return [mean_arrival [all_registers -clock $clock -clock_pins -edge_triggered]]
-}
-
-proc delay_root {mux gap_script} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set root [[$block findInst $mux] findITerm Y]
-  lassign [$root getAvgXY] ok x y
-  set dbu [$block getDbUnitsPerMicron]
-  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]]
-  set count 0
-  while {[set gap [uplevel #0 $gap_script]] > 5.0} {
-    set net [$root getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
-        lappend loads [get_pins [$iterm getName]]
-      }
-    }
-    set name "[string map {u_clocks. {} .mux {}} $mux]_delay_$count"
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins $loads \
-      -location $location -buffer_name $name -net_name ${name}_net]
-    incr count
-    # A smaller buffer takes the last step when the larger one overshoots.
-    set overshoot [expr {[uplevel #0 $gap_script] < -5.0}]
-    if {$overshoot} {
-      [$block findInst [get_full_name $buffer]] swapMaster [$db findMaster BUFx2_ASAP7_75t_R]
-    }
-    lappend ::elorn_delay_buffers $buffer
-    if {$overshoot} { break }
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {![string match g_lane* [get_full_name $pin]]} { lappend pins $pin }
   }
-  set gap [uplevel #0 $gap_script]
-  puts [format "cts: %d delay buffers after %s, %.1f ps left" $count $mux $gap]
+  return [mean_arrival $pins]
 }
 
-set insertion [lane_insertion]
+proc strip_registers {} {
+  set pins {}
+  foreach net [lmap index [dict keys $::leaf_count] {lindex $::leaf_nets $index}] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend pins [get_pins [$iterm getName]] }
+    }
+  }
+  return [mean_arrival $pins]
+}
+
+# Loads of a clock net other than the trunks
+proc tree_roots {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $::trunk_buffers} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Delay ahead of some loads of a clock net
+# The taps capture on the falling edge and the fan-out registers on the rising one, both from the strip trunk. A
+# buffer chain passes a falling edge later than a rising one (BUFx4_ASAP7_75t_R by 6 ps a stage, so 52 ps over a
+# strip delay of nine), and a chain of small inverters passes both alike but is 17% faster in early than in late
+# analysis (32 INVx2 gave 303 against 396 ps at the slow corner), which widens every skew figure. Each delay unit is
+# therefore an inverter, buffers, an inverter and the same buffers again. Both edges then cross every buffer once
+# rising and once falling, and the buffers keep the early and late figures within the derate. Large units come
+# first while they overshoot by less than a fifth, then small ones, and pairs of fast inverters take the last step.
+# The units sit beside the driver of the net, so that a mux output never drives the long wire to a far tree.
+proc delay_unit {name count loads masters} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [[lindex $loads 0] getNet]
+  lassign [[$net getFirstOutput] getAvgXY] ok x y
+  set index 0
+  foreach master $masters {
+    set inst [odb::dbInst_create $block $master ${name}_${index}_delay_$count]
+    $inst setLocation [expr {$x + $index * 540}] [expr {$y + $dbu}]
+    $inst setPlacementStatus PLACED
+    lappend ::elorn_delay_cells $inst
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_${index}_delay_${count}_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    incr index
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+}
+
+proc delay_loads {name loads gap_script} {
+  set db [ord::get_db]
+  set inverter [$db findMaster INVx2_ASAP7_75t_R]
+  set fast_inverter [$db findMaster INVx2_ASAP7_75t_SL]
+  set units {}
+  foreach buffer {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL} {
+    set master [$db findMaster $buffer]
+    lappend units [list $inverter $master $inverter $master]
+  }
+  lappend units [list $fast_inverter $fast_inverter]
+  set count 0
+  set gap [uplevel #0 $gap_script]
+  foreach unit $units step {100.0 60.0 17.0} limit {0.8 0.8 0.5} {
+    while {$gap > $limit * $step} {
+      delay_unit $name $count $loads $unit
+      incr count
+      estimate_parasitics -placement
+      set before $gap
+      set gap [uplevel #0 $gap_script]
+      set step [expr {max(1.0, $before - $gap)}]
+    }
+  }
+  puts [format "cts: %d delay units ahead of %s, %.1f ps left" $count $name $gap]
+}
+
 set ::elorn_delay_buffers {}
-delay_root u_clocks.u_mux_half.mux {expr {[lane_registers clk_qtr] - [top_registers clk_half]}}
-delay_root u_clocks.u_mux_smp.mux {expr {[lane_registers clk_qtr] - [lane_registers clk_smp]}}
+set ::elorn_delay_cells {}
+set qtr_net [[[$block findInst u_clocks.u_mux_qtr.mux] findITerm Y] getNet]
+# The block control registers go to the lanes' latest clk_qtr registers instead. At the window middle they were the
+# earliest sinks of clk_qtr in the flat view (475.8 ps early at SS against 484.9 in the lanes, 258.7 against 301.4
+# at FF).
+delay_loads block_qtr [tree_roots $qtr_net] {expr {[lane_latest clk_qtr] - [top_registers clk_qtr]}}
+set half_net [[[$block findInst u_clocks.u_mux_half.mux] findITerm Y] getNet]
+delay_loads mux_half [tree_roots $half_net] {expr {[lane_window clk_qtr] - [top_registers clk_half]}}
+if {[lane_window clk_qtr] >= [lane_window clk_smp]} {
+  delay_loads lane_smp [list [dict get $trunk_roots clk_smp_tree]] {expr {[lane_window clk_qtr] - [lane_window clk_smp]}}
+} else {
+  delay_loads lane_qtr [list [dict get $trunk_roots clk_qtr]] {expr {[lane_window clk_smp] - [lane_window clk_qtr]}}
+}
+delay_loads strip [list [[$block findInst strip_trunk] findITerm A]] {expr {[lane_window clk_smp] - [strip_registers]}}
 report_clock_arrivals "after balancing"
 
 # Paths out of the root group
@@ -287,6 +452,7 @@ delete_clock [get_clocks elorn_tclk_probe]
 
 # Repair must leave the balancing delays alone.
 set_dont_touch $::elorn_delay_buffers
+foreach inst [concat $::elorn_delay_cells $::trunk_buffers] { $inst setDoNotTouch 1 }
 
 # For the same reason the flow's repair would chase a hold miss of several hundred ps at the coefficient port that
 # does not exist at either corner alone. That hold check is left out of this session and of the stage SDCs that
