@@ -73,6 +73,17 @@ cal-eco:
 	    || exit 1; \
 	done
 
+# Worst slack per clock of a top stage in one mode at one corner, for example
+# make -f flow/flow.mk cal-slack SLACK_STAGE=5_route SLACK_MODE=shift SLACK_CORNER=fast
+SLACK_STAGE ?= 5_route
+SLACK_MODE ?= func
+SLACK_CORNER ?= slow
+.PHONY: cal-slack
+cal-slack:
+	$(call elorn_orfs,elorn_cal) run RUN_SCRIPT=$(ELORN_ROOT)/flow/scripts/elorn_cal_stage_slack.tcl \
+	  RUN_LOG_NAME_STEM=elorn_slack_$(SLACK_STAGE)_$(SLACK_MODE)_$(SLACK_CORNER) CORNERS=$(SLACK_CORNER) \
+	  ELORN_STAGE=$(SLACK_STAGE) ELORN_MODE=$(SLACK_MODE)
+
 lane-final cal-final: %-final:
 	$(call elorn_fresh,$(elorn_$*))
 	$(call elorn_orfs,$(elorn_$*)) finish

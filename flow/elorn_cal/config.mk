@@ -98,3 +98,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(ELORN_ROOT)/flow/scripts/elorn_cal_grt.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# finish
+export PRE_FINAL_REPORT_TCL = $(ELORN_ROOT)/flow/scripts/elorn_cal_final.tcl
