@@ -56,8 +56,9 @@ early-cal: lane-gpl-views
 	signoff run signoff/elorn_cal.toml --early build/elorn_cal/synth.v -j $(SIGNOFF_CORES) --out build/check/cal-early
 
 # full rebuild and sign-off
-# The top is built on the views of the finished lane. The project's own checks run after both sign-off runs, and
-# every one of them runs even when another fails.
+# The top is built on the views of the finished lane. The top's ECO (cal-eco) is left out, because on the routed
+# database its detailed route starts over on every net and does not finish. The project's own checks run after both
+# sign-off runs, and every one of them runs even when another fails.
 LANE_FINAL := build/elorn_lane/results/asap7/elorn_lane/base/6_final
 CAL_FINAL := build/elorn_cal/results/asap7/elorn_cal/base/6_final
 
@@ -65,7 +66,6 @@ signoff:
 	$(MAKE) lane-final NUM_CORES=$(NUM_CORES)
 	$(MAKE) lane-views ELORN_VIEW_SOURCE=6_final NUM_CORES=$(NUM_CORES)
 	$(MAKE) cal-route NUM_CORES=$(NUM_CORES)
-	$(MAKE) cal-eco NUM_CORES=$(NUM_CORES)
 	$(MAKE) cal-final NUM_CORES=$(NUM_CORES)
 	status=0; \
 	signoff run signoff/elorn_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/elorn_lane || status=1; \

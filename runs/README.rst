@@ -9,7 +9,7 @@ taps and macros. Overflow and DRC counts come from routing.
 ===========  ==========  ===========  =================  ========  ==========  =========  ======  ==========
 Level        Commit      Stage        Setup WNS (clock)  TNS       Hold WNS    Overflow   DRC     Area (um2)
 ===========  ==========  ===========  =================  ========  ==========  =========  ======  ==========
-elorn_lane   8a440a7 *   synthesis    K = 5, 6, 7 counts (``k_count.rst``)                          4,340 (K=5)
+elorn_lane   8a440a7 *   synthesis    ``k_count.rst``    n/a       n/a         n/a        n/a     4,340 (K=5)
 elorn_lane   cc587c5     3_place      +63.6 (clk_smp)    0         -6.1        n/a        n/a     4,215.8
 elorn_lane   783cf75 *   4_cts        +9.8 (clk_smp)     0         +19.7       n/a        n/a     4,581.3
 elorn_lane   783cf75 *   5_route      +1.3 (clk_smp)     0         +19.3       0          0       7,438.8 **
@@ -20,7 +20,13 @@ elorn_lane   006122b +   6_final      +33.4 (clk_smp)    0         +10.3       0
 elorn_lane   006122b +   sign-off     +32.0 (clk_smp)    0         +12.7       0          0       4,568.6
 elorn_lane   f4fa48a     6_final      +33.4 (clk_smp)    0         +10.3       0          0       4,568.6
 elorn_cal    8d65828 +   4_cts        +12.8 (clk_smp)    0         -51.4       n/a        n/a     72,645 ***
-elorn_cal    8d65828 +   5_1_grt      stopped in repair (RSZ-3006)           n/a         3,245      n/a     n/a
+elorn_cal    8d65828 +   5_1_grt      stopped, RSZ-3006  n/a       n/a         3,245      n/a     n/a
+elorn_cal    c48b548     3_place      +201.3 (clk_smp)   0         -77.7       0 (probe)  n/a     72,084.0 ***
+elorn_cal    cf644de +   4_cts        -9.2 (clk_smp)     -16.4     +20.0       n/a        n/a     72,577.8 ***
+elorn_cal    cf644de +   5_1_grt      -36.9 (clk_smp) ^  -73.3     -165.5 ^    0          n/a     72,779.6 ***
+elorn_cal    cf644de +   5_route      +21.7 (clk_smp) ^  0         -100.4 ^    0          0       72,779.6 ***
+elorn_cal    720db13 +   sign-off     met                0         -158.8      0          0       6,368.3
+elorn_cal    60dc673 +   4_cts        +2.4 (clk_smp)     0         +20.0       n/a        n/a     clock tree only
 ===========  ==========  ===========  =================  ========  ==========  =========  ======  ==========
 
 ``*`` lane RTL of that commit with the working tree's flow files of the time (``placement.rst``). ``**`` with fill
@@ -28,24 +34,30 @@ and decap cells. ``***`` top cells with the lanes and SRAMs. ``+`` run from the 
 committed unchanged as that commit (``elorn_lane_route.rst``, ``elorn_cal_route.rst``). The ``f4fa48a`` row is a
 rebuild of the lane from a clean clone, which repeated the routed lane exactly. Setup in ps at SS, hold in ps at FF,
 from the flow's stage reports, the sign-off rows from ``signoff run``. The top's hold figure after the tree is the
-shift mode's, left for the hold ECO; its functional hold was +15.5 ps.
+shift mode's, left for the hold ECO; its functional hold was +15.5 ps. ``^`` one mode and one corner per session with
+the SDC's derates (``make -f flow/flow.mk cal-slack``), hold in shift mode at FF; ``5_route`` extracted. The probe
+overflow of ``3_place`` is a global route of the placed database without repair (``elorn_cal_route.rst``). The top's
+sign-off row is the routed top of ``cf644de`` finished with the hook of ``720db13``; its area is the top's own
+standard cells.
 
 Records
 -------
 
-=========================  ============================================================================
-Record                     What it decided
-=========================  ============================================================================
-``k_count.rst``            K = 5, from the first lane synthesis at K = 5, 6 and 7
-``placement.rst``          the placed figures of both levels and what limits their worst paths
-``assertions.rst``         each multicycle assertion seen to fail on a faulty copy of the RTL
-``mutants.rst``            the mutant draws of both benches and why each survivor stays
-``coverage.rst``           the top bench's new runs that took its coverage over 90%
-``elorn_lane_route.rst``   the routed lane, its clock insertion for the top, and its sign-off
-``elorn_cal_route.rst``    the top's clock tree and its first global routes
-``own_checks.rst``         the project's own checks on the routed lane and the top after its tree
-``signoff.csv``            the sign-off figures that ``record`` compares each run with
-=========================  ============================================================================
+============================  ==============================================================================
+Record                        What it decided
+============================  ==============================================================================
+``k_count.rst``               K = 5, from the first lane synthesis at K = 5, 6 and 7
+``placement.rst``             the placed figures of both levels and what limits their worst paths
+``assertions.rst``            each multicycle assertion seen to fail on a faulty copy of the RTL
+``mutants.rst``               the mutant draws of both benches and why each survivor stays
+``coverage.rst``              the top bench's new runs that took its coverage over 90%
+``elorn_lane_route.rst``      the routed lane, its clock insertion for the top, and its sign-off
+``elorn_cal_route.rst``       the top's clock tree, the 27 um north band, the routed top and its first sign-off
+``elorn_cal_clock_tree.rst``  balanced trunks to the lanes and the strip, measured after the tree only
+``own_checks.rst``            the project's own checks on the routed lane and the routed top
+``signoff.csv``               the sign-off figures that ``record`` compares each run with
+============================  ==============================================================================
 
-``elorn_cal_place.png`` and ``elorn_lane_place.png`` are the placed top and lane, ``elorn_cal_cts.png`` the top after
-its clock tree and ``elorn_lane_final.png`` the routed lane, drawn by ``scripts/layout_picture.sh``.
+``elorn_cal_place.png`` and ``elorn_lane_place.png`` are the placed top (27 um band) and lane, ``elorn_cal_cts.png``
+the top of the first run after its clock tree, and ``elorn_cal_final.png`` and ``elorn_lane_final.png`` the routed top
+and lane, drawn by ``scripts/layout_picture.sh``.

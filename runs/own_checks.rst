@@ -1,11 +1,11 @@
-Own checks on the routed lane and the top after its tree
-========================================================
+Own checks on the routed lane and the routed top
+================================================
 
 The project's own scripts cover what ``signoff`` does not measure. This record gives their last results. The lane
-was the routed lane of ``elorn_lane_route.rst`` (``6_final``, extracted with OpenRCX). The top had no routed database
-yet, so the top figures come from its database after the tree (``4_cts`` of ``elorn_cal_route.rst``) with parasitics
-estimated from placement and clock wires taken as M5. Those top figures show where the tree stands, and they will
-move once the top is routed and extracted.
+was the routed lane of ``elorn_lane_route.rst`` (``6_final``, extracted with OpenRCX). The top was the routed top of
+``elorn_cal_route.rst`` (``6_final`` of the flow files of ``cf644de`` with the finish hook of ``720db13``), extracted
+the same way. The scan and four-state runs read the top's database before the finish hook ran again, which differs
+only in the supply pins of one clock buffer.
 
 Every script was seen to fail on a bad input, as listed at the end.
 
@@ -16,16 +16,17 @@ Results
 Script                              Input                                    Result
 ==================================  =======================================  ============================================
 ``scripts/scan/run.sh``             lane ``6_final``                         PASS, chains of 2,354 and 1,830 flops, 61 s
-``scripts/scan/run.sh``             top ``4_cts`` with lane ``6_final``      PASS, 18 chains, 15 min
+``scripts/scan/run.sh``             top ``6_final`` with lane ``6_final``    PASS, 18 chains, 4,947 tclk cycles, 15 min
 ``scripts/xcheck/run.sh``           RTL of both levels                       PASS
-``scripts/xcheck/run.sh``           top ``4_cts`` with lane ``6_final``      PASS, 828 and 1,015 cycles, 7.5 min
+``scripts/xcheck/run.sh``           top ``6_final`` with lane ``6_final``    PASS, 828 and 1,015 cycles, 5.8 min
 ``scripts/xcheck/run.sh``           lane ``6_final``                         FAIL, bank_data unknown from cycle 72
 ``scripts/timing/path_report.tcl``  lane ``6_final`` with its SPEF           PASS, 87 s
-``scripts/timing/path_report.tcl``  top ``3_place``, planned latencies       PASS, 36 clock pairs, 3 multicycles, 95 s
-``scripts/check_floorplan.tcl``     lane ``6_final``, top ``3_place``        PASS
-``scripts/check_targets.tcl``       lane ``6_final``, top ``3_place``        PASS, 7.8% SLVT in the lane, 7.9% in the block
-``scripts/timing/lane_clocks.tcl``  top ``4_cts`` with lane ``6_final``, SS  FAIL, 28 misses
-``scripts/timing/flat_timing.tcl``  top ``4_cts`` (an earlier tree), both    FAIL in every session
+``scripts/timing/path_report.tcl``  top ``6_final`` with its SPEF            PASS, 36 clock pairs, 3 multicycles, 215 s
+``scripts/check_floorplan.tcl``     lane ``6_final``, top ``6_final``        PASS, top 59.9%, 594.0 x 207.9 um, channels
+                                                                             8.62 to 8.66 um
+``scripts/check_targets.tcl``       lane ``6_final``, top ``6_final``        PASS, 7.4% SLVT in the block, 5.1% in the top
+``scripts/timing/run_flat.sh``      top and lanes ``6_final``, 4 sessions    FAIL, func SS passes, hold misses in the rest
+``scripts/timing/lane_clocks.tcl``  top and lanes ``6_final``, SS and FF     FAIL, 25 misses at SS, 5 at FF
 ==================================  =======================================  ============================================
 
 Scan chains
@@ -34,62 +35,83 @@ Scan chains
 Chains are traced from the netlist itself (SI to the previous flop's output) and then shifted in Icarus with the
 kit's cell models. Every scan flop sits on exactly one chain, 4,184 in each lane and 5,713 in the top. The only
 flops off the chains are the four of the two reset synchronizers, and no chain ends on a synchronizer's first stage.
-Chain 17 of the top starts with the 193 falling-edge tap flops, so it shifts in one cycle fewer than its length.
+Chain 17 of the top starts with the 193 falling-edge tap flops, so it shifts in one cycle fewer than its length::
+
+    SCAN chain 16: traced 4771 flops, 4771 cycles, inverting, pattern out after 4771 cycles, inverted PASS
+    SCAN chain 17: traced 942 flops, 941 cycles, non-inverting, pattern out after 941 cycles, not inverted PASS
+    SCAN PASS
+
+Chain 16 is the sixteen lane chains and the top's own registers between them.
 
 Four-state check
 ----------------
 
-The top's netlist after its tree keeps every control output known after reset, after leaving shift mode and through
-the zero-set burst. The routed lane shows bank_data unknown after reset. Every unknown bit was traced back to
-``partial_sum[74]`` or ``g_bank[2,8,17].accumulate[27]``, whose next state is the same constant for every value of
-their unknown inputs. It is the gate models' pessimism where a register's own output reaches its next-state logic
-twice, and the RTL run passes. It stays in ``signoff/pending``. scan_out is not judged outside shift mode, since it
-shows the last register of a chain there (``doc/interface.rst``).
+The routed top's netlist keeps every control output known after reset, after leaving shift mode and through the
+zero-set burst::
+
+    xcheck elorn_cal netlist: build 52.3 s, reset_shift 828 cycles 146.1 s, init 1015 cycles 150.9 s PASS
+
+The routed lane shows bank_data unknown after reset. Every unknown bit was traced back to ``partial_sum[74]`` or
+``g_bank[2,8,17].accumulate[27]``, whose next state is the same constant for every value of their unknown inputs.
+It is the gate models' pessimism where a register's own output reaches its next-state logic twice, and the RTL run
+passes. It stays in ``signoff/pending``. scan_out is not judged outside shift mode, since it shows the last register
+of a chain there (``doc/interface.rst``).
+
+Flat timing
+-----------
+
+``run_flat.sh`` reads both routed netlists with each lane's SPEF by instance, one corner and one mode per session::
+
+    func/slow clk_smp setup WNS 8.79 TNS 0.00
+    func/slow into a lane    setup slack     8.79 ps  u_taps.sample[90] -> g_lane[0].u_lane/prev_input[6]
+    func/fast inside a lane  hold  slack    -4.17 ps  g_lane[0].u_lane/u_terms.residual_delay[0][3] -> ...
+    shift/fast tclk hold WNS -158.75 TNS -45195.50
+    shift/fast inside a lane  hold  slack   -16.00 ps  g_lane[7].u_lane/handoff_valid -> ...
+
+=============  =========  =========  ============  =========  =========  ==========================
+Session        clk_smp    clk_half   clk_half_out  clk_qtr    pclk       Verdict
+=============  =========  =========  ============  =========  =========  ==========================
+func SS setup  +8.8       +289.4     +131.4        +448.2     +803.7     PASS
+func SS hold   +31.0      +51.5      +176.8        +41.8      +56.2
+func FF setup  +134.9     +568.7     +286.2        +642.4     +1203.3    FAIL, hold -4.2 in lane 0
+func FF hold   -4.2       +9.3       +74.5         +1.8       +18.5
+=============  =========  =========  ============  =========  =========  ==========================
+
+In shift mode every register runs on tclk. At SS setup has +170.3 ps and hold -90.5 ps, and at FF setup +354.7 ps
+and hold -158.8 ps, with -16.0 ps inside lane 7. Both sessions fail.
+
+The functional mode meets setup everywhere, and the worst paths cross into the lanes from the fan-out registers.
+Hold inside a lane is 17 ps worse in the hierarchy than in the lane alone (+13.2 ps alone, -4.2 ps flat at FF).
+The cause is not traced yet. The first suspect is the slew at the lane's clock pins, which the top's tree sets and
+the lane's own run only assumed. The shift-mode misses are the ones that sign-off reports.
 
 Clock insertion and skew at the lane registers
 ----------------------------------------------
 
 ``lane_clocks.tcl`` times the whole hierarchy flat in sta, with the lane's own netlist and SPEF in every instance,
-and measures from the clk_smp pin with 5% early and late derates. On the top after its tree::
+and measures from the clk_smp pin with 5% early and late derates. On the routed top::
 
    lane               clock      sinks early min late mean  late max
-   g_lane[0].u_lane   clk_smp     2354     589.0     726.3     741.2
-   g_lane[0].u_lane   clk_qtr     1830     587.1     717.4     729.8
-   g_lane[2].u_lane   clk_smp     2354     501.2     623.2     637.0
-   g_lane[2].u_lane   clk_qtr     1830     492.9     607.2     619.6
-   clk_smp  sinks  19255  skew  255.4  late  796.8 at u_taps.tap_residual_q[94]$_SDFF_NN0_/CLK
-   clk_qtr  sinks  14648  skew  210.9  late  729.8 at g_lane[0].u_lane/u_banks.held[16][45]$_DFF_P_/CLK
-   g_lane[0].u_lane  clk_smp to clk_qtr  136.4 / 149.7 ps (limit 100), means 9.0 ps apart
+   g_lane[0].u_lane   clk_smp     2354     614.3     743.0     757.9
+   g_lane[5].u_lane   clk_smp     2354     493.1     602.7     616.6
+   g_lane[7].u_lane   clk_qtr     1830     574.4     694.9     707.4
+   clk_smp  sinks  19255  skew  235.5  late  757.9 at g_lane[0].u_lane/next_input[1]$_DFF_P_/CLK
+   clk_qtr  sinks  14648  skew  230.2  late  742.2 at g_lane[0].u_lane/u_banks.held[16][45]$_DFF_P_/CLK
 
-=================================================  ==================  ==========================
-Figure (SS, 5% OCV)                                Limit               After the top's tree
-=================================================  ==================  ==========================
-insertion at lane registers, clk_smp (late max)    600 ps              637 to 741 ps
-insertion at lane registers, clk_qtr (late max)    715 ps              620 to 730 ps
-skew within clk_smp                                100 ps              255 ps
-skew within clk_qtr                                100 ps              211 ps
-clk_smp against clk_qtr at a lane register         100 ps              114 to 150 ps
-mean clk_qtr against mean clk_smp per lane         15 ps (plan)        7.5 to 16.0 ps
-=================================================  ==================  ==========================
+=================================================  ==================  ==================  ========================
+Figure (SS, 5% OCV)                                Limit               Routed top          After the tree of 60dc673
+=================================================  ==================  ==================  ========================
+insertion at lane registers, clk_smp (late max)    600 ps              616.6 to 757.9 ps   598.7 to 600.2 ps
+insertion at lane registers, clk_qtr (late max)    715 ps              610.0 to 742.2 ps   594.2 to 595.5 ps
+skew within clk_smp                                100 ps              235.5 ps            140.8 ps
+skew within clk_qtr                                100 ps              230.2 ps            91.7 ps
+clk_smp against clk_qtr at a lane register         100 ps              89.3 to 165.7 ps    102.2 to 108.3 ps
+=================================================  ==================  ==================  ========================
 
-The means of the two clocks sit within the plan's band in every lane, so the balance is right. What fails is the
-spread and the derate. The outer lanes are 100 ps later than the centre ones, because the trunk from the clock entry
-at the centre of the south edge reaches them over 280 um, and the falling-edge tap registers are later still. The two
-clocks share only the clk_smp pin and its mux, so 5% on each side of about 600 ps of separate tree costs another
-60 ps between them, as design review B2 computed. The next tree must balance the outer lanes to the inner ones,
-bring the taps to their 575 ps, and shorten the trees, so that the derated figures fit. These figures come from
-placement parasitics and derate the whole path, and the flow's own report without derates gave lane register
-means of 627 ps (clk_smp) and 615 ps (clk_qtr).
-
-Flat timing
------------
-
-``run_flat.sh`` ran on an earlier tree of the top (before the clk_smp and clk_half balancing) with the routed lane.
-Every session failed, as the tree then stood: setup -65.7 ps at SS into lane 0 (``u_taps.sample[87]`` to
-``prev_input[3]``), hold -220.7 ps at FF at the coefficient port, and -2.6 ps of hold inside lane 0 at FF
-(``residual_delay[0][3]`` to ``residual_history[7]``), which the lane alone passes with +13.3 ps. That 16 ps
-difference is more than the 4 to 6 ps that flat timing was expected to take off a block, so the lane's hold margin
-needs review once the top is routed. The run has not been repeated on the later tree.
+At FF the routed top misses the skew within clk_smp (180.6 ps) and clk_qtr (175.8 ps) and, in lanes 4, 6 and 7,
+clk_smp against clk_qtr (108.2 to 127.9 ps). The routed top was built with the builder's lane trunk, which drives
+four lanes from one buffer, so lane 0 is 141 ps later than lane 5. The last column comes from
+``elorn_cal_clock_tree.rst``, on placement parasitics after the tree, and is not yet routed.
 
 Bad inputs
 ----------
