@@ -152,8 +152,11 @@ the first clk_smp rising edge after rst_n falls. The tap inputs are ignored
 until the end of the reset. A pulse of any width is caught, even one that
 no clk_smp edge samples low, and gives exactly one restart: clk_half_out has
 no rising edge from the first clk_smp edge after rst_n falls until edge 0.
-Leaving shift mode acts like a pulse on both rst_n and presetn, and edge 0 is
-again the third clk_smp rising edge after scan_mode falls.
+While scan_mode is high, clk_half_out carries tclk and coef_addr and
+coef_data show whatever the chains hold, but coef_valid is low, so the
+neighbour loads no word during test. Leaving shift mode acts like a pulse on
+both rst_n and presetn, and edge 0 is again the third clk_smp rising edge after
+scan_mode falls.
 
 Tap bus
 -------

@@ -612,10 +612,12 @@ reset.
        should write them all again.
    * - scan_mode
      - Both synchronizers are held, so both domains stay in reset during
-       test. Leaving shift mode acts like a pulse on rst_n and presetn
-       together. The divider starts on the third clk_smp rising edge after
-       scan_mode falls, and clk_half and clk_qtr again rise on one clk_smp
-       edge.
+       test. port_open and the port's output registers are on the chains
+       and shift like every other register, so scan_mode itself holds
+       coef_valid low. Leaving shift mode acts like a pulse on rst_n and
+       presetn together. The divider starts on the third clk_smp rising
+       edge after scan_mode falls, and clk_half and clk_qtr again rise on
+       one clk_smp edge.
      - As presetn. The block must be programmed again after test.
 
 The register values after each reset, and the cycle at which each side takes

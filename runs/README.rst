@@ -55,6 +55,7 @@ Record                        What it decided
 ``elorn_cal_route.rst``       the top's clock tree, the 27 um north band, the routed top and its first sign-off
 ``elorn_cal_clock_tree.rst``  balanced trunks to the lanes and the strip, measured after the tree only
 ``own_checks.rst``            the project's own checks on the routed lane and the routed top
+``coef_port_shift.rst``       scan_mode holds coef_valid low, after the routed netlist's shift run failed
 ``signoff.csv``               the sign-off figures that ``record`` compares each run with
 ============================  ==============================================================================
 

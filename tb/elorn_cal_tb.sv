@@ -1394,15 +1394,42 @@ module elorn_cal_tb;
   // leaving shift mode
   task automatic run_shift();
     longint stopped_edge;
+    longint deadline;
+    int high_cycles;
+
+    // power up in shift mode
+    // The registers start as the simulator leaves them, much as a shift leaves the chains, and only scan_mode
+    // can hold coef_valid low then. rst_n and presetn start high so that scan_mode alone holds both
+    // synchronizers. scan_en falls after scan_mode because a divider register that starts high gives its clock
+    // an edge at the mux switch, and that edge must find the lanes' checks off.
+    half_checks_on = 1'b0;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #(0.1);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    @(negedge clk_smp);
+    smp_running = 1'b0;
+    #(2.0);
+    expect_true(coef_valid === 1'b0, $sformatf("coef_valid %b in shift mode after power-up", coef_valid));
+    #(5.0);
+    scan_mode = 1'b0;
+    #(5.0);
+    scan_en = 1'b0;
+    #(5.3);
+    smp_running = 1'b1;
+    half_checks_on = 1'b1;
 
     load_scenario();
     if (!scenario_loaded) return;
     power_on();
     start_scenario(32'd256);
-    wait_bursts(1, 4000, "zero set");
-    smp_cycles(2000 + below(100));
 
-    // shift with clk_smp stopped
+    // shift with clk_smp stopped in the middle of the zero set
+    deadline = smp_edge + 4000;
+    while (!in_burst && smp_edge < deadline) @(posedge clk_smp);
+    expect_true(in_burst, "zero set: no burst within 4000 clk_smp cycles");
+    repeat (1 + below(WORDS - 2)) @(posedge clk_half_out);
     @(negedge clk_smp);
     smp_running = 1'b0;
     half_checks_on = 1'b0;
@@ -1410,12 +1437,19 @@ module elorn_cal_tb;
     #(7.0);
     scan_mode = 1'b1;
     scan_en = 1'b1;
-    #(5.0);
+    reset_epoch++;
+    in_burst = 1'b0;
+    #(1.0);
+    expect_true(coef_valid === 1'b0, "coef_valid stayed high after scan_mode rose in a burst");
+    #(4.0);
     tclk_running = 1'b1;
+    high_cycles = 0;
     repeat (300) begin
       @(negedge tclk);
       scan_in = 18'(next_random());
+      if (coef_valid !== 1'b0) high_cycles++;
     end
+    expect_true(high_cycles == 0, $sformatf("coef_valid was high on %0d of 300 tclk cycles in shift mode", high_cycles));
     @(negedge tclk);
     tclk_running = 1'b0;
     #(15.0);
