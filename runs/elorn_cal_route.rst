@@ -236,6 +236,11 @@ gatesim, final, test=shift         coef_valid follows scan data during shift    
                                                                                                are on the chains
 =================================  ==========================================================  ===================
 
+The pending rows for these misses were written while the run went on. Afterwards ``--only
+lock,design,gatesim,ir,clocks,electrical,levels`` found every one of them OPEN, and ``--only
+lock,design,placement,size,parasitics,slack,power,exceptions,bench,goals,record --record`` found slack OPEN and wrote the
+top's figures to ``runs/signoff.csv`` (setup +55.0 ps, hold -158.8 ps, 6,368.3 um2 of cells, 158.3 mW).
+
 The IR drop sits on the top VSS rail of the south strip. Between x 290 and 360 um that rail has one via stack to the
 M5 straps, and every rail below it has 13::
 

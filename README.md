@@ -28,12 +28,17 @@ The design is **not signed off**.
   equivalence and setup in both modes. The misses are shift-mode hold, the slew of the coefficient port's scan
   enable, one unbuffered scan output, clock slew and tap port skew, VSS drop at the south strip's top rail, and the
   gate-level bench's shift run (`runs/elorn_cal_route.rst`, `signoff/pending`). The ECO stage does not finish yet,
-  so the top went to GDS without it. The pending rows were written during that run; RECHECK_RESULT
+  so the top went to GDS without it. The pending rows were written during that run.
+  Two `--only` runs on the same database afterwards found each of the failed checks OPEN with those rows, and the
+  second (`--record`) wrote the top's figures to `runs/signoff.csv`, which the record check lacked.
 - HEAD carries newer clock tree hooks (`60dc673`), measured after the tree only (`runs/elorn_cal_clock_tree.rst`).
   They bring clk_smp insertion at every lane register to 598.7 to 600.2 ps and clk_qtr skew to 91.7 ps, and the top
   has not been routed with them yet.
-- Bench, coverage and mutant figures come from the CI line of `make test` on a clean clone of `cf644de` with an empty
-  HOME (35 minutes 51 seconds).
+- HEAD's RTL holds coef_valid low in shift mode (`d063011`), after the routed netlist failed the bench's shift
+  run. The routed top predates that change.
+- Bench, coverage and mutant figures come from the CI line of `make test` on a clean clone of `720db13` with the RTL,
+  bench and documents of `d063011` and an empty HOME (36 minutes 46 seconds). The same check passed on `720db13`
+  alone and on `cf644de`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -130,7 +135,10 @@ The next top rebuild takes these in together, from the clock tree on:
 - VSS drops 6.83% at the top rail of the south strip, which the lanes' macro grid halo leaves with almost no vias to
   the straps.
 - The top bench's shift run fails on the routed netlist: coef_valid follows scan data during shift, because valid_q
-  and port_open are on the chains. The RTL must hold coef_valid low while scan_mode is high.
+  and port_open are on the chains. The RTL of `d063011` holds coef_valid low while scan_mode is high, and the shift
+  run now checks that on RTL (`runs/coef_port_shift.rst`), but no routed top has been built from it yet. Switching
+  the clock muxes back at the fall of scan_mode can give clk_half_out one stray edge when a divider register holds
+  1, which is not fixed.
 - The routed lane netlist's four-state run shows bank_data unknown from simulation pessimism (`signoff/pending`).
 - The locked lane limits name a clock `clk_qtr_*` that only a divider creates; the lane has none, so `sdc` fails on an
   unmatched name (`signoff/pending`).
