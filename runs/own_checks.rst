@@ -105,7 +105,7 @@ insertion at lane registers, clk_smp (late max)    600 ps              616.6 to 
 insertion at lane registers, clk_qtr (late max)    715 ps              610.0 to 742.2 ps   594.2 to 595.5 ps
 skew within clk_smp                                100 ps              235.5 ps            140.8 ps
 skew within clk_qtr                                100 ps              230.2 ps            91.7 ps
-clk_smp against clk_qtr at a lane register         100 ps              89.3 to 165.7 ps    102.2 to 108.3 ps
+clk_smp against clk_qtr at a lane register         100 ps              123.0 to 165.7 ps   102.2 to 108.3 ps
 =================================================  ==================  ==================  ========================
 
 At FF the routed top misses the skew within clk_smp (180.6 ps) and clk_qtr (175.8 ps) and, in lanes 4, 6 and 7,

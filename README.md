@@ -49,7 +49,7 @@ The design is **not signed off**.
 | Tap bus, coefficient port, APB | 450/40 ps, 0.9 ns/80 ps, 4 ns | port budgets met in sign-off; flat clk_half_out +131.4 / +74.5 ps | top sign-off `clocks`, `run_flat.sh` | met |
 | Port skew at the tap registers | 50 ps | 74.1 ps at SS (62 of 193 registers over) | top sign-off `clocks` | missed |
 | Skew within a domain | 100 ps | lane 48.0 ps; top with the routed lanes, flat: 235.5 ps in clk_smp, 230.2 ps in clk_qtr at SS (after the tree with the hooks of `60dc673`: 140.8 and 91.7 ps) | lane sign-off, `run_flat.sh` | lane met, top missed |
-| Skew between clk_smp and the divided clocks at lane registers | 100 ps | routed top, flat with 5% OCV: 89.3 to 165.7 ps at SS (after the tree with `60dc673`: 102.2 to 108.3 ps) | `run_flat.sh` | missed |
+| Skew between clk_smp and the divided clocks at lane registers | 100 ps | routed top, flat with 5% OCV: 123.0 to 165.7 ps at SS, the larger direction in each lane (after the tree with `60dc673`: 102.2 to 108.3 ps) | `run_flat.sh` | missed |
 | Insertion at lane registers | 600 ps clk_smp, 715 ps divided | routed top, flat with 5% OCV (late max): 616.6 to 757.9 ps clk_smp, 610.0 to 742.2 ps clk_qtr (after the tree with `60dc673`: 598.7 to 600.2 and 594.2 to 595.5 ps) | `run_flat.sh` | missed |
 | SLVT share | at most 28% of cells | lane 7.8%, top 5.1% of its own cells (routed) | `scripts/check_targets.tcl` | met |
 | Lane utilization, short side south | 58% | 57.8% at the floorplan, 61.6% routed, core 60.48 x 123.66 um, die 7,745.5 um2 | `scripts/check_floorplan.tcl` | met |
@@ -72,12 +72,12 @@ The design is **not signed off**.
 
 | Script | Checks | Last result |
 |---|---|---|
-| `scripts/scan/run.sh` | traces every chain in the netlist and shifts a pattern through it | lane routed PASS, top after the tree PASS |
-| `scripts/xcheck/run.sh` | four-state simulation in Icarus, no unknown control output after reset and after shift | RTL PASS both, top netlist after the tree PASS, lane routed FAIL (pessimism, `signoff/pending`) |
-| `scripts/timing/run_flat.sh` | flat timing in sta with both netlists and each lane's SPEF, both modes, SS and FF; clock insertion and skew at lane registers (`lane_clocks.tcl`) | FAIL on the top after its tree (`signoff/pending`); not yet run on a routed top |
-| `scripts/timing/path_report.tcl` | every path group between clk_smp, clk_half and clk_qtr with launch and capture edges, each multicycle with its reason and proof, no false path between them | lane routed PASS, top placed PASS |
-| `scripts/check_floorplan.tcl` | utilization, outline, pin sides and order, channels, macro orientation, chains, layers in the settings | lane routed PASS, top placed PASS |
-| `scripts/check_targets.tcl` | SLVT share of the block | PASS |
+| `scripts/scan/run.sh` | traces every chain in the netlist and shifts a pattern through it | lane routed PASS, top routed PASS (18 chains) |
+| `scripts/xcheck/run.sh` | four-state simulation in Icarus, no unknown control output after reset and after shift | RTL PASS both, top routed PASS, lane routed FAIL (pessimism, `signoff/pending`) |
+| `scripts/timing/run_flat.sh` | flat timing in sta with both netlists and each lane's SPEF, both modes, SS and FF; clock insertion and skew at lane registers (`lane_clocks.tcl`) | routed top FAIL: func at SS passes, hold misses in shift and by 4.2 ps inside lane 0 at FF, clock targets missed (`signoff/pending`) |
+| `scripts/timing/path_report.tcl` | every path group between clk_smp, clk_half and clk_qtr with launch and capture edges, each multicycle with its reason and proof, no false path between them | lane routed PASS, top routed PASS |
+| `scripts/check_floorplan.tcl` | utilization, outline, pin sides and order, channels, macro orientation, chains, layers in the settings | lane routed PASS, top routed PASS |
+| `scripts/check_targets.tcl` | SLVT share of the block | PASS on both routed levels (7.4% of the block) |
 
 ## Layout of the repository
 
