@@ -24,7 +24,9 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # lanes: their M6 supply pins take the M7 straps that pass over them
-define_pdn_grid -name lanes -voltage_domains CORE -macro -cells elorn_lane -halo {1.08 1.08 1.08 1.08}
+# The south halo is half the others. The strip's top row ends 1.08 um below the lanes, and a full halo kept the core
+# grid's M5 straps and vias off that row's VSS rail, which then dropped 6.8% under lane 4 on one via stack.
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells elorn_lane -halo {1.08 0.54 1.08 1.08}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Memories: M5 straps on their M4 pins and M6 straps above, because M7 runs the same way as M5 and could not land.
