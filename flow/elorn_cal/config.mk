@@ -80,7 +80,8 @@ export ELORN_SCAN_CHAINS = {scan_in[16] scan_out[16] {u_clocks.u_mux_half.mux:H}
                            {scan_in[17] scan_out[17] {u_clocks.u_mux_smp.mux:L u_clocks.u_mux_pclk.mux:H u_clocks.u_mux_smp.mux:H u_clocks.u_mux_qtr.mux:H}}
 export ELORN_SCAN_NOT_LAST = *u_sync_*.first*
 export POST_GLOBAL_PLACE_TCL = $(ELORN_ROOT)/flow/scripts/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(ELORN_ROOT)/flow/scripts/scan_enable.tcl
+export ELORN_SCAN_OUTPUT_BUFFER = BUFx4_ASAP7_75t_R
+export PRE_RESIZE_TCL = $(ELORN_ROOT)/flow/scripts/elorn_cal_resize.tcl
 
 # clock tree and repair
 export LAYER_PARASITICS_FILE = $(ELORN_ROOT)/flow/scripts/elorn_cal_rc.tcl

@@ -114,19 +114,6 @@ foreach inst $pclk_mux {
   $inst setLocation [expr {max($pin_x, [$core xMin])}] [expr {[$core yMax] - 2 * $row_height}]
 }
 
-# Coefficient port
-# The placer left the coefficient output registers in the south strip under lane 6, so their 71 inputs from the
-# solver crossed the lane, where only M7 is free, and global routing overflowed along it. They go into the east
-# margin beside lane 7, whose channel is open on every layer, and the wires come down there as planned.
-set margin_left [expr {[$core xMax] - 28 * $dbu}]
-set index 0
-foreach inst [$block getInsts] {
-  if {![string match u_coef_port.* [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} { continue }
-  $inst setLocation [expr {$margin_left + ($index % 12) * 2 * $dbu}] [expr {[$core yMin] + ($index / 12) * $row_height}]
-  incr index
-}
-puts "cts: $index coefficient port cells moved to the east margin"
-
 # The divided clocks pass one register, one gate and one mux more than clk_smp, and that lead is paid on both
 # trees at the lane registers, so those cells are the fastest of their kind.
 set db [ord::get_db]

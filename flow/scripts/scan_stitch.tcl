@@ -58,6 +58,25 @@ proc take_output {block bterm net} {
   odb::dbNet_destroy $old
 }
 
+# The chains are stitched after the flow has buffered the ports, so a chain's own output gets its buffer here.
+proc output_buffer {block bterm master_name} {
+  set net [$bterm getNet]
+  set master [[ord::get_db] findMaster $master_name]
+  set name "[string map {[ _ ] {}} [$bterm getName]]_output"
+  set inst [odb::dbInst_create $block $master $name]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $bterm disconnect
+  [$inst findITerm A] connect $net
+  set output [odb::dbNet_create $block $name]
+  [$inst findITerm Y] connect $output
+  $bterm connect $output
+}
+
 # scan flops by clock group
 set groups {}
 foreach inst [$block getInsts] {
@@ -112,6 +131,9 @@ foreach chain $::env(ELORN_SCAN_CHAINS) {
     set previous [[$inst findITerm QN] getNet]
   }
   take_output $block [scan_port $block $scan_out] $previous
+  if {[info exists ::env(ELORN_SCAN_OUTPUT_BUFFER)]} {
+    output_buffer $block [scan_port $block $scan_out] $::env(ELORN_SCAN_OUTPUT_BUFFER)
+  }
   puts "scan: $scan_in -> $scan_out, [llength $flops] flops in $members"
 }
 
