@@ -51,6 +51,17 @@ lane-cts cal-cts: %-cts:
 	$(call elorn_orfs,$(elorn_$*)) cts
 	$(call elorn_report,$(elorn_$*),4_cts)
 
+# The top's shift-mode hold repair follows the tree in a session of its own, and every later top stage starts from it.
+# It runs again whenever the flow rebuilds the tree.
+ELORN_SHIFT_HOLD_DONE = $(call elorn_results,elorn_cal)/4_2_shift_hold.done
+.PHONY: cal-shift-hold
+cal-shift-hold: cal-cts
+	if [ ! -e $(ELORN_SHIFT_HOLD_DONE) ] || [ $(call elorn_results,elorn_cal)/4_1_cts.odb -nt $(ELORN_SHIFT_HOLD_DONE) ]; then \
+	  $(call elorn_orfs,elorn_cal) run RUN_SCRIPT=$(ELORN_ROOT)/flow/scripts/elorn_cal_shift_hold.tcl \
+	    RUN_LOG_NAME_STEM=4_2_shift_hold && touch $(ELORN_SHIFT_HOLD_DONE); \
+	fi
+cal-grt cal-route cal-final: cal-shift-hold
+
 # Global route alone, to judge congestion and timing before the long detailed route
 lane-grt cal-grt: %-grt:
 	$(call elorn_fresh,$(elorn_$*))
