@@ -17,9 +17,10 @@ elorn_orfs = $(MAKE) -C $(ELORN_ROOT) -f $(FLOW_HOME)/Makefile \
 
 elorn_results = $(ELORN_ROOT)/build/$(1)/results/asap7/$(1)/base
 
-# ORFS does not know that synthesis reads flow/cells, so a newer cell map clears the level's results first.
-elorn_fresh = if [ -n "$$(find $(ELORN_ROOT)/flow/cells -newer $(call elorn_results,$(1))/1_2_yosys.v 2>/dev/null)" ]; then \
-  rm -rf $(call elorn_results,$(1)); fi
+# ORFS redoes a stage by file dates. These make it follow content: a stage whose project inputs changed loses its
+# results and every later stage's, and unchanged inputs get a date in the past (flow/scripts/stage_inputs.tcl).
+elorn_fresh = tclsh $(ELORN_ROOT)/flow/scripts/stage_inputs.tcl check $(ELORN_ROOT) $(1)
+elorn_record = tclsh $(ELORN_ROOT)/flow/scripts/stage_inputs.tcl record $(ELORN_ROOT) $(1)
 
 # Stage report at the slow corner: cells, area, utilization, threshold voltages and slack per clock.
 elorn_report = $(call elorn_orfs,$(1)) run RUN_SCRIPT=$(ELORN_ROOT)/flow/scripts/report_stage.tcl \
@@ -31,17 +32,20 @@ elorn_report = $(call elorn_orfs,$(1)) run RUN_SCRIPT=$(ELORN_ROOT)/flow/scripts
 lane-synth cal-synth: %-synth:
 	$(call elorn_fresh,$(elorn_$*))
 	$(call elorn_orfs,$(elorn_$*)) synth
+	$(call elorn_record,$(elorn_$*))
 	cp $(call elorn_results,$(elorn_$*))/1_2_yosys.v $(ELORN_ROOT)/build/$(elorn_$*)/synth.v
 	$(call elorn_report,$(elorn_$*),1_synth)
 
 lane-floorplan cal-floorplan: %-floorplan:
 	$(call elorn_fresh,$(elorn_$*))
 	$(call elorn_orfs,$(elorn_$*)) floorplan
+	$(call elorn_record,$(elorn_$*))
 	$(call elorn_report,$(elorn_$*),2_floorplan)
 
 lane-place cal-place: %-place:
 	$(call elorn_fresh,$(elorn_$*))
 	$(call elorn_orfs,$(elorn_$*)) place
+	$(call elorn_record,$(elorn_$*))
 	cp $(call elorn_results,$(elorn_$*))/1_2_yosys.v $(ELORN_ROOT)/build/$(elorn_$*)/synth.v
 	cp $(call elorn_results,$(elorn_$*))/3_place.odb $(ELORN_ROOT)/build/$(elorn_$*)/placed.odb
 	$(call elorn_report,$(elorn_$*),3_place)
@@ -49,6 +53,7 @@ lane-place cal-place: %-place:
 lane-cts cal-cts: %-cts:
 	$(call elorn_fresh,$(elorn_$*))
 	$(call elorn_orfs,$(elorn_$*)) cts
+	$(call elorn_record,$(elorn_$*))
 	$(call elorn_report,$(elorn_$*),4_cts)
 
 # The top's shift-mode hold repair follows the tree in a session of its own, and every later top stage starts from it.
@@ -60,17 +65,20 @@ cal-shift-hold: cal-cts
 	  $(call elorn_orfs,elorn_cal) run RUN_SCRIPT=$(ELORN_ROOT)/flow/scripts/elorn_cal_shift_hold.tcl \
 	    RUN_LOG_NAME_STEM=4_2_shift_hold && touch $(ELORN_SHIFT_HOLD_DONE); \
 	fi
+	$(call elorn_record,elorn_cal)
 cal-grt cal-route cal-final: cal-shift-hold
 
 # Global route alone, to judge congestion and timing before the long detailed route
 lane-grt cal-grt: %-grt:
 	$(call elorn_fresh,$(elorn_$*))
 	$(call elorn_orfs,$(elorn_$*)) $(call elorn_results,$(elorn_$*))/5_1_grt.odb
+	$(call elorn_record,$(elorn_$*))
 	$(call elorn_report,$(elorn_$*),5_1_grt)
 
 lane-route cal-route: %-route:
 	$(call elorn_fresh,$(elorn_$*))
 	$(call elorn_orfs,$(elorn_$*)) route
+	$(call elorn_record,$(elorn_$*))
 	$(call elorn_report,$(elorn_$*),5_route)
 
 # ECO on the routed top, written back to 5_route before the finish: setup at the slow corner first, then hold at both
@@ -98,6 +106,7 @@ cal-slack:
 lane-final cal-final: %-final:
 	$(call elorn_fresh,$(elorn_$*))
 	$(call elorn_orfs,$(elorn_$*)) finish
+	$(call elorn_record,$(elorn_$*))
 	cp $(call elorn_results,$(elorn_$*))/1_2_yosys.v $(ELORN_ROOT)/build/$(elorn_$*)/synth.v
 	cp $(call elorn_results,$(elorn_$*))/6_final.odb $(ELORN_ROOT)/build/$(elorn_$*)/final.odb
 	cp $(call elorn_results,$(elorn_$*))/6_final.gds $(ELORN_ROOT)/build/$(elorn_$*)/final.gds
@@ -115,6 +124,7 @@ elorn_cal = elorn_cal
 lane-gpl-check cal-gpl-check: %-gpl-check:
 	$(call elorn_fresh,$(elorn_$*))
 	$(call elorn_orfs,$(elorn_$*)) $(call elorn_results,$(elorn_$*))/3_3_place_gp.odb
+	$(call elorn_record,$(elorn_$*))
 	for mode in func shift; do \
 	  $(call elorn_orfs,$(elorn_$*)) run RUN_SCRIPT=$(ELORN_ROOT)/flow/scripts/gpl_check.tcl \
 	    RUN_LOG_NAME_STEM=elorn_gpl_check_$$mode ELORN_CHECK_SDC=$(ELORN_ROOT)/constraints/$(elorn_$*)_$$mode.sdc || exit 1; \

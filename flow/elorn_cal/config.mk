@@ -91,6 +91,9 @@ export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t
 export PRE_CTS_TCL = $(ELORN_ROOT)/flow/scripts/elorn_cal_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ELORN_ROOT)/flow/scripts/elorn_cal_post_cts.tcl
+# Script of the shift-mode hold step after the tree (cal-shift-hold in flow/flow.mk), named here so that a change
+# to it redoes the tree stage
+export ELORN_SHIFT_HOLD_TCL = $(ELORN_ROOT)/flow/scripts/elorn_cal_shift_hold.tcl
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
