@@ -750,7 +750,10 @@ Lanes use M1 and M2 rails with M5 and M6 straps, and their supply pins are on
 M6. The top adds M7 straps, which join the lane pins and the macro grids. M5
 and M7 both run vertically in ASAP7, so M7 cannot land on M5 straps. Each SRAM
 grid therefore has M5 straps on the macro's M4 pins and M6 straps above them
-for M7 to land on.
+for M7 to land on. The core grid keeps 1.08 um from the lanes, except on
+their south side, where it keeps 0.54 um. The south strip's top row ends
+1.08 um below the lanes, and with the full distance its VSS rail lost all but
+one of its via stacks to the straps under each lane.
 
 The 3% static IR-drop limit per rail is shared between the levels, because a
 lane's drop adds to the top's drop at the lane's supply pins. A lane is
