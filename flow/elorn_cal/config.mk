@@ -82,6 +82,9 @@ export ELORN_SCAN_NOT_LAST = *u_sync_*.first*
 export POST_GLOBAL_PLACE_TCL = $(ELORN_ROOT)/flow/scripts/scan_stitch.tcl
 export ELORN_SCAN_OUTPUT_BUFFER = BUFx4_ASAP7_75t_R
 export PRE_RESIZE_TCL = $(ELORN_ROOT)/flow/scripts/elorn_cal_resize.tcl
+# Repair aims 30% under the slew limits, because the routed wires of the long nets through the channels came out
+# slower than their estimates (0.54 ns at SS against the limit of 0.32 ns).
+export SLEW_MARGIN = 30
 
 # clock tree and repair
 export LAYER_PARASITICS_FILE = $(ELORN_ROOT)/flow/scripts/elorn_cal_rc.tcl

@@ -18,3 +18,9 @@ foreach inst [$block getInsts] {
 puts "place: $index coefficient port cells moved to the east margin"
 
 source $::env(ELORN_ROOT)/flow/scripts/scan_enable.tcl
+
+# scan_mode selects every clock mux and holds the reset synchronizers, and both modes hold it by case analysis like
+# scan_en, so it gets the same treatment. Left alone, its net from the north edge reached the mux selects at the
+# south strip with 0.83 ns of slew at SS.
+unset_case_analysis [get_ports scan_mode]
+insert_buffer -net scan_mode -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_mode_input -net_name scan_mode_buffered

@@ -72,7 +72,7 @@ proc output_buffer {block bterm master_name} {
   $inst setPlacementStatus PLACED
   $bterm disconnect
   [$inst findITerm A] connect $net
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   [$inst findITerm Y] connect $output
   $bterm connect $output
 }
