@@ -68,6 +68,18 @@ cal-shift-hold: cal-cts
 	$(call elorn_record,elorn_cal)
 cal-grt cal-route cal-final: cal-shift-hold
 
+# The top's shift-mode hold repair on the global route, in a session of its own after the flow's global route; it
+# writes 5_1_grt.odb back, and detailed routing starts from it.
+ELORN_GRT_HOLD_DONE = $(call elorn_results,elorn_cal)/5_1_1_grt_hold.done
+.PHONY: cal-grt-hold
+cal-grt-hold: cal-grt
+	if [ ! -e $(ELORN_GRT_HOLD_DONE) ] || [ $(call elorn_results,elorn_cal)/5_1_grt.odb -nt $(ELORN_GRT_HOLD_DONE) ]; then \
+	  $(call elorn_orfs,elorn_cal) run RUN_SCRIPT=$(ELORN_ROOT)/flow/scripts/elorn_cal_grt_hold.tcl \
+	    RUN_LOG_NAME_STEM=5_1_1_grt_hold && touch $(ELORN_GRT_HOLD_DONE); \
+	fi
+	$(call elorn_record,elorn_cal)
+cal-route cal-final: cal-grt-hold
+
 # Global route alone, to judge congestion and timing before the long detailed route
 lane-grt cal-grt: %-grt:
 	$(call elorn_fresh,$(elorn_$*))

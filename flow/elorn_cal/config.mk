@@ -104,6 +104,12 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(ELORN_ROOT)/flow/scripts/elorn_cal_grt.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Hold margins at global route, above the gap between the global-route estimate and the routed top of the first
+# rebuild (31.4 ps functional at FF, 34.5 ps in shift mode). The shift-mode repair runs after the flow's global
+# route in a session of its own (cal-grt-hold in flow/flow.mk).
+export ELORN_GRT_HOLD_MARGIN = 45
+export ELORN_GRT_SHIFT_HOLD_MARGIN = 50
+export ELORN_GRT_HOLD_TCL = $(ELORN_ROOT)/flow/scripts/elorn_cal_grt_hold.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 
 # finish

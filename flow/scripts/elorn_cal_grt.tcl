@@ -22,3 +22,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "grt: dont_touch taken off $released delay cells"
+
+# Functional hold at global route gets a margin of its own. On the first rebuild the flow's repair here left the
+# reset synchronizer's paths into the start counter at +20 ps at FF (margin 20), and the routed top missed them by
+# 11.4 ps, so the global-route estimate ran 31.4 ps short there.
+set ::env(HOLD_SLACK_MARGIN) $::env(ELORN_GRT_HOLD_MARGIN)
+puts "grt: hold margin $::env(HOLD_SLACK_MARGIN) ps"

@@ -161,12 +161,25 @@ foreach x $leaf_x {
   set index [llength $leaf_nets]
   lappend leaf_nets [clock_buffer strip_leaf_$index [lindex $nets [expr {$index / 2}]] $x $leaf_y]
 }
+# A register far north of the strip gets a leaf buffer of its own beside it, fed from the trunk net of its
+# nearest leaf. On the first rebuild u_clocks.port_open sat 141 um north of the strip on a strip leaf and arrived
+# 83.2 ps after the mean of the tap registers (port skew limit 50 ps), all of it on the leaf's long branch.
 set leaf_count {}
+set far_count 0
 foreach pin $strip_pins {
   lassign $pin x iterm
   set best 0
   foreach candidate $leaf_x {
     if {abs($candidate - $x) < abs([lindex $leaf_x $best] - $x)} { set best [lsearch -exact $leaf_x $candidate] }
+  }
+  lassign [$iterm getAvgXY] ok pin_dbu_x pin_dbu_y
+  set pin_y [expr {double($pin_dbu_y) / $dbu}]
+  if {abs($pin_y - $leaf_y) > 30.0} {
+    set far_net [clock_buffer strip_far_$far_count [lindex $nets [expr {$best / 2}]] $x $pin_y]
+    $iterm connect $far_net
+    puts [format "cts: %s at y %.1f um on its own leaf buffer strip_far_%d" [$iterm getName] $pin_y $far_count]
+    incr far_count
+    continue
   }
   $iterm connect [lindex $leaf_nets $best]
   dict incr leaf_count $best

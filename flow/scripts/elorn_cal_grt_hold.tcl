@@ -1,0 +1,50 @@
+# Shift-mode hold repair on the global route, in a session of its own, before detailed routing
+
+# The shift-mode step after the tree (elorn_cal_shift_hold.tcl) repairs on placement parasitics. On the first
+# rebuild it left every endpoint above zero there (+11.6 ps at FF), and the routed top then missed by 84.1 ps at
+# 643 endpoints. Asked on the global-routed database, the same check read -26.9 ps with parasitics estimated from
+# the database alone and -49.6 ps after a global route in the session, so the estimate that sees the routes is the
+# only one close enough, and it was still 34.5 ps short of the routed figure. This step therefore routes the
+# database again in the session, repairs shift-mode hold at both corners with a margin above that gap
+# (ELORN_GRT_SHIFT_HOLD_MARGIN), routes the changed nets and writes the global-routed database back.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_1_grt.odb
+set ::clock_tree_built 1
+read_sdc $::env(ELORN_ROOT)/constraints/elorn_cal_shift.sdc
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+
+# As at the tree: the coefficient port's hold is judged in the functional mode.
+set_false_path -hold -to [get_ports {coef_valid coef_addr* coef_data*}]
+
+set route_args [concat $::env(GLOBAL_ROUTE_ARGS)]
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_shift_hold.rpt {*}$route_args
+estimate_parasitics -global_routing
+
+proc grt_hold_summary {label} {
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 1]
+    set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    set count [llength [find_timing_paths -path_delay min -scenes $corner -slack_max 0 -group_path_count 100000]]
+    puts "shift hold at global route $label: $corner worst $worst ps, $count endpoints below zero"
+  }
+}
+
+grt_hold_summary before
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ELORN_GRT_SHIFT_HOLD_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_shift_hold.rpt
+estimate_parasitics -global_routing
+grt_hold_summary after
+
+# global_route stops with an error on overflow, so reaching this line means none.
+write_guides $::env(RESULTS_DIR)/route.guide
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
