@@ -161,11 +161,14 @@ foreach x $leaf_x {
   set index [llength $leaf_nets]
   lappend leaf_nets [clock_buffer strip_leaf_$index [lindex $nets [expr {$index / 2}]] $x $leaf_y]
 }
-# A register far north of the strip gets a leaf buffer of its own beside it, fed from the trunk net of its
-# nearest leaf. On the first rebuild u_clocks.port_open sat 141 um north of the strip on a strip leaf and arrived
-# 83.2 ps after the mean of the tap registers (port skew limit 50 ps), all of it on the leaf's long branch.
+# Registers far north of the strip get leaf buffers of their own beside them, one for each group within 20 um,
+# fed from the trunk net of their nearest leaf. On the first rebuild the clock block's start-up registers
+# (u_clocks.u_sync_rst.first, start_count, slow_n, port_open, func_alive) sat about 140 um north of the strip on
+# strip leaves: port_open arrived 83.2 ps after the mean of the tap registers (port skew limit 50 ps),
+# u_sync_rst.first was the latest clk_smp register (641.0 ps, 293.1 ps of clock slew at TT), and the reset
+# synchronizer's paths into start_count missed hold at FF.
 set leaf_count {}
-set far_count 0
+set far_buffers {}
 foreach pin $strip_pins {
   lassign $pin x iterm
   set best 0
@@ -175,10 +178,17 @@ foreach pin $strip_pins {
   lassign [$iterm getAvgXY] ok pin_dbu_x pin_dbu_y
   set pin_y [expr {double($pin_dbu_y) / $dbu}]
   if {abs($pin_y - $leaf_y) > 30.0} {
-    set far_net [clock_buffer strip_far_$far_count [lindex $nets [expr {$best / 2}]] $x $pin_y]
+    set far_net ""
+    foreach {far_x far_y net} $far_buffers {
+      if {abs($far_x - $x) + abs($far_y - $pin_y) <= 20.0} { set far_net $net }
+    }
+    if {$far_net eq ""} {
+      set far_index [expr {[llength $far_buffers] / 3}]
+      set far_net [clock_buffer strip_far_$far_index [lindex $nets [expr {$best / 2}]] $x $pin_y]
+      lappend far_buffers $x $pin_y $far_net
+    }
     $iterm connect $far_net
-    puts [format "cts: %s at y %.1f um on its own leaf buffer strip_far_%d" [$iterm getName] $pin_y $far_count]
-    incr far_count
+    puts [format "cts: %s at y %.1f um on the far leaf %s" [$iterm getName] $pin_y [$far_net getName]]
     continue
   }
   $iterm connect [lindex $leaf_nets $best]
