@@ -104,11 +104,14 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(ELORN_ROOT)/flow/scripts/elorn_cal_grt.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# Hold margins at global route, above the gap between the global-route estimate and the routed top of the first
-# rebuild (31.4 ps functional at FF, 34.5 ps in shift mode). The shift-mode repair runs after the flow's global
-# route in a session of its own (cal-grt-hold in flow/flow.mk).
-export ELORN_GRT_HOLD_MARGIN = 45
-export ELORN_GRT_SHIFT_HOLD_MARGIN = 50
+# Hold margins at global route. On the first rebuild the routed top missed functional hold by 11.4 ps at 8
+# endpoints that had +20 ps here, and shift-mode hold by 34.5 ps more than a global route in the session showed.
+# A margin of 45 ps in the functional mode put 6,408 endpoints under repair here, and 35 ps in shift mode 4,848
+# (each at about 100 endpoints a minute), so the margins stay modest, and the misses that remain are left to the
+# ECO. The shift-mode repair runs after the flow's global route in a session of its own (cal-grt-hold in
+# flow/flow.mk).
+export ELORN_GRT_HOLD_MARGIN = 25
+export ELORN_GRT_SHIFT_HOLD_MARGIN = 10
 export ELORN_GRT_HOLD_TCL = $(ELORN_ROOT)/flow/scripts/elorn_cal_grt_hold.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 
