@@ -27,6 +27,18 @@ elorn_cal    cf644de +   5_1_grt      -36.9 (clk_smp) ^  -73.3     -165.5 ^    0
 elorn_cal    cf644de +   5_route      +21.7 (clk_smp) ^  0         -100.4 ^    0          0       72,779.6 ***
 elorn_cal    720db13 +   sign-off     met                0         -158.8      0          0       6,368.3
 elorn_cal    60dc673 +   4_cts        +2.4 (clk_smp)     0         +20.0       n/a        n/a     clock tree only
+elorn_cal    7169649     3_place      +152.1 (clk_smp)   0         -77.7       n/a        n/a     72,285.9 ***
+elorn_cal    7169649     4_cts        -6.9 (clk_smp)     -10.6     +20.0 ~     n/a        n/a     72,759.4 ***
+elorn_cal    7169649     5_1_grt      +20.3 (clk_smp)    0         +7.5        0          n/a     72,819.2 ***
+elorn_cal    7169649     5_route      +78.0 (clk_smp) ^  0         -41.4 ^     0          0       72,819.2 ***
+elorn_cal    fcb1b2d     sign-off     met                0         -84.1       0          0       n/a ~~
+elorn_lane   d383c28     6_final      +33.4 (clk_smp)    0         +10.3       0          0       4,568.6
+elorn_lane   d383c28     sign-off     +32.0 (clk_smp)    0         +12.7       0          0       4,568.6
+elorn_cal    4522ad6     3_place      +222.2 (clk_smp)   0         -77.6       n/a        n/a     72,329.4 ***
+elorn_cal    4522ad6     4_cts        +11.3 (clk_smp)    0         +20.0       n/a        n/a     72,755.6 ***
+elorn_cal    4522ad6     5_1_grt      +4.6 (clk_smp) ^^  0         +23.4       0          n/a     73,077.1 ***
+elorn_cal    4522ad6     5_route      +4.1 (clk_smp) ^^  0         +12.8       0          0       73,118.3 ***
+elorn_cal    4522ad6     sign-off     met                0         -7.2        0          0       6,706.9
 ===========  ==========  ===========  =================  ========  ==========  =========  ======  ==========
 
 ``*`` lane RTL of that commit with the working tree's flow files of the time (``placement.rst``). ``**`` with fill
@@ -38,7 +50,15 @@ shift mode's, left for the hold ECO; its functional hold was +15.5 ps. ``^`` one
 the SDC's derates (``make -f flow/flow.mk cal-slack``), hold in shift mode at FF; ``5_route`` extracted. The probe
 overflow of ``3_place`` is a global route of the placed database without repair (``elorn_cal_route.rst``). The top's
 sign-off row is the routed top of ``cf644de`` finished with the hook of ``720db13``; its area is the top's own
-standard cells.
+standard cells. The ``7169649`` rows are the rebuild of ``elorn_cal_rebuild.rst`` from synthesis, and its sign-off
+row is that database finished again with the hook of ``fcb1b2d``. ``~`` after the shift-mode hold step, in shift mode
+at the placement's parasitics: +51.5 ps at SS and +11.6 ps at FF. ``~~`` the machine stopped while that sign-off
+run's ``drc`` was still running, so it has no verdict, and its report and the area figure were lost with the
+database; the figures in the row are those the run had printed. The ``d383c28`` lane rows and the ``4522ad6`` top
+rows are the rebuild of ``elorn_cal_rebuild_2.rst`` on a new machine; the top's stage files there are those of
+``4522ad6``. Its stage hold figures are the functional mode's; the shift-mode steps after the tree and after global
+route are in that record. ``^^`` clk_half_out, the forwarded clock, read -13.9 and -34.9 ps in these two-corner
+sessions, which mix the corners' latencies on it; sign-off, one corner at a time, met it.
 
 Records
 -------
@@ -56,6 +76,8 @@ Record                        What it decided
 ``elorn_cal_clock_tree.rst``  balanced trunks to the lanes and the strip, measured after the tree only
 ``own_checks.rst``            the project's own checks on the routed lane and the routed top
 ``coef_port_shift.rst``       scan_mode holds coef_valid low, after the routed netlist's shift run failed
+``elorn_cal_rebuild.rst``     the top rebuilt from synthesis with the fixes of the first sign-off, and its sign-off
+``elorn_cal_rebuild_2.rst``   both levels rebuilt on a new machine, shift-mode hold repaired on global-route parasitics
 ``signoff.csv``               the sign-off figures that ``record`` compares each run with
 ============================  ==============================================================================
 
