@@ -194,10 +194,15 @@ targets                PASS, 7.4% SLVT over the design, 5.0% in the top
 
 The lane clocks. The four east lanes get clk_smp about 20 ps later and clk_qtr about 25 ps earlier than the west
 ones. In lanes 0 to 3 clk_qtr's mean is 8 to 15 ps ahead of clk_smp's, in lanes 4 to 7 43 to 62 ps, where the plan
-puts it 15 ps behind. The first rebuild had all lanes within 575.2 to 602.4 ps. This was not traced in this run.
+puts it 15 ps behind. The first rebuild had all lanes within 575.2 to 602.4 ps. A first look at the finished database: the
+lane trunks' buffers stand where the tree hook put them, mirror images about the centre (each half's nets span 140.4
+and 72.1 to 72.9 um), yet at the lane pins (OpenROAD, SS, extracted, no derate) clk_smp arrives at 271.6 to 275.4 ps
+in lanes 0 to 3 and 285.5 to 297.1 ps in lanes 4 to 7, and clk_qtr at 284.8 to 289.2 ps and 259.0 to 264.6 ps. The
+difference therefore lies in the routed wires of the trunks' two halves (layers or detours), which were not read
+further.
 
 What was not run
 ----------------
 
-The ECO stage was not run on this database. The cause of the east lanes' clock offset and of the move of the
+The ECO stage was not run on this database. The routed wires of the lane trunks, where the east lanes' clock offset lies, were not read, and the move of the
 shift-mode estimate between placement and global routing was not traced.

@@ -137,8 +137,9 @@ The next top rebuild or ECO takes these in:
   the move is in the wire estimates; it has not been traced.
 - Clock targets at the lane registers (`signoff/pending`, lane_clocks): the four east lanes get clk_smp about 20 ps
   later and clk_qtr about 25 ps earlier than the west ones, which puts clk_smp insertion up to 628.9 ps (limit 600)
-  and clk_smp against clk_qtr up to 163.4 ps (limit 100). The clock block's start-up registers on their far leaf are
-  the latest clk_smp sinks (637.7 ps), and port_open is still 63.2 ps off the tap mean.
+  and clk_smp against clk_qtr up to 163.4 ps (limit 100). The trunk buffers are mirror images about the centre, so
+  the offset lies in the two halves' routed wires. The clock block's start-up registers on their far leaf are the
+  latest clk_smp sinks (637.7 ps), and port_open is still 63.2 ps off the tap mean.
 - 34 data pins over the 0.32 ns slew limit, nearly all inputs of repair's long-wire buffers, whose routed wires came
   out up to 80% slower than the global-route estimate at a 30% margin; 5 clock pins over 60 ps at TT.
 - The gate-level bench fails from one of its four register start values at time 0, in the lane's handoff_phase
