@@ -130,7 +130,13 @@ top's figures (cell area 6,368.3 um2, hold -158.8 ps, setup +55.0 ps) and lacked
 With the rows of ``signoff/pending`` rewritten for this run, ``signoff run ... --only
 gatesim,electrical,slack,clocks`` found each of the four OPEN on its row, and a ``--record`` run of the checks that
 carry figures (bench, size, placement, sdc, exceptions, constrained, slack, power, routing) wrote this run's figures
-to ``runs/signoff.csv``. The run's figures: 43,582 synthesized cells, die 123,490 um2, core 121,770 um2, 6,706.9 um2 of
+to ``runs/signoff.csv``. A second whole run on the same database with those rows (``--out
+build/signoff/elorn_cal_2``, 36 minutes) ended::
+
+    SIGNOFF OPEN elorn_cal (not signed off): 25 passed; open: gatesim, slack, clocks, electrical, levels; not
+    applicable: frozen, antenna, rebuilt, faults
+
+with the same figures, ``record`` passing (19 of 19) and drc again clean of judged markers. The run's figures: 43,582 synthesized cells, die 123,490 um2, core 121,770 um2, 6,706.9 um2 of
 the top's own cells, 504,860 um of wire, 157.42 mW, setup +84.9 ps, hold -7.2 ps, 25,253 timed endpoints.
 
 ================================  ==================================  ==================================

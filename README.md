@@ -29,7 +29,9 @@ committed files (`runs/elorn_cal_rebuild_2.rst`).
   start-up registers, the scan_mode buffer tree and a 30% slew margin. Global routing has no overflow and detailed
   routing no violation. Its whole `signoff run` ended SIGNOFF FAIL with 24 checks passed, drc, lvs, ir,
   routing and equivalence among them; it failed `gatesim` on a miss that had no pending row yet and `record` on figures
-  not yet recorded, and both were then taken up (`runs/elorn_cal_rebuild_2.rst`). Against the first rebuild
+  not yet recorded. With those taken up, a second whole run on the same database ended SIGNOFF OPEN: 25 checks pass,
+  and every miss (`gatesim`, `slack`, `clocks`, `electrical`, and `levels` on the lane's row) stands in
+  `signoff/pending` (`runs/elorn_cal_rebuild_2.rst`). Against the first rebuild
   (`runs/elorn_cal_rebuild.rst`), shift-mode hold went from -84.1 ps at 643 endpoints to -7.2 ps at 10, slew from 117
   pins (0.83 ns) to 34 (0.41 ns), the port skew miss from 83.2 to 63.2 ps and clock slew from 24 pins (293.1 ps) to 5
   (84.7 ps). Still open in sign-off: those hold, slew and skew misses, and the gate-level bench from one of its four
