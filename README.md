@@ -42,7 +42,8 @@ committed files (`runs/elorn_cal_rebuild_2.rst`).
 - The ECO stage (`flow/scripts/elorn_cal_eco.tcl`) is reworked but has not been run to the end, so the last hold
   misses are not repaired.
 - Bench, coverage and mutant figures come from the CI line of `make test` on a clean clone of `4522ad6` with an
-  empty HOME (28 minutes), with the same RTL and bench as the top above.
+  empty HOME (28 minutes), with the same RTL and bench as the top above. The same check passed again on `0dd109f`
+  (26 minutes), which adds only run records, the sign-off figures and pending rows.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
