@@ -26,7 +26,7 @@ minutes 54 (8 threads). Its whole sign-off ended as before::
 with setup +32.0 ps and hold +12.7 ps, the only open check being the locked ``clk_qtr_*`` name of
 ``signoff/pending``.
 
-The views were written with the script of ``faf5300``: setup constraints from a 100 ps edge on every data input,
+The views were written with the script of ``d5ed1bd``: setup constraints from a 100 ps edge on every data input,
 hold constraints from an ideal edge, and 100 ps as each data input's max_transition. On lane 0's sample_prev[5] that
 moved setup from -117.8 to -88.8 ps at SS and left hold at 153.4 ps. The abstract is the same file from ``4_cts`` and
 from ``6_final``.
@@ -46,7 +46,7 @@ Port skew (port_open) and clk_smp skew    The clock block's start-up registers, 
 and clock slew (u_sync_rst.first)         strip, hang on a leaf buffer of their own beside them instead of a strip
                                           leaf's long branch (``d383c28``, ``394c35f``).
 Flat setup into lane 0, -99.6 ps          Lane views with setup at a 100 ps input edge and that edge as the pins'
-                                          max_transition (``faf5300``), and repair 30% under the slew limits
+                                          max_transition (``d5ed1bd``), and repair 30% under the slew limits
                                           (``fcb1b2d``).
 scan_mode slew, 0.83 ns                   scan_mode buffered at placement (``fcb1b2d``).
 Long-wire buffers up to 0.54 ns           Repair 30% under the slew limits (``fcb1b2d``).

@@ -23,7 +23,7 @@ committed files (`runs/elorn_cal_rebuild_2.rst`).
 - The lane is routed to GDS with its hand-off views. The rebuild from `d383c28` repeated the routed lane exactly, and
   its whole `signoff run` ends SIGNOFF OPEN as before: 26 checks pass, and the only open check is `sdc`, on a locked
   clock name that the lane cannot have (`signoff/pending`). Its views now take setup at a 100 ps input edge and give
-  that edge as each data input's limit (`faf5300`).
+  that edge as each data input's limit (`d5ed1bd`).
 - The top was rebuilt from synthesis with the flow files of `4522ad6`, on the routed lane's views: a shift-mode hold
   step on global-route parasitics, hold margins at global route, a leaf buffer of their own for the clock block's
   start-up registers, the scan_mode buffer tree and a 30% slew margin. Global routing has no overflow and detailed
