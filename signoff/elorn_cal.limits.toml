@@ -76,3 +76,8 @@ load_ff = 4.0
 figure = "pass_cycles_per_k_cubed"
 value = "bench_pass_cycles / (bench_basis_terms * bench_basis_terms * bench_basis_terms)"
 max = 512
+
+# Outline: the lane row at 58% with plain channels, the south strip, and the SRAM row behind it (594.0 x 207.9 um)
+[[goal]]
+figure = "die_area_um2"
+max = 124000
