@@ -1,9 +1,15 @@
-# Top global route: clock nets on default spacing
+# Top global route: clock rules and the channels between lanes
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock nets
 # The tree builder gives its nets double spacing. Where the memory channels overflow, global routing drops that
 # rule one net at a time and starts all its iterations again for each, so the rule comes off every clock net here.
+# The tree hook's own trunks get a wider rule after the shift-mode hold step (elorn_cal_grt_hold.tcl): set here,
+# it made this route drop it net by net in the same way.
 set cleared 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
     incr cleared
@@ -11,11 +17,41 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "grt: non-default rule taken off $cleared nets"
 
+# Channels between lanes
+# A net between the south strip and the area north of the lanes runs about 130 um through a placement-blocked
+# channel, where no repeater fits. On M3 (36 ohm/um) its far end read up to 0.43 ns of slew at SS, against the
+# limit of 0.32 ns. An ECO's incremental global route kept them on M3 with only the capacity there cut, so M3 is
+# blocked inside the channels for every route that follows, and such nets run on M5 or M7 (19 and 13 ohm/um).
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] && [[$inst getMaster] getName] eq "elorn_lane"} {
+    lappend lanes [list [[$inst getBBox] xMin] [$inst getBBox]]
+  }
+}
+set lanes [lsort -integer -index 0 $lanes]
+set m3 [[ord::get_db_tech] findLayer M3]
+# The blockage reaches 1 um into each lane, which blocks M3 anyway. Ending at the lane's edge, it left a track or
+# two free along that edge in the global-routing cell that straddles it, and seven nets ran 126 um there.
+set overlap [expr {round(1.0 * $dbu)}]
+set channels 0
+foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
+  set west_box [lindex $west 1]
+  set east_box [lindex $east 1]
+  set bottom [expr {max([$west_box yMin], [$east_box yMin])}]
+  set top [expr {min([$west_box yMax], [$east_box yMax])}]
+  odb::dbObstruction_create $block $m3 [expr {[$west_box xMax] - $overlap}] $bottom [expr {[$east_box xMin] + $overlap}] $top
+  incr channels
+  puts [format "grt: M3 blocked in the channel %.2f to %.2f um, y %.2f to %.2f um" \
+    [expr {double([$west_box xMax]) / $dbu}] [expr {double([$east_box xMin]) / $dbu}] \
+    [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]
+}
+if {$channels != 7} { utl::error FLW 963 "found $channels channels between lanes, expected 7" }
+
 # The delay cells of the balancing after the tree lose their dont_touch. repair_design at global routing stops
 # with RSZ-3006 on a long net whose load is one of them (the tclk feed), and nothing later resizes or removes
 # buffers on clock and test-clock nets.
 set released 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch] && [regexp {_delay_[0-9]+$|^root_hold_[0-9]+$} [$inst getName]]} {
     $inst setDoNotTouch 0
     incr released

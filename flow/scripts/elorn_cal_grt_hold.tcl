@@ -45,6 +45,25 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 grt_hold_summary after
 
+# Trunk spacing
+# The tree hook's trunk and strip leaf nets ran at minimum M4 spacing beside each other and beside long data wires
+# in the south strip. On the routed top, coupling on the next track made the east lanes' clk_smp 11 to 25 ps later
+# and their clk_qtr 20 to 30 ps earlier than the west lanes'. They get five times the minimum spacing for the
+# detailed route. The global route does not carry the rule: with it, the route dropped the rule net by net and
+# started its iterations again for each, and an incremental route after setting it rerouted none of these nets.
+create_ndr -name elorn_trunk -spacing {M2:M7 *5}
+set block [ord::get_db_block]
+set trunk_rule [$block findNonDefaultRule elorn_trunk]
+set trunks 0
+foreach net [$block getNets] {
+  if {[regexp {^(lane_trunk_|strip_trunk|strip_leaf_|strip_far_).*_net$} [$net getName]]} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunks
+  }
+}
+if {$trunks == 0} { utl::error FLW 967 "no trunk nets found for elorn_trunk" }
+puts "grt hold: elorn_trunk on $trunks trunk and strip leaf nets"
+
 # global_route stops with an error on overflow, so reaching this line means none.
 write_guides $::env(RESULTS_DIR)/route.guide
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
