@@ -98,22 +98,26 @@ lane-route cal-route: %-route:
 # (elorn_cal_eco.tcl). The second round repairs only the hold misses that the first one's edits leave. The stamp
 # follows the detailed route, which the ECO leaves as it is.
 ELORN_ECO_DONE = $(call elorn_results,elorn_cal)/5_4_eco.done
-# The fast corner's sessions run side by side, and then the others, which read the fast corner's findings.
-ELORN_ECO_FAST = func:fast shift:fast
+# The fast corner's sessions run side by side, flat ones (stand-alone sta, with the routed lanes) among them, and
+# then the others, which read the fast corner's findings.
+ELORN_ECO_FAST = func:fast shift:fast flat-func:fast flat-shift:fast
+ELORN_ECO_FIND_CORES ?= 3
 ELORN_ECO_SLOW = func:slow shift:slow func:typ
 .PHONY: cal-eco
 cal-eco: cal-route
 	$(call elorn_fresh,elorn_cal)
 	if [ ! -e $(ELORN_ECO_DONE) ] || [ $(call elorn_results,elorn_cal)/5_2_route.odb -nt $(ELORN_ECO_DONE) ]; then \
+	  rm -f $(call elorn_results,elorn_cal)/eco_*_find_*.tcl $(call elorn_results,elorn_cal)/eco_*_flat_*.tcl; \
 	  for round in 1 2; do \
 	    $(call elorn_orfs,elorn_cal) finish || exit 1; \
 	    for finds in "$(ELORN_ECO_FAST)" "$(ELORN_ECO_SLOW)"; do \
 	      jobs=; \
 	      for find in $$finds; do \
-	        mode=$${find%:*}; corner=$${find#*:}; \
-	        $(call elorn_orfs,elorn_cal) run RUN_SCRIPT=$(ELORN_ROOT)/flow/scripts/elorn_cal_eco_find.tcl \
-	          RUN_LOG_NAME_STEM=elorn_eco_$${round}_find_$${mode}_$$corner CORNERS=$$corner ELORN_ECO_MODE=$$mode \
-	          ELORN_ECO_ROUND=$$round NUM_CORES=4 > /dev/null & jobs="$$jobs $$!"; \
+	        mode=$${find%:*}; corner=$${find#*:}; script=elorn_cal_eco_find; \
+	        if [ $${mode%-*} = flat ]; then mode=$${mode#flat-}; script=elorn_cal_eco_flat_run; fi; \
+	        $(call elorn_orfs,elorn_cal) run RUN_SCRIPT=$(ELORN_ROOT)/flow/scripts/$$script.tcl \
+	          RUN_LOG_NAME_STEM=elorn_eco_$${round}_$${script#elorn_cal_eco_}_$${mode}_$$corner CORNERS=$$corner \
+	          ELORN_ECO_MODE=$$mode ELORN_ECO_ROUND=$$round NUM_CORES=$(ELORN_ECO_FIND_CORES) > /dev/null & jobs="$$jobs $$!"; \
 	      done; \
 	      for job in $$jobs; do wait $$job || exit 1; done; \
 	    done; \

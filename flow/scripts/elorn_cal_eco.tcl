@@ -24,12 +24,8 @@ proc findings {mode corner} {
   return [list $eco_hold $eco_slew $eco_clock_slew]
 }
 
-set chains {}
-foreach mode {func shift} {
-  dict for {pin count} [lindex [findings $mode fast] 0] {
-    if {![dict exists $chains $pin] || [dict get $chains $pin] < $count} { dict set chains $pin $count }
-  }
-}
+source $::env(ELORN_ROOT)/flow/scripts/elorn_cal_eco_chains.tcl
+set chains [hold_chains $round]
 set slew_nets [lindex [findings func slow] 1]
 set clock_nets [lindex [findings func typ] 2]
 puts "eco: round $round, [dict size $chains] hold chains, [dict size $slew_nets] slew nets, [dict size $clock_nets] clock nets"
@@ -87,32 +83,18 @@ dict for {name slew} $clock_nets {
   puts "eco: clock net $name, [llength $macro_pins] macro pins moved to $buffer at $location"
 }
 
-# clock trunks
-# The tree hook's trunk and strip leaf nets ran at minimum M4 spacing beside each other and beside long data wires
-# in the south strip, with no spacing rule. Their buffers and routes are mirror images about the centre, but the
-# coupling on the next track made the east lanes' clk_smp 11 to 25 ps later and their clk_qtr 20 to 30 ps earlier
-# than the west lanes', and the far strip leaf's branch 136 um up the centre channel slower still. They are routed
-# again under a rule of five times the minimum spacing.
-set trunk_nets 0
-if {$round == 1} {
-  create_ndr -name elorn_trunk -spacing {M2:M7 *5}
-  set rule [$block findNonDefaultRule elorn_trunk]
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[regexp {^(lane_trunk_|strip_trunk|strip_leaf_|strip_far_).*_net$} $name]} {
-      $net setNonDefaultRule $rule
-      dict set rerouted $name 1
-      incr trunk_nets
-    }
-  }
-  puts "eco: $trunk_nets trunk and strip leaf nets routed again under elorn_trunk"
-}
-
 # slew
 # Long nets down the plain channels between lanes run on M3 for 130 um beside other such nets, and their slew comes
 # from the wire, so neither a stronger driver nor a buffer, which the channel has no room for, helps. They are left
 # for the next rebuild and listed. Other nets get a buffer next to their driver.
 set slew_cell $::env(ELORN_ECO_SLEW_CELL)
+
+# Drive strength from the kit's cell name (BUFx6f, NAND2x1p5, INVx11)
+proc drive_strength {master} {
+  if {![regexp {x([0-9]+)(?:p([0-9]+))?[a-z]*_ASAP7} $master -> whole fraction]} { return 0.0 }
+  return [expr {$fraction eq "" ? double($whole) : double("$whole.$fraction")}]
+}
+set slew_strength [drive_strength $slew_cell]
 set slew_buffers 0
 set channel_m3 [expr {round($::env(ELORN_ECO_CHANNEL_M3) * $dbu)}]
 set m3 [[[ord::get_db_tech] findLayer M3] getNumber]
@@ -137,6 +119,14 @@ dict for {name slew} $slew_nets {
     utl::warn FLW 958 "slew net $name has no cell driver and is left"
     continue
   }
+  # A buffer helps only behind a weaker driver. Behind a buffer as strong as the slew cell it only adds a stage: on
+  # the first ECO three such nets went from 0.29 ns to 0.35 to 0.40 ns.
+  set driver_master [[$driver getInst] getMaster]
+  if {[drive_strength [$driver_master getName]] >= $slew_strength} {
+    utl::warn FLW 964 [format "slew net %s (%.1f ps) has a driver as strong as %s (%s) and is left" $name $slew \
+      $slew_cell [$driver_master getName]]
+    continue
+  }
   set buffer eco${round}_slew_[incr slew_buffers]
   insert_buffer -buffer_cell $slew_cell -net [get_nets $name] -location [microns [center $driver]] -buffer_name $buffer \
     -net_name ${buffer}_net
@@ -147,7 +137,14 @@ dict for {name slew} $slew_nets {
 set hold_cell $::env(ELORN_ECO_HOLD_CELL)
 set hold_buffers 0
 dict for {pin count} $chains {
-  set location [microns [center [[sta::sta_to_db_pin [get_pins $pin]] getInst]]]
+  # at the capturing cell, or at the pin itself on a lane's edge
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    set location [microns [list $x $y]]
+  } else {
+    set location [microns [center [$iterm getInst]]]
+  }
   for {set index 0} {$index < $count} {incr index} {
     set buffer eco${round}_hold_[incr hold_buffers]
     insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin] -location $location -buffer_name $buffer \

@@ -33,21 +33,8 @@ set hold_target $::env(ELORN_ECO_HOLD_TARGET)
 set hold_limit $::env(ELORN_ECO_HOLD_MAX_BUFFERS)
 set setup_keep $::env(ELORN_ECO_SETUP_KEEP)
 
-# The hold chains of this round, as found at the fast corner in both modes
-proc read_hold_chains {} {
-  upvar #0 round round
-  set chains {}
-  foreach mode {func shift} {
-    set path $::env(RESULTS_DIR)/eco_${round}_find_${mode}_fast.tcl
-    if {![file exists $path]} { utl::error FLW 951 "ECO findings $path are missing" }
-    set eco_hold {}
-    source $path
-    dict for {pin count} $eco_hold {
-      if {![dict exists $chains $pin] || [dict get $chains $pin] < $count} { dict set chains $pin $count }
-    }
-  }
-  return $chains
-}
+# The hold chains of this round
+source $::env(ELORN_ROOT)/flow/scripts/elorn_cal_eco_chains.tcl
 
 # The buffers are named, since insert_buffer crashes while it makes up a name on this database.
 set trial_buffers 0
@@ -100,7 +87,7 @@ if {$corner eq "fast"} {
 
 if {$corner eq "slow"} {
   # Setup at the endpoints of the hold chains, with the chains in place
-  set chains [read_hold_chains]
+  set chains [hold_chains $round]
   set worst ""
   dict for {pin count} $chains {
     insert_chain $pin $count
