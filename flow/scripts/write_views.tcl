@@ -1,11 +1,19 @@
-# Timing view and abstract of a hardened block, for one corner
+# Timing view and abstract of a hardened block, for one corner and one mode
 
 # One corner per session, because with several loaded every view gets the slow clock-to-output. The SDC is read
 # without its port drivers, since write_timing_model would count the driver into every arc.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set stage $::env(ELORN_VIEW_SOURCE)
-read_db $::env(RESULTS_DIR)/$stage.odb
+
+# source database
+# A stage of this block's results, or any database given by its path without the extension
+if {[env_var_exists_and_non_empty ELORN_VIEW_DATABASE]} {
+  set database $::env(ELORN_VIEW_DATABASE)
+} else {
+  set database $::env(RESULTS_DIR)/$::env(ELORN_VIEW_SOURCE)
+}
+set stage [file tail $database]
+read_db $database.odb
 
 set ::env(ELORN_NO_DRIVERS) 1
 if {[string match {[4-6]*} $stage]} {
@@ -18,8 +26,8 @@ if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
-if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
-  read_spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $database.spef]} {
+  read_spef $database.spef
 } elseif {[string match {[5-6]*} $stage]} {
   estimate_parasitics -global_routing
 } else {
@@ -29,10 +37,20 @@ if {[string match {[4-6]*} $stage]} {
   set_propagated_clock [all_clocks]
 }
 
-# The block's clock latency belongs in its arcs, measured from its own clock pins.
-set_clock_latency -source 0 [all_clocks]
+# The block's clock latency belongs in its arcs, measured from its own clock pins. A divided clock keeps its
+# latency through the divider, which counts from the same pins.
+set port_clocks {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} {
+    lappend port_clocks $clock
+  }
+}
+set_clock_latency -source 0 $port_clocks
 set corner $::env(CORNERS)
 set view $::env(ELORN_VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {[env_var_exists_and_non_empty ELORN_VIEW_MODE]} {
+  set view $::env(ELORN_VIEW_DIR)/$::env(DESIGN_NAME)_$::env(ELORN_VIEW_MODE)_$corner.lib
+}
 
 # Data inputs: the view's setup and hold constraints are single values, taken at whatever edge the port has while
 # the model is written, and an ideal edge leaves out the delay that a slow edge adds to the block's first gate. On
@@ -87,6 +105,215 @@ foreach port $data_inputs {
 if {$limited != [llength $data_inputs]} {
   utl::error FLW 944 "max_transition on $limited of [llength $data_inputs] data inputs in $view"
 }
+
+# Outputs of divided and forwarded clocks
+# write_timing_model relates an output only to a clock that is defined on a block port. An output launched by a
+# divided clock gets no arc at all, and a clock forwarded at an output is related to itself. Such outputs get their
+# clocked arcs here instead, from the edge of the port clock that each divided edge falls on. The delays are the
+# arrivals at the pin over a load axis, with the derates off, as write_timing_model takes them. A forwarded clock's
+# own latency at its pin ignores the load there, so it is deleted, and its master is measured at the pin instead.
+proc port_edge {port_clocks name edge} {
+  set clock [sta::find_clock $name]
+  set time [$clock time $edge]
+  if {![get_property $clock is_generated]} {
+    return [list $name $edge $time]
+  }
+  # Times are in seconds and match to within 0.2 ps.
+  set found {}
+  foreach port_clock $port_clocks {
+    set period [$port_clock period]
+    if {fmod([$clock period] + 1e-13, $period) > 2e-13} {
+      continue
+    }
+    foreach port_edge {rise fall} {
+      if {fmod($time - [$port_clock time $port_edge] + $period + 1e-13, $period) < 2e-13} {
+        lappend found [list [get_name $port_clock] $port_edge $time]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 945 "$edge edge of $name falls on [llength $found] port clock edges"
+  }
+  return [lindex $found 0]
+}
+
+# {clock edge output_edge kind} to the latest arrival of every register path (kind data) and clock path (kind
+# clock) at an output, in seconds
+proc clocked_arrivals {port} {
+  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  set arrivals {}
+  foreach output_edge {rise fall} {
+    set paths [$vertex path_iterator $output_edge max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ [\^v](?:max|min) (\S+) ([\^v]) (\(clock )?} [$path tag] -> clock mark clock_path]} {
+        utl::error FLW 949 "unread path tag at [get_full_name $port]: [$path tag]"
+      }
+      set kind [expr {$clock_path eq "" ? "data" : "clock"}]
+      set start [$path start_path]
+      if {$kind eq "data" && ($start eq "NULL" || [[$start pin] is_top_level_port])} {
+        continue
+      }
+      set key [list $clock [expr {$mark eq "^" ? "rise" : "fall"}] $output_edge $kind]
+      set arrival [$path arrival]
+      if {![dict exists $arrivals $key] || [dict get $arrivals $key] < $arrival} {
+        dict set arrivals $key $arrival
+      }
+    }
+    $paths finish
+  }
+  return $arrivals
+}
+
+# The index of the brace that closes the group opening at start
+proc group_end {text start} {
+  set depth 0
+  set length [string length $text]
+  for {set index $start} {$index < $length} {incr index} {
+    set character [string index $text $index]
+    if {$character eq "\{"} {
+      incr depth
+    } elseif {$character eq "\}" && [incr depth -1] == 0} {
+      return $index
+    }
+  }
+  utl::error FLW 947 "unbalanced group in the view from index $start"
+}
+
+set divided_outputs {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[$source is_top_level_port] && [get_property $clock is_generated]} {
+      lappend divided_outputs [get_ports [get_full_name $source]]
+      delete_generated_clock $clock
+    }
+  }
+}
+sta::find_timing
+foreach port [all_outputs] {
+  if {$port in $divided_outputs} {
+    continue
+  }
+  foreach key [dict keys [clocked_arrivals $port]] {
+    if {[get_property [sta::find_clock [lindex $key 0]] is_generated]} {
+      lappend divided_outputs $port
+      break
+    }
+  }
+}
+
+if {[llength $divided_outputs]} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set_timing_derate -early -cell_delay 1.0 [get_lib_cells */*]
+  set_timing_derate -late -cell_delay 1.0 [get_lib_cells */*]
+
+  # arcs lists {output port_clock edge}, where edge is combinational for a clock that passes through, and tables
+  # holds each arc's tables with one value for each load. The axis spans the kit's tables of the output buffers.
+  set load_axis {2.88 5.76 11.52 23.04 46.08 92.16 184.32}
+  set arcs {}
+  set tables {}
+  foreach load $load_axis {
+    set_load $load $divided_outputs
+    sta::find_timing
+    foreach port $divided_outputs {
+      set name [get_full_name $port]
+      set delays {}
+      dict for {key arrival} [clocked_arrivals $port] {
+        lassign $key clock edge output_edge kind
+        lassign [port_edge $port_clocks $clock $edge] port_clock port_clock_edge time
+        set delay [expr {($arrival - $time) * 1e12}]
+        set arc [list $name $port_clock $port_clock_edge]
+
+        # A port clock that reaches the output through gates alone passes as a clock, by a combinational arc.
+        if {$kind eq "clock" && $clock eq $port_clock} {
+          if {$edge ne $output_edge} {
+            utl::error FLW 940 "$clock reaches $name inverted"
+          }
+          set arc [list $name $port_clock combinational]
+        }
+        if {![dict exists $delays $arc $output_edge] || [dict get $delays $arc $output_edge] < $delay} {
+          dict set delays $arc $output_edge $delay
+        }
+      }
+      set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+      dict for {arc edges} $delays {
+        if {$arc ni $arcs} {
+          lappend arcs $arc
+        }
+        dict for {output_edge delay} $edges {
+          dict lappend tables [list {*}$arc cell_$output_edge] [format %.5f $delay]
+          set slew [expr {[$vertex slew $output_edge max] * 1e12}]
+          dict lappend tables [list {*}$arc ${output_edge}_transition] [format %.5f $slew]
+        }
+      }
+    }
+  }
+
+  set axis_text [join [lmap load $load_axis { format %.5f $load }] ",  "]
+  set last [string last "lu_table_template(" $text]
+  set last [group_end $text [string first "\{" $text $last]]
+  set template "  lu_table_template(output_load) \{\n    variable_1 : total_output_net_capacitance;\n"
+  append template "    index_1(\"$axis_text\");\n  \}\n"
+  set text [string range $text 0 [expr {$last + 1}]]$template[string range $text [expr {$last + 2}] end]
+
+  set written 0
+  foreach port $divided_outputs {
+    set name [get_full_name $port]
+    set start [string first "pin(\"$name\") \{" $text]
+    if {$start < 0} {
+      utl::error FLW 948 "no pin $name in $view"
+    }
+    set open [string first "\{" $text $start]
+    set end [group_end $text $open]
+    set body [string range $text [expr {$open + 1}] [expr {$end - 1}]]
+
+    # The clocked arcs that write_timing_model gave this pin are dropped, its others are kept.
+    set kept ""
+    set index 0
+    while {[set timing [string first "timing() \{" $body $index]] >= 0} {
+      set timing_end [group_end $body [string first "\{" $body $timing]]
+      if {[regexp {timing_type : (rising|falling)_edge;} [string range $body $timing $timing_end]]} {
+        append kept [string range $body $index [expr {$timing - 1}]]
+      } else {
+        append kept [string range $body $index $timing_end]
+      }
+      set index [expr {$timing_end + 1}]
+    }
+    append kept [string range $body $index end]
+    set kept [string trimright $kept]
+
+    foreach arc $arcs {
+      lassign $arc arc_name port_clock port_clock_edge
+      if {$arc_name ne $name} {
+        continue
+      }
+      append kept "\n      timing() \{\n        related_pin : \"$port_clock\";\n"
+      if {$port_clock_edge eq "combinational"} {
+        append kept "        timing_sense : positive_unate;\n        timing_type : combinational;\n"
+      } else {
+        append kept "        timing_type : [dict get {rise rising fall falling} $port_clock_edge]_edge;\n"
+      }
+      foreach table {cell_rise rise_transition cell_fall fall_transition} {
+        set key [list {*}$arc $table]
+        if {![dict exists $tables $key]} {
+          continue
+        }
+        set values [dict get $tables $key]
+        if {[llength $values] != [llength $load_axis]} {
+          utl::error FLW 946 "$name has $table values at [llength $values] of [llength $load_axis] loads"
+        }
+        append kept "        $table\(output_load) \{\n          index_1(\"$axis_text\");\n"
+        append kept "          values(\"[join $values ,]\");\n        \}\n"
+      }
+      append kept "      \}"
+      incr written
+    }
+    set text [string replace $text [expr {$open + 1}] [expr {$end - 1}] "$kept\n    "]
+  }
+  puts "views: $corner arcs from port clocks on [llength $divided_outputs] outputs of divided or forwarded clocks, $written arcs"
+}
+
 set file [open $view w]
 puts -nonewline $file $text
 close $file
