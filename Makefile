@@ -1,6 +1,7 @@
 # Elorn-CAL: tests, flow and sign-off
 #   make test      the landing checks (what CI runs), about half an hour on 8 cores
 #   make signoff   every level from a clean checkout to GDS, then the sign-off runs (hours)
+#   make views     the hand-off views of both levels into build/views
 # Flow targets per level (lane-synth ... lane-final, cal-synth ... cal-final) come from flow/flow.mk.
 
 SHELL := /bin/bash
@@ -12,7 +13,7 @@ include flow/flow.mk
 LANE_GPL_ODB := build/elorn_lane/results/asap7/elorn_lane/base/3_3_place_gp.odb
 
 .PHONY: test model-test fp-test xcheck cases function-lane function-cal lane-gpl-views early-lane early-cal
-.PHONY: floorplan-check scan-check-lane signoff own-checks $(addprefix own-,$(OWN_CHECKS))
+.PHONY: floorplan-check scan-check-lane signoff views own-checks $(addprefix own-,$(OWN_CHECKS))
 
 # landing checks
 test: model-test fp-test xcheck function-lane function-cal lane-gpl-check early-lane floorplan-check scan-check-lane early-cal
@@ -68,10 +69,16 @@ signoff:
 	$(MAKE) cal-route NUM_CORES=$(NUM_CORES)
 	$(MAKE) cal-final NUM_CORES=$(NUM_CORES)
 	status=0; \
+	$(MAKE) views NUM_CORES=$(NUM_CORES) || status=1; \
 	signoff run signoff/elorn_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/elorn_lane || status=1; \
 	signoff run signoff/elorn_cal.toml -j $(SIGNOFF_CORES) --out build/signoff/elorn_cal || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+# hand-off views
+# The top's from its finished database and the lane's that the top was built on, into build/views. The small text
+# views are also committed under views/, and sign-off compares them with these.
+views: cal-views lane-handoff-views
 
 OWN_CHECKS := scan-lane scan-cal xcheck-lane xcheck-cal flat-timing path-report-lane path-report-cal \
   floorplan-lane floorplan-cal targets
