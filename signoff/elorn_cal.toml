@@ -46,6 +46,19 @@ lef = "$lane_views/elorn_lane.lef"
 gds = "$lane_views/final.gds"
 lib = { slow = "$lane_views/elorn_lane_slow.lib", typical = "$lane_views/elorn_lane_typ.lib", fast = "$lane_views/elorn_lane_fast.lib" }
 
+# hand-off views, committed under views/ and written again by make views
+[[rebuilt]]
+committed = "views/elorn_cal/*.lef"
+built = "build/views/elorn_cal/*.lef"
+
+[[rebuilt]]
+committed = "views/elorn_cal/*.lib"
+built = "build/views/elorn_cal/*.lib"
+
+[[rebuilt]]
+committed = "views/elorn_cal/*.sdc"
+built = "build/views/elorn_cal/*.sdc"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

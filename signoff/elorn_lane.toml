@@ -60,6 +60,15 @@ name = ["bank_data", "scan_out"]
 modes = ["shift"]
 output_ns = [0.0, 4.000]
 
+# hand-off views, committed under views/ and written again by make views
+[[rebuilt]]
+committed = "views/elorn_lane/*.lef"
+built = "build/views/elorn_lane/*.lef"
+
+[[rebuilt]]
+committed = "views/elorn_lane/*.lib"
+built = "build/views/elorn_lane/*.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
