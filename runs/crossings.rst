@@ -1,0 +1,258 @@
+Crossings at the lanes
+======================
+
+This record is written by ``scripts/handoff/crossings.sh``. It times the routed top flat, with the lane
+netlist and its SPEF in every lane instance, in the functional mode, one corner per sta session. The
+hand-off runs from clk_smp into each lane's clk_qtr registers, and the read-out from those registers to
+clk_half in the top's bank reader. Each crossing is timed at the edges that the multicycle paths of the
+constraints select, and again at the coincident edges, in sessions that leave every multicycle path out.
+Only the selected edges are judged: every lane must have paths in both crossings, and every path must
+meet setup and hold at SS and FF. The coincident figures show what the multicycle, and the assertion
+behind it, protect against.
+
+These tables come from the finished top before the rebuild, the routed top of the flow files of 4522ad6 with the two ECO rounds of 0694a27, and from the routed lane of d383c28, not from the rebuilt databases. They are made again on the rebuilt databases by the same command.
+
+Result: **PASS**.
+
+Inputs
+------
+
+================  ======================================================================================================
+Input             Source
+================  ======================================================================================================
+Top netlist       ``/var/cache/elorn-eco/final_0694a27/6_final.v``
+Top parasitics    ``/var/cache/elorn-eco/final_0694a27/6_final.spef``
+Lane netlist      ``/work/main/build/elorn_lane/results/asap7/elorn_lane/base/6_final.v``
+Lane parasitics   ``/work/main/build/elorn_lane/results/asap7/elorn_lane/base/6_final.spef``, read in each lane instance
+Top constraints   ``constraints/elorn_cal_func.sdc``
+Lane constraints  ``constraints/elorn_lane_func.sdc``, its multicycle paths given in each lane instance
+Checkout          a70ca94
+================  ======================================================================================================
+
+Edges
+-----
+
+Times in ps, as OpenSTA reports the launch and capture edges of each lane's worst path, with the
+relation in parentheses. A multicycle path may move a reported edge by whole periods of the clock it
+counts in, so the relation is the figure to read.
+
+========  =====  ==============================================  ==============================================
+Crossing  Check  Selected edges                                  Coincident edges
+========  =====  ==============================================  ==============================================
+Hand-off  setup  clk_smp rise 3000 to clk_qtr rise 5000 (+2000)  clk_smp rise 3000 to clk_qtr rise 4000 (+1000)
+Hand-off  hold   clk_smp rise 0 to clk_qtr rise -1000 (-1000)    clk_smp rise 0 to clk_qtr rise 0 (+0)
+Read-out  setup  clk_qtr rise 0 to clk_half rise 2000 (+2000)    clk_qtr rise 0 to clk_half rise 2000 (+2000)
+Read-out  hold   clk_qtr rise 0 to clk_half rise -2000 (-2000)   clk_qtr rise 0 to clk_half rise 0 (+0)
+========  =====  ==============================================  ==============================================
+
+Multicycle paths
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 24 38 14
+
+   * - Crossing
+     - Constraint
+     - Command
+     - Reason, as written in the constraints
+     - Assertion
+   * - Hand-off
+     - ``constraints/elorn_lane_func.sdc``, lines 58, 59
+     - ``set_multicycle_path -setup 2 -start -from $handoff -to [get_clocks clk_qtr]`` and ``set_multicycle_path -hold 2 -start -from $handoff -to [get_clocks clk_qtr]``
+     - The hand-off registers and their valid bit load only on the clk_smp edge two cycles before a clk_qtr edge (handoff_load, checked by the RTL's handoff_phase assertion) and then hold for four cycles. So the banks get two clk_smp cycles of setup. Hold is checked against the clk_smp edge one cycle after the clk_qtr edge, which is one cycle before the next load and leaves that cycle as margin, instead of at the coincident edges (Static Timing Analysis for Nanometer Designs, 9.4, fast-to-slow transfer).
+     - handoff_phase, ``rtl/elorn_lane.sv`` line 198
+   * - Read-out
+     - ``constraints/elorn_cal_func.sdc``, line 120
+     - ``set_multicycle_path -hold 1 -end -through [get_pins {g_lane*.u_lane/bank_data*}] -to [get_clocks clk_half]``
+     - The bank reader takes bank_data only on the clk_half edge midway between clk_qtr edges (its enable is half_mid, checked by the half_mid_phase assertion in elorn_clocks). Setup keeps that edge, 2 ns after launch. Hold moves back to the midway edge before the launch, because the coincident clk_half edge never captures (Static Timing Analysis for Nanometer Designs, 9.4).
+     - half_mid_phase, ``rtl/elorn_clocks.sv`` line 190
+
+The selected sessions left out the copy of the hand-off multicycle in ``scripts/timing/flat_load.tcl`` lines 157, 158, since the lane's own SDC gives it.
+
+The coincident sessions left out every multicycle path, at ``constraints/elorn_cal_func.sdc`` lines 97, 98, 120; ``scripts/timing/flat_load.tcl`` lines 157, 158.
+
+Hand-off, clk_smp to clk_qtr
+----------------------------
+
+Slack in ps at the selected edges, judged.
+
+====  =========  ========  =======  ========  =======
+Lane  Endpoints  SS setup  SS hold  FF setup  FF hold
+====  =========  ========  =======  ========  =======
+0     891        +718.9    +1048.4  +1250.5   +992.0
+1     891        +716.6    +1048.7  +1248.6   +992.2
+2     891        +725.2    +1039.3  +1256.5   +983.5
+3     891        +727.0    +1039.4  +1258.0   +983.8
+4     891        +718.5    +1046.8  +1250.2   +990.6
+5     891        +716.4    +1048.6  +1248.4   +992.1
+6     891        +732.6    +1035.8  +1263.4   +980.0
+7     891        +716.4    +1049.7  +1249.7   +992.0
+====  =========  ========  =======  ========  =======
+
+Slack in ps at the coincident edges, not judged.
+
+====  =========  ========  =======  ========  =======
+Lane  Endpoints  SS setup  SS hold  FF setup  FF hold
+====  =========  ========  =======  ========  =======
+0     891        -281.1    +48.4    +250.5    -8.1
+1     891        -283.4    +48.7    +248.6    -7.8
+2     891        -274.8    +39.3    +256.5    -16.5
+3     891        -273.0    +39.4    +258.0    -16.2
+4     891        -281.4    +46.8    +250.2    -9.4
+5     891        -283.6    +48.6    +248.4    -7.9
+6     891        -267.4    +35.8    +263.4    -20.0
+7     891        -283.6    +49.7    +249.7    -8.0
+====  =========  ========  =======  ========  =======
+
+Read-out, clk_qtr to clk_half
+-----------------------------
+
+Slack in ps at the selected edges, judged.
+
+====  =========  ========  =======  ========  =======
+Lane  Endpoints  SS setup  SS hold  FF setup  FF hold
+====  =========  ========  =======  ========  =======
+0     48         +1095.3   +2389.1  +1489.0   +2171.2
+1     48         +1128.8   +2361.9  +1509.3   +2158.8
+2     48         +1218.9   +2300.8  +1566.4   +2112.2
+3     48         +1285.3   +2279.1  +1607.0   +2104.9
+4     48         +1298.0   +2218.6  +1640.8   +2072.1
+5     48         +1364.4   +2223.8  +1669.4   +2073.4
+6     48         +1279.9   +2259.1  +1608.9   +2097.3
+7     48         +1217.1   +2370.1  +1576.5   +2146.4
+====  =========  ========  =======  ========  =======
+
+Slack in ps at the coincident edges, not judged.
+
+====  =========  ========  =======  ========  =======
+Lane  Endpoints  SS setup  SS hold  FF setup  FF hold
+====  =========  ========  =======  ========  =======
+0     48         +1095.3   +389.1   +1489.0   +171.2
+1     48         +1128.8   +361.9   +1509.3   +158.8
+2     48         +1218.9   +300.8   +1566.4   +112.2
+3     48         +1285.3   +279.1   +1607.0   +104.9
+4     48         +1298.0   +218.6   +1640.8   +72.0
+5     48         +1364.4   +223.8   +1669.4   +73.4
+6     48         +1279.9   +259.1   +1608.9   +97.3
+7     48         +1217.1   +370.1   +1576.5   +146.4
+====  =========  ========  =======  ========  =======
+
+Worst paths
+-----------
+
+The worst path of each crossing, edges and check over both corners and all lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 9 6 6 5 7 29 29
+
+   * - Crossing
+     - Edges
+     - Check
+     - Corner
+     - Lane
+     - Slack (ps)
+     - Startpoint
+     - Endpoint
+   * - Hand-off
+     - selected
+     - setup
+     - SS
+     - 5
+     - +716.4
+     - ``g_lane[5].u_lane/u_partial_sums.handoff[88]$_DFF_P_/QN``
+     - ``g_lane[5].u_lane/u_banks.g_bank[3].accumulate[45]$_DFF_P_/D``
+   * - Hand-off
+     - selected
+     - hold
+     - FF
+     - 6
+     - +980.0
+     - ``g_lane[6].u_lane/u_partial_sums.handoff[365]$_DFF_P_/QN``
+     - ``g_lane[6].u_lane/u_banks.g_bank[14].accumulate[1]$_DFF_P_/D``
+   * - Hand-off
+     - coincident
+     - setup
+     - SS
+     - 5
+     - -283.6
+     - ``g_lane[5].u_lane/u_partial_sums.handoff[88]$_DFF_P_/QN``
+     - ``g_lane[5].u_lane/u_banks.g_bank[3].accumulate[45]$_DFF_P_/D``
+   * - Hand-off
+     - coincident
+     - hold
+     - FF
+     - 6
+     - -20.0
+     - ``g_lane[6].u_lane/u_partial_sums.handoff[365]$_DFF_P_/QN``
+     - ``g_lane[6].u_lane/u_banks.g_bank[14].accumulate[1]$_DFF_P_/D``
+   * - Read-out
+     - selected
+     - setup
+     - SS
+     - 0
+     - +1095.3
+     - ``g_lane[0].u_lane/u_banks.bank_data[2]$_SDFF_PN0_/QN``
+     - ``u_solver.u_bank_reader.capture_value[2]$_DFFE_PP_/D``
+   * - Read-out
+     - selected
+     - hold
+     - FF
+     - 4
+     - +2072.1
+     - ``g_lane[4].u_lane/u_banks.bank_data[32]$_SDFF_PN0_/QN``
+     - ``u_solver.u_bank_reader.capture_value[32]$_DFFE_PP_/D``
+   * - Read-out
+     - coincident
+     - setup
+     - SS
+     - 0
+     - +1095.3
+     - ``g_lane[0].u_lane/u_banks.bank_data[2]$_SDFF_PN0_/QN``
+     - ``u_solver.u_bank_reader.capture_value[2]$_DFFE_PP_/D``
+   * - Read-out
+     - coincident
+     - hold
+     - FF
+     - 4
+     - +72.0
+     - ``g_lane[4].u_lane/u_banks.bank_data[32]$_SDFF_PN0_/QN``
+     - ``u_solver.u_bank_reader.capture_value[32]$_DFFE_PP_/D``
+
+Seen to fail on a bad input
+---------------------------
+
+This section is kept as written when the tables above are made again. We ran the generator once on a copy of the
+lane constraints without the hand-off's hold multicycle (``set_multicycle_path -hold 2 -start -from $handoff ...``,
+line 59, removed), on the same top and lane as the tables above and with the session script of 322b3f7::
+
+    ELORN_LANE_SDC=COPY ELORN_CROSSINGS_DIR=SCRATCH ELORN_CROSSINGS_RST=SCRATCH/crossings.rst \
+      scripts/handoff/crossings.sh
+
+With the setup multicycle alone, OpenSTA checks the hand-off's hold against the clk_qtr edge one clk_smp cycle after
+the launch (relation +1000 ps), which no path can meet. Every lane failed at both corners, and the command exited
+with 1::
+
+    CROSSINGS FAIL: SCRATCH/crossings.rst
+      SS selected: lane 0 handoff hold slack -951.56 ps
+      ...
+      SS selected: lane 6 handoff hold slack -964.16 ps
+      ...
+      FF selected: lane 6 handoff hold slack -1020.01 ps
+      FF selected: lane 7 handoff hold slack -1008.02 ps
+
+===============================  =========================  =========================
+Worst hand-off hold, selected    Lane SDC as committed      Copy without the hold line
+===============================  =========================  =========================
+SS                               +1035.8 ps (lane 6)        -964.2 ps (lane 6)
+FF                               +980.0 ps (lane 6)         -1020.0 ps (lane 6)
+Verdict                          PASS                       FAIL, 16 lines
+===============================  =========================  =========================
+
+Each session took 3 to 4 minutes on 2 threads and about 4 GB, so a whole run takes about 16 minutes. The tables
+above were written with the branch at a70ca94, to which it moved while the sessions ran. The commits in between
+change no constraint, script or RTL file.
+
+Not checked: a lane with no path in a crossing, which the generator fails as "has no ... path", was not produced
+on purpose, and the check that a coincident session times hold at coincident edges has not been seen to fail.
