@@ -225,7 +225,8 @@ Seen to fail on a bad input
 
 This section is kept as written when the tables above are made again. We ran the generator once on a copy of the
 lane constraints without the hand-off's hold multicycle (``set_multicycle_path -hold 2 -start -from $handoff ...``,
-line 59, removed), on the same top and lane as the tables above and with the session script of 322b3f7::
+line 59, removed), on the finished top before the rebuild (the ECO of 0694a27) and the routed lane of d383c28, with
+the session script of 322b3f7::
 
     ELORN_LANE_SDC=COPY ELORN_CROSSINGS_DIR=SCRATCH ELORN_CROSSINGS_RST=SCRATCH/crossings.rst \
       scripts/handoff/crossings.sh
@@ -250,9 +251,10 @@ FF                               +980.0 ps (lane 6)         -1020.0 ps (lane 6)
 Verdict                          PASS                       FAIL, 16 lines
 ===============================  =========================  =========================
 
-Each session took 3 to 4 minutes on 2 threads and about 4 GB, so a whole run takes about 16 minutes. The tables
-above were written with the branch at a70ca94, to which it moved while the sessions ran. The commits in between
-change no constraint, script or RTL file.
+Each session took 3 to 4 minutes on 2 threads and about 4 GB, so a whole run takes about 16 minutes. The first
+tables of this record, on the same database, name a70ca94 as their checkout. The branch moved there from 322b3f7
+while their sessions ran, and the commits in between change no constraint, script or RTL file. The generator now
+takes the checkout before its sessions.
 
 Not checked: a lane with no path in a crossing, which the generator fails as "has no ... path", was not produced
 on purpose, and the check that a coincident session times hold at coincident edges has not been seen to fail.

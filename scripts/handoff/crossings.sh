@@ -9,6 +9,12 @@ threads=${ELORN_THREADS:-2}
 output=${ELORN_CROSSINGS_RST:-runs/crossings.rst}
 mkdir -p "$ELORN_TIMING_DIR"
 
+# The checkout is taken before the sessions, since the branch may move while they run.
+checkout=$(git rev-parse --short HEAD)
+if [ -n "$(git status --porcelain -- constraints scripts rtl)" ]; then
+  checkout="$checkout with local changes"
+fi
+
 # One corner per session, and the coincident edges in sessions of their own, since they take the multicycles away.
 sessions="slow:selected slow:coincident fast:selected fast:coincident"
 for session in $sessions; do
@@ -19,9 +25,5 @@ for session in $sessions; do
   echo "crossings $corner $edges: $(grep -E '^CROSSINGS (DONE|FAIL)' "$ELORN_TIMING_DIR/crossings_${corner}_$edges.log" | tail -n 1)"
 done
 
-checkout=$(git rev-parse --short HEAD)
-if [ -n "$(git status --porcelain -- constraints scripts rtl)" ]; then
-  checkout="$checkout with local changes"
-fi
 python3 scripts/handoff/crossings_table.py --sessions "$ELORN_TIMING_DIR" --checkout "$checkout" \
   --note "${ELORN_DATABASE_NOTE:-}" --output "$output"
