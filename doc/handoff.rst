@@ -1,0 +1,404 @@
+Elorn-CAL integration notes
+===========================
+
+Elorn-CAL (``elorn_cal``) is one hard block of 594.0 by 207.9 um that sits beside the correction datapath of one
+converter channel. Its eight lanes stand in a row along the south edge, where all 263 wide pins are, and its seven
+SRAMs stand along the north edge with the APB, reset and test pins. These notes give what the team that places the
+block needs: outline and pins, the power connection, clocks, interfaces, resets and test, power, and what has and has
+not been checked. Its views (GDS, LEF, Liberty, netlist, SPEF and the SDC of both modes) are written by
+``make views``. The block is not signed off, and the open items are listed at the end.
+
+Every figure names the run that gave it, by the marks in the table below. All runs read the same finished top (the
+routed top with the two ECO rounds, described in the run record *ECO on the routed top: hold, slew, clock slew and
+the lane clock trunks*) and the same routed lane. After a rebuild the figures are refreshed by running these commands again on the new databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - Mark
+     - Run
+     - Result
+   * - C3
+     - ``signoff run signoff/elorn_cal.toml -j 10 --record --out build/signoff/elorn_cal_3 -D lane_views=build/lane-views-final``
+     - SIGNOFF OPEN (``electrical``, ``levels``)
+   * - L4
+     - ``signoff run signoff/elorn_lane.toml``, written to ``build/signoff/elorn_lane_4``
+     - SIGNOFF PASS
+   * - F
+     - ``scripts/timing/run_flat.sh``, flat timing and ``lane_clocks.tcl``
+     - FAIL, see the open items
+   * - P
+     - ``scripts/timing/path_report.tcl`` on the top
+     - PASS
+   * - S
+     - ``scripts/scan/run.sh elorn_cal`` with the lane netlist
+     - PASS, 18 chains
+   * - X
+     - ``scripts/handoff/crossings.sh``
+     - PASS (*Crossings at the lanes*)
+   * - O
+     - ``scripts/handoff/outline.tcl`` on the top's ``6_final.odb``
+     - outline and pins
+
+The lane database of L4 is the one whose views C3 used (its GDS is the same file, byte for byte).
+
+Outline
+-------
+
+The block is a rectangle with its long side south, and it is delivered in orientation R0. All coordinates below are
+in um from its lower left corner (O).
+
+=========================  ============================  ==================================================
+Item                       Figure                        Notes
+=========================  ============================  ==================================================
+Die                        594.0 x 207.9                 123,492.6 um2 (C3)
+Core                       1.08 to 592.92 by 1.08 to     Inset 1.08 um on every side
+                           206.82
+Routing layers             M2 to M7                      No wire above M7 (C3 ``routing``), so M8 and up are
+                                                         free over the block
+Pins                       M5, north and south edges     None on the east and west edges
+=========================  ============================  ==================================================
+
+Inside the core, the regions run from south to north as the table shows (O). The lanes are placed from west to
+east in sub-ADC order, each 61.56 by 125.82 um.
+
+============  ====================  ============================================================================
+Region        y                     Contents
+============  ====================  ============================================================================
+south strip   1.08 to 11.88         Tap and fan-out registers under their lanes, the clock entry and dividers at
+                                    the centre, coefficient output registers at the east end
+lane row      11.88 to 137.70       Lanes 0 to 7, west edges at x = 9.744, 79.920, 150.144, 220.320, 290.544,
+                                    360.720, 430.944 and 501.120, each with an 8.64 um channel on its west side
+                                    and a 30.24 um margin east of lane 7
+north band    137.70 to 164.74      Bank reader and solver
+SRAM row      164.74 to 206.74      p0 to p4 and the gain memory (16.72 by 42.0 um each) and the work register
+                                    file (8.36 by 28.0 um) from x = 196.7 to 387.4, mirrored in pairs
+============  ====================  ============================================================================
+
+Blockages and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The seven channels between lanes carry hard placement blockages (x = 71.28 to 79.92 and so on, the full lane
+height), so only wires pass through them. The channel between lanes 3 and 4 carries the clocks and the resets
+north. Each SRAM pair shares a 10.04 um channel under a soft blockage (O). The parent places nothing over the block
+and routes over it on M8 and above only. It reaches the pins from
+outside the die on M5, so its own wiring must leave the M5 tracks at the pin positions below free along both edges.
+
+Pins
+----
+
+Every signal pin is a 0.024 by 0.4 um shape on M5 at the die edge, at y = 0.0 to 0.4 on the south edge and 207.5 to
+207.9 on the north edge (O). Within a bus, bit 0 is the westmost pin.
+
+South edge
+~~~~~~~~~~
+
+The pins follow the correction datapath's order, sub-ADC 0 to 7 and then the coefficient port. Each tap group sits
+under its own lane, with its sub-ADC's twelve tap_sample bits first and then its twelve tap_residual bits (group i
+holds bits 12i to 12i + 11 of both ports).
+
+===================  =====  ==================  =========================================================
+Pins                 Count  x                   Notes
+===================  =====  ==================  =========================================================
+tap group 0          24     11.004 to 69.996    2.16 to 2.98 um apart, under lane 0
+tap group 1          24     81.180 to 140.220
+tap group 2          24     151.404 to 210.396
+tap group 3          24     221.580 to 280.620
+clk_smp              1      286.188             In the channel between lanes 3 and 4
+tap group 4          24     291.804 to 350.796
+tap group 5          24     361.980 to 421.020
+tap group 6          24     432.204 to 491.196
+tap group 7          24     502.380 to 561.420  Under lane 7
+coef_data            64     563.436 to 589.356  0.10 to 0.86 um apart, in the east margin
+coef_addr            6      589.788 to 591.852
+coef_valid           1      592.284
+clk_half_out         1      592.716             Eastmost pin
+===================  =====  ==================  =========================================================
+
+North edge
+~~~~~~~~~~
+
+===================  =====  ==================
+Pins                 Count  x
+===================  =====  ==================
+pclk                 1      3.468
+presetn              1      8.316
+paddr                12     13.116 to 66.060
+psel                 1      70.860
+penable              1      75.660
+pwrite               1      80.460
+pwdata               32     85.308 to 234.444
+prdata               32     239.436 to 388.428
+pready               1      393.228
+pslverr              1      398.028
+rst_n                1      402.876
+tclk                 1      407.676
+scan_mode            1      412.476
+scan_en              1      417.612
+scan_in              18     422.124 to 504.012
+scan_out             18     508.716 to 590.508
+===================  =====  ==================
+
+Power connection
+----------------
+
+The block has one supply pair, VDD and VSS. Its pins are the top's M7 straps, 56 shapes per net and 0.544 um wide,
+which run vertically over the whole core (y = 1.07 to 206.83) at a 10.8 um pitch (O). The first VDD strap is at
+x = 3.72 and the first VSS strap at x = 3.08, so each VSS strap lies 0.64 um west of its VDD strap. One pair is
+short (x = 278.93 and 279.57, y = 158.05 to 206.83), over the SRAM row. The parent should land its M8 straps on
+every one of them through V7.
+
+Underneath, the top has M1 and M2 rails on the 0.54 um rows, M5 straps (0.12 um, 5.4 um pitch) and M6 straps
+(0.288 um, 5.4 um pitch). The lanes' M6 supply pins take the M7 straps that pass over them, and each SRAM has its
+own M5 and M6 straps, which M7 reaches through M6. The IR-drop figures below assume an ideal supply at every M7
+strap (C3 ``ir``), so the drop in the parent's grid up to those straps adds to them.
+
+Clocks
+------
+
+clk_smp enters at the south pin at x = 286.188. The constraints assume that the converter's tree keeps it high for
+45% to 55% of the 1.0 ns period, because the tap registers capture on the falling edge. They add the 50 ps of
+duty-cycle error to the uncertainty of every path between the two edges of clk_smp.
+
+clk_half and clk_qtr come from one counter in the top, which a reset synchronizer on clk_smp starts. After rst_n
+rises, or after scan_mode falls, both rise on the third clk_smp rising edge and then on every second and every
+fourth one, so all three clocks rise together on every fourth clk_smp edge. The RTL assertion divided_edges_together
+checks this in every bench run. clk_half_out is clk_half forwarded. It is taken from the clk_half tree on the
+branch of the coefficient output registers and leaves through one buffer (``u_coef_port.u_clock_out.buffer``), so
+it rises on every second clk_smp rising edge.
+
+Insertion at the lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The neighbours balance their trees to the insertion from the clk_smp pin to the lane registers. The specification's
+targets at SS are 600 ps on clk_smp and 715 ps on the divided clocks. The table gives the mean and the latest
+arrival per lane, with 5% OCV (F, ``lane_clocks``). The earliest arrivals are 484.8 to 496.9 ps on clk_smp and
+461.4 to 475.3 ps on clk_qtr at SS, and 288.4 to 299.9 ps and 290.0 to 301.2 ps at FF.
+
+====  ===============  ===============  ===============  ===============
+Lane  SS clk_smp       SS clk_qtr       FF clk_smp       FF clk_qtr
+      mean / max (ps)  mean / max (ps)  mean / max (ps)  mean / max (ps)
+====  ===============  ===============  ===============  ===============
+0     588.3 / 601.8    556.8 / 569.3    355.1 / 368.9    351.6 / 363.6
+1     594.6 / 608.1    561.7 / 574.2    360.4 / 374.2    355.7 / 367.6
+2     595.9 / 609.3    572.5 / 585.0    360.2 / 374.0    364.5 / 376.4
+3     588.5 / 602.0    566.5 / 579.0    353.9 / 367.8    359.1 / 371.0
+4     593.7 / 607.1    562.7 / 575.2    358.9 / 372.7    356.1 / 368.0
+5     595.5 / 609.0    562.4 / 574.9    360.5 / 374.3    355.8 / 367.7
+6     581.1 / 594.8    563.9 / 576.3    346.3 / 360.1    356.5 / 368.4
+7     594.9 / 608.4    561.4 / 573.9    358.1 / 371.9    354.2 / 366.2
+====  ===============  ===============  ===============  ===============
+
+Seven lanes are over the 600 ps clk_smp target by 1.8 to 9.3 ps, and the skew targets are missed (see the open
+items).
+
+The registers at the ports see these mean arrivals from their clock pins (C3 ``clocks``), which is where the APB
+budgets count from:
+
+=======================================  ========  ========  ========  ======================
+Registers                                SS (ps)   TT (ps)   FF (ps)   Skew at SS (limit)
+=======================================  ========  ========  ========  ======================
+clk_smp, tap registers and port_open     509.7     372.8     296.9     35.2 ps (50 ps)
+clk_half, coefficient output registers   462.9     366.4     315.8     69.8 ps (100 ps)
+pclk, APB registers                      230.9     190.5     169.7     23.1 ps (500 ps)
+tclk in shift mode, all port registers   727.1     555.9     459.7     70.9 ps (500 ps)
+clk_half_out at its pin                  472.1     376.2     323.1
+=======================================  ========  ========  ========  ======================
+
+The clk_half_out row is the arrival at the pin after the clk_smp edge at its pin, the mean of the early and the late
+arrival.
+
+Paths between the functional clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path between clk_smp, clk_half and clk_qtr is timed, and none is false (P). The relations are in ps at the
+edges the constraints select.
+
+========================  ==========================================  =====================  ===================
+Launch to capture         Paths                                       Setup / hold relation  Exception
+========================  ==========================================  =====================  ===================
+clk_smp to clk_smp        Taps, fan-out and the lanes' sample path    1000 / 0, and 500      none
+                                                                      between the edges
+clk_smp to clk_half       Reset release, func_alive into the APB      1000 / 0               none
+                          bridge's snapshot
+clk_smp to clk_qtr        Reset release, start counter into           1000 / 0               none
+                          bank_swap
+clk_smp to clk_qtr        Hand-off into the banks, in each lane       2000 / -1000           multicycle
+clk_smp to clk_half_out   port_open into coef_valid                   2000 / 0               multicycle
+clk_half to clk_smp       The enable into the lane enable registers   1000 / 0               none
+clk_half to clk_half      Solver, memories, bank reader               2000 / 0               none
+clk_half to clk_qtr       Swap request into bank_swap, read start     2000 / 0               none
+                          into bank_sel
+clk_half to clk_half_out  Coefficient port                            2000 / 0               none
+clk_qtr to clk_half       Read-out of bank_data into the bank reader  2000 / -2000           multicycle
+clk_qtr to clk_qtr        Block control and the lane banks            4000 / 0               none
+========================  ==========================================  =====================  ===================
+
+No path runs from clk_qtr to clk_smp. Each multicycle rests on an enable whose phase an RTL assertion checks
+(handoff_phase, half_mid_phase and port_open_phase). At the coincident edges, timed without the multicycles, the
+hand-off would miss hold at FF in every lane (worst -20.0 ps, lane 6) and setup at SS (-283.6 ps), so it depends on
+its multicycle and the enable behind it. The read-out meets hold even at the coincident edge (+72.0 ps at FF, lane
+4), and its multicycle only adds margin (X).
+
+Interfaces
+----------
+
+The tap bus and the coefficient port are budgeted at the pins, so the neighbour needs no particular clock
+insertion for them. The APB budgets count from the APB registers' mean clock arrival, 230.9 ps after the pclk pin at
+SS and 169.7 ps at FF, so the parent's APB registers should see pclk about as late. Margins are the worst slack of
+the interface in the functional mode (C3).
+
+===========================  ===================================  ========  ========  ========  =========
+Interface                    Budget at the pin                    SS setup  SS hold   FF setup  FF hold
+===========================  ===================================  ========  ========  ========  =========
+Tap bus, clk_smp             valid from 450 ps after the rising   +151.5    +58.2     +118.0    +62.5 or
+                             edge, held 40 ps after the next one                                more
+Coefficient port,            valid 0.9 ns before the rising       +196.5    +192.3    +398.0    +67.8
+clk_half_out                 edge, held 80 ps after it
+APB inputs, pclk             4 ns input delay                     +4594.5   +132.1    +5045.9   +64.1
+APB outputs, pclk            4 ns output delay                    +761.1    +206.5    +1151.9   +91.0
+===========================  ===================================  ========  ========  ========  =========
+
+At FF the worst hold path into every tap register starts at its synchronous reset, so the run lists no path from the
+tap pins, and +62.5 ps is a lower bound for them. prdata is decoded from paddr in the same access, so a path runs
+from paddr to prdata through the block, and the 4 ns on each side leave it 2 ns inside (the APB outputs' setup
+figure is that path). The interface's cycle-level behaviour is given in *Elorn-CAL interface*.
+
+Resets, scan and mode changes
+-----------------------------
+
+rst_n resets the three functional clocks and presetn the APB registers. Both are asserted asynchronously and
+released through their own two-flop synchronizers, and each may be pulsed alone. The sequences below are those of
+*Elorn-CAL interface*, sections Clocks and reset release and Resets.
+
+==========================  ==========================================================================================
+Event                       What the neighbours see
+==========================  ==========================================================================================
+rst_n falls                 From the next clk_smp rising edge clk_half_out stops low, coef_valid is low and the tap
+                            inputs are ignored
+rst_n rises                 clk_half_out edge 0 comes on the third clk_smp rising edge, if rst_n rose at least a setup
+                            time before the first of them. STATUS.READY rises 66 clk_smp cycles plus 2 to 3 pclk
+                            cycles later, and with RUN set the block initializes and sends the all-zero set
+presetn rises               APB accesses are taken from the fifth pclk rising edge on. Software writes the
+                            configuration registers again
+==========================  ==========================================================================================
+
+rst_n reaches its synchronizer 1.62 ns inside the 2 ns bound at SS (C3, recovery).
+
+Scan chains
+~~~~~~~~~~~
+
+In shift mode (scan_mode and scan_en high) tclk is muxed onto every tree and the dividers are bypassed. There are 18
+chains on scan_in and scan_out (S).
+
+=========  =============================  =======  =============  ================================================
+Chains     Registers                      Flops    Shift cycles   Notes
+=========  =============================  =======  =============  ================================================
+2i         Lane i, clk_smp registers      2,354    2,354          Eight chains, one per lane
+2i + 1     Lane i, clk_qtr registers      1,830    1,830          Eight chains, one per lane
+16         Top, clk_half registers        4,771    4,771          Comes out inverted
+17         Top, taps, APB, clk_smp and    942      941            Starts with the 193 falling-edge tap registers,
+           clk_qtr registers                                      so it shifts in one cycle less than its length
+=========  =============================  =======  =============  ================================================
+
+The whole shift run of S takes 4,947 tclk cycles. The two reset synchronizers (four flops) are kept off the chains.
+tclk is 100 MHz, and every data port is timed in shift mode with 4 ns of input or output delay, counted from the
+registers' mean tclk arrival.
+
+Into and out of shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+scan_mode may change only while clk_smp and tclk are stopped. To enter shift mode, stop clk_smp low, raise
+scan_mode and scan_en, then run tclk. To leave it, stop tclk low, lower scan_en, then lower scan_mode, and restart
+clk_smp. Leaving shift mode acts like a pulse on both rst_n and presetn. clk_half_out edge 0 comes on the third
+clk_smp rising edge after scan_mode falls, and the block must be programmed again.
+
+While scan_mode is high, clk_half_out carries tclk, coef_addr and coef_data show whatever the chains hold, and
+coef_valid stays low, so the neighbour loads no word during test. One case is still open: when scan_mode falls while
+a divider register holds 1, the switch of the clock muxes can give clk_half_out one stray edge. The neighbour should
+therefore ignore clk_half_out from the fall of scan_mode until edge 0.
+
+Power
+-----
+
+The block draws 157.3 mW from VDD on the top-level workload (``test=workload``) at TT and 1.0 GHz (C3 ``power``),
+which is about 225 mA at 0.7 V.
+
+===================================  ===========  ===============================================================
+Part                                 Power (mW)   Source
+===================================  ===========  ===============================================================
+Top's own cells                      11.2         C3, the total less the macros
+Lanes, 8 x 15.58                     124.7        L4, each lane on its own random run
+SRAMs, from their Liberty views      11.7         C3, 1.47 mW per 256x64 and 2.83 mW for the register file
+SRAMs, as the specification assumes  9.8          1.5 mW per 256x64 and 0.8 mW for the register file
+Total                                157.3        C3
+===================================  ===========  ===============================================================
+
+The figures add up only if the run counts each SRAM twice, with its Liberty power and with the assumed figure. Its
+macro total (146.15 mW) equals the lanes, the SRAMs' Liberty power and the assumed 9.8 mW added together, so the
+total may be about 9.8 mW high. The SRAM figures rest on the fakeram
+models and are estimates, and the activity comes from a simulation without cell delays, so glitch power is left out.
+
+Static IR drop at TT, with ideal supplies at the pins (C3 and L4 ``ir``):
+
+=====  =================  =================  =====================
+Rail   Top (limit 2.0%)   Lane (limit 1.0%)  Sum (limit 3%)
+=====  =================  =================  =====================
+VDD    1.28% (8.95 mV)    0.40% (2.81 mV)    1.68%
+VSS    1.71% (12.0 mV)    0.39% (2.72 mV)    2.10%
+=====  =================  =================  =====================
+
+Checks and open items
+---------------------
+
+C3 runs every check of ``signoff`` on the top, with the lanes through their Liberty views. The notes below say what
+each check left out.
+
+==============  ===============================================================================================
+Check           What it covers and what it leaves out
+==============  ===============================================================================================
+Timing          Setup and hold at SS, TT and FF in both modes with 5% OCV on extracted parasitics. The top times
+                the lanes through their views, so the flat check F covers the lanes inside the hierarchy. Paths
+                through the SRAMs rest on their typical-only Liberty and are estimates.
+DRC             The deck ran on 252 of the die's 1,260 windows. The 81,741 markers in 18 rules that stock blocks
+                also break are not judged, and the SRAMs are black boxes taken as their LEF pins.
+LVS             The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no device
+                was extracted. The lanes are traced to their pins at the top and checked inside by L4.
+Antenna         Not checked, since the kit has no antenna rules.
+Function        The bench passes on the RTL and on the synthesized and routed netlists, from three random
+                register starts and from all ones (C3 ``bench`` and ``gatesim``).
+Equivalence     Compared with scan_en low only, and the scan outputs are not compared.
+Crossings       Structure only. Gray coding, pulse widths and data stability are left to the bench.
+Power, IR       Estimates, for the SRAM reasons given above.
+==============  ===============================================================================================
+
+These items are still open:
+
+=============================  ==================================  ============================================
+Item                           Figure                              Reason
+=============================  ==================================  ============================================
+Data slew (C3 ``electrical``)  27 pins over 0.32 ns at SS, worst   24 are long nets down the lane channels on
+                               0.433 ns                            M3, where coupling sets the slew and no
+                                                                   buffer fits. Three are nets where the ECO
+                                                                   put a weaker buffer behind a buffer.
+Clock targets at the lanes     clk_smp insertion up to 609.3 ps    The spread inside each lane (about 110 ps
+(F)                            against 600 ps, clk_smp against     per clock from earliest to latest) is larger
+                               clk_qtr 121.2 to 137.1 ps and the   than the limits allow, and clk_qtr is 17 to
+                               skew within clk_smp 146.6 ps and    34 ps ahead of clk_smp where the plan puts
+                               clk_qtr 105.0 ps against 100 ps     it 15 ps behind.
+Flat hold at FF (F)            -0.19 ps at one path from           The ECO repaired hold from the top's timing
+                               u_clocks.lane_group_start[5] into   through the lane views, which reads this path
+                               lane 5                              above its 10 ps target.
+Scan exit                      one stray clk_half_out edge when a  Not fixed. The neighbour ignores clk_half_out
+                               divider register holds 1            until edge 0.
+Lane netlist four-state check  bank_data unknown after reset in    Gate models' pessimism where a register's
+                               the routed lane netlist             output reaches its own next state twice. The
+                                                                   RTL check passes.
+``levels`` in C3               the lane's run was OPEN then        L4 passes, and the top has not been run
+                                                                   against it yet.
+Cell counts                    32,575 per lane, 50,609 in the top  Above the first plan's estimate, and within
+                               after routing                       the locked ceilings.
+=============================  ==================================  ============================================
+
+The design is not signed off until one full build gives SIGNOFF PASS at both levels and the project's own checks pass.
