@@ -13,7 +13,7 @@ include flow/flow.mk
 LANE_GPL_ODB := build/elorn_lane/results/asap7/elorn_lane/base/3_3_place_gp.odb
 
 .PHONY: test model-test fp-test xcheck cases function-lane function-cal lane-gpl-views early-lane early-cal
-.PHONY: floorplan-check scan-check-lane signoff views own-checks $(addprefix own-,$(OWN_CHECKS))
+.PHONY: floorplan-check scan-check-lane signoff views handoff-outline own-checks $(addprefix own-,$(OWN_CHECKS))
 
 # landing checks
 test: model-test fp-test xcheck function-lane function-cal lane-gpl-check early-lane floorplan-check scan-check-lane early-cal
@@ -81,7 +81,7 @@ signoff:
 views: cal-views lane-handoff-views
 
 OWN_CHECKS := scan-lane scan-cal xcheck-lane xcheck-cal flat-timing path-report-lane path-report-cal \
-  floorplan-lane floorplan-cal targets
+  floorplan-lane floorplan-cal targets crossings
 own-checks: $(addprefix own-,$(OWN_CHECKS))
 
 own-scan-lane:
@@ -106,3 +106,11 @@ own-floorplan-cal:
 	ELORN_LEVEL=elorn_cal ELORN_ODB=$(CAL_FINAL).odb openroad -exit -no_init scripts/check_floorplan.tcl
 own-targets:
 	ELORN_LANE_ODB=$(LANE_FINAL).odb ELORN_CAL_ODB=$(CAL_FINAL).odb openroad -exit -no_init scripts/check_targets.tcl
+
+# The crossing table is written into runs/crossings.rst, which is committed with it.
+own-crossings:
+	scripts/handoff/crossings.sh
+
+# outline, macros, blockages and pin groups of the finished top, for the integration notes
+handoff-outline:
+	ELORN_ODB=$(CAL_FINAL).odb openroad -exit -no_init -threads 2 scripts/handoff/outline.tcl
