@@ -83,6 +83,28 @@ dict for {name slew} $clock_nets {
   puts "eco: clock net $name, [llength $macro_pins] macro pins moved to $buffer at $location"
 }
 
+# violations left by the flow's detailed route
+# The trunk rule's five-times spacing on M2 and M3 can leave a net too close to the rails beside a register's pins
+# (strip_leaf_14_net against VDD and VSS at a tap register on the third rebuild). Such a net keeps the rule on M4
+# to M7 only and is routed again, and any other net named in the report is routed again as it is.
+if {$round == 1 && [file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
+  set stream [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set report [read $stream]
+  close $stream
+  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted $name]} { continue }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      if {[$block findNonDefaultRule elorn_trunk_upper] eq "NULL"} {
+        create_ndr -name elorn_trunk_upper -spacing {M4:M7 *5}
+      }
+      $net setNonDefaultRule [$block findNonDefaultRule elorn_trunk_upper]
+    }
+    dict set rerouted $name 1
+    puts "eco: $name routed again after the flow's detailed route left a violation on it"
+  }
+}
+
 # slew
 # Long nets down the plain channels between lanes run on M3 for 130 um beside other such nets, and their slew comes
 # from the wire, so neither a stronger driver nor a buffer, which the channel has no room for, helps. They are left
