@@ -423,6 +423,15 @@ $forward setDoNotTouch 1
 puts [format "cts: clk_half_out buffer on %s, early arrival %.1f ps, earliest coefficient output %.1f ps" \
   [[$forward_input getNet] getName] [early_arrival $forward_output] $data_early]
 
+# Design repair ahead of the shift-mode balance
+# With the muxes at the clk_smp pin and in the north-west corner, the tclk net behind its placement buffer runs
+# about 540 um to the four test buffers, with 0.6 to 0.8 ns of slew. Repair at global routing used to rebuild it
+# after the balance below, which moved the trees' shift-mode arrivals apart. The repair runs here instead, while
+# the functional SDC leaves tclk a data net, so that the feeds are balanced on the net that routing keeps.
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+
 # Shift mode
 # In shift mode tclk enters every tree on its mux's B1 input, so the divider path that clk_half and clk_qtr carry in
 # functional mode is missing there, and pclk's shallow tree arrives half a nanosecond early. Each mux's tclk feed
