@@ -136,6 +136,17 @@ cal-slack:
 	  RUN_LOG_NAME_STEM=elorn_slack_$(SLACK_STAGE)_$(SLACK_MODE)_$(SLACK_CORNER) CORNERS=$(SLACK_CORNER) \
 	  ELORN_STAGE=$(SLACK_STAGE) ELORN_MODE=$(SLACK_MODE)
 
+# The lane's clock trees from its own pins, at the slow corner with the derates and at the fast corner, for example
+# make -f flow/flow.mk lane-tree-report TREE_STAGE=4_cts. It fails when a tree misses the lane's aims or can't be read.
+TREE_STAGE ?= 4_cts
+ELORN_TREE_REPORT = $(ELORN_ROOT)/build/elorn_lane/reports/asap7/elorn_lane/base/elorn_tree_$(TREE_STAGE).rpt
+.PHONY: lane-tree-report
+lane-tree-report:
+	rm -f $(ELORN_TREE_REPORT)
+	$(call elorn_orfs,elorn_lane) run RUN_SCRIPT=$(ELORN_ROOT)/flow/scripts/elorn_lane_tree_report.tcl \
+	  RUN_LOG_NAME_STEM=elorn_tree_$(TREE_STAGE) ELORN_STAGE=$(TREE_STAGE)
+	grep -q "^LANE TREE PASS" $(ELORN_TREE_REPORT)
+
 lane-final cal-final: %-final:
 	$(call elorn_fresh,$(elorn_$*))
 	$(call elorn_orfs,$(elorn_$*)) finish
