@@ -53,12 +53,23 @@ export POST_DETAIL_PLACE_TCL = $(ELORN_ROOT)/flow/scripts/supply_connect.tcl
 
 # clock tree and repair
 export LAYER_PARASITICS_FILE = $(ELORN_ROOT)/flow/scripts/elorn_lane_rc.tcl
-# Leaf clusters of at most 20 sinks within 20 um. Left to itself the tree builder chose 50 um clusters in a core 60 um
-# wide, and on one placement the clk_smp sinks spread over 30 ps instead of 24.
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 20
+# Both trees are built from SLVT buffers, because the early and late derates widen every skew in proportion to the
+# insertion. With the stock RVT BUFx24 the lane's own insertion was about 310 ps and each clock spread over 70 ps.
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export ELORN_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
+export ELORN_TREE_ROOT_CELL = BUFx16f_ASAP7_75t_SL
+# Leaf clusters of at most 30 sinks within 25 um. Against 20 sinks within 20 um the gated branches need a third fewer
+# leaves and reach their registers about 4 ps sooner. With 40 sinks within 30 um the leaves were too coarse to trim,
+# and they ended 12 ps apart instead of 6.
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 25
+export PRE_CTS_TCL = $(ELORN_ROOT)/flow/scripts/elorn_lane_cts.tcl
+# Cells that a leaf may take when it is trimmed to the common insertion, and the slew it may leave at its registers
+# (ps, slow corner)
+export ELORN_TREE_LEAF_CELLS = $(foreach size,BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24,$(foreach vt,SL L R,$(size)_ASAP7_75t_$(vt)))
+export ELORN_TREE_LEAF_SLEW = 45
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(ELORN_ROOT)/flow/scripts/post_cts.tcl
+export POST_CTS_TCL = $(ELORN_ROOT)/flow/scripts/elorn_lane_post_cts.tcl
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 

@@ -1,0 +1,21 @@
+# Lane clock trees, before the tree builder
+
+# Clock gates
+# Every cell on a clock pin's net that is not a register is one of the lane's clock gates. Each gets the stronger
+# SLVT gate: ICGx1 in RVT took 30 to 45 ps to drive the root buffer of its branch, and gated registers sat that much
+# later than the free ones, which the builder then made up with delay buffers on the free branches.
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster $::env(ELORN_CLOCK_GATE_CELL)]
+set registers [all_registers -cells]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [get_nets [[[$block findBTerm [get_full_name $source]] getNet] getName]]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {$cell in $registers} continue
+      set inst [sta::sta_to_db_inst $cell]
+      puts "cts: clock gate [$inst getName] on [get_name $clock], [[$inst getMaster] getName] -> [$gate_master getName]"
+      $inst swapMaster $gate_master
+    }
+  }
+}
