@@ -56,7 +56,7 @@ export LAYER_PARASITICS_FILE = $(ELORN_ROOT)/flow/scripts/elorn_lane_rc.tcl
 # Both trees are built from SLVT buffers, because the early and late derates widen every skew in proportion to the
 # insertion. With the stock RVT BUFx24 the lane's own insertion was about 310 ps and each clock spread over 70 ps.
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-export ELORN_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
+export ELORN_CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 export ELORN_TREE_ROOT_CELL = BUFx16f_ASAP7_75t_SL
 # Leaf clusters of at most 30 sinks within 25 um. Against 20 sinks within 20 um the gated branches need a third fewer
 # leaves and reach their registers about 4 ps sooner. With 40 sinks within 30 um the leaves were too coarse to trim,
