@@ -113,12 +113,13 @@ foreach clock $clocks {
       if {[llength [get_pins -of_objects $cell -filter "direction == input"]] > 1} { set branch [get_full_name $cell] }
     }
     if {[llength $cells] == 0} { refuse "$clock reaches [get_full_name $pin] through no cell" }
+    set slew [expr {[get_property $pin slew_max_rise]}]
     set leaf [lindex $cells end]
     lassign [location $leaf] leaf_x leaf_y
     lassign [location [$pin instance]] x y
     set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
     lappend sinks [dict create clock $clock pin [get_full_name $pin] branch $branch leaf [get_full_name $leaf] \
-      cells $cells distance $distance arrival $arrival]
+      cells $cells distance $distance slew $slew arrival $arrival]
   }
 }
 
@@ -160,6 +161,11 @@ foreach clock $clocks {
       $figure($clock,$corner,min) [mean $early] $figure($clock,$corner,mean) $figure($clock,$corner,max) \
       $figure($clock,$corner,spread)]
   }
+}
+
+foreach clock $clocks {
+  set slews [lmap sink [members $sinks clock $clock] { dict get $sink slew }]
+  say [format "%-8s worst slew at the registers %.1f ps (slow corner, late)" $clock [tcl::mathfunc::max {*}$slews]]
 }
 
 # between the clocks
