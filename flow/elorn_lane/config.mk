@@ -67,7 +67,8 @@ export PRE_CTS_TCL = $(ELORN_ROOT)/flow/scripts/elorn_lane_cts.tcl
 # Cells that a leaf may take when it is trimmed to the common insertion, and the slew it may leave at its registers
 # (ps, slow corner). At 45 ps the slowest leaves reached 52 ps at global route, and at 30 ps too few cells were left
 # to slow the early leaves, which ended 21 ps apart.
-export ELORN_TREE_LEAF_CELLS = $(foreach size,BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24,$(foreach vt,SL L R,$(size)_ASAP7_75t_$(vt)))
+ELORN_TREE_LEAF_SIZES = BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24
+export ELORN_TREE_LEAF_CELLS = $(foreach size,$(ELORN_TREE_LEAF_SIZES),$(foreach vt,SL L R,$(size)_ASAP7_75t_$(vt)))
 export ELORN_TREE_LEAF_SLEW = 35
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ELORN_ROOT)/flow/scripts/elorn_lane_post_cts.tcl

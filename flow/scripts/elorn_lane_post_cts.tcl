@@ -1,5 +1,4 @@
-# Lane clock trees after the builder: one root buffer per clock pin, every leaf trimmed to one insertion, then
-# the repair that every level runs after its tree
+# Lane clock trees after the builder
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -10,7 +9,7 @@ set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
 # Each pin drives one root buffer beside it. Both pins then show the top the same small load, and whatever drives
 # them (the SDC's BUFx2 on the lane alone, the top's trunks in the block) delays both trees alike.
 foreach clock $clocks {
-  set pin [$block findBTerm $clock]
+  set pin [$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]]
   set box [lindex [[lindex [$pin getBPins] 0] getBoxes] 0]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + 1.0}]]
   set net [get_nets [[$pin getNet] getName]]
@@ -23,7 +22,7 @@ detailed_placement
 
 # Leaves
 # A leaf is the cell that drives register clock pins, and it is trimmed by size and threshold voltage. The builder
-# balances each clock on its own and gated against free branches coarsely: its leaves ended 23 ps apart, with
+# balances each clock on its own, and gated against free branches only coarsely. Its leaves ended 23 ps apart, with
 # clk_qtr 9 ps ahead of clk_smp, while the lane needs both clocks at one insertion.
 set_propagated_clock [all_clocks]
 set leaves {}
@@ -38,7 +37,7 @@ foreach clock $clocks {
 
 # Late arrival at the slow corner, as {leaf {input arrival, mean arrival at its registers, worst slew there}}.
 # Parasitics are estimated again before every measurement. A swapped cell's nets are otherwise timed without their
-# wires, and a trim on such figures left leaves up to 18 ps from the target.
+# wires, and a trim on such figures left clk_smp spread over 51 ps, where the same trim on fresh parasitics gave 34.
 proc leaf_times {leaves} {
   estimate_parasitics -placement
   set times {}
@@ -94,7 +93,8 @@ for {set round 1} {$round <= 3} {incr round} {
     set fastest ""
     dict for {name option} [dict get $stage $leaf] {
       lassign $option delay slew
-      if {$slew <= $slew_limit && ($fastest eq "" || $input + $delay < $fastest)} { set fastest [expr {$input + $delay}] }
+      if {$slew > $slew_limit} continue
+      if {$fastest eq "" || $input + $delay < $fastest} { set fastest [expr {$input + $delay}] }
     }
     if {$target eq "" || $fastest > $target} { set target $fastest }
   }

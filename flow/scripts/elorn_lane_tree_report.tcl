@@ -49,7 +49,7 @@ set clocks {clk_smp clk_qtr}
 set corners {slow fast}
 say "lane tree report: $database, $parasitics, 5% early and late derates"
 
-# A built tree hangs a few dozen clock pins on a net at most; a placed design has thousands on one.
+# A built tree hangs a few dozen clock pins on a net at most, where a placed design has thousands on one.
 set load_limit 64
 set net_load {}
 foreach pin [all_registers -clock_pins] {
@@ -105,7 +105,9 @@ foreach clock $clocks {
     }
     foreach corner $corners {
       foreach side {min max} {
-        if {![dict exists $arrival $corner $side]} { refuse "no $corner $side arrival of $clock at [get_full_name $pin]" }
+        if {![dict exists $arrival $corner $side]} {
+          refuse "no $corner $side arrival of $clock at [get_full_name $pin]"
+        }
       }
     }
     set branch free
@@ -147,7 +149,8 @@ proc extreme {group corner side} {
 
 # insertion per clock
 say "\ninsertion at the registers (ps)"
-say [format "%-8s %-6s %6s %10s %10s %10s %10s %8s" clock corner sinks "early min" "early mean" "late mean" "late max" spread]
+say [format "%-8s %-6s %6s %10s %10s %10s %10s %8s" clock corner sinks "early min" "early mean" "late mean" \
+  "late max" spread]
 foreach clock $clocks {
   set group [members $sinks clock $clock]
   foreach corner $corners {
@@ -184,7 +187,8 @@ foreach corner $corners {
 
 # branches
 say "\nbranches at the slow corner (ps): cells from the clock pin, leaf cells and their kinds"
-say [format "%-8s %-26s %6s %6s %10s %10s %10s %7s  %s" clock branch sinks levels "early min" "late mean" "late max" leaves "cells on the paths"]
+say [format "%-8s %-26s %6s %6s %10s %10s %10s %7s  %s" clock branch sinks levels "early min" "late mean" \
+  "late max" leaves "cells on the paths"]
 foreach clock $clocks {
   set group [members $sinks clock $clock]
   foreach branch [lsort -unique [lmap sink $group { dict get $sink branch }]] {
@@ -229,7 +233,8 @@ foreach clock $clocks {
     set members [members $group leaf $leaf]
     set late [tcl::mathfunc::max {*}[times $members slow max]]
     set early [tcl::mathfunc::min {*}[times $members slow min]]
-    set away [expr {max($late - $figure($clock,slow,mean), $figure($clock,slow,mean) - [mean [times $members slow max]])}]
+    set leaf_mean [mean [times $members slow max]]
+    set away [expr {max($late - $figure($clock,slow,mean), $figure($clock,slow,mean) - $leaf_mean)}]
     lappend rows [list $leaf [dict get [lindex $members 0] branch] [llength $members] $late $early $away]
   }
   foreach row [lrange [lsort -real -decreasing -index 5 $rows] 0 4] {
