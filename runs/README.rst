@@ -40,6 +40,8 @@ elorn_cal    4522ad6     5_1_grt      +4.6 (clk_smp) ^^  0         +23.4       0
 elorn_cal    4522ad6     5_route      +4.1 (clk_smp) ^^  0         +12.8       0          0       73,118.3 ***
 elorn_cal    4522ad6     sign-off     met                0         -7.2        0          0       6,706.9
 elorn_cal    0694a27     sign-off     +103.3 (clk_smp)   0         +10.1       0          0       6,712.8
+elorn_lane   eff9deb     4_cts        +53.4 (clk_smp)    0         +19.8       n/a        n/a     4,407.0
+elorn_lane   eff9deb     5_1_grt      +31.3 (clk_smp)    0         +20.0       0          n/a     4,416.1
 ===========  ==========  ===========  =================  ========  ==========  =========  ======  ==========
 
 ``*`` lane RTL of that commit with the working tree's flow files of the time (``placement.rst``). ``**`` with fill
@@ -62,7 +64,8 @@ route are in that record. ``^^`` clk_half_out, the forwarded clock, read -13.9 a
 sessions, which mix the corners' latencies on it; sign-off, one corner at a time, met it. The ``0694a27`` row is the
 ``4522ad6`` top after the two ECO rounds of ``elorn_cal_eco.rst``, judged by ``signoff run``. The ``^`` figures at
 ``5_route`` were read without wire parasitics, because the script extracted without reading the result back as a
-SPEF (found and fixed with the ECO).
+SPEF (found and fixed with the ECO). The ``eff9deb`` lane rows are the tree step and global route of
+``elorn_lane_tree.rst``, on the placed lane of ``1d1961e``.
 
 Records
 -------
@@ -83,6 +86,7 @@ Record                        What it decided
 ``elorn_cal_rebuild.rst``     the top rebuilt from synthesis with the fixes of the first sign-off, and its sign-off
 ``elorn_cal_rebuild_2.rst``   both levels rebuilt on a new machine, shift-mode hold repaired on global-route parasitics
 ``elorn_cal_eco.rst``         the top's ECO: hold, clock slew and trunk coupling repaired, long channel nets left
+``elorn_lane_tree.rst``       the lane's clk_smp and clk_qtr trees designed together, judged from its pins
 ``signoff.csv``               the sign-off figures that ``record`` compares each run with
 ============================  ==============================================================================
 
