@@ -134,7 +134,8 @@ export ELORN_ECO_CLOCK_SLEW = 60
 export ELORN_ECO_CLOCK_CELL = BUFx16f_ASAP7_75t_SL
 # A slew net with this much M3 runs down a channel between lanes.
 export ELORN_ECO_CHANNEL_M3 = 60
-# Flat findings (elorn_cal_eco_flat.tcl) estimate a chain from the shortfall at this much hold per buffer, below the
-# 9.9 to 12 ps (median 10.9) that one BUFx2 added at FF in the first ECO's own findings.
+# Flat findings (elorn_cal_eco_flat.tcl), and memory pins where a trial buffer shows no gain, estimate a chain from
+# the shortfall at this much hold per buffer, below the 9.9 to 12 ps (median 10.9) that one BUFx2 added at FF in the
+# first ECO's own findings.
 export ELORN_ECO_FLAT_TCL = $(ELORN_ROOT)/flow/scripts/elorn_cal_eco_flat_run.tcl
 export ELORN_ECO_FLAT_HOLD_STEP = 6

@@ -75,6 +75,13 @@ if {$corner eq "fast"} {
       set best $count
       set best_slack $slack
     }
+    # At the memories' pins the first trial buffer read no gain (the work memory's ren_in stayed at -34.5 ps in
+    # shift mode on the third rebuild, and sign-off then read -33.5 ps), so there the chain is estimated from the
+    # shortfall as the flat findings are, and the next round's find session judges it.
+    if {$best == 0 && [[[[sta::sta_to_db_pin [get_pins $pin]] getInst] getMaster] isBlock]} {
+      set best [expr {min($hold_limit, int(ceil(($hold_target - $before) / $::env(ELORN_ECO_FLAT_HOLD_STEP))))}]
+      puts [format "eco find: hold %s %.1f ps, no gain from a trial buffer, %d buffers estimated" $pin $before $best]
+    }
     set count $best
     puts [format "eco find: hold %s %.1f ps, %d buffers, %.1f ps" $pin $before $count $best_slack]
     if {$best_slack < $hold_target} {
