@@ -271,3 +271,87 @@ specification. Their fixes are part of the specification.
      - Model test of two passes against the float64 reference, at the
        limit and at P_INIT = 1.0
      - Model test passes. The reset value of P_INIT is 2^−20.
+
+Findings after the first full pass
+----------------------------------
+
+These cases came from the sign-off runs and own checks of the first routed
+top, and each changed the plan's clock, floorplan or flow sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 18 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or timing check
+     - Status
+   * - F1
+     - The tap registers' clock reached them at 457 ps against the planned
+       575 ps, 152 ps ahead of the latest lane register, and the skew within
+       clk_smp counts them (146.6 ps at SS with OCV against 100 ps).
+     - serious
+     - The tap registers are balanced to within the lane registers' limit,
+       and the hold that a later tap clock costs at SS is bought with delay
+       on the tap inputs out of the setup room.
+     - ``scripts/timing/lane_clocks.tcl`` at SS and FF, sign-off ``slack``
+       and port budgets
+     - Open. The tree hook still balances the strip to the middle of the
+       lane window.
+   * - F2
+     - Nets between the south strip and the area north of the lanes run
+       about 130 um through a placement-blocked channel with no room for a
+       repeater. On M3 their far ends read up to 0.433 ns of slew at SS
+       against 0.32 ns.
+     - serious
+     - M3 is blocked inside the channels from global routing on, so the
+       crossing nets run on M5 or M7. The nets that cross and their logic
+       are listed by ``scripts/channel_nets.tcl``.
+     - sign-off ``electrical``
+     - Partly. On the third rebuild all 179 crossing nets run on M5 or M7
+       in the channels, and sign-off's slew misses fell from 27 to 16 pins
+       (worst 0.433 to 0.378 ns). Ten nets of about 130 um on M5 and three
+       on M3 down the east margin still miss. 131 of the crossing nets
+       belong to the coefficient port (``runs/elorn_cal_rebuild_3.rst``).
+   * - F3
+     - The ECO's slew rule put a BUFx6f behind drivers that were already
+       buffers as strong, which added a stage and took three nets from 0.29
+       ns to 0.35 to 0.40 ns.
+     - minor
+     - The ECO buffers a slew net only behind a driver weaker than its slew
+       cell and lists the others.
+     - sign-off ``electrical`` after the ECO
+     - Done in the ECO of the third rebuild: 31 nets behind strong drivers
+       were listed and left, and none of the three nets is over the limit
+       (``runs/elorn_cal_rebuild_3.rst``).
+   * - F4
+     - When scan_mode falls while a divider register holds 1, the clock
+       muxes switch from a stopped tclk to that register, and clk_half_out,
+       clk_half and clk_qtr can give one stray rising edge before the
+       restart.
+     - serious
+     - Open: an RTL fix is needed, so that the divided clocks stay low from
+       the fall of scan_mode until the restart.
+     - Directed mode-change bench, func to shift to func, with and without
+       rst_n around the fall of scan_mode, on the RTL and the routed netlist
+     - Open. The directed bench shows the stray clk_half rising edge at the
+       fall of scan_mode, on the RTL and a routed top netlist, whenever a
+       shift leaves ones
+       in the divider registers, and passes after a shift of zeros.
+   * - F5
+     - The shift-mode hold estimate of the same netlist moved by 77 ps
+       between the tree stage (+16.8 ps at FF) and global routing (-60.3 ps),
+       so the repair before routing was aimed at the wrong figure.
+     - serious
+     - Traced to the clock side: the estimate took the 540 um tclk feed
+       and the memory clock leaves as M5 wire, and global routing's repair
+       then rebuilt the tclk feed after the tree hook had balanced the shift
+       arrivals on it. The tree hook now runs design repair before that
+       balance.
+     - Shift-mode hold at FF on the same database with placement
+       parasitics, after a global route and routed
+     - On copies of the second rebuild the gap between placement and
+       global-route estimates fell from 46.6 to 14.0 ps
+       (``runs/elorn_cal_shift_estimate.rst``). Not yet in a rebuild.

@@ -40,6 +40,10 @@ elorn_cal    4522ad6     5_1_grt      +4.6 (clk_smp) ^^  0         +23.4       0
 elorn_cal    4522ad6     5_route      +4.1 (clk_smp) ^^  0         +12.8       0          0       73,118.3 ***
 elorn_cal    4522ad6     sign-off     met                0         -7.2        0          0       6,706.9
 elorn_cal    0694a27     sign-off     +103.3 (clk_smp)   0         +10.1       0          0       6,712.8
+elorn_cal    8d72615     5_1_grt      +21.7 (clk_smp)    0         +24.0       0          n/a     73,057.6 ***
+elorn_cal    8d72615     5_route      +22.4 (clk_smp)    0         +10.0       0          0       73,103.4 ***
+elorn_cal    bba8922     6_final      +111.0 (clk_smp)   0         +0.7        0          0       73,178.9 ***
+elorn_cal    bba8922     sign-off     +111.0 (clk_smp)   0         -33.5       0          0       6,767.6
 elorn_lane   eff9deb     4_cts        +53.4 (clk_smp)    0         +19.8       n/a        n/a     4,407.0
 elorn_lane   eff9deb     5_1_grt      +31.3 (clk_smp)    0         +20.0       0          n/a     4,416.1
 ===========  ==========  ===========  =================  ========  ==========  =========  ======  ==========
@@ -64,31 +68,37 @@ route are in that record. ``^^`` clk_half_out, the forwarded clock, read -13.9 a
 sessions, which mix the corners' latencies on it; sign-off, one corner at a time, met it. The ``0694a27`` row is the
 ``4522ad6`` top after the two ECO rounds of ``elorn_cal_eco.rst``, judged by ``signoff run``. The ``^`` figures at
 ``5_route`` were read without wire parasitics, because the script extracted without reading the result back as a
-SPEF (found and fixed with the ECO). The ``eff9deb`` lane rows are the tree step and global route of
+SPEF (found and fixed with the ECO). The ``8d72615`` and ``bba8922`` rows are the third rebuild of
+``elorn_cal_rebuild_3.rst`` from the tree database of ``4522ad6``, with the ECO rounds in ``6_final``; their stage
+hold figures come from the flow's report with both corners in one session, and the sign-off hold figure is shift
+mode at FF at five memory input pins. The ``eff9deb`` lane rows are the tree step and global route of
 ``elorn_lane_tree.rst``, on the placed lane of ``1d1961e``.
 
 Records
 -------
 
-============================  ==============================================================================
-Record                        What it decided
-============================  ==============================================================================
-``k_count.rst``               K = 5, from the first lane synthesis at K = 5, 6 and 7
-``placement.rst``             the placed figures of both levels and what limits their worst paths
-``assertions.rst``            each multicycle assertion seen to fail on a faulty copy of the RTL
-``mutants.rst``               the mutant draws of both benches and why each survivor stays
-``coverage.rst``              the top bench's new runs that took its coverage over 90%
-``elorn_lane_route.rst``      the routed lane, its clock insertion for the top, and its sign-off
-``elorn_cal_route.rst``       the top's clock tree, the 27 um north band, the routed top and its first sign-off
-``elorn_cal_clock_tree.rst``  balanced trunks to the lanes and the strip, measured after the tree only
-``own_checks.rst``            the project's own checks on the routed lane and the routed top
-``coef_port_shift.rst``       scan_mode holds coef_valid low, after the routed netlist's shift run failed
-``elorn_cal_rebuild.rst``     the top rebuilt from synthesis with the fixes of the first sign-off, and its sign-off
-``elorn_cal_rebuild_2.rst``   both levels rebuilt on a new machine, shift-mode hold repaired on global-route parasitics
-``elorn_cal_eco.rst``         the top's ECO: hold, clock slew and trunk coupling repaired, long channel nets left
-``elorn_lane_tree.rst``       the lane's clk_smp and clk_qtr trees designed together, judged from its pins
-``signoff.csv``               the sign-off figures that ``record`` compares each run with
-============================  ==============================================================================
+=================================  ==============================================================================
+Record                             What it decided
+=================================  ==============================================================================
+``k_count.rst``                    K = 5, from the first lane synthesis at K = 5, 6 and 7
+``placement.rst``                  the placed figures of both levels and what limits their worst paths
+``assertions.rst``                 each multicycle assertion seen to fail on a faulty copy of the RTL
+``mutants.rst``                    the mutant draws of both benches and why each survivor stays
+``coverage.rst``                   the top bench's new runs that took its coverage over 90%
+``elorn_lane_route.rst``           the routed lane, its clock insertion for the top, and its sign-off
+``elorn_cal_route.rst``            the top's clock tree, the 27 um north band, the routed top and its first sign-off
+``elorn_cal_clock_tree.rst``       balanced trunks to the lanes and the strip, measured after the tree only
+``own_checks.rst``                 the project's own checks on the routed lane and the routed top
+``coef_port_shift.rst``            scan_mode holds coef_valid low, after the routed netlist's shift run failed
+``elorn_cal_rebuild.rst``          the top rebuilt from synthesis with the fixes of the first sign-off, and its sign-off
+``elorn_cal_rebuild_2.rst``        both levels rebuilt on a new machine, shift-mode hold repaired on global-route parasitics
+``elorn_cal_eco.rst``              the top's ECO: hold, clock slew and trunk coupling repaired, long channel nets left
+``elorn_lane_tree.rst``            the lane's clk_smp and clk_qtr trees designed together, judged from its pins
+``elorn_cal_shift_estimate.rst``   the 77 ps move of the shift-mode hold estimate traced to the tclk feed
+``elorn_cal_rebuild_3.rst``        M3 blocked in the channels, trunk spacing in routing, flat hold findings in the ECO
+``crossings.rst``                  the lane hand-off and read-out at the selected and the coincident edges (generated)
+``signoff.csv``                    the sign-off figures that ``record`` compares each run with
+=================================  ==============================================================================
 
 ``elorn_cal_place.png`` and ``elorn_lane_place.png`` are the placed top (27 um band) and lane, ``elorn_cal_cts.png``
 the top of the first run after its clock tree, and ``elorn_cal_final.png`` and ``elorn_lane_final.png`` the routed top

@@ -10,24 +10,22 @@ Only the selected edges are judged: every lane must have paths in both crossings
 meet setup and hold at SS and FF. The coincident figures show what the multicycle, and the assertion
 behind it, protect against.
 
-These tables come from the finished top before the rebuild, the routed top of the flow files of 4522ad6 with the two ECO rounds of 0694a27, and from the routed lane of d383c28, not from the rebuilt databases. They are made again on the rebuilt databases by the same command.
-
 Result: **PASS**.
 
 Inputs
 ------
 
-================  ======================================================================================================
+================  ===========================================================================================
 Input             Source
-================  ======================================================================================================
-Top netlist       ``/var/cache/elorn-eco/final_0694a27/6_final.v``
-Top parasitics    ``/var/cache/elorn-eco/final_0694a27/6_final.spef``
-Lane netlist      ``/work/main/build/elorn_lane/results/asap7/elorn_lane/base/6_final.v``
-Lane parasitics   ``/work/main/build/elorn_lane/results/asap7/elorn_lane/base/6_final.spef``, read in each lane instance
+================  ===========================================================================================
+Top netlist       ``build/elorn_cal/results/asap7/elorn_cal/base/6_final.v``
+Top parasitics    ``build/elorn_cal/results/asap7/elorn_cal/base/6_final.spef``
+Lane netlist      ``build/elorn_lane/results/asap7/elorn_lane/base/6_final.v``
+Lane parasitics   ``build/elorn_lane/results/asap7/elorn_lane/base/6_final.spef``, read in each lane instance
 Top constraints   ``constraints/elorn_cal_func.sdc``
 Lane constraints  ``constraints/elorn_lane_func.sdc``, its multicycle paths given in each lane instance
-Checkout          a70ca94
-================  ======================================================================================================
+Checkout          811600f
+================  ===========================================================================================
 
 Edges
 -----
@@ -80,14 +78,14 @@ Slack in ps at the selected edges, judged.
 ====  =========  ========  =======  ========  =======
 Lane  Endpoints  SS setup  SS hold  FF setup  FF hold
 ====  =========  ========  =======  ========  =======
-0     891        +718.9    +1048.4  +1250.5   +992.0
-1     891        +716.6    +1048.7  +1248.6   +992.2
-2     891        +725.2    +1039.3  +1256.5   +983.5
-3     891        +727.0    +1039.4  +1258.0   +983.8
-4     891        +718.5    +1046.8  +1250.2   +990.6
-5     891        +716.4    +1048.6  +1248.4   +992.1
-6     891        +732.6    +1035.8  +1263.4   +980.0
-7     891        +716.4    +1049.7  +1249.7   +992.0
+0     891        +717.7    +1048.7  +1250.5   +991.1
+1     891        +717.5    +1049.0  +1250.2   +991.4
+2     891        +720.4    +1043.5  +1252.9   +986.4
+3     891        +717.5    +1046.2  +1250.4   +988.9
+4     891        +718.2    +1048.9  +1251.2   +991.2
+5     891        +718.5    +1048.7  +1251.3   +991.1
+6     891        +709.4    +1057.5  +1244.1   +998.1
+7     891        +710.4    +1052.5  +1245.1   +993.8
 ====  =========  ========  =======  ========  =======
 
 Slack in ps at the coincident edges, not judged.
@@ -95,14 +93,14 @@ Slack in ps at the coincident edges, not judged.
 ====  =========  ========  =======  ========  =======
 Lane  Endpoints  SS setup  SS hold  FF setup  FF hold
 ====  =========  ========  =======  ========  =======
-0     891        -281.1    +48.4    +250.5    -8.1
-1     891        -283.4    +48.7    +248.6    -7.8
-2     891        -274.8    +39.3    +256.5    -16.5
-3     891        -273.0    +39.4    +258.0    -16.2
-4     891        -281.4    +46.8    +250.2    -9.4
-5     891        -283.6    +48.6    +248.4    -7.9
-6     891        -267.4    +35.8    +263.4    -20.0
-7     891        -283.6    +49.7    +249.7    -8.0
+0     891        -282.3    +48.7    +250.5    -8.9
+1     891        -282.5    +49.0    +250.2    -8.6
+2     891        -279.6    +43.5    +252.9    -13.6
+3     891        -282.5    +46.2    +250.4    -11.1
+4     891        -281.8    +48.9    +251.2    -8.8
+5     891        -281.5    +48.7    +251.3    -8.9
+6     891        -290.6    +57.5    +244.1    -1.9
+7     891        -289.6    +52.5    +245.1    -6.2
 ====  =========  ========  =======  ========  =======
 
 Read-out, clk_qtr to clk_half
@@ -113,14 +111,14 @@ Slack in ps at the selected edges, judged.
 ====  =========  ========  =======  ========  =======
 Lane  Endpoints  SS setup  SS hold  FF setup  FF hold
 ====  =========  ========  =======  ========  =======
-0     48         +1095.3   +2389.1  +1489.0   +2171.2
-1     48         +1128.8   +2361.9  +1509.3   +2158.8
-2     48         +1218.9   +2300.8  +1566.4   +2112.2
-3     48         +1285.3   +2279.1  +1607.0   +2104.9
-4     48         +1298.0   +2218.6  +1640.8   +2072.1
-5     48         +1364.4   +2223.8  +1669.4   +2073.4
-6     48         +1279.9   +2259.1  +1608.9   +2097.3
-7     48         +1217.1   +2370.1  +1576.5   +2146.4
+0     48         +1085.4   +2402.6  +1500.3   +2178.1
+1     48         +1158.1   +2358.4  +1534.7   +2146.9
+2     48         +1223.1   +2298.3  +1585.9   +2116.2
+3     48         +1299.6   +2281.8  +1619.1   +2106.0
+4     48         +1329.8   +2209.1  +1658.6   +2065.4
+5     48         +1380.1   +2215.1  +1679.2   +2066.8
+6     48         +1278.2   +2247.3  +1614.5   +2090.8
+7     48         +1218.0   +2349.9  +1560.5   +2144.8
 ====  =========  ========  =======  ========  =======
 
 Slack in ps at the coincident edges, not judged.
@@ -128,14 +126,14 @@ Slack in ps at the coincident edges, not judged.
 ====  =========  ========  =======  ========  =======
 Lane  Endpoints  SS setup  SS hold  FF setup  FF hold
 ====  =========  ========  =======  ========  =======
-0     48         +1095.3   +389.1   +1489.0   +171.2
-1     48         +1128.8   +361.9   +1509.3   +158.8
-2     48         +1218.9   +300.8   +1566.4   +112.2
-3     48         +1285.3   +279.1   +1607.0   +104.9
-4     48         +1298.0   +218.6   +1640.8   +72.0
-5     48         +1364.4   +223.8   +1669.4   +73.4
-6     48         +1279.9   +259.1   +1608.9   +97.3
-7     48         +1217.1   +370.1   +1576.5   +146.4
+0     48         +1085.4   +402.6   +1500.3   +178.1
+1     48         +1158.1   +358.4   +1534.7   +146.9
+2     48         +1223.1   +298.3   +1585.9   +116.2
+3     48         +1299.6   +281.8   +1619.1   +106.0
+4     48         +1329.8   +209.1   +1658.6   +65.4
+5     48         +1380.1   +215.1   +1679.2   +66.8
+6     48         +1278.2   +247.3   +1614.5   +90.8
+7     48         +1218.0   +349.9   +1560.5   +144.8
 ====  =========  ========  =======  ========  =======
 
 Worst paths
@@ -159,66 +157,66 @@ The worst path of each crossing, edges and check over both corners and all lanes
      - selected
      - setup
      - SS
-     - 5
-     - +716.4
-     - ``g_lane[5].u_lane/u_partial_sums.handoff[88]$_DFF_P_/QN``
-     - ``g_lane[5].u_lane/u_banks.g_bank[3].accumulate[45]$_DFF_P_/D``
+     - 6
+     - +709.4
+     - ``g_lane[6].u_lane/u_partial_sums.handoff[88]$_DFF_P_/QN``
+     - ``g_lane[6].u_lane/u_banks.g_bank[3].accumulate[45]$_DFF_P_/D``
    * - Hand-off
      - selected
      - hold
      - FF
-     - 6
-     - +980.0
-     - ``g_lane[6].u_lane/u_partial_sums.handoff[365]$_DFF_P_/QN``
-     - ``g_lane[6].u_lane/u_banks.g_bank[14].accumulate[1]$_DFF_P_/D``
+     - 2
+     - +986.4
+     - ``g_lane[2].u_lane/u_partial_sums.handoff[365]$_DFF_P_/QN``
+     - ``g_lane[2].u_lane/u_banks.g_bank[14].accumulate[1]$_DFF_P_/D``
    * - Hand-off
      - coincident
      - setup
      - SS
-     - 5
-     - -283.6
-     - ``g_lane[5].u_lane/u_partial_sums.handoff[88]$_DFF_P_/QN``
-     - ``g_lane[5].u_lane/u_banks.g_bank[3].accumulate[45]$_DFF_P_/D``
+     - 6
+     - -290.6
+     - ``g_lane[6].u_lane/u_partial_sums.handoff[88]$_DFF_P_/QN``
+     - ``g_lane[6].u_lane/u_banks.g_bank[3].accumulate[45]$_DFF_P_/D``
    * - Hand-off
      - coincident
      - hold
      - FF
-     - 6
-     - -20.0
-     - ``g_lane[6].u_lane/u_partial_sums.handoff[365]$_DFF_P_/QN``
-     - ``g_lane[6].u_lane/u_banks.g_bank[14].accumulate[1]$_DFF_P_/D``
+     - 2
+     - -13.6
+     - ``g_lane[2].u_lane/u_partial_sums.handoff[365]$_DFF_P_/QN``
+     - ``g_lane[2].u_lane/u_banks.g_bank[14].accumulate[1]$_DFF_P_/D``
    * - Read-out
      - selected
      - setup
      - SS
      - 0
-     - +1095.3
-     - ``g_lane[0].u_lane/u_banks.bank_data[2]$_SDFF_PN0_/QN``
-     - ``u_solver.u_bank_reader.capture_value[2]$_DFFE_PP_/D``
+     - +1085.4
+     - ``g_lane[0].u_lane/u_banks.bank_data[6]$_SDFF_PN0_/QN``
+     - ``u_solver.u_bank_reader.capture_value[6]$_DFFE_PP_/D``
    * - Read-out
      - selected
      - hold
      - FF
      - 4
-     - +2072.1
-     - ``g_lane[4].u_lane/u_banks.bank_data[32]$_SDFF_PN0_/QN``
-     - ``u_solver.u_bank_reader.capture_value[32]$_DFFE_PP_/D``
+     - +2065.4
+     - ``g_lane[4].u_lane/u_banks.bank_data[37]$_SDFF_PN0_/QN``
+     - ``u_solver.u_bank_reader.capture_value[37]$_DFFE_PP_/D``
    * - Read-out
      - coincident
      - setup
      - SS
      - 0
-     - +1095.3
-     - ``g_lane[0].u_lane/u_banks.bank_data[2]$_SDFF_PN0_/QN``
-     - ``u_solver.u_bank_reader.capture_value[2]$_DFFE_PP_/D``
+     - +1085.4
+     - ``g_lane[0].u_lane/u_banks.bank_data[6]$_SDFF_PN0_/QN``
+     - ``u_solver.u_bank_reader.capture_value[6]$_DFFE_PP_/D``
    * - Read-out
      - coincident
      - hold
      - FF
      - 4
-     - +72.0
-     - ``g_lane[4].u_lane/u_banks.bank_data[32]$_SDFF_PN0_/QN``
-     - ``u_solver.u_bank_reader.capture_value[32]$_DFFE_PP_/D``
+     - +65.4
+     - ``g_lane[4].u_lane/u_banks.bank_data[37]$_SDFF_PN0_/QN``
+     - ``u_solver.u_bank_reader.capture_value[37]$_DFFE_PP_/D``
 
 Seen to fail on a bad input
 ---------------------------
