@@ -2,7 +2,8 @@ Own checks on the routed lane and the routed top
 ================================================
 
 The project's own scripts cover what ``signoff`` does not measure. This record gives their results on the first
-routed top; those on the later rebuilds are in ``elorn_cal_rebuild.rst`` and ``elorn_cal_rebuild_2.rst``. The lane
+routed top; those on the later tops are in ``elorn_cal_rebuild.rst``, ``elorn_cal_rebuild_2.rst``,
+``elorn_cal_eco.rst`` and ``elorn_cal_rebuild_3.rst``. The lane
 was the routed lane of ``elorn_lane_route.rst`` (``6_final``, extracted with OpenRCX). The top was the routed top of
 ``elorn_cal_route.rst`` (``6_final`` of the flow files of ``cf644de`` with the finish hook of ``720db13``), extracted
 the same way. The scan and four-state runs read the top's database before the finish hook ran again, which differs
