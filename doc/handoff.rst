@@ -9,8 +9,9 @@ not been checked. Its views (GDS, LEF, Liberty, netlist, SPEF and the SDC of bot
 ``make views``. The block is not signed off, and the open items are listed at the end.
 
 Every figure names the run that gave it, by the marks in the table below. All runs read the same finished top (the
-routed top with the two ECO rounds, described in the run record *ECO on the routed top: hold, slew, clock slew and
-the lane clock trunks*) and the same routed lane. After a rebuild the figures are refreshed by running these commands again on the new databases.
+third rebuild, described in the run record *Third top rebuild: channel nets off M3, trunk spacing in the flow, flat
+hold in the ECO*) and the same routed lane. After a rebuild the figures are refreshed by running these commands
+again on the new databases.
 
 .. list-table::
    :header-rows: 1
@@ -19,21 +20,21 @@ the lane clock trunks*) and the same routed lane. After a rebuild the figures ar
    * - Mark
      - Run
      - Result
-   * - C3
-     - ``signoff run signoff/elorn_cal.toml -j 10 --record --out build/signoff/elorn_cal_3 -D lane_views=build/lane-views-final``
-     - SIGNOFF OPEN (``electrical``, ``levels``)
-   * - L4
-     - ``signoff run signoff/elorn_lane.toml``, written to ``build/signoff/elorn_lane_4``
-     - SIGNOFF PASS
+   * - C4
+     - ``signoff run signoff/elorn_cal.toml -j 10 --record --out build/signoff/elorn_cal_4 -D lane_views=build/lane-views-final``
+     - SIGNOFF FAIL, 28 passed (``slack`` failed, ``electrical`` open)
+   * - L5
+     - ``signoff run signoff/elorn_lane.toml``, written to ``build/signoff/elorn_lane_5``
+     - SIGNOFF PASS, 29 passed, among them ``rebuilt``
    * - F
      - ``scripts/timing/run_flat.sh``, flat timing and ``lane_clocks.tcl``
-     - FAIL, see the open items
+     - FAIL on shift-mode hold at FF and on the clock targets at the lanes, see the open items
    * - P
      - ``scripts/timing/path_report.tcl`` on the top
      - PASS
    * - S
      - ``scripts/scan/run.sh elorn_cal`` with the lane netlist
-     - PASS, 18 chains
+     - PASS, 18 chains in 4,947 tclk cycles
    * - X
      - ``scripts/handoff/crossings.sh``
      - PASS (*Crossings at the lanes*)
@@ -41,7 +42,7 @@ the lane clock trunks*) and the same routed lane. After a rebuild the figures ar
      - ``scripts/handoff/outline.tcl`` on the top's ``6_final.odb``
      - outline and pins
 
-The lane database of L4 is the one whose views C3 used (its GDS is the same file, byte for byte).
+The lane database of L5 is the one whose views C4 used (its GDS is the same file, byte for byte).
 
 Outline
 -------
@@ -52,10 +53,10 @@ in um from its lower left corner (O).
 =========================  ============================  ==================================================
 Item                       Figure                        Notes
 =========================  ============================  ==================================================
-Die                        594.0 x 207.9                 123,492.6 um2 (C3)
+Die                        594.0 x 207.9                 123,492.6 um2 (C4)
 Core                       1.08 to 592.92 by 1.08 to     Inset 1.08 um on every side
                            206.82
-Routing layers             M2 to M7                      No wire above M7 (C3 ``routing``), so M8 and up are
+Routing layers             M2 to M7                      No wire above M7 (C4 ``routing``), so M8 and up are
                                                          free over the block
 Pins                       M5, north and south edges     None on the east and west edges
 =========================  ============================  ==================================================
@@ -152,7 +153,7 @@ every one of them through V7.
 Underneath, the top has M1 and M2 rails on the 0.54 um rows, M5 straps (0.12 um, 5.4 um pitch) and M6 straps
 (0.288 um, 5.4 um pitch). The lanes' M6 supply pins take the M7 straps that pass over them, and each SRAM has its
 own M5 and M6 straps, which M7 reaches through M6. The IR-drop figures below assume an ideal supply at every M7
-strap (C3 ``ir``), so the drop in the parent's grid up to those straps adds to them.
+strap (C4 ``ir``), so the drop in the parent's grid up to those straps adds to them.
 
 Clocks
 ------
@@ -173,37 +174,37 @@ Insertion at the lanes
 
 The neighbours balance their trees to the insertion from the clk_smp pin to the lane registers. The specification's
 targets at SS are 600 ps on clk_smp and 715 ps on the divided clocks. The table gives the mean and the latest
-arrival per lane, with 5% OCV (F, ``lane_clocks``). The earliest arrivals are 484.8 to 496.9 ps on clk_smp and
-461.4 to 475.3 ps on clk_qtr at SS, and 288.4 to 299.9 ps and 290.0 to 301.2 ps at FF.
+arrival per lane, with 5% OCV (F, ``lane_clocks``). The earliest arrivals are 491.9 to 504.9 ps on clk_smp and
+459.3 to 474.3 ps on clk_qtr at SS, and 296.2 to 306.7 ps and 288.6 to 301.5 ps at FF.
 
 ====  ===============  ===============  ===============  ===============
 Lane  SS clk_smp       SS clk_qtr       FF clk_smp       FF clk_qtr
       mean / max (ps)  mean / max (ps)  mean / max (ps)  mean / max (ps)
 ====  ===============  ===============  ===============  ===============
-0     588.3 / 601.8    556.8 / 569.3    355.1 / 368.9    351.6 / 363.6
-1     594.6 / 608.1    561.7 / 574.2    360.4 / 374.2    355.7 / 367.6
-2     595.9 / 609.3    572.5 / 585.0    360.2 / 374.0    364.5 / 376.4
-3     588.5 / 602.0    566.5 / 579.0    353.9 / 367.8    359.1 / 371.0
-4     593.7 / 607.1    562.7 / 575.2    358.9 / 372.7    356.1 / 368.0
-5     595.5 / 609.0    562.4 / 574.9    360.5 / 374.3    355.8 / 367.7
-6     581.1 / 594.8    563.9 / 576.3    346.3 / 360.1    356.5 / 368.4
-7     594.9 / 608.4    561.4 / 573.9    358.1 / 371.9    354.2 / 366.2
+0     592.4 / 605.8    560.2 / 572.7    358.5 / 372.3    355.6 / 367.5
+1     592.4 / 605.8    559.8 / 572.3    358.5 / 372.3    355.3 / 367.2
+2     599.7 / 613.1    571.8 / 584.2    364.1 / 377.9    365.1 / 377.0
+3     601.1 / 614.5    570.1 / 582.6    365.3 / 379.1    363.5 / 375.4
+4     590.6 / 604.1    558.7 / 571.1    356.2 / 370.0    353.6 / 365.6
+5     589.9 / 603.3    558.1 / 570.6    355.6 / 369.4    353.2 / 365.1
+6     595.7 / 609.1    554.2 / 566.6    360.1 / 373.9    349.9 / 361.8
+7     605.6 / 619.0    567.4 / 579.9    368.3 / 382.1    361.0 / 372.9
 ====  ===============  ===============  ===============  ===============
 
-Seven lanes are over the 600 ps clk_smp target by 1.8 to 9.3 ps, and the skew targets are missed (see the open
+Every lane is over the 600 ps clk_smp target, by 3.3 to 19.0 ps, and the skew targets are missed (see the open
 items).
 
-The registers at the ports see these mean arrivals from their clock pins (C3 ``clocks``), which is where the APB
+The registers at the ports see these mean arrivals from their clock pins (C4 ``clocks``), which is where the APB
 budgets count from:
 
 =======================================  ========  ========  ========  ======================
 Registers                                SS (ps)   TT (ps)   FF (ps)   Skew at SS (limit)
 =======================================  ========  ========  ========  ======================
-clk_smp, tap registers and port_open     509.7     372.8     296.9     35.2 ps (50 ps)
-clk_half, coefficient output registers   462.9     366.4     315.8     69.8 ps (100 ps)
-pclk, APB registers                      230.9     190.5     169.7     23.1 ps (500 ps)
-tclk in shift mode, all port registers   727.1     555.9     459.7     70.9 ps (500 ps)
-clk_half_out at its pin                  472.1     376.2     323.1
+clk_smp, tap registers and port_open     509.1     372.4     296.6     34.7 ps (50 ps)
+clk_half, coefficient output registers   470.2     372.9     322.0     92.6 ps (100 ps)
+pclk, APB registers                      226.6     186.7     166.1     16.7 ps (500 ps)
+tclk in shift mode, all port registers   767.2     591.8     492.1     101.4 ps (500 ps)
+clk_half_out at its pin                  480.1     383.4     330.1
 =======================================  ========  ========  ========  ======================
 
 The clk_half_out row is the arrival at the pin after the clk_smp edge at its pin, the mean of the early and the late
@@ -237,31 +238,31 @@ clk_qtr to clk_qtr        Block control and the lane banks            4000 / 0  
 
 No path runs from clk_qtr to clk_smp. Each multicycle rests on an enable whose phase an RTL assertion checks
 (handoff_phase, half_mid_phase and port_open_phase). At the coincident edges, timed without the multicycles, the
-hand-off would miss hold at FF in every lane (worst -20.0 ps, lane 6) and setup at SS (-283.6 ps), so it depends on
-its multicycle and the enable behind it. The read-out meets hold even at the coincident edge (+72.0 ps at FF, lane
-4), and its multicycle only adds margin (X).
+hand-off would miss hold at FF in every lane (worst -13.6 ps, lane 2) and setup at SS (worst -290.6 ps, lane 6), so
+it depends on its multicycle and the enable behind it. The read-out meets hold even at the coincident edge (+65.4 ps
+at FF, lane 4), and its multicycle only adds margin (X).
 
 Interfaces
 ----------
 
 The tap bus and the coefficient port are budgeted at the pins, so the neighbour needs no particular clock
-insertion for them. The APB budgets count from the APB registers' mean clock arrival, 230.9 ps after the pclk pin at
-SS and 169.7 ps at FF, so the parent's APB registers should see pclk about as late. Margins are the worst slack of
-the interface in the functional mode (C3).
+insertion for them. The APB budgets count from the APB registers' mean clock arrival, 226.6 ps after the pclk pin at
+SS and 166.1 ps at FF, so the parent's APB registers should see pclk about as late. Margins are the worst slack of
+the interface in the functional mode (C4).
 
 ===========================  ===================================  ========  ========  ========  =========
 Interface                    Budget at the pin                    SS setup  SS hold   FF setup  FF hold
 ===========================  ===================================  ========  ========  ========  =========
-Tap bus, clk_smp             valid from 450 ps after the rising   +151.5    +58.2     +118.0    +62.5 or
+Tap bus, clk_smp             valid from 450 ps after the rising   +149.5    +59.9     +116.4    +65.7 or
                              edge, held 40 ps after the next one                                more
-Coefficient port,            valid 0.9 ns before the rising       +196.5    +192.3    +398.0    +67.8
+Coefficient port,            valid 0.9 ns before the rising       +180.3    +193.2    +420.5    +70.7
 clk_half_out                 edge, held 80 ps after it
-APB inputs, pclk             4 ns input delay                     +4594.5   +132.1    +5045.9   +64.1
-APB outputs, pclk            4 ns output delay                    +761.1    +206.5    +1151.9   +91.0
+APB inputs, pclk             4 ns input delay                     +4602.2   +131.7    +5064.7   +63.8
+APB outputs, pclk            4 ns output delay                    +749.0    +198.5    +1167.4   +93.5
 ===========================  ===================================  ========  ========  ========  =========
 
 At FF the worst hold path into every tap register starts at its synchronous reset, so the run lists no path from the
-tap pins, and +62.5 ps is a lower bound for them. prdata is decoded from paddr in the same access, so a path runs
+tap pins, and +65.7 ps is a lower bound for them. prdata is decoded from paddr in the same access, so a path runs
 from paddr to prdata through the block, and the 4 ns on each side leave it 2 ns inside (the APB outputs' setup
 figure is that path). The interface's cycle-level behaviour is given in *Elorn-CAL interface*.
 
@@ -284,7 +285,7 @@ presetn rises               APB accesses are taken from the fifth pclk rising ed
                             configuration registers again
 ==========================  ==========================================================================================
 
-rst_n reaches its synchronizer 1.62 ns inside the 2 ns bound at SS (C3, recovery).
+rst_n reaches its synchronizer 1.71 ns inside the 2 ns bound at SS (C4, recovery).
 
 Scan chains
 ~~~~~~~~~~~
@@ -316,23 +317,25 @@ clk_smp rising edge after scan_mode falls, and the block must be programmed agai
 
 While scan_mode is high, clk_half_out carries tclk, coef_addr and coef_data show whatever the chains hold, and
 coef_valid stays low, so the neighbour loads no word during test. One case is still open: when scan_mode falls while
-a divider register holds 1, the switch of the clock muxes can give clk_half_out one stray edge. The neighbour should
-therefore ignore clk_half_out from the fall of scan_mode until edge 0.
+a divider register holds 1, the switch of the clock muxes gives clk_half_out, clk_half and clk_qtr one stray rising
+edge. A directed bench of func, shift and func at the top shows it on the RTL and on a routed netlist whenever a
+shift leaves ones in the divider registers, and no stray edge after a shift of zeros (*Design review*, finding F4).
+The neighbour should therefore ignore clk_half_out from the fall of scan_mode until edge 0.
 
 Power
 -----
 
-The block draws 157.3 mW from VDD on the top-level workload (``test=workload``) at TT and 1.0 GHz (C3 ``power``),
+The block draws 157.4 mW from VDD on the top-level workload (``test=workload``) at TT and 1.0 GHz (C4 ``power``),
 which is about 225 mA at 0.7 V.
 
 ===================================  ===========  ===============================================================
 Part                                 Power (mW)   Source
 ===================================  ===========  ===============================================================
-Top's own cells                      11.2         C3, the total less the macros
-Lanes, 8 x 15.58                     124.7        L4, each lane on its own random run
-SRAMs, from their Liberty views      11.7         C3, 1.47 mW per 256x64 and 2.83 mW for the register file
+Top's own cells                      11.2         C4, the total less the macros
+Lanes, 8 x 15.58                     124.7        L5, each lane on its own random run
+SRAMs, from their Liberty views      11.7         C4, 1.47 mW per 256x64 and 2.83 mW for the register file
 SRAMs, as the specification assumes  9.8          1.5 mW per 256x64 and 0.8 mW for the register file
-Total                                157.3        C3
+Total                                157.4        C4
 ===================================  ===========  ===============================================================
 
 The figures add up only if the run counts each SRAM twice, with its Liberty power and with the assumed figure. Its
@@ -340,19 +343,19 @@ macro total (146.15 mW) equals the lanes, the SRAMs' Liberty power and the assum
 total may be about 9.8 mW high. The SRAM figures rest on the fakeram
 models and are estimates, and the activity comes from a simulation without cell delays, so glitch power is left out.
 
-Static IR drop at TT, with ideal supplies at the pins (C3 and L4 ``ir``):
+Static IR drop at TT, with ideal supplies at the pins (C4 and L5 ``ir``):
 
 =====  =================  =================  =====================
 Rail   Top (limit 2.0%)   Lane (limit 1.0%)  Sum (limit 3%)
 =====  =================  =================  =====================
-VDD    1.28% (8.95 mV)    0.40% (2.81 mV)    1.68%
-VSS    1.71% (12.0 mV)    0.39% (2.72 mV)    2.10%
+VDD    1.31% (9.16 mV)    0.40% (2.81 mV)    1.71%
+VSS    1.73% (12.1 mV)    0.39% (2.72 mV)    2.12%
 =====  =================  =================  =====================
 
 Checks and open items
 ---------------------
 
-C3 runs every check of ``signoff`` on the top, with the lanes through their Liberty views. The notes below say what
+C4 runs every check of ``signoff`` on the top, with the lanes through their Liberty views. The notes below say what
 each check left out.
 
 ==============  ===============================================================================================
@@ -361,13 +364,13 @@ Check           What it covers and what it leaves out
 Timing          Setup and hold at SS, TT and FF in both modes with 5% OCV on extracted parasitics. The top times
                 the lanes through their views, so the flat check F covers the lanes inside the hierarchy. Paths
                 through the SRAMs rest on their typical-only Liberty and are estimates.
-DRC             The deck ran on 252 of the die's 1,260 windows. The 81,741 markers in 18 rules that stock blocks
+DRC             The deck ran on 252 of the die's 1,260 windows. The 82,577 markers in 17 rules that stock blocks
                 also break are not judged, and the SRAMs are black boxes taken as their LEF pins.
 LVS             The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no device
-                was extracted. The lanes are traced to their pins at the top and checked inside by L4.
+                was extracted. The lanes are traced to their pins at the top and checked inside by L5.
 Antenna         Not checked, since the kit has no antenna rules.
 Function        The bench passes on the RTL and on the synthesized and routed netlists, from three random
-                register starts and from all ones (C3 ``bench`` and ``gatesim``).
+                register starts and from all ones (C4 ``bench`` and ``gatesim``).
 Equivalence     Compared with scan_en low only, and the scan outputs are not compared.
 Crossings       Structure only. Gray coding, pulse widths and data stability are left to the bench.
 Power, IR       Estimates, for the SRAM reasons given above.
@@ -378,27 +381,36 @@ These items are still open:
 =============================  ==================================  ============================================
 Item                           Figure                              Reason
 =============================  ==================================  ============================================
-Data slew (C3 ``electrical``)  27 pins over 0.32 ns at SS, worst   24 are long nets down the lane channels on
-                               0.433 ns                            M3, where coupling sets the slew and no
-                                                                   buffer fits. Three are nets where the ECO
-                                                                   put a weaker buffer behind a buffer.
-Clock targets at the lanes     clk_smp insertion up to 609.3 ps    The spread inside each lane (about 110 ps
-(F)                            against 600 ps, clk_smp against     per clock from earliest to latest) is larger
-                               clk_qtr 121.2 to 137.1 ps and the   than the limits allow, and clk_qtr is 17 to
-                               skew within clk_smp 146.6 ps and    34 ps ahead of clk_smp where the plan puts
-                               clk_qtr 105.0 ps against 100 ps     it 15 ps behind.
-Flat hold at FF (F)            -0.19 ps at one path from           The ECO repaired hold from the top's timing
-                               u_clocks.lane_group_start[5] into   through the lane views, which reads this path
-                               lane 5                              above its 10 ps target.
-Scan exit                      one stray clk_half_out edge when a  Not fixed. The neighbour ignores clk_half_out
-                               divider register holds 1            until edge 0.
+Data slew (C4 ``electrical``)  16 pins on 13 nets over 0.32 ns at  Every pin is the far end of a net of about
+                               SS, worst 0.378 ns                  130 um between the north band and the south
+                                                                   strip. Ten run on M5 up the channels between
+                                                                   lanes, where no repeater fits, and three on
+                                                                   M3 down the east margin beside lane 7. A
+                                                                   stronger driver gains about 20 ps, so the
+                                                                   wire sets these slews.
+Shift-mode hold at FF          -33.5 ps at five memory input       The first ECO round put these memories'
+(C4 ``slack``, F)              pins, worst at                      clock pins on buffers of their own, which
+                               u_solver.u_work.u_macro/ren_in      made their clock later, and the second round
+                               (-33.49 ps flat)                    gave the pins no hold chain. The ECO rule is
+                                                                   corrected for the next rebuild. The paths
+                                                                   lie inside the block and touch no port.
+                                                                   Functional hold at FF is met (+11.4 ps in
+                                                                   C4, +9.9 ps flat into the lanes).
+Lane clock targets (F)         clk_smp insertion 603.3 to 619.0    The spread inside each lane (about 110 ps
+                               ps against 600 ps, clk_smp against  per clock from earliest to latest) is larger
+                               clk_qtr 133.2 to 144.1 ps and the   than the limits allow, and clk_qtr is 28 to
+                               skew within clk_smp 154.9 ps and    42 ps ahead of clk_smp where the plan puts
+                               clk_qtr 106.5 ps against 100 ps     it 15 ps behind.
+                               (114.9 ps within clk_smp at FF)
+Scan exit                      one stray rising edge on            A directed bench of func, shift and func at
+                               clk_half_out, clk_half and clk_qtr  the top confirms it on the RTL and on a
+                               when a divider register holds 1     routed netlist. The RTL fix is open, and the
+                                                                   neighbour ignores clk_half_out until edge 0.
 Lane netlist four-state check  bank_data unknown after reset in    Gate models' pessimism where a register's
                                the routed lane netlist             output reaches its own next state twice. The
                                                                    RTL check passes.
-``levels`` in C3               the lane's run was OPEN then        L4 passes, and the top has not been run
-                                                                   against it yet.
-Cell counts                    32,575 per lane, 50,609 in the top  Above the first plan's estimate, and within
-                               after routing                       the locked ceilings.
+Cell counts                    32,575 per lane (L5) and 51,629 in  Above the first plan's estimate, and within
+                               the top (C4) after routing          the locked ceilings.
 =============================  ==================================  ============================================
 
 The design is not signed off until one full build gives SIGNOFF PASS at both levels and the project's own checks pass.
