@@ -150,6 +150,14 @@ clk_qtr 106.5 ps, clk_smp against clk_qtr 133.2 to 144.1 ps at SS with 5% OCV, a
 FF. The trunk rule did not bring the east lanes back in line: clk_qtr's mean runs 38.2 and 41.5 ps ahead of
 clk_smp's in lanes 7 and 6 against 27.9 to 32.6 ps in the others.
 
+With the shift-mode hold miss added to ``signoff/pending``, the same database was judged again without
+``--record``, so that ``record`` compares its figures with those just written::
+
+    signoff run signoff/elorn_cal.toml -j 10 --out build/signoff/elorn_cal_5 -D lane_views=build/lane-views-final
+
+    SIGNOFF OPEN elorn_cal (not signed off): 29 passed; open: slack, electrical; not applicable: frozen, antenna,
+    faults
+
 What was not done
 -----------------
 

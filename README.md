@@ -32,8 +32,9 @@ on slew and on one shift-mode hold check.
   (worst -33.5 ps), which had no row in `signoff/pending` then. Setup at SS is +111.0 ps, functional hold at FF
   +11.4 ps, clock slew 32.5 ps at TT, port skew met, DRC, LVS, IR (VDD 1.31%, VSS 1.73%) and gatesim pass. The
   five pins are memory inputs whose clock the first ECO round made later, and which its second round left without
-  a chain (`811600f` fixes the find rule for the next rebuild). With that row added, the whole run without
-  `--record` is `build/signoff/elorn_cal_5` (see `runs/elorn_cal_rebuild_3.rst` for its verdict).
+  a chain (`811600f` fixes the find rule for the next rebuild). With that miss added to `signoff/pending`, the whole
+  run without `--record` (`build/signoff/elorn_cal_5`, 27 minutes on 10 jobs) ends **SIGNOFF OPEN**, 29 checks
+  passed, `record` among them, and `slack` and `electrical` open.
 - Own checks on that top: all 18 chains shift, the top's four-state run, both path reports, both floorplan checks
   and the SLVT share pass. Flat timing passes in the functional mode at SS and FF (the 0.19 ps miss into lane 5 is
   gone) and misses at the same five memory pins in shift mode at FF. The clock targets at the lane registers are
@@ -45,7 +46,7 @@ on slew and on one shift-mode hold check.
   (`runs/elorn_cal_shift_estimate.rst`), which traces the 77 ps move of the shift-mode hold estimate. A `make
   signoff` from this commit rebuilds the lane and the top with them, so its figures will differ from those above.
 - Bench, coverage and mutant figures come from the CI line of `make test` (`.ci/run` on a clean clone with an empty
-  HOME), last passed on `CI_COMMIT` (CI_MINUTES minutes).
+  HOME), last passed on `a9d946d` (17 minutes), which has every flow, ECO and bench file of the runs above; later commits are documents and the mode-change bench.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
