@@ -158,6 +158,30 @@ neighbour loads no word during test. Leaving shift mode acts like a pulse on
 both rst_n and presetn, and edge 0 is again the third clk_smp rising edge after
 scan_mode falls.
 
+Entering and leaving shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+scan_mode changes only while clk_smp and tclk are stopped low. To enter shift
+mode, stop both clocks low, raise scan_mode and then scan_en, and start tclk.
+To leave it, stop tclk low after its last falling edge, lower scan_en and then
+scan_mode, and start clk_smp again. scan_en is therefore high only while the
+trees carry tclk, so the chains never shift on a functional clock. pclk may
+keep running. rst_n may be at either level in shift mode and may change at any
+time, because scan_mode already holds the reset synchronizer. The restart
+begins at the later of the fall of scan_mode and the rise of rst_n, and edge 0
+is the third clk_smp rising edge after it. A pulse on rst_n that ends before
+scan_mode falls has no further effect. coef_valid stays low from the rise of
+scan_mode until the first burst after software sets RUN again, since leaving
+shift mode clears CTRL.
+
+Note that the design does not yet meet this when a shift leaves a divider
+register at 1, which a chain load of all ones does. When scan_mode falls, the
+clock muxes switch to that register, so clk_half, clk_qtr and clk_half_out
+rise once with no clk_smp edge. coef_valid then also shows what the chains
+left in the port's output registers until the first clk_smp edge, so the
+neighbour can load one word. A neighbour should ignore the coefficient port
+from the rise of scan_mode until edge 0.
+
 Tap bus
 -------
 
