@@ -46,7 +46,7 @@ on slew and on one shift-mode hold check.
   (`runs/elorn_cal_shift_estimate.rst`), which traces the 77 ps move of the shift-mode hold estimate. A `make
   signoff` from this commit rebuilds the lane and the top with them, so its figures will differ from those above.
 - Bench, coverage and mutant figures come from the CI line of `make test` (`.ci/run` on a clean clone with an empty
-  HOME), last passed on `a9d946d` (17 minutes), which has every flow, ECO and bench file of the runs above; later commits are documents and the mode-change bench.
+  HOME), passed on `a9d946d` (17 minutes), which has every flow, ECO and bench file of the runs above, and again on `8abe4da` (16 minutes), which adds documents, the mode-change bench and its pending row; later commits are README only.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
