@@ -241,7 +241,6 @@ module elorn_cal
     .rst_half_n(rst_half_n),
     .half_mid(half_mid),
     .port_open(port_open),
-    .scan_mode(scan_mode),
     .coef_valid_int(coef_valid_int),
     .coef_addr_int(coef_addr_int),
     .coef_data_int(coef_data_int),

@@ -51,6 +51,9 @@ module elorn_clocks
   logic       qtr_divided;
   logic [5:0] start_count;
   logic       slow_n;
+  logic       test_clear_n;
+
+  assign test_clear_n = !scan_mode;
 
   // shift-mode clock muxes
   elorn_clock_mux u_mux_smp (
@@ -106,11 +109,17 @@ module elorn_clocks
 
   // divider registers
   // These drive their clock muxes and nothing else, since the divided clocks
-  // are defined on their outputs. half_divided always equals phase[0], so keep
-  // stops synthesis from merging the two and handing the clock to the logic.
+  // are defined on their outputs. keep stops synthesis from merging
+  // half_divided with phase[0] and handing the clock to the logic. scan_mode
+  // clears them, so they stay off the chains and hold 0 when the muxes switch
+  // back at the fall of scan_mode, which would otherwise give the divided
+  // clocks a stray rising edge after a shift that left a 1 in them.
   (* keep *)
-  always_ff @(posedge clk_smp_tree) begin
-    if (!smp_sync_n) begin
+  always_ff @(posedge clk_smp_tree or negedge test_clear_n) begin
+    if (!test_clear_n) begin
+      half_divided <= 1'b0;
+      qtr_divided <= 1'b0;
+    end else if (!smp_sync_n) begin
       half_divided <= 1'b0;
       qtr_divided <= 1'b0;
     end else begin
@@ -127,7 +136,6 @@ module elorn_clocks
       rst_smp_n <= 1'b0;
       start_count <= 6'd0;
       slow_n <= 1'b0;
-      port_open <= 1'b0;
       func_alive <= 1'b0;
     end else begin
       rst_smp_n <= 1'b1;
@@ -137,10 +145,22 @@ module elorn_clocks
       if (start_count == SLOW_RELEASE) begin
         slow_n <= 1'b1;
       end
-      port_open <= slow_n;
       if (start_count == ALIVE_RELEASE) begin
         func_alive <= 1'b1;
       end
+    end
+  end
+
+  // coefficient port enable
+  // Cleared by scan_mode like the dividers, so that coef_valid is low from
+  // the rise of scan_mode until the port opens again after the restart.
+  always_ff @(posedge clk_smp_tree or negedge test_clear_n) begin
+    if (!test_clear_n) begin
+      port_open <= 1'b0;
+    end else if (!smp_sync_n) begin
+      port_open <= 1'b0;
+    end else begin
+      port_open <= slow_n;
     end
   end
 

@@ -11,7 +11,6 @@ module elorn_coef_port
   input  logic        rst_half_n,
   input  logic        half_mid,
   input  logic        port_open,
-  input  logic        scan_mode,
 
   input  logic        coef_valid_int,
   input  logic [5:0]  coef_addr_int,
@@ -70,10 +69,9 @@ module elorn_coef_port
 
   // port_open is a clk_smp register that is low while the functional reset
   // holds, because clk_half stops then and valid_q keeps its last value.
-  // Both registers sit on the scan chains, so in shift mode they carry chain
-  // data while clk_half_out runs on tclk. scan_mode holds coef_valid low there,
-  // which keeps the neighbour from loading chain data as coefficient words.
-  assign coef_valid = valid_q & port_open & !scan_mode;
+  // scan_mode clears it, so in shift mode, when valid_q carries chain data and
+  // clk_half_out runs on tclk, the neighbour loads no chain data as a word.
+  assign coef_valid = valid_q & port_open;
   assign coef_addr = addr_q;
   assign coef_data = data_q;
   assign coef_last = valid_q && (addr_q == LAST_ADDR);

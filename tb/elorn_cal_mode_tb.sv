@@ -400,20 +400,18 @@ module elorn_cal_mode_tb;
 
 `ifndef GATE_LEVEL
   // RTL chain load
-  // The RTL has no chains, so the registers that decide the restart and the port are loaded with the pattern
-  // here, as the shift would leave them. The alternating pattern puts 1 in half_divided and 0 in qtr_divided.
+  // The RTL has no chains, so the chain registers that decide the restart and the port are loaded with the
+  // pattern here, as the shift would leave them. The divider registers and port_open are cleared by scan_mode and
+  // sit on no chain, so they are left as the clear holds them.
   logic one;
   logic other;
 
   task load_registers();
     one = pattern != "zeros";
     other = pattern == "ones";
-    force dut.u_clocks.half_divided = one;
-    force dut.u_clocks.qtr_divided = other;
     force dut.u_clocks.phase = {other, one};
     force dut.u_clocks.start_count = {3{other, one}};
     force dut.u_clocks.slow_n = one;
-    force dut.u_clocks.port_open = other;
     force dut.u_clocks.func_alive = one;
     force dut.u_clocks.rst_smp_n = other;
     force dut.u_clocks.lane_rst_smp_n = {4{other, one}};
@@ -427,12 +425,9 @@ module elorn_cal_mode_tb;
     force dut.u_coef_port.addr_q = {3{other, one}};
     force dut.u_coef_port.data_q = {32{other, one}};
     #0.001;
-    release dut.u_clocks.half_divided;
-    release dut.u_clocks.qtr_divided;
     release dut.u_clocks.phase;
     release dut.u_clocks.start_count;
     release dut.u_clocks.slow_n;
-    release dut.u_clocks.port_open;
     release dut.u_clocks.func_alive;
     release dut.u_clocks.rst_smp_n;
     release dut.u_clocks.lane_rst_smp_n;

@@ -128,6 +128,12 @@ foreach register [concat $root_registers $feeders] {
     $register swapMaster [$db findMaster SDFHx4_ASAP7_75t_SL]
   }
 }
+# The divider registers are cleared by scan_mode, so they are flops with a clear and no scan twin.
+foreach register $root_registers {
+  if {[string match DFFASRHQNx1_ASAP7_75t_* [[$register getMaster] getName]]} {
+    $register swapMaster [$db findMaster DFFASRHQNx1_ASAP7_75t_SL]
+  }
+}
 
 # Mux select and test inputs
 # scan_mode is held by case analysis and never buffered, so it reaches the muxes with 1.7 ns of slew at the slow

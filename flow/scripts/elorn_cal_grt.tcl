@@ -21,7 +21,11 @@ puts "grt: non-default rule taken off $cleared nets"
 # A net between the south strip and the area north of the lanes runs about 130 um through a placement-blocked
 # channel, where no repeater fits. On M3 (36 ohm/um) its far end read up to 0.43 ns of slew at SS, against the
 # limit of 0.32 ns. An ECO's incremental global route kept them on M3 with only the capacity there cut, so M3 is
-# blocked inside the channels for every route that follows, and such nets run on M5 or M7 (19 and 13 ohm/um).
+# blocked inside the channels for every route that follows. On M5 (19 ohm/um) ten such nets still read 0.32 to
+# 0.36 ns behind BUFx6f to BUFx16f drivers, and a BUFx24 gained only 20 ps, so the global route gets no M5 there
+# either and the crossings run on M7 (13 ohm/um), in the channels or over the lanes, whose abstracts leave M7 free.
+# The top's M5 power straps cross the channels, so M5 loses its capacity there rather than getting an obstruction,
+# which the straps would overlap. The centre channel keeps M5 for the clock and reset nets planned there.
 set lanes {}
 foreach inst [$block getInsts] {
   if {[$inst isBlock] && [[$inst getMaster] getName] eq "elorn_lane"} {
@@ -39,9 +43,17 @@ foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
   set east_box [lindex $east 1]
   set bottom [expr {max([$west_box yMin], [$east_box yMin])}]
   set top [expr {min([$west_box yMax], [$east_box yMax])}]
-  odb::dbObstruction_create $block $m3 [expr {[$west_box xMax] - $overlap}] $bottom [expr {[$east_box xMin] + $overlap}] $top
+  set west_edge [expr {[$west_box xMax] - $overlap}]
+  set east_edge [expr {[$east_box xMin] + $overlap}]
+  odb::dbObstruction_create $block $m3 $west_edge $bottom $east_edge $top
+  set blocked M3
+  if {$channels != 3} {
+    set_global_routing_region_adjustment [lmap value [list $west_edge $bottom $east_edge $top] \
+      {expr {double($value) / $dbu}}] -layer M5 -adjustment 1.0
+    set blocked "M3 and M5"
+  }
   incr channels
-  puts [format "grt: M3 blocked in the channel %.2f to %.2f um, y %.2f to %.2f um" \
+  puts [format "grt: %s blocked in the channel %.2f to %.2f um, y %.2f to %.2f um" $blocked \
     [expr {double([$west_box xMax]) / $dbu}] [expr {double([$east_box xMin]) / $dbu}] \
     [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]
 }
