@@ -174,13 +174,11 @@ scan_mode falls has no further effect. coef_valid stays low from the rise of
 scan_mode until the first burst after software sets RUN again, since leaving
 shift mode clears CTRL.
 
-Note that the design does not yet meet this when a shift leaves a divider
-register at 1, which a chain load of all ones does. When scan_mode falls, the
-clock muxes switch to that register, so clk_half, clk_qtr and clk_half_out
-rise once with no clk_smp edge. coef_valid then also shows what the chains
-left in the port's output registers until the first clk_smp edge, so the
-neighbour can load one word. A neighbour should ignore the coefficient port
-from the rise of scan_mode until edge 0.
+scan_mode clears the two divider registers and port_open, which are
+therefore not on the chains. When scan_mode falls the clock muxes switch
+from the stopped tclk to dividers that hold 0, so clk_half, clk_qtr and
+clk_half_out stay low until edge 0, and coef_valid is low whatever the
+chains left in the port's output registers.
 
 Tap bus
 -------
