@@ -139,10 +139,17 @@ module elorn_cal_mode_tb;
 `endif
 
   // SDF annotation
+  // With SDF_CALLS the run's own list of $sdf_annotate calls, one for each lane, is included.
+`ifdef SDF_CALLS
+  initial begin
+`include "sdf_calls.vh"
+  end
+`else
   string sdf_file;
   initial begin
     if ($value$plusargs("sdf=%s", sdf_file)) $sdf_annotate(sdf_file, dut);
   end
+`endif
 
   // tallies
   int faults = 0;
@@ -195,9 +202,10 @@ module elorn_cal_mode_tb;
   int last_index [3] = '{0, 0, 0};
   int zero_seen [3] = '{-1, -1, -1};
   int shift_rises [3] = '{0, 0, 0};
+  realtime stray_time [3] = '{-1.0, -1.0, -1.0};
   int stray_edges = 0;
 
-  task automatic hold_clocks(string cause);
+  task automatic hold_clocks();
     if (!held) hold_index = smp_count;
     held = 1'b1;
     for (int id = 0; id < 3; id++) expect_zero[id] = 1'b0;
@@ -215,8 +223,8 @@ module elorn_cal_mode_tb;
              case_name, cause, $realtime, smp_count, zero_index);
   endtask
 
-  always @(negedge rst_n) if (monitoring && scan_mode === 1'b0) hold_clocks("rst_n");
-  always @(posedge scan_mode) if (monitoring) hold_clocks("scan_mode");
+  always @(negedge rst_n) if (monitoring && scan_mode === 1'b0) hold_clocks();
+  always @(posedge scan_mode) if (monitoring) hold_clocks();
   always @(posedge rst_n) if (monitoring && scan_mode === 1'b0) release_clocks("rst_n rises");
   always @(negedge scan_mode) begin
     mode_fall_time = $realtime;
@@ -259,6 +267,7 @@ module elorn_cal_mode_tb;
         if (lag > LAG_LIMIT_NS || (reference_lag[id] >= 0.0 && (lag - reference_lag[id] > LAG_TOLERANCE_NS ||
                                                                  reference_lag[id] - lag > LAG_TOLERANCE_NS))) begin
           stray_edges++;
+          stray_time[id] = now;
           fault($sformatf("%s stray rising edge, %0.3f ns after clk_smp edge %0d (lag at power-on %0.3f ns), scan_mode fell at %0.3f ns, half_divided %b, qtr_divided %b, rst_n %b, scan_en %b",
                           clock_name[id], lag, index, reference_lag[id], mode_fall_time, half_divider, qtr_divider,
                           rst_n, scan_en));
@@ -282,6 +291,12 @@ module elorn_cal_mode_tb;
       end
     end
 
+    if (monitoring && value === 1'b0 && stray_time[id] >= 0.0) begin
+      $display("MODE %s: %s falls at %0.3f ns, %0.3f ns after its stray rising edge, after clk_smp edge %0d",
+               case_name, clock_name[id], now, now - stray_time[id], smp_count);
+      stray_time[id] = -1.0;
+    end
+
     last_value[id] = value;
     last_change[id] = now;
   endtask
@@ -297,14 +312,22 @@ module elorn_cal_mode_tb;
   bit valid_watch = 1'b0;
   int burst_words = 0;
   int forbidden_words = 0;
+  realtime valid_stray_time = -1.0;
 
   always @(coef_valid) begin
     if (valid_watch) begin
       if (valid_allowed && coef_valid !== 1'b0 && coef_valid !== 1'b1)
         fault($sformatf("coef_valid is %b", coef_valid));
-      if (!valid_allowed && coef_valid !== 1'b0)
+      if (!valid_allowed && coef_valid !== 1'b0) begin
+        if (valid_stray_time < 0.0) valid_stray_time = $realtime;
         fault($sformatf("coef_valid %b outside a burst, scan_mode %b, scan_mode fell at %0.3f ns, rst_n %b",
                         coef_valid, scan_mode, mode_fall_time, rst_n));
+      end
+      if (!valid_allowed && coef_valid === 1'b0 && valid_stray_time >= 0.0) begin
+        $display("MODE %s: coef_valid low again at %0.3f ns, %0.3f ns after it rose, after clk_smp edge %0d",
+                 case_name, $realtime, $realtime - valid_stray_time, smp_count);
+        valid_stray_time = -1.0;
+      end
     end
   end
 

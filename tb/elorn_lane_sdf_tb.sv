@@ -69,10 +69,18 @@ module elorn_lane_sdf_tb;
     .scan_out(scan_out)
   );
 
+  // SDF annotation
+  // With SDF_CALLS the run's own list of $sdf_annotate calls is included.
+`ifdef SDF_CALLS
+  initial begin
+`include "sdf_calls.vh"
+  end
+`else
   string sdf_file;
   initial begin
     if ($value$plusargs("sdf=%s", sdf_file)) $sdf_annotate(sdf_file, dut);
   end
+`endif
 
   // probe flop
   // Clock-to-output is taken from the clock edge at the flop's own pin, so the wire delay ahead of it is left out.

@@ -185,8 +185,9 @@ def wire_delay(values, scale):
     return ", ".join(pairs)
 
 
-def rewrite_block(block, top, netlist, drop_cells, scale, wire_delays, counts):
-    """One CELL block of the SDF with plain names, or None when nothing in it is kept. Wires go to wire_delays."""
+def rewrite_block(block, top, netlist, drop_cells, scale, wire_delays, counts, split):
+    """One CELL block of the SDF with plain names, or None when nothing in it is kept, as the hierarchical instance
+    that it goes to (None for the top) and its text. Wires go to wire_delays."""
     text = "".join(block)
     found = re.search(r'\(CELLTYPE "([^"]+)"\)', text)
     cell_type = found.group(1) if found else ""
@@ -195,6 +196,7 @@ def rewrite_block(block, top, netlist, drop_cells, scale, wire_delays, counts):
         return None
     wrapped = WRAPPED.match(cell_type)
 
+    scope = None
     kept = []
     entries = 0
     skip_depth = 0
@@ -243,10 +245,12 @@ def rewrite_block(block, top, netlist, drop_cells, scale, wire_delays, counts):
         if found:
             path = found.group(2).strip()
             parts = [unescape(part) for part in UNESCAPED_DIVIDER.split(path)] if path else []
-            mapped = ".".join(netlist.resolve(parts, top))
+            mapped = netlist.resolve(parts, top)
+            if split and len(parts) > 1 and netlist.cells[top][parts[0]] in netlist.text:
+                scope = mapped.pop(0)
             if wrapped:
-                mapped += ".model"
-            line = f"{found.group(1)}(INSTANCE {mapped})\n"
+                mapped.append("model")
+            line = f"{found.group(1)}(INSTANCE {'.'.join(mapped)})\n"
 
         # Icarus looks every wire of an INTERCONNECT up through the whole design, which takes hours here, so the
         # wire delays go into the netlist as delayed assignments on the load pins instead.
@@ -273,10 +277,12 @@ def rewrite_block(block, top, netlist, drop_cells, scale, wire_delays, counts):
     if entries == 0:
         counts["cells without paths"] += 1
         return None
-    return "".join(kept)
+    return scope, "".join(kept)
 
 
-def rewrite_sdf(source, target, netlist, drop_cells, wire_delays):
+def rewrite_sdf(source, target, netlist, drop_cells, wire_delays, split):
+    """The SDF with plain names in target. With split, the cells of each hierarchical instance of the top go to an
+    SDF of their own beside it, with paths from that instance, and the instances are returned with their files."""
     counts = {key: 0 for key in ("cells", "cells dropped", "cells without paths", "paths", "conditional paths dropped",
                                  "paths merged from conditions", "timing checks dropped", "wires",
                                  "wires under half a picosecond left out", "wires into an output port left out",
@@ -284,6 +290,8 @@ def rewrite_sdf(source, target, netlist, drop_cells, wire_delays):
     top = None
     scale = None
     block = []
+    header = []
+    scopes = {}
     with open(source) as handle, open(target, "w") as out:
         for line in handle:
             if block:
@@ -292,9 +300,15 @@ def rewrite_sdf(source, target, netlist, drop_cells, wire_delays):
                     counts["cells"] += 1
                     if scale is None:
                         raise ValueError("no TIMESCALE ahead of the first CELL")
-                    text = rewrite_block(block, top, netlist, drop_cells, scale, wire_delays, counts)
-                    if text:
-                        out.write(text)
+                    result = rewrite_block(block, top, netlist, drop_cells, scale, wire_delays, counts, split)
+                    if result and result[0] is None:
+                        out.write(result[1])
+                    elif result:
+                        if result[0] not in scopes:
+                            path = re.sub(r"\.sdf$", "", target) + f"_{result[0]}.sdf"
+                            scopes[result[0]] = (path, open(path, "w"))
+                            scopes[result[0]][1].writelines(header)
+                        scopes[result[0]][1].write(result[1])
                     block = []
                 continue
             if line.rstrip() == " (CELL":
@@ -315,9 +329,14 @@ def rewrite_sdf(source, target, netlist, drop_cells, wire_delays):
                 scale = float(found.group(2)) * TIME_UNITS[found.group(3)]
                 line = f"{found.group(1)}(TIMESCALE 1ns)\n"
             out.write(line)
+            if not scale or found:
+                header.append(line)
+    for path, handle in scopes.values():
+        handle.write(")\n")
+        handle.close()
     if block:
         raise ValueError("the SDF ends inside a CELL")
-    return top, counts
+    return top, counts, {scope: path for scope, (path, handle) in scopes.items()}
 
 
 def main():
@@ -327,6 +346,9 @@ def main():
     parser.add_argument("--output", required=True, help="netlist to write, with plain names and the wire delays")
     parser.add_argument("--drop-cell", action="append", default=[],
                         help="cell type whose simulation model has no specify block (the memories)")
+    parser.add_argument("--calls", nargs=2, metavar=("FILE", "SCOPE"),
+                        help="split the SDF by hierarchical instance and write the $sdf_annotate calls that load it "
+                             "onto the design at SCOPE into FILE")
     arguments = parser.parse_args()
 
     netlist = Netlist()
@@ -334,12 +356,23 @@ def main():
         netlist.read(path)
     wire_delays = {}
     try:
-        top, counts = rewrite_sdf(arguments.sdf[0], arguments.sdf[1], netlist, set(arguments.drop_cell), wire_delays)
+        top, counts, scopes = rewrite_sdf(arguments.sdf[0], arguments.sdf[1], netlist, set(arguments.drop_cell),
+                                          wire_delays, arguments.calls is not None)
         if top not in netlist.text:
             raise KeyError(f"the SDF is for {top}, which no netlist defines")
         written = netlist.write(top, arguments.output, wire_delays)
     except (KeyError, ValueError) as error:
         sys.exit(f"plain_names: {error}")
+
+    # Icarus finds each SDF cell by a linear search of its scope's members, so a lane cell annotated from the top
+    # costs a pass over the top's 50,000 cells as well. One call per lane keeps each search inside the lane.
+    if arguments.calls:
+        file, scope = arguments.calls
+        with open(file, "w") as out:
+            out.write(f'$sdf_annotate("{arguments.sdf[1]}", {scope});\n')
+            for instance, path in scopes.items():
+                out.write(f'$sdf_annotate("{path}", {scope}.{instance});\n')
+        print(f"{len(scopes)} instances annotated from SDF files of their own")
     print(", ".join(f"{value} {key}" for key, value in counts.items()))
     print(f"{written['wire delays']} wire delays written into the netlist")
     if written["wire delays"] != counts["wires"]:

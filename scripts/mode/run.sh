@@ -16,9 +16,11 @@ usage: $0 [--rtl DIR] rtl
   (.v) or databases (.odb) of the top and the lane, simulated with the kit's
   cell models. With --sdf the delays of that corner are annotated from an SDF
   that sta writes from both netlists and the SPEF beside each of them (or
-  MODE_TOP_SPEF and MODE_LANE_SPEF). MODE_CASES picks cases by name,
-  MODE_JOBS runs that many at once (default 2), results go to build/mode
-  (MODE_OUT), and every case has MODE_TIMEOUT seconds.
+  MODE_TOP_SPEF and MODE_LANE_SPEF), each lane from an SDF of its own.
+  scripts/mode/lane_sdf.sh runs the same preparation on the lane alone.
+  MODE_CASES picks cases by name, MODE_JOBS runs that many at once
+  (default 2), results go to build/mode (MODE_OUT), and every case has
+  MODE_TIMEOUT seconds.
 EOF
   exit 2
 }
@@ -130,13 +132,19 @@ else
   done
   models=("$kit"/asap7sc7p5t_*.v "$kit/empty.v")
   defines=(-DGATE_LEVEL)
-  timeout_s=${MODE_TIMEOUT:-3600}
+  timeout_s=${MODE_TIMEOUT:-14400}
 
   if [ -n "$corner" ]; then
     top_spef=${MODE_TOP_SPEF:-${1%.*}.spef}
     lane_spef=${MODE_LANE_SPEF:-${2%.*}.spef}
     [ -f "$top_spef" ] || fail "no SPEF $top_spef"
     [ -f "$lane_spef" ] || fail "no SPEF $lane_spef"
+
+    # Filler, decap and tap cells have no pins and no Liberty view, so sta would not link them.
+    for index in 0 1; do
+      sed -E '/^ [A-Za-z0-9_]+ [^ ]+ \(\);$/d' "${netlists[$index]}" > "$out/cells_$index.v"
+      netlists[$index]=$out/cells_$index.v
+    done
 
     start=$(date +%s.%N)
     if ! ELORN_MODE=func ELORN_CORNER=$corner ELORN_TIMING_DIR=$out \
@@ -148,17 +156,37 @@ else
     fi
     echo "mode $target: SDF written in $(seconds_since "$start") s"
 
-    # Icarus splits instance paths at every dot, escaped or not, so instances get plain names in copies of the
-    # netlists and in the SDF.
-    if ! python3 "$here/plain_names.py" --sdf "$out/design.sdf" "$out/annotated.sdf" \
-        --netlist "${netlists[0]}" "$out/top_plain.v" --netlist "${netlists[1]}" "$out/lane_plain.v" \
+    # Icarus splits instance paths at every dot, escaped or not, so instances get plain names in a copy of the
+    # netlists and in the SDF, and each lane gets its own copy of the lane module for its wire delays. Each lane's
+    # cells go to an SDF of their own, which the bench loads onto that lane.
+    if ! python3 "$here/plain_names.py" --netlist "${netlists[0]}" --netlist "${netlists[1]}" \
+        --sdf "$out/design.sdf" "$out/annotated.sdf" --output "$out/design_plain.v" \
+        --drop-cell fakeram_256x64 --drop-cell fakeregfile_64x64 --calls "$out/sdf_calls.vh" dut \
         > "$out/plain_names.log" 2>&1; then
-      fail "renaming failed, see ${out#"$root"/}/plain_names.log"
+      fail "preparing the netlists and SDF failed, see ${out#"$root"/}/plain_names.log"
     fi
-    netlists=("$out/top_plain.v" "$out/lane_plain.v")
-    defines+=(-gspecify -ginterconnect)
-    plusargs=("+sdf=$out/annotated.sdf" "+release_offset_ns=${MODE_RELEASE_OFFSET_NS:-0.25}")
-    timeout_s=${MODE_TIMEOUT:-14400}
+    netlists=("$out/design_plain.v")
+
+    # The kit's models resolve 10 ps, which would round every cell delay to a multiple of it, so the run takes
+    # copies of them in the build folder that resolve 1 ps.
+    mkdir -p "$out/models"
+    for file in "${models[@]}"; do
+      sed 's|^`timescale 1ns/10ps|`timescale 1ns/1ps|' "$file" > "$out/models/$(basename "$file")"
+    done
+    models=("$out"/models/*.v)
+
+    # The SDF holds the fastest and the slowest delay of each arc at its corner, and the run takes the slowest at
+    # SS and the fastest at FF.
+    selection=max
+    [ "$corner" = fast ] && selection=min
+    defines+=(-gspecify -T "$selection" -DSDF_CALLS "-I$out")
+
+    # The reset synchronizer's clock arrives 0.58 ns (SS) or 0.35 ns (FF) after the clk_smp edge at the port, and
+    # rst_n reaches it in 0.28 or 0.14 ns. A change 0.81 ns after an edge therefore lands between two of its clock
+    # edges at both corners, so edge 0 is still the third port edge after it. Icarus drops an SDF entry that it
+    # cannot place silently unless -sdf-warn is given, and a case with such a warning fails.
+    plusargs=("+release_offset_ns=${MODE_RELEASE_OFFSET_NS:-0.81}" -sdf-warn)
+    timeout_s=${MODE_TIMEOUT:-43200}
   fi
 
   # The kit has Verilog models for its RVT cells only, so LVT and SLVT cells are simulated through wrappers around
@@ -197,6 +225,8 @@ run_case() {
     fault="timeout after $timeout_s s"
   elif [ $status -ne 0 ]; then
     fault="vvp exit $status"
+  elif grep -q "SDF WARNING" "$log"; then
+    fault="$(grep -c "SDF WARNING" "$log") SDF entries not annotated"
   elif ! grep -q "^MODE CASE $name \(PASS\|FAIL\)$" "$log"; then
     fault="no verdict from the bench"
   elif grep -q "^MODE CASE $name FAIL$" "$log"; then
