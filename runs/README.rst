@@ -97,6 +97,7 @@ Record                             What it decided
 ``elorn_cal_shift_estimate.rst``   the 77 ps move of the shift-mode hold estimate traced to the tclk feed
 ``elorn_cal_rebuild_3.rst``        M3 blocked in the channels, trunk spacing in routing, flat hold findings in the ECO
 ``crossings.rst``                  the lane hand-off and read-out at the selected and the coincident edges (generated)
+``mode_sdf.rst``                   SDF annotation proved on the lane, its run time, and the mode cases worth running with it
 ``signoff.csv``                    the sign-off figures that ``record`` compares each run with
 =================================  ==============================================================================
 

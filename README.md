@@ -88,7 +88,8 @@ on slew and on one shift-mode hold check.
 | `scripts/check_floorplan.tcl` | utilization, outline, pin sides and order, channels, macro orientation, chains, layers in the settings | lane routed PASS, top routed PASS |
 | `scripts/check_targets.tcl` | SLVT share of the block | PASS on both routed levels (7.4% of the design, 4.9% of the top's 51,629 cells) |
 | `scripts/handoff/crossings.sh` | setup and hold of the lane hand-off and read-out in every lane at SS and FF, at the edges each multicycle selects and at the coincident edges, with each multicycle's reason and assertion | PASS on the third rebuild (`runs/crossings.rst`): worst hold at FF at the selected edges +986.4 ps (hand-off) and +2065.4 ps (read-out); at the coincident edges the hand-off would miss by up to 13.6 ps, which its multicycle and the handoff_phase assertion cover |
-| `scripts/mode/run.sh` | directed bench of func, shift, func at the top, with rst_n around the fall of scan_mode, on the RTL or a routed netlist | FAIL after a shift that leaves ones in the dividers, on the RTL (coef_valid high at the fall of scan_mode) and on the previous top's routed netlist (a stray clk_half rising edge there), PASS after a shift of zeros; the runs with SDF were not finished, and `make own-checks` does not run it yet (`signoff/pending`) |
+| `scripts/mode/run.sh` | directed bench of func, shift, func at the top, with rst_n around the fall of scan_mode, on the RTL or a routed netlist | FAIL after a shift that leaves ones in the dividers, on the RTL (coef_valid high at the fall of scan_mode) and on the previous top's routed netlist (a stray clk_half rising edge there), PASS after a shift of zeros; with `--sdf slow` or `--sdf fast` it annotates one corner's delays, not yet run on the top, where a case is estimated at 45 to 60 min (`runs/mode_sdf.rst`), and `make own-checks` does not run it yet (`signoff/pending`) |
+| `scripts/mode/lane_sdf.sh` | SDF of the routed lane annotated in Icarus the way `run.sh --sdf` does it, a flop's clock-to-output against its SDF entry | lane routed PASS at SS (80 and 82 ps) and FF (37 and 36 ps), every cell and path placed (`runs/mode_sdf.rst`) |
 
 The top's results are those of its routed database of the third rebuild (`runs/elorn_cal_rebuild_3.rst`), the lane's those of `runs/elorn_cal_rebuild_2.rst`, run as `make own-checks` runs them.
 
