@@ -332,14 +332,16 @@ top, and each changed the plan's clock, floorplan or flow sections.
        clk_half and clk_qtr can give one stray rising edge before the
        restart.
      - serious
-     - Open: an RTL fix is needed, so that the divided clocks stay low from
-       the fall of scan_mode until the restart.
+     - scan_mode clears the two divider registers and port_open
+       (``rtl/elorn_clocks.sv``), so they are off the chains and hold 0 when
+       the muxes switch back, and coef_valid is low from the rise of
+       scan_mode until the port opens again.
      - Directed mode-change bench, func to shift to func, with and without
        rst_n around the fall of scan_mode, on the RTL and the routed netlist
-     - Open. The directed bench shows the stray clk_half rising edge at the
-       fall of scan_mode, on the RTL and a routed top netlist, whenever a
-       shift leaves ones
-       in the divider registers, and passes after a shift of zeros.
+     - Fixed in the RTL. Before the fix the bench failed 6 of 11 cases on
+       the RTL and showed the stray edge on the previous routed top; with
+       it, 11 of 11 pass on the RTL. The run on the fourth rebuild's routed
+       netlist has not been made (``runs/elorn_rebuild_4.rst``).
    * - F5
      - The shift-mode hold estimate of the same netlist moved by 77 ps
        between the tree stage (+16.8 ps at FF) and global routing (-60.3 ps),
@@ -352,6 +354,7 @@ top, and each changed the plan's clock, floorplan or flow sections.
        balance.
      - Shift-mode hold at FF on the same database with placement
        parasitics, after a global route and routed
-     - On copies of the second rebuild the gap between placement and
-       global-route estimates fell from 46.6 to 14.0 ps
-       (``runs/elorn_cal_shift_estimate.rst``). Not yet in a rebuild.
+     - Done. In the fourth rebuild the shift-mode hold at FF read +18.9 ps
+       after the tree step's repair and +3.4 ps on the global route before
+       its own repair, a gap of 15.5 ps where it was 77 ps
+       (``runs/elorn_rebuild_4.rst``).

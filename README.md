@@ -16,37 +16,26 @@ The picture shows the routed top of the third rebuild (`runs/elorn_cal_rebuild_3
 
 ## Status
 
-The design is **not signed off**. The lane is signed off: its whole `signoff run` ends SIGNOFF PASS. The top is open
-on slew and on one shift-mode hold check.
+The design is **not signed off**. The lane is signed off; the top is open.
 
-- Lane. The routed lane of `runs/elorn_cal_rebuild_2.rst` with the RTL of `9982e42` and the locked limits as they now
-  stand (the lane binds `clk_qtr` alone, and both levels carry a goal on die area). `signoff run
-  signoff/elorn_lane.toml` (`build/signoff/elorn_lane_5`, 16 minutes on 4 jobs, no `--record`, so `record` compared) ends
-  **SIGNOFF PASS**, 29 checks passed, among them `rebuilt` on the committed views in `views/elorn_lane`.
-- Top. The third rebuild (`runs/elorn_cal_rebuild_3.rst`) took the top again from its tree database with M3 blocked
-  in the channels between lanes, the trunk spacing rule before detailed routing, and an ECO whose hold findings also
-  come from flat timing with the routed lanes and whose slew rule buffers only behind weaker drivers. Flow files of
-  `8d72615` and the ECO fix of `bba8922`. Its whole run with `--record` (`build/signoff/elorn_cal_4`, 25 minutes on 10 jobs)
-  ended SIGNOFF FAIL with 28 checks passed: `levels` and `goals` now pass, `electrical` is open on 16 slew pins
-  (27 before, worst 0.378 ns against 0.433), and `slack` failed on five memory input pins in shift mode at FF
-  (worst -33.5 ps), which had no row in `signoff/pending` then. Setup at SS is +111.0 ps, functional hold at FF
-  +11.4 ps, clock slew 32.5 ps at TT, port skew met, DRC, LVS, IR (VDD 1.31%, VSS 1.73%) and gatesim pass. The
-  five pins are memory inputs whose clock the first ECO round made later, and which its second round left without
-  a chain (`811600f` fixes the find rule for the next rebuild). With that miss added to `signoff/pending`, the whole
-  run without `--record` (`build/signoff/elorn_cal_5`, 27 minutes on 10 jobs) ends **SIGNOFF OPEN**, 29 checks
-  passed, `record` among them, and `slack` and `electrical` open.
-- Own checks on that top: all 18 chains shift, the top's four-state run, both path reports, both floorplan checks
-  and the SLVT share pass. Flat timing passes in the functional mode at SS and FF (the 0.19 ps miss into lane 5 is
-  gone) and misses at the same five memory pins in shift mode at FF. The clock targets at the lane registers are
-  still missed (clk_smp insertion up to 619.0 ps, clk_smp against clk_qtr up to 144.1 ps). The crossing table
-  (`runs/crossings.rst`) passes.
-- Next rebuild, committed but not yet built: the lane's clk_smp and clk_qtr trees designed together
-  (`runs/elorn_lane_tree.rst`: spread per clock 69.4/71.5 to 34.2/35.1 ps and clk_smp against clk_qtr 90.7/50.1 to
-  34.2/35.1 ps at the lane's tree stage), and design repair before the top's shift-mode balance
-  (`runs/elorn_cal_shift_estimate.rst`), which traces the 77 ps move of the shift-mode hold estimate. A `make
-  signoff` from this commit rebuilds the lane and the top with them, so its figures will differ from those above.
-- Bench, coverage and mutant figures come from the CI line of `make test` (`.ci/run` on a clean clone with an empty
-  HOME), passed on `a9d946d` (17 minutes), which has every flow, ECO and bench file of the runs above, and again on `8abe4da` (16 minutes), which adds documents, the mode-change bench and its pending row; later commits are README only.
+- Fourth rebuild (`runs/elorn_rebuild_4.rst`), both levels from an empty build folder on a new machine, RTL and flow
+  of `a65bc0c`: scan_mode now clears the divider registers and port_open (the scan-exit stray edge is fixed in the
+  RTL; the mode bench passes 11 of 11 on the RTL), the lane's trees are designed together, and the top's crossing
+  nets run on M7 in six channels.
+- Lane. `signoff run signoff/elorn_lane.toml` on the rebuilt lane (`build/signoff/elorn_lane`, 13 minutes on 4 jobs,
+  no `--record`, after a `--record` run) ends **SIGNOFF PASS**, 29 checks: setup +54.4 ps, hold +15.9 ps, 4,416.1 um2.
+- Top. The ECO's first round stopped on detailed-route violations (FLW-0959, `signoff/pending` row eco_route), so
+  `make cal-final` and `make signoff` fail on this commit. The top finished before the ECO was signed
+  (`build/signoff/elorn_cal_pre_eco`, 51 minutes on 5 jobs): SIGNOFF FAIL, 26 passed; setup +6.5 ps at SS, hold +3.9
+  ps at FF, both met; `electrical` open on 24 slew pins (worst 0.390 ns); `clocks` failed on one clock pin at 63.8
+  ps at TT (new pending row); `slack` failed only because the pending row of the old shift-mode hold miss no longer
+  applies (row removed in this commit); `rebuilt` could not run (top views not written); `record` failed because
+  the figures moved.
+- Clock targets at the lane registers on that top (`runs/elorn_rebuild_4.rst`): FF met; at SS clk_smp insertion at
+  most 463.3 ps, clk_qtr 474.5 ps, clk_smp against clk_qtr at most 89.3 ps, skew within clk_qtr 82.7 ps, all met;
+  skew within clk_smp 106.1 ps (limit 100), set by the tap registers.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on `6b96003`.
+- The table below is that of the third rebuild (`runs/elorn_cal_rebuild_3.rst`) unless a row names the fourth.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
