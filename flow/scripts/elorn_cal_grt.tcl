@@ -25,7 +25,9 @@ puts "grt: non-default rule taken off $cleared nets"
 # 0.36 ns behind BUFx6f to BUFx16f drivers, and a BUFx24 gained only 20 ps, so the global route gets no M5 there
 # either and the crossings run on M7 (13 ohm/um), in the channels or over the lanes, whose abstracts leave M7 free.
 # The top's M5 power straps cross the channels, so M5 loses its capacity there rather than getting an obstruction,
-# which the straps would overlap. The centre channel keeps M5 for the clock and reset nets planned there.
+# which the straps would overlap. The centre channel was left with M5 on the fourth rebuild for the clock and
+# reset nets planned there, and its 25 crossings on M5 read up to 0.39 ns of slew at their far ends (the clock
+# block's start-up registers and the clock mux selects), so every channel now runs its crossings on M7.
 set lanes {}
 foreach inst [$block getInsts] {
   if {[$inst isBlock] && [[$inst getMaster] getName] eq "elorn_lane"} {
@@ -46,14 +48,10 @@ foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
   set west_edge [expr {[$west_box xMax] - $overlap}]
   set east_edge [expr {[$east_box xMin] + $overlap}]
   odb::dbObstruction_create $block $m3 $west_edge $bottom $east_edge $top
-  set blocked M3
-  if {$channels != 3} {
-    set_global_routing_region_adjustment [lmap value [list $west_edge $bottom $east_edge $top] \
-      {expr {double($value) / $dbu}}] -layer M5 -adjustment 1.0
-    set blocked "M3 and M5"
-  }
+  set_global_routing_region_adjustment [lmap value [list $west_edge $bottom $east_edge $top] \
+    {expr {double($value) / $dbu}}] -layer M5 -adjustment 1.0
   incr channels
-  puts [format "grt: %s blocked in the channel %.2f to %.2f um, y %.2f to %.2f um" $blocked \
+  puts [format "grt: M3 and M5 blocked in the channel %.2f to %.2f um, y %.2f to %.2f um" \
     [expr {double([$west_box xMax]) / $dbu}] [expr {double([$east_box xMin]) / $dbu}] \
     [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]
 }
