@@ -50,6 +50,8 @@ proc microns {point} {
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 remove_fillers
+source $::env(ELORN_ROOT)/flow/scripts/elorn_cal_channels.tcl
+elorn_channel_adjust
 global_route -start_incremental
 set rerouted {}
 

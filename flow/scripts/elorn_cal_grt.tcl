@@ -28,34 +28,12 @@ puts "grt: non-default rule taken off $cleared nets"
 # which the straps would overlap. The centre channel was left with M5 on the fourth rebuild for the clock and
 # reset nets planned there, and its 25 crossings on M5 read up to 0.39 ns of slew at their far ends (the clock
 # block's start-up registers and the clock mux selects), so every channel now runs its crossings on M7.
-set lanes {}
-foreach inst [$block getInsts] {
-  if {[$inst isBlock] && [[$inst getMaster] getName] eq "elorn_lane"} {
-    lappend lanes [list [[$inst getBBox] xMin] [$inst getBBox]]
-  }
-}
-set lanes [lsort -integer -index 0 $lanes]
+source $::env(ELORN_ROOT)/flow/scripts/elorn_cal_channels.tcl
 set m3 [[ord::get_db_tech] findLayer M3]
-# The blockage reaches 1 um into each lane, which blocks M3 anyway. Ending at the lane's edge, it left a track or
-# two free along that edge in the global-routing cell that straddles it, and seven nets ran 126 um there.
-set overlap [expr {round(1.0 * $dbu)}]
-set channels 0
-foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
-  set west_box [lindex $west 1]
-  set east_box [lindex $east 1]
-  set bottom [expr {max([$west_box yMin], [$east_box yMin])}]
-  set top [expr {min([$west_box yMax], [$east_box yMax])}]
-  set west_edge [expr {[$west_box xMax] - $overlap}]
-  set east_edge [expr {[$east_box xMin] + $overlap}]
-  odb::dbObstruction_create $block $m3 $west_edge $bottom $east_edge $top
-  set_global_routing_region_adjustment [lmap value [list $west_edge $bottom $east_edge $top] \
-    {expr {double($value) / $dbu}}] -layer M5 -adjustment 1.0
-  incr channels
-  puts [format "grt: M3 and M5 blocked in the channel %.2f to %.2f um, y %.2f to %.2f um" \
-    [expr {double([$west_box xMax]) / $dbu}] [expr {double([$east_box xMin]) / $dbu}] \
-    [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]
+foreach box [elorn_channel_boxes] {
+  odb::dbObstruction_create $block $m3 {*}$box
 }
-if {$channels != 7} { utl::error FLW 963 "found $channels channels between lanes, expected 7" }
+elorn_channel_adjust
 
 # The delay cells of the balancing after the tree lose their dont_touch. repair_design at global routing stops
 # with RSZ-3006 on a long net whose load is one of them (the tclk feed), and nothing later resizes or removes

@@ -18,6 +18,9 @@ set_propagated_clock [all_clocks]
 # As at the tree: the coefficient port's hold is judged in the functional mode.
 set_false_path -hold -to [get_ports {coef_valid coef_addr* coef_data*}]
 
+# The M3 blockage of the channels is in the database, their M5 adjustment is not.
+source $::env(ELORN_ROOT)/flow/scripts/elorn_cal_channels.tcl
+elorn_channel_adjust
 set route_args [concat $::env(GLOBAL_ROUTE_ARGS)]
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_shift_hold.rpt {*}$route_args
