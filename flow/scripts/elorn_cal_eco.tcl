@@ -2,9 +2,8 @@
 
 # The edits come from sign-off's kind of timing on the finished database (one mode and corner per session), so
 # this session needs no timing of its own. It reads the routed database, makes the edits, places only the new and
-# resized cells, routes only the nets that lost their wires and writes the routed database back. Extraction would
-# rewrite every routed wire, and the detailed router then reads them all back as new shapes, so nothing here
-# extracts.
+# resized cells, routes the whole top again on a new global route and writes the routed database back. Nothing here
+# extracts, because the finish does.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set round $::env(ELORN_ECO_ROUND)
@@ -213,31 +212,40 @@ if {[dict size $rerouted] == 0} {
 global_connect
 global_route -end_incremental -allow_congestion
 
-# trunk rule
-# The detailed router also moves wires of nets that the edits did not touch, the trunks among them. With the
-# trunks' five-times spacing on M2 and M3, the first round of the fourth rebuild ended at 1,603 violations, and 601
-# of the 655 after its first pass were M2 spacing between strip_leaf trunk nets and the rails and tap registers
-# beside them. For this route every trunk keeps the rule on M4 to M7 only, where their long runs are.
-set upper_rule [$block findNonDefaultRule elorn_trunk_upper]
-if {$upper_rule eq "NULL"} {
-  create_ndr -name elorn_trunk_upper -spacing {M4:M7 *5}
-  set upper_rule [$block findNonDefaultRule elorn_trunk_upper]
-}
-set relaxed 0
+# Route the whole top again
+# An incremental detailed route of the touched nets did not converge on two rebuilds. On the fourth, 601 of 655
+# violations after its first pass were M2 spacing of the strip_leaf trunks. On the fifth, after the trunks kept
+# their rule on M4 to M7 only, 202 shorts stayed through 64 passes, and again after the wires of the 90 nets that
+# they named were destroyed. They lay where the incremental global route had let the slew nets and the moved memory
+# clock pins overflow the north band's M6. So the edited top is routed globally as a whole, as the flow does it
+# (trunk rule off, channels adjusted), every signal wire is destroyed, and the detailed route starts from the new
+# guides. This takes about as long as the flow's own detailed route.
+set trunk_nets {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "elorn_trunk"} {
-    $net setNonDefaultRule $upper_rule
-    incr relaxed
+  if {$rule ne "NULL"} {
+    lappend trunk_nets [list $net $rule]
+    $net setNonDefaultRule NULL
   }
 }
-puts "eco: $relaxed trunk nets keep their spacing rule on M4 to M7 only"
+pin_access
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+foreach item $trunk_nets {
+  lassign $item net rule
+  $net setNonDefaultRule $rule
+}
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: whole top routed globally, [llength $trunk_nets] trunk nets keep their rule, wires of $destroyed nets destroyed"
 
 # detailed route
-# The stock arguments of the flow's detailed route. A pin without access point (DRT-1231) has stopped this step on
-# nets that the edits did not touch: their wires are destroyed as well and the step runs once more. Violations left
-# after a pass get the same treatment once: every signal net that the report names loses its wires and is routed
-# again on its guides.
+# The stock arguments of the flow's detailed route. A pin without access point (DRT-1231) stops this step: the
+# wires of its net are destroyed as well and the step runs once more.
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -245,46 +253,23 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 set drc_report $::env(REPORTS_DIR)/eco_${round}_drc.rpt
 set arguments [concat -output_drc $drc_report -verbose 1 $arguments]
-
-proc destroy_wires {names reason} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach name [lsort -unique $names] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} { continue }
-    odb::dbWire_destroy [$net getWire]
-    incr count
-  }
-  puts "eco: wires of $count nets destroyed ($reason)"
-}
-
 set start [clock seconds]
 if {[catch {detailed_route {*}$arguments} message]} {
   if {![string match *DRT-1231* $message]} { error $message }
   set stream [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
   set text [read $stream]
   close $stream
-  set names {}
   foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
     set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "eco: wires of [[$iterm getNet] getName] destroyed after DRT-1231 at $pin"
   }
-  destroy_wires $names "DRT-1231"
   detailed_route {*}$arguments
 }
 set violations [drt::detailed_route_num_drvs]
 puts "eco: round $round, detailed route [expr {[clock seconds] - $start}] s, $violations violations"
-if {$violations > 0} {
-  set stream [open $drc_report]
-  set report [read $stream]
-  close $stream
-  destroy_wires [lmap {match name} [regexp -all -inline {net:(\S+)} $report] { set name }] \
-    "$violations violations after the first route"
-  file rename -force $drc_report $::env(REPORTS_DIR)/eco_${round}_drc_first.rpt
-  detailed_route {*}$arguments
-  set violations [drt::detailed_route_num_drvs]
-  puts "eco: round $round, detailed route again, [expr {[clock seconds] - $start}] s in all, $violations violations"
-}
 if {$violations > 0} { utl::error FLW 959 "the ECO's detailed route left $violations violations" }
 if {![design_is_routed]} { utl::error FLW 960 "the ECO left unrouted nets" }
 
