@@ -217,9 +217,10 @@ global_route -end_incremental -allow_congestion
 # violations after its first pass were M2 spacing of the strip_leaf trunks. On the fifth, after the trunks kept
 # their rule on M4 to M7 only, 202 shorts stayed through 64 passes, and again after the wires of the 90 nets that
 # they named were destroyed. They lay where the incremental global route had let the slew nets and the moved memory
-# clock pins overflow the north band's M6. So the edited top is routed globally as a whole, as the flow does it
-# (trunk rule off, channels adjusted), every signal wire is destroyed, and the detailed route starts from the new
-# guides. This takes about as long as the flow's own detailed route.
+# clock pins overflow the north band's M6. So every signal wire is destroyed and the detailed route starts again
+# from the guides, which takes about as long as the flow's own detailed route. The global route called here after
+# the incremental one printed nothing on the fifth rebuild and left the guides as they were: the untouched nets
+# keep the flow's guides and the touched ones those of the incremental route.
 set trunk_nets {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
@@ -241,7 +242,7 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-puts "eco: whole top routed globally, [llength $trunk_nets] trunk nets keep their rule, wires of $destroyed nets destroyed"
+puts "eco: [llength $trunk_nets] trunk nets keep their rule, wires of $destroyed nets destroyed"
 
 # detailed route
 # The stock arguments of the flow's detailed route. A pin without access point (DRT-1231) stops this step: the
