@@ -274,16 +274,23 @@ puts "eco: round $round, detailed route [expr {[clock seconds] - $start}] s, $vi
 if {$violations > 0} { utl::error FLW 959 "the ECO's detailed route left $violations violations" }
 if {![design_is_routed]} { utl::error FLW 960 "the ECO left unrouted nets" }
 
-foreach name [dict keys $slew_nets] {
-  set net [db_net $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} { continue }
-  set lengths [drt::route_layer_lengths [$net getWire]]
-  puts [format "eco: slew net %s now %s" $name [join [lmap layer {M2 M3 M4 M5 M6 M7} {
-    format "%s %.1f" $layer [expr {double([lindex $lengths [[[ord::get_db_tech] findLayer $layer] getNumber]]) / $dbu}]
-  }] ", "]]
-}
-
 filler_placement $::env(FILL_CELLS)
 global_connect
 file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco_$round.odb
 write_db $::env(RESULTS_DIR)/5_route.odb
+
+# Layers of the slew nets after the route
+# Written after the database, because the same report in nested substitutions stopped the fifth rebuild's first
+# round with a parse error once its 30-minute route had finished.
+set tech [ord::get_db_tech]
+foreach name [dict keys $slew_nets] {
+  set net [db_net $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} { continue }
+  set lengths [drt::route_layer_lengths [$net getWire]]
+  set text {}
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    set length [lindex $lengths [[$tech findLayer $layer] getNumber]]
+    lappend text [format "%s %.1f" $layer [expr {double($length) / $dbu}]]
+  }
+  puts "eco: slew net $name now [join $text {, }]"
+}
