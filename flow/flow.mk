@@ -93,11 +93,13 @@ lane-route cal-route: %-route:
 	$(call elorn_record,$(elorn_$*))
 	$(call elorn_report,$(elorn_$*),5_route)
 
-# ECO on the routed top, in two rounds written back to 5_route before the finish. Each round finishes the top,
-# finds the misses one mode and corner per session (elorn_cal_eco_find.tcl) and edits and routes the database
-# (elorn_cal_eco.tcl). The second round repairs only the hold misses that the first one's edits leave. The stamp
-# follows the detailed route, which the ECO leaves as it is.
+# ECO on the routed top, written back to 5_route before the finish. A round finishes the top, finds the misses
+# one mode and corner per session (elorn_cal_eco_find.tcl) and edits and routes the database (elorn_cal_eco.tcl).
+# Each round routes the whole top again (about 33 minutes), so there is one. On the fifth rebuild a second round
+# would have added 9 hold buffers at endpoints already at +7.2 to +9.8 ps at FF against the 10 ps target, and
+# buffers on slew nets. ELORN_ECO_ROUNDS sets more. The stamp follows the detailed route.
 ELORN_ECO_DONE = $(call elorn_results,elorn_cal)/5_4_eco.done
+ELORN_ECO_ROUNDS ?= 1
 # The fast corner's sessions run side by side, flat ones (stand-alone sta, with the routed lanes) among them, and
 # then the others, which read the fast corner's findings.
 ELORN_ECO_FAST = func:fast shift:fast flat-func:fast flat-shift:fast
@@ -108,7 +110,7 @@ cal-eco: cal-route
 	$(call elorn_fresh,elorn_cal)
 	if [ ! -e $(ELORN_ECO_DONE) ] || [ $(call elorn_results,elorn_cal)/5_2_route.odb -nt $(ELORN_ECO_DONE) ]; then \
 	  rm -f $(call elorn_results,elorn_cal)/eco_*_find_*.tcl $(call elorn_results,elorn_cal)/eco_*_flat_*.tcl; \
-	  for round in 1 2; do \
+	  for round in $(shell seq $(ELORN_ECO_ROUNDS)); do \
 	    $(call elorn_orfs,elorn_cal) finish || exit 1; \
 	    for finds in "$(ELORN_ECO_FAST)" "$(ELORN_ECO_SLOW)"; do \
 	      jobs=; \

@@ -113,8 +113,8 @@ signed off.
 | `make -f flow/flow.mk lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final` | the lane stage by stage into `build/elorn_lane` (likewise `cal-*` for the top) |
 | `make -f flow/flow.mk cal-shift-hold`, `cal-grt-hold` | the top's shift-mode hold steps after the tree and after global routing, each in a session of its own with the shift SDC; later top stages depend on them |
 | `make lane-views ELORN_VIEW_SOURCE=6_final` | the lane's LEF and Liberty for each corner, one corner per session |
-| `make signoff` | every level from a clean checkout to GDS (lane, its views, top route, the top's two ECO rounds, finish), the hand-off views, `signoff run` on each, then `make -k own-checks` (hours) |
-| `make -f flow/flow.mk cal-eco` | the top's ECO rounds on the routed database (about 40 minutes a round on 8 threads), a prerequisite of `cal-final` |
+| `make signoff` | every level from a clean checkout to GDS (lane, its views, top route, the top's ECO round, finish), the hand-off views, `signoff run` on each, then `make -k own-checks` (hours) |
+| `make -f flow/flow.mk cal-eco` | the top's ECO on the routed database (about 45 minutes on 8 threads, most of it a detailed route of the whole top), a prerequisite of `cal-final` |
 | `make -f flow/flow.mk cal-slack SLACK_STAGE=5_route SLACK_MODE=shift SLACK_CORNER=fast` | worst slack per clock of a top stage, one mode and one corner per session |
 | `make views` | the hand-off views of both levels into `build/views` (the top's Liberty of both modes at SS, TT and FF, one session each, its abstract, SDC, netlist, SPEF and GDS, and the lane's views); the small text views are committed under `views/` |
 | `make handoff-outline` | outline, macros, blockages and pin groups of the finished top for `doc/handoff.rst` |
@@ -127,24 +127,16 @@ check.
 
 ## Open items
 
-- Data slew on the top: 16 pins on 13 nets over 0.32 ns at SS, worst 0.378 ns. Ten are nets of about 130 um on M5
-  up the channels, where M3 is now blocked and no repeater fits, behind drivers from BUFx6f to BUFx16f; three run 88
-  to 137 um on M3 down the east margin beside lane 7. A stronger driver gains about 20 ps, so the wire sets them. 131
-  of the 179 nets that cross the lane row belong to the coefficient port, whose logic sits partly by its pins and
-  partly by the solver (`runs/elorn_cal_rebuild_3.rst`). Keeping that logic in the east margin, where repeaters fit,
-  is the next step.
-- Shift-mode hold at FF at five memory input pins (-33.5 ps). The first ECO round moved those memories' clock pins
-  onto their own buffers, and the second round's find session gave the pins no chain because a trial buffer showed
-  no gain there. The find rule now estimates such chains (`811600f`), for the next rebuild.
-- Clock targets at the lane registers. Inside each lane the two trees spread about 110 ps each from early minimum to
-  late maximum with 5% OCV, and the strip registers sit about 150 ps ahead of the latest lane register. The lane's
-  trees designed together (`runs/elorn_lane_tree.rst`) halve the spread and the clk_smp against clk_qtr figures at
-  the lane's tree stage and global route; that lane has since been routed and its whole run failed only `record`,
-  because its figures changed, but it is not yet in a routed top. The tap registers still have to move to about the
-  lane registers' insertion, with their hold bought by delay on the tap inputs.
-- Switching the clock muxes back at the fall of scan_mode gives clk_half_out, clk_half and clk_qtr one stray rising
-  edge when a shift leaves a divider register at 1. The directed bench shows it on the RTL and on a routed netlist;
-  the RTL fix is open.
+- Data slew on the top. The crossings of the lane row now run on M7 in every routing session (`07d1b93`), and the
+  slew misses stay: on the fifth rebuild the ECO's find session read 49 nets over 90% of the limit at SS before the
+  ECO, worst 0.440 ns. The worst are the coefficient port's nets near channel 7, from a repair buffer in the south
+  strip to one at lane 7's north edge: about 130 um of M7 plus 70 to 100 um of M4 and M6 to reach the channel, behind
+  BUFx16f. Others run about 100 um of M3 down the east margin, or over a memory from a weak driver (the ECO buffers
+  those). Three layer-level attempts have missed (M3 blocked, M5 taken out, the adjustment kept in every session), so
+  the next step is structural: fewer and shorter crossings, by keeping the coefficient port's logic east of lane 7,
+  where repeaters fit (`runs/elorn_rebuild_5.rst`).
+- The ECO's first incremental detailed route did not converge on two rebuilds. It now routes the whole top again
+  from the guides (`a1819b0`), which converged on the fifth rebuild in about 33 minutes a round.
 - The routed lane netlist's four-state run shows bank_data unknown from simulation pessimism (`signoff/pending`).
 - Cell counts are over the plan: 32,575 per lane at K = 5 (the nearest K to 24,000) and 51,644 in the routed top,
   where the two FMA pipes alone are about 13,700.
