@@ -305,11 +305,12 @@ Chains     Registers                      Flops    Shift cycles   Notes
 2i         Lane i, clk_smp registers      2,354    2,354          Eight chains, one per lane
 2i + 1     Lane i, clk_qtr registers      1,830    1,830          Eight chains, one per lane
 16         Top, clk_half registers        4,771    4,771          Comes out inverted
-17         Top, taps, APB, clk_smp and    942      941            Starts with the 193 falling-edge tap registers,
+17         Top, taps, APB, clk_smp and    939      938            Starts with the 193 falling-edge tap registers,
            clk_qtr registers                                      so it shifts in one cycle less than its length
 =========  =============================  =======  =============  ================================================
 
-The whole shift run of S takes 4,947 tclk cycles. The two reset synchronizers (four flops) are kept off the chains.
+The whole shift run of S takes 4,947 tclk cycles. The two reset synchronizers (four flops) are kept off the chains,
+and so are the two divider registers and port_open, which scan_mode clears.
 tclk is 100 MHz, and every data port is timed in shift mode with 4 ns of input or output delay, counted from the
 registers' mean tclk arrival.
 
@@ -322,11 +323,10 @@ clk_smp. Leaving shift mode acts like a pulse on both rst_n and presetn. clk_hal
 clk_smp rising edge after scan_mode falls, and the block must be programmed again.
 
 While scan_mode is high, clk_half_out carries tclk, coef_addr and coef_data show whatever the chains hold, and
-coef_valid stays low, so the neighbour loads no word during test. One case is still open: when scan_mode falls while
-a divider register holds 1, the switch of the clock muxes gives clk_half_out, clk_half and clk_qtr one stray rising
-edge. A directed bench of func, shift and func at the top shows it on the RTL and on a routed netlist whenever a
-shift leaves ones in the divider registers, and no stray edge after a shift of zeros (*Design review*, finding F4).
-The neighbour should therefore ignore clk_half_out from the fall of scan_mode until edge 0.
+coef_valid stays low, so the neighbour loads no word during test. scan_mode also holds the two divider registers
+and port_open at 0, so when the clock muxes switch back at the fall of scan_mode, clk_half_out, clk_half and clk_qtr
+stay low until edge 0 and coef_valid stays low until the port opens again. A directed bench of func, shift and func
+at the top checks this with and without rst_n around the fall of scan_mode (*Design review*, finding F4).
 
 Power
 -----

@@ -354,6 +354,9 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Off the chains by design: the reset synchronizers, and the divider registers and port_open, which scan_mode
+# clears so that leaving shift mode gives no stray clock edge
+set unscanned {*u_sync_rst* *u_sync_preset* u_clocks.half_divided* u_clocks.qtr_divided* u_clocks.port_open*}
 set scan_flops {}
 set plain {}
 foreach inst [$block getInsts] {
@@ -361,14 +364,14 @@ foreach inst [$block getInsts] {
   if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
   if {[regexp {^SDF([HL])x} [$master getName] -> edge]} {
     dict set scan_flops [$inst getName] "[clock_root [$inst findITerm CLK]]:$edge"
-  } elseif {![string match {*u_sync_rst*} [$inst getName]] && ![string match {*u_sync_preset*} [$inst getName]]} {
+  } elseif {![llength [lmap pattern $unscanned { if {[string match $pattern [$inst getName]]} { set pattern } else continue }]]} {
     lappend plain [$inst getName]
   }
 }
 if {[llength $plain]} {
   fail "[llength $plain] flops have no scan, e.g. [lindex $plain 0]"
 } else {
-  pass "[dict size $scan_flops] scan flops, no plain flop outside the reset synchronizers"
+  pass "[dict size $scan_flops] scan flops, no plain flop outside the reset synchronizers, dividers and port_open"
 }
 
 # The next link from a net: a scan flop's SI or the scan output, through the buffers that repair may have added.

@@ -217,7 +217,7 @@ global_route -end_incremental -allow_congestion
 # violations after its first pass were M2 spacing of the strip_leaf trunks. On the fifth, after the trunks kept
 # their rule on M4 to M7 only, 202 shorts stayed through 64 passes, and again after the wires of the 90 nets that
 # they named were destroyed. They lay where the incremental global route had let the slew nets and the moved memory
-# clock pins overflow the north band's M6. So every signal wire is destroyed and the detailed route starts again
+# clock pins overflow the north band's M6. So every data wire is destroyed and the detailed route starts again
 # from the guides, which takes about as long as the flow's own detailed route. The global route called here after
 # the incremental one printed nothing on the fifth rebuild and left the guides as they were: the untouched nets
 # keep the flow's guides and the touched ones those of the incremental route.
@@ -235,9 +235,12 @@ foreach item $trunk_nets {
   lassign $item net rule
   $net setNonDefaultRule $rule
 }
+# Clock nets keep their wires. On the fifth rebuild, where they were routed again too, the west lanes' clk_smp came
+# out about 30 ps later than the east lanes' and port skew went over its limits by 0.5 and 1.5 ps. This rule has
+# not run yet.
 set destroyed 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
