@@ -298,8 +298,11 @@ top, and each changed the plan's clock, floorplan or flow sections.
        on the tap inputs out of the setup room.
      - ``scripts/timing/lane_clocks.tcl`` at SS and FF, sign-off ``slack``
        and port budgets
-     - Open. The tree hook still balances the strip to the middle of the
-       lane window.
+     - Open. The tree hook balances the strip to the lanes' latest clk_smp
+       registers (``77c53f3``), and the earliest tap register moved from
+       351.7 to 363.4 ps early at SS. The skew within clk_smp is now set by
+       port_open on the far strip leaf: 106.6 ps before the ECO and 132.2 ps
+       after its reroute of the clock nets (``runs/elorn_rebuild_5.rst``).
    * - F2
      - Nets between the south strip and the area north of the lanes run
        about 130 um through a placement-blocked channel with no room for a
@@ -310,11 +313,13 @@ top, and each changed the plan's clock, floorplan or flow sections.
        crossing nets run on M5 or M7. The nets that cross and their logic
        are listed by ``scripts/channel_nets.tcl``.
      - sign-off ``electrical``
-     - Partly. On the third rebuild all 179 crossing nets run on M5 or M7
-       in the channels, and sign-off's slew misses fell from 27 to 16 pins
-       (worst 0.433 to 0.378 ns). Ten nets of about 130 um on M5 and three
-       on M3 down the east margin still miss. 131 of the crossing nets
-       belong to the coefficient port (``runs/elorn_cal_rebuild_3.rst``).
+     - Open. M3 is blocked and M5 taken out in every channel, in every
+       session that routes globally (``07d1b93``), so all 157 crossings run
+       on M7. Sign-off still finds 44 slew pins at SS (worst 0.378 ns): the
+       coefficient port's crossings near channel 7 are about 200 um from
+       buffer to buffer, and some nets run 100 um of M3 down the east
+       margin. Fewer and shorter crossings are the next step
+       (``runs/elorn_rebuild_5.rst``).
    * - F3
      - The ECO's slew rule put a BUFx6f behind drivers that were already
        buffers as strong, which added a stage and took three nets from 0.29
@@ -340,8 +345,10 @@ top, and each changed the plan's clock, floorplan or flow sections.
        rst_n around the fall of scan_mode, on the RTL and the routed netlist
      - Fixed in the RTL. Before the fix the bench failed 6 of 11 cases on
        the RTL and showed the stray edge on the previous routed top; with
-       it, 11 of 11 pass on the RTL. The run on the fourth rebuild's routed
-       netlist has not been made (``runs/elorn_rebuild_4.rst``).
+       it, 11 of 11 pass on the RTL. On the fifth rebuild's routed netlist
+       the cases ones and reset_across (zero delay) pass with no stray edge
+       and no false coef_valid. The other nine cases and the SDF cases have
+       not run on a routed netlist (``runs/elorn_rebuild_5.rst``).
    * - F5
      - The shift-mode hold estimate of the same netlist moved by 77 ps
        between the tree stage (+16.8 ps at FF) and global routing (-60.3 ps),

@@ -8,9 +8,12 @@ block needs: outline and pins, the power connection, clocks, interfaces, resets 
 not been checked. Its views (GDS, LEF, Liberty, netlist, SPEF and the SDC of both modes) are written by
 ``make views``. The block is not signed off, and the open items are listed at the end.
 
-Every figure names the run that gave it, by the marks in the table below. All runs read the same finished top (the
-third rebuild, described in the run record *Third top rebuild: channel nets off M3, trunk spacing in the flow, flat
-hold in the ECO*) and the same routed lane. After a rebuild the figures are refreshed by running these commands
+Every figure names the run that gave it, by the marks in the table below. The marks C4, C5, L5, F, P and X read
+the finished top of the third rebuild (the run record *Third top rebuild: channel nets off M3, trunk spacing in the
+flow, flat hold in the ECO*). The marks C6 and S read the finished top of the fifth rebuild (the run record *Fifth
+rebuild: tap registers, channel layers in every routing session, the ECO's route*), and the figures quoted from
+them replace the third rebuild's where this document gives them: the scan chains, the static IR drop and the open
+items. The rest is still the third rebuild's. After a rebuild the figures are refreshed by running these commands
 again on the new databases.
 
 .. list-table::
@@ -36,8 +39,13 @@ again on the new databases.
    * - P
      - ``scripts/timing/path_report.tcl`` on the top
      - PASS
+   * - C6
+     - ``signoff run signoff/elorn_cal.toml -j 10 --record --out build/signoff/elorn_cal_record`` on the fifth
+       rebuild's top after its ECO round
+     - SIGNOFF FAIL, 26 passed (``clocks`` failed, ``electrical`` open); ``rebuilt`` and ``levels`` ran before the
+       new views and the lane's run were in place, and pass in ``build/signoff/elorn_cal_rebuilt``
    * - S
-     - ``scripts/scan/run.sh elorn_cal`` with the lane netlist
+     - ``scripts/scan/run.sh elorn_cal`` with the lane netlist, fifth rebuild
      - PASS, 18 chains in 4,947 tclk cycles
    * - X
      - ``scripts/handoff/crossings.sh``
@@ -349,13 +357,13 @@ macro total (146.15 mW) equals the lanes, the SRAMs' Liberty power and the assum
 total may be about 9.8 mW high. The SRAM figures rest on the fakeram
 models and are estimates, and the activity comes from a simulation without cell delays, so glitch power is left out.
 
-Static IR drop at TT, with ideal supplies at the pins (C4 and L5 ``ir``):
+Static IR drop at TT, with ideal supplies at the pins (C6 and L5 ``ir``):
 
 =====  =================  =================  =====================
 Rail   Top (limit 2.0%)   Lane (limit 1.0%)  Sum (limit 3%)
 =====  =================  =================  =====================
-VDD    1.31% (9.16 mV)    0.40% (2.81 mV)    1.71%
-VSS    1.73% (12.1 mV)    0.39% (2.72 mV)    2.12%
+VDD    0.73% (5.10 mV)    0.40% (2.81 mV)    1.13%
+VSS    1.24% (8.65 mV)    0.39% (2.72 mV)    1.63%
 =====  =================  =================  =====================
 
 Checks and open items
@@ -382,41 +390,29 @@ Crossings       Structure only. Gray coding, pulse widths and data stability are
 Power, IR       Estimates, for the SRAM reasons given above.
 ==============  ===============================================================================================
 
-These items are still open:
+These items are still open on the fifth rebuild:
 
 =============================  ==================================  ============================================
 Item                           Figure                              Reason
 =============================  ==================================  ============================================
-Data slew (C4 ``electrical``)  16 pins on 13 nets over 0.32 ns at  Every pin is the far end of a net of about
-                               SS, worst 0.378 ns                  130 um between the north band and the south
-                                                                   strip. Ten run on M5 up the channels between
-                                                                   lanes, where no repeater fits, and three on
-                                                                   M3 down the east margin beside lane 7. A
-                                                                   stronger driver gains about 20 ps, so the
-                                                                   wire sets these slews.
-Shift-mode hold at FF          -33.5 ps at five memory input       The first ECO round put these memories'
-(C4 ``slack``, F)              pins, worst at                      clock pins on buffers of their own, which
-                               u_solver.u_work.u_macro/ren_in      made their clock later, and the second round
-                               (-33.49 ps flat)                    gave the pins no hold chain. The ECO rule is
-                                                                   corrected for the next rebuild. The paths
-                                                                   lie inside the block and touch no port.
-                                                                   Functional hold at FF is met (+11.4 ps in
-                                                                   C4, +9.9 ps flat into the lanes).
-Lane clock targets (F)         clk_smp insertion 603.3 to 619.0    The spread inside each lane (about 110 ps
-                               ps against 600 ps, clk_smp against  per clock from earliest to latest) is larger
-                               clk_qtr 133.2 to 144.1 ps and the   than the limits allow, and clk_qtr is 28 to
-                               skew within clk_smp 154.9 ps and    42 ps ahead of clk_smp where the plan puts
-                               clk_qtr 106.5 ps against 100 ps     it 15 ps behind.
-                               (114.9 ps within clk_smp at FF)
-Scan exit                      one stray rising edge on            A directed bench of func, shift and func at
-                               clk_half_out, clk_half and clk_qtr  the top confirms it on the RTL and on a
-                               when a divider register holds 1     routed netlist. The RTL fix is open, and the
-                                                                   neighbour ignores clk_half_out until edge 0.
+Data slew (C6 ``electrical``)  44 pins over 0.32 ns at SS, worst   The coefficient port's crossings near
+                               0.378 ns                            channel 7 run about 200 um from buffer to
+                                                                   buffer, 130 um of it on M7, and some nets
+                                                                   run 100 um of M3 down the east margin.
+Port skew (C6 ``clocks``)      clk_smp 51.5 ps (limit 50) at       The ECO's reroute of the clock nets moved
+                               port_open, clk_half 100.45 ps       the clock block's start-up register and
+                               (limit 100) at coef_data[10]        the coefficient registers.
+Lane clock targets             skew within clk_smp 132.2 ps at     port_open on the far strip leaf is late and
+                               SS, clk_smp against clk_qtr up to   a tap register early; the ECO's reroute made
+                               112.8 ps in lanes 0 to 3            the west lanes' clk_smp 32 ps later.
 Lane netlist four-state check  bank_data unknown after reset in    Gate models' pessimism where a register's
                                the routed lane netlist             output reaches its own next state twice. The
                                                                    RTL check passes.
-Cell counts                    32,575 per lane (L5) and 51,629 in  Above the first plan's estimate, and within
-                               the top (C4) after routing          the locked ceilings.
+Cell counts                    31,128 per lane and 49,385 in the   Above the first plan's estimate, and within
+                               top after routing                   the locked ceilings.
 =============================  ==================================  ============================================
+
+Timing is met in C6 at SS, TT and FF in both modes: setup +76.6 ps (func) and +129.9 ps (shift) at SS, hold +7.2 ps
+at FF. The scan exit no longer gives a stray clock edge, since scan_mode clears the divider registers and port_open.
 
 The design is not signed off until one full build gives SIGNOFF PASS at both levels and the project's own checks pass.

@@ -46,6 +46,15 @@ elorn_cal    bba8922     6_final      +111.0 (clk_smp)   0         +0.7        0
 elorn_cal    bba8922     sign-off     +111.0 (clk_smp)   0         -33.5       0          0       6,767.6
 elorn_lane   eff9deb     4_cts        +53.4 (clk_smp)    0         +19.8       n/a        n/a     4,407.0
 elorn_lane   eff9deb     5_1_grt      +31.3 (clk_smp)    0         +20.0       0          n/a     4,416.1
+elorn_lane   a65bc0c     6_final      +54.4 (clk_smp)    0         +14.7       0          0       4,416.1
+elorn_lane   a65bc0c     sign-off     +54.4 (clk_smp)    0         +15.9       0          0       4,416.1
+elorn_cal    77c53f3     4_cts        +44.0 (clk_smp)    0         +20.0       n/a        n/a     72,820.9 ***
+elorn_cal    77c53f3     5_1_grt      +47.7 (clk_smp)    0         +23.6       0          n/a     73,011.7 ***
+elorn_cal    77c53f3     5_route      +47.1 (clk_smp)    0         +10.6       0          0       73,014.0 ***
+elorn_cal    77c53f3     ECO          stopped, FLW-0959  n/a       n/a         n/a        202     n/a
+elorn_cal    07d1b93     5_1_grt      +45.6 (clk_smp)    0         +10.9       0          n/a     73,039.4 ***
+elorn_cal    07d1b93     5_route      +45.6 (clk_smp)    0         +10.9       0          0       73,039.4 ***
+elorn_cal    0240055     sign-off     +76.6 (clk_smp)    0         +7.2        0          0       6,632.1
 ===========  ==========  ===========  =================  ========  ==========  =========  ======  ==========
 
 ``*`` lane RTL of that commit with the working tree's flow files of the time (``placement.rst``). ``**`` with fill
@@ -72,7 +81,11 @@ SPEF (found and fixed with the ECO). The ``8d72615`` and ``bba8922`` rows are th
 ``elorn_cal_rebuild_3.rst`` from the tree database of ``4522ad6``, with the ECO rounds in ``6_final``; their stage
 hold figures come from the flow's report with both corners in one session, and the sign-off hold figure is shift
 mode at FF at five memory input pins. The ``eff9deb`` lane rows are the tree step and global route of
-``elorn_lane_tree.rst``, on the placed lane of ``1d1961e``.
+``elorn_lane_tree.rst``, on the placed lane of ``1d1961e``. The ``a65bc0c`` lane rows are the lane of the fourth and
+fifth rebuilds, which repeated it exactly. The ``77c53f3``, ``07d1b93`` and ``0240055`` top rows are the fifth rebuild
+(``elorn_rebuild_5.rst``): the first build from synthesis, then a second from its tree database with the channel
+adjustment in every routing session and the ECO that routes the whole top again; its ECO row is the first build's
+incremental route. The ``0240055`` sign-off row is ``build/signoff/elorn_cal_record``.
 
 Records
 -------
@@ -96,6 +109,8 @@ Record                             What it decided
 ``elorn_lane_tree.rst``            the lane's clk_smp and clk_qtr trees designed together, judged from its pins
 ``elorn_cal_shift_estimate.rst``   the 77 ps move of the shift-mode hold estimate traced to the tclk feed
 ``elorn_cal_rebuild_3.rst``        M3 blocked in the channels, trunk spacing in routing, flat hold findings in the ECO
+``elorn_rebuild_4.rst``            both levels rebuilt on a new machine, scan exit fixed in the RTL, ECO route stopped
+``elorn_rebuild_5.rst``            channel adjustment in every routing session, the ECO routing the whole top again
 ``crossings.rst``                  the lane hand-off and read-out at the selected and the coincident edges (generated)
 ``mode_sdf.rst``                   SDF annotation proved on the lane, its run time, and the mode cases worth running with it
 ``signoff.csv``                    the sign-off figures that ``record`` compares each run with

@@ -11,58 +11,58 @@ built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) with OpenROAD-
 (orange) and the 64x64 register file (green) in pairs along the north edge with their shared channels (tinted), top
 logic as grey density, pins in red](runs/elorn_cal_final.png)
 
-The picture shows the routed top of the third rebuild (`runs/elorn_cal_rebuild_3.rst`), drawn by
+The picture shows the routed top of the fifth rebuild after its ECO round (`runs/elorn_rebuild_5.rst`), drawn by
 `scripts/layout_picture.sh` from its finished database. The routed lane is in `runs/elorn_lane_final.png`.
 
 ## Status
 
 The design is **not signed off**. The lane is signed off; the top is open.
 
-- Fourth rebuild (`runs/elorn_rebuild_4.rst`), both levels from an empty build folder on a new machine, RTL and flow
-  of `a65bc0c`: scan_mode now clears the divider registers and port_open (the scan-exit stray edge is fixed in the
-  RTL; the mode bench passes 11 of 11 on the RTL), the lane's trees are designed together, and the top's crossing
-  nets run on M7 in six channels.
-- Lane. `signoff run signoff/elorn_lane.toml` on the rebuilt lane (`build/signoff/elorn_lane`, 13 minutes on 4 jobs,
-  no `--record`, after a `--record` run) ends **SIGNOFF PASS**, 29 checks: setup +54.4 ps, hold +15.9 ps, 4,416.1 um2.
-- Top. The ECO's first round stopped on detailed-route violations (FLW-0959, `signoff/pending` row eco_route), so
-  `make cal-final` and `make signoff` fail on this commit. The top finished before the ECO was signed
-  (`build/signoff/elorn_cal_pre_eco`, 51 minutes on 5 jobs): SIGNOFF FAIL, 26 passed; setup +6.5 ps at SS, hold +3.9
-  ps at FF, both met; `electrical` open on 24 slew pins (worst 0.390 ns); `clocks` failed on one clock pin at 63.8
-  ps at TT (new pending row); `slack` failed only because the pending row of the old shift-mode hold miss no longer
-  applies (row removed in this commit); `rebuilt` could not run (top views not written); `record` failed because
-  the figures moved.
-- Clock targets at the lane registers on that top (`runs/elorn_rebuild_4.rst`): FF met; at SS clk_smp insertion at
-  most 463.3 ps, clk_qtr 474.5 ps, clk_smp against clk_qtr at most 89.3 ps, skew within clk_qtr 82.7 ps, all met;
-  skew within clk_smp 106.1 ps (limit 100), set by the tap registers.
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on `6b96003`.
-- The table below is that of the third rebuild (`runs/elorn_cal_rebuild_3.rst`) unless a row names the fourth.
+- Fifth rebuild (`runs/elorn_rebuild_5.rst`), both levels from an empty build folder on a new machine. The lane
+  repeated the fourth rebuild exactly. The top was built with the flow of `0240055` (channel adjustment in every
+  routing session, strip registers balanced to the lanes' latest registers, one ECO round that routes the whole top
+  again); `make cal-final` ran its first ECO round to 0 route violations, and the second round was stopped, which
+  the flow of `ccc8a7b` and later makes its only round.
+- Lane. `signoff run signoff/elorn_lane.toml` (`build/signoff/elorn_lane`, 4 jobs, no `--record`) ends
+  **SIGNOFF PASS**, 29 checks: setup +54.4 ps, hold +15.9 ps, 4,416.1 um2.
+- Top. `signoff run signoff/elorn_cal.toml -j 10 --record` on that top (`build/signoff/elorn_cal_record`):
+  SIGNOFF FAIL, 26 passed, 29 minutes. `rebuilt` and `levels` failed because they ran before the new top views and
+  the lane's run were in that checkout; `signoff run --only rebuilt,levels` then passed both
+  (`build/signoff/elorn_cal_rebuilt`). drc judged 0 markers in 252 of 1,260 windows, lvs 7 of 7. Timing (`slack`) passes at SS, TT and FF in both modes. `electrical` is open on 44 slew pins
+  at SS (worst 0.378 ns), and `clocks` fails on port skew by 0.45 ps (clk_half) and 1.5 ps (clk_smp).
+- Clock targets at the lane registers (`lane_clocks.tcl`): before the ECO only the skew within clk_smp missed
+  (106.6 ps at SS, port_open late against a tap register early); after the ECO's reroute of the clock nets, 132.2 ps
+  and clk_smp against clk_qtr 110.5 to 112.8 ps in lanes 0 to 3. The ECO now keeps clock wires (`a6ccacd`, not yet
+  run).
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on `0240055` in 1,139 s.
+- The table below names the rebuild of each figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, lane | WNS >= 0 | +32.0 ps (clk_smp), TNS 0 | lane sign-off | met |
-| Hold at FF, lane | WNS >= 0 | +13.2 ps func, +12.7 ps shift | lane sign-off | met |
-| Setup at SS with 5% OCV, top | WNS >= 0 | third rebuild: +111.0 ps in sign-off; flat with the routed lanes: +44.7 ps inside lane 0, +117.8 ps into the lanes | top sign-off `slack` (`elorn_cal_4`), `scripts/timing/run_flat.sh` | met |
-| Hold at SS and FF, top | WNS >= 0 | third rebuild: func +11.4 ps at FF, +48.3 ps at SS; shift -33.5 ps at FF at five memory input pins (u_solver.u_work.u_macro/ren_in worst), +5.7 ps at TT; flat at FF: func +9.9 ps into the lanes (the 0.19 ps miss is gone), shift -33.49 ps at the same memory pins | top sign-off `slack` (`elorn_cal_4`), `run_flat.sh` | missed in shift mode at FF |
+| Setup at SS with 5% OCV, lane | WNS >= 0 | fifth rebuild: +54.4 ps (clk_smp), TNS 0 | lane sign-off (`build/signoff/elorn_lane`) | met |
+| Hold at FF, lane | WNS >= 0 | fifth rebuild: +15.9 ps | lane sign-off | met |
+| Setup at SS with 5% OCV, top | WNS >= 0 | fifth rebuild: +76.6 ps (func), +129.9 ps (shift) in sign-off; flat with the routed lanes passes at SS | top sign-off `slack` (`elorn_cal_record`), `scripts/timing/run_flat.sh` | met |
+| Hold at SS and FF, top | WNS >= 0 | fifth rebuild: +7.2 ps at FF in both modes, +32.2 ps (func) and +20.1 ps (shift) at SS; flat with the routed lanes passes at FF | top sign-off `slack` (`elorn_cal_record`), `run_flat.sh` | met |
 | Tap bus, coefficient port, APB | 450/40 ps, 0.9 ns/80 ps, 4 ns | port budgets met in sign-off | top sign-off `clocks` | met |
-| Port skew at the tap registers | 50 ps | third rebuild: 34.7 ps at SS (u_clocks.port_open); clk_half port registers 92.6 ps against 100 | top sign-off `clocks` (`elorn_cal_4`) | met |
-| Skew within a domain | 100 ps | lane 48.0 ps; top with the routed lanes, third rebuild, flat at SS: 154.9 ps in clk_smp (a lane 7 hand-off register against a strip register), 106.5 ps in clk_qtr; at FF 114.9 and 88.6 ps | lane sign-off, `run_flat.sh` | lane met, top missed |
-| Skew between clk_smp and the divided clocks at lane registers | 100 ps | flat with 5% OCV at SS, third rebuild: 133.2 ps (lane 2) to 144.1 ps (lane 6), with clk_qtr 27.9 to 41.5 ps ahead of clk_smp in every lane | `run_flat.sh` | missed |
-| Insertion at lane registers | 600 ps clk_smp, 715 ps divided | flat with 5% OCV (late max) at SS, third rebuild: 603.3 to 619.0 ps clk_smp (every lane over), 566.6 to 584.2 ps clk_qtr | `run_flat.sh` | missed on clk_smp |
-| SLVT share | at most 28% of cells | lane 7.8%, top 4.9% of its own 51,629 cells, 7.4% over the whole design | `scripts/check_targets.tcl` | met |
-| Lane utilization, short side south | 58% | 57.8% at the floorplan, 61.6% routed, core 60.48 x 123.66 um, die 7,745.5 um2 | `scripts/check_floorplan.tcl` | met |
+| Port skew at the port registers | 50 ps (clk_smp), 100 ps (clk_half) | fifth rebuild after its ECO: 51.5 ps at SS (u_clocks.port_open), clk_half 100.45 ps (coef_data[10]) | top sign-off `clocks` (`elorn_cal_record`) | missed by 1.5 and 0.45 ps |
+| Skew within a domain | 100 ps | lane met in its sign-off; top with the routed lanes, fifth rebuild, at SS with 5% OCV: 106.6 ps in clk_smp before the ECO (port_open late, a tap register early), 132.2 ps after it; clk_qtr 96.6 ps; at FF clk_smp 100.2 ps and clk_qtr 111.8 ps | lane sign-off, `lane_clocks.tcl` | lane met, top missed |
+| Skew between clk_smp and the divided clocks at lane registers | 100 ps | fifth rebuild at SS with 5% OCV: at most 92.3 ps before the ECO; after it 110.5 to 112.8 ps in lanes 0 to 3 (their clk_smp 32 ps later after the ECO rerouted the clock nets), 57.7 to 90.3 ps in lanes 4 to 7 | `lane_clocks.tcl` | missed after the ECO |
+| Insertion at lane registers | 600 ps clk_smp, 715 ps divided | fifth rebuild after its ECO, late max at SS: clk_smp 467.3 to 498.1 ps, clk_qtr 448.0 to 487.6 ps | `lane_clocks.tcl` | met |
+| SLVT share | at most 28% of cells | fifth rebuild: lane 8.6%, top 5.0% of its own 49,385 cells, 8.0% over the whole design | `scripts/check_targets.tcl` | met |
+| Lane utilization, short side south | 58% | 57.8% at the floorplan, 59.6% routed (fifth rebuild), core 60.48 x 123.66 um, die 7,745.5 um2 | `scripts/check_floorplan.tcl` | met |
 | Top outline and lane channels | rectangle, long side south, channels at most 12 um | die 594.0 x 207.9 um (123,492.6 um2), channels 8.62 to 8.66 um | `scripts/check_floorplan.tcl` | met |
 | Die area goal | lane at most 7,750 um2, top at most 124,000 um2 | lane 7,745.5 um2, top 123,493 um2 | sign-off `goals` | met |
 | Routing layers | lane M1 to M6, top M1 to M7 | lane M2 to M6, top M2 to M7 | sign-off `routing` | met |
-| Static IR drop | 3% per rail, split 1.0% lane and 2.0% top | lane 0.40% (2.8 mV); top VDD 1.31% (9.2 mV), VSS 1.73% (12.1 mV) | sign-off `ir` (`elorn_cal_4`) | met |
+| Static IR drop | 3% per rail, split 1.0% lane and 2.0% top | lane 0.40% (2.8 mV); top, fifth rebuild, VDD 0.73% (5.1 mV), VSS 1.24% (8.65 mV) | sign-off `ir` (`elorn_cal_record`) | met |
 | DRC, LVS | no class beyond a stock block's | lane 0 judged markers; top 0 judged markers in 252 of 1,260 windows (82,577 markers in 17 rules that stock blocks break too), LVS 7 of 7 (metal traced to the cell pins, no device extraction in the kit) | sign-off `drc`, `lvs` (`elorn_cal_4`) | met |
-| Slew, capacitance | Liberty and 320 ps data, 60 ps clock | lane met; top, third rebuild: clock pins 32.5 ps at TT; 16 data pins on 13 nets over at SS, worst 0.378 ns (wire8055/A), all far ends of nets of about 130 um between the north band and the strip | top sign-off `electrical`, `clocks` (`elorn_cal_4`) | data slew missed |
-| Cells | about 24,000 per lane, 18,000 top | lane 32,575 routed; top 51,644 routed (6,767.6 um2 of its own cells) | sign-off `size`, `scripts/check_targets.tcl` | over the plan, within the ceilings |
+| Slew, capacitance | Liberty and 320 ps data, 60 ps clock | lane met; top, fifth rebuild: clock pins met; 44 data pins over at SS, worst 0.378 ns (wire8234/A), the coefficient port's crossings near channel 7 and nets down the east margin | top sign-off `electrical`, `clocks` (`elorn_cal_record`) | data slew missed |
+| Cells | about 24,000 per lane, 18,000 top | fifth rebuild: lane 31,128 routed; top 49,385 routed (6,632.1 um2 of its own cells) | sign-off `size`, `scripts/check_targets.tcl` | over the plan, within the ceilings |
 | Pass length | 512 K^3 clk_half cycles (64,000 at K = 5) | 39,880 (319 K^3) | bench `test=workload` | met |
 | Bench, both levels | every run passes | RTL: lane 5 of 5, top 11 of 11; synthesized and routed netlists of both levels: every run passes from three random register starts and all ones | CI, sign-off `gatesim` | met |
 | Mutants | 26 of 30 and 14 of 20 | lane 29 of 30 and 16 of 20, top 30 of 30 and 20 of 20 | `runs/mutants.rst` | met |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 97.5% and 94.0% | CI, `runs/coverage.rst` | met |
 | Four-state check after reset | no unknown control output | RTL of both levels and the routed top netlist pass; the routed lane netlist shows bank_data unknown from gate-model pessimism | `scripts/xcheck/run.sh` | open on the lane netlist |
-| Scan chains | every chain shifts | lane 2 of 2 routed; top 18 of 18 routed (4,947 tclk cycles) | `scripts/scan/run.sh` | met |
+| Scan chains | every chain shifts | lane 2 of 2 routed; top, fifth rebuild, 18 of 18 routed (4,947 tclk cycles) | `scripts/scan/run.sh` | met |
 
 ## Own checks
 
@@ -70,17 +70,17 @@ The design is **not signed off**. The lane is signed off; the top is open.
 
 | Script | Checks | Last result |
 |---|---|---|
-| `scripts/scan/run.sh` | traces every chain in the netlist and shifts a pattern through it | lane routed PASS; top routed PASS (18 chains, 4,947 tclk cycles) |
-| `scripts/xcheck/run.sh` | four-state simulation in Icarus, no unknown control output after reset and after shift | RTL PASS both, top routed PASS, lane routed FAIL (pessimism, `signoff/pending`) |
-| `scripts/timing/run_flat.sh` | flat timing in sta with both netlists and each lane's SPEF, both modes, SS and FF; clock insertion and skew at lane registers (`lane_clocks.tcl`) | third rebuild FAIL: func passes at SS and FF, shift misses hold by 33.49 ps at FF at five memory pins, clock targets at the lane registers missed (`signoff/pending`) |
-| `scripts/timing/path_report.tcl` | every path group between clk_smp, clk_half and clk_qtr with launch and capture edges, each multicycle with its reason and proof, no false path between them | lane routed PASS, top routed PASS |
-| `scripts/check_floorplan.tcl` | utilization, outline, pin sides and order, channels, macro orientation, chains, layers in the settings | lane routed PASS, top routed PASS |
-| `scripts/check_targets.tcl` | SLVT share of the block | PASS on both routed levels (7.4% of the design, 4.9% of the top's 51,629 cells) |
+| `scripts/scan/run.sh` | traces every chain in the netlist and shifts a pattern through it | fifth rebuild: lane routed PASS (2 chains); top routed PASS (18 chains, 4,947 tclk cycles) |
+| `scripts/xcheck/run.sh` | four-state simulation in Icarus, no unknown control output after reset and after shift | RTL PASS both; fifth rebuild: top routed PASS, lane routed FAIL (pessimism, `signoff/pending`) |
+| `scripts/timing/run_flat.sh` | flat timing in sta with both netlists and each lane's SPEF, both modes, SS and FF; clock insertion and skew at lane registers (`lane_clocks.tcl`) | fifth rebuild FAIL: the four flat sessions pass, `lane_clocks.tcl` misses at SS (5 misses) and FF (skew within clk_smp 100.2 ps, clk_qtr 111.8 ps) (`signoff/pending`) |
+| `scripts/timing/path_report.tcl` | every path group between clk_smp, clk_half and clk_qtr with launch and capture edges, each multicycle with its reason and proof, no false path between them | fifth rebuild: lane routed PASS, top routed PASS |
+| `scripts/check_floorplan.tcl` | utilization, outline, pin sides and order, channels, macro orientation, chains, layers in the settings | fifth rebuild: lane routed PASS; top routed FAIL on the three flops that scan_mode clears, then PASS once the check allows them (`a6ccacd`) |
+| `scripts/check_targets.tcl` | SLVT share of the block | fifth rebuild PASS (8.0% of the design, 5.0% of the top's 49,385 cells) |
 | `scripts/handoff/crossings.sh` | setup and hold of the lane hand-off and read-out in every lane at SS and FF, at the edges each multicycle selects and at the coincident edges, with each multicycle's reason and assertion | PASS on the third rebuild (`runs/crossings.rst`): worst hold at FF at the selected edges +986.4 ps (hand-off) and +2065.4 ps (read-out); at the coincident edges the hand-off would miss by up to 13.6 ps, which its multicycle and the handoff_phase assertion cover |
-| `scripts/mode/run.sh` | directed bench of func, shift, func at the top, with rst_n around the fall of scan_mode, on the RTL or a routed netlist | FAIL after a shift that leaves ones in the dividers, on the RTL (coef_valid high at the fall of scan_mode) and on the previous top's routed netlist (a stray clk_half rising edge there), PASS after a shift of zeros; with `--sdf slow` or `--sdf fast` it annotates one corner's delays, not yet run on the top, where a case is estimated at 45 to 60 min (`runs/mode_sdf.rst`), and `make own-checks` does not run it yet (`signoff/pending`) |
+| `scripts/mode/run.sh` | directed bench of func, shift, func at the top, with rst_n around the fall of scan_mode, on the RTL or a routed netlist | RTL PASS, 11 of 11 cases, since the RTL fix of `a65bc0c` (it failed 6 of 11 before); on the fifth rebuild's routed netlist, zero delay, the cases ones and reset_across PASS (2 of 2, 48,520 and 48,499 checks, no stray edge, about 32 minutes each), the other nine not run; with `--sdf slow` or `--sdf fast` it annotates one corner's delays, not yet run on the top, where a case is estimated at 45 to 60 min (`runs/mode_sdf.rst`); `make own-checks` does not run it (`signoff/pending`) |
 | `scripts/mode/lane_sdf.sh` | SDF of the routed lane annotated in Icarus the way `run.sh --sdf` does it, a flop's clock-to-output against its SDF entry | lane routed PASS at SS (80 and 82 ps) and FF (37 and 36 ps), every cell and path placed (`runs/mode_sdf.rst`) |
 
-The top's results are those of its routed database of the third rebuild (`runs/elorn_cal_rebuild_3.rst`), the lane's those of `runs/elorn_cal_rebuild_2.rst`, run as `make own-checks` runs them.
+Results marked fifth rebuild are those of `runs/elorn_rebuild_5.rst`, run as `make own-checks` runs them; `scripts/handoff/crossings.sh` was not run on it, so its row is the third rebuild's.
 
 ## Layout of the repository
 
