@@ -137,6 +137,13 @@ check.
   where repeaters fit (`runs/elorn_rebuild_5.rst`).
 - The ECO's first incremental detailed route did not converge on two rebuilds. It now routes the whole top again
   from the guides (`a1819b0`), which converged on the fifth rebuild in about 33 minutes a round.
+- Port skew and the clock targets at the lane registers. The ECO's reroute of the clock nets put the top's port
+  skew over its limits by 0.45 ps (clk_half) and 1.5 ps (clk_smp, port_open) and the west lanes' clk_smp 32 ps late.
+  The ECO now keeps clock wires (`a6ccacd`), which has not run. Before the ECO only the skew within clk_smp missed
+  (106.6 ps), set by port_open on the far strip leaf against a tap register; port_open needs a leaf nearer the
+  strip's insertion.
+- The mode-change bench has run on the routed netlist for two of its eleven cases (both pass) and with SDF on no
+  case of the top.
 - The routed lane netlist's four-state run shows bank_data unknown from simulation pessimism (`signoff/pending`).
 - Cell counts are over the plan: 32,575 per lane at K = 5 (the nearest K to 24,000) and 51,644 in the routed top,
   where the two FMA pipes alone are about 13,700.
