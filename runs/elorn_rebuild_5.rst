@@ -137,8 +137,9 @@ Setup is +76.6 ps at SS and hold +7.2 ps at FF, IR drop 0.73% on VDD and 1.24% o
 clock slew no longer applies (clock pins now meet 60 ps), so it was removed. ``rebuilt`` and ``levels`` ran before
 the new top views had been copied into that checkout and before the lane's run was linked into it; ``signoff run
 --only rebuilt,levels --out build/signoff/elorn_cal_rebuilt`` then passed both. The recorded power figure (32.5 mW,
-157.4 on the third rebuild) was taken while the lane's run was missing from that checkout, which is the likely
-reason that the lanes are not in it; this was not confirmed. The run was made with ``--record``, and no later whole
+157.4 on the third rebuild) was taken while the lane's run was missing from that checkout, so the lanes are not in
+it: ``signoff run --only power,ir --out build/signoff/elorn_cal_power`` with the lane's run in place gave 151.32 mW
+and the same IR drop. The run was made with ``--record``, and no later whole
 run compared against it.
 
 Own checks on the same top: flat timing passes in both modes at SS and FF, scan 18 of 18 chains (4,947 tclk

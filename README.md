@@ -145,13 +145,13 @@ check.
 - The mode-change bench has run on the routed netlist for two of its eleven cases (both pass) and with SDF on no
   case of the top.
 - The routed lane netlist's four-state run shows bank_data unknown from simulation pessimism (`signoff/pending`).
-- Cell counts are over the plan: 32,575 per lane at K = 5 (the nearest K to 24,000) and 51,644 in the routed top,
+- Cell counts are over the plan: 31,128 per lane at K = 5 (the nearest K to 24,000) and 49,385 in the routed top,
   where the two FMA pipes alone are about 13,700.
 - Mutant survivors that no input reaches are listed with their reasons in `runs/mutants.rst`.
 - ORFS redoes the top from the synthesized database on when the lane views' folder changes (it compares the LEF's
   date and path), so every top stage of one build must get the same `ELORN_LANE_VIEWS`.
-- The sign-off power figure (157.4 mW) adds the memories' own Liberty power (about 11.7 mW for the seven, read as
-  the rest of its macro figure after the eight lanes and the locked 9.8 mW) to the locked per-macro figures, so it
-  may count the memories twice. No limit is judged on it.
+- The sign-off power figure of the fifth rebuild is 151.32 mW with the lane's run in place (`build/signoff/elorn_cal_power`); the recorded run read 32.5 mW without the lanes, because the lane's run was not
+  in its checkout, so `runs/signoff.csv` holds that figure. It adds the memories' own Liberty power to the locked
+  per-macro figures, so it may count the memories twice. No limit is judged on it.
 
 Each miss of a `signoff` check or of an own check stands in `signoff/pending`, with its reason.
