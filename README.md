@@ -150,7 +150,8 @@ check.
 - Mutant survivors that no input reaches are listed with their reasons in `runs/mutants.rst`.
 - ORFS redoes the top from the synthesized database on when the lane views' folder changes (it compares the LEF's
   date and path), so every top stage of one build must get the same `ELORN_LANE_VIEWS`.
-- The sign-off power figure of the fifth rebuild is 151.32 mW with the lane's run in place (`build/signoff/elorn_cal_power`); the recorded run read 32.5 mW without the lanes, because the lane's run was not
+- The sign-off power figure of the fifth rebuild is 151.32 mW with the lane's run in place
+  (`build/signoff/elorn_cal_power`); the recorded run read 32.5 mW without the lanes, because the lane's run was not
   in its checkout, so `runs/signoff.csv` holds that figure. It adds the memories' own Liberty power to the locked
   per-macro figures, so it may count the memories twice. No limit is judged on it.
 
