@@ -132,8 +132,8 @@ export ELORN_ECO_SLEW_MARGIN = 10
 export ELORN_ECO_SLEW_CELL = BUFx6f_ASAP7_75t_L
 export ELORN_ECO_CLOCK_SLEW = 60
 export ELORN_ECO_CLOCK_CELL = BUFx16f_ASAP7_75t_SL
-# A slew net with this much M3 runs down a channel between lanes.
-export ELORN_ECO_CHANNEL_M3 = 60
+# A repeater halfway along a slew net drives 80 to 130 um of wire and one or a few loads.
+export ELORN_ECO_REPEATER_CELL = BUFx12f_ASAP7_75t_L
 # Flat findings (elorn_cal_eco_flat.tcl), and memory pins where a trial buffer shows no gain, estimate a chain from
 # the shortfall at this much hold per buffer, below the 9.9 to 12 ps (median 10.9) that one BUFx2 added at FF in the
 # first ECO's own findings.

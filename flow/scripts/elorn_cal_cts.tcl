@@ -83,6 +83,18 @@ foreach iterm [$root_net getITerms] {
   $iterm disconnect
 }
 
+# Coefficient port registers
+# The builder hung the coefficient registers in the south-east corner on its solver tree north of the lanes, down
+# the east margin behind a repeater, and on the fifth rebuild they came 100 to 138 ps after the mean of clk_half at
+# SS, where the port skew limit is 100 ps. They leave the builder as well, for a trunk along the south strip.
+set half_net [[[$block findInst u_clocks.u_mux_half.mux] findITerm Y] getNet]
+foreach iterm [$half_net getITerms] {
+  if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} { continue }
+  if {![string match u_coef_port.* [[$iterm getInst] getName]]} { continue }
+  lappend elorn_detached [list port $iterm [$half_net getName]]
+  $iterm disconnect
+}
+
 # Clock entry
 # The muxes, the divider registers with their gates and feeders go right beside the clk_smp pin, and pclk's mux
 # beside pclk. The placer spreads them out, and legalization after the tree moved the muxes 130 um north, which cost 300 ps at the

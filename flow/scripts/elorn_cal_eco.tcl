@@ -107,53 +107,126 @@ if {$round == 1 && [file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
 }
 
 # slew
-# Long nets down the plain channels between lanes run on M3 for 130 um beside other such nets, and their slew comes
-# from the wire, so neither a stronger driver nor a buffer, which the channel has no room for, helps. They are left
-# for the next rebuild and listed. Other nets get a buffer next to their driver.
+# A net behind a weaker driver gets the slew cell next to its driver. A buffer there behind a driver as strong only
+# adds a stage (on the first ECO three such nets went from 0.29 ns to 0.35 to 0.40 ns), so a buffer driver of many
+# loads is made larger instead, and any other net gets a repeater halfway along its path to its farthest load. On
+# the fifth rebuild that left 44 pins over the limit: a BUFx6f before 108 loads in the solver (net6870, 0.34 ns),
+# and 130 to 170 um of M3 and M4 between BUFx16f repeaters of the coefficient port's nets, up the east margin and
+# along the north band (net8234, 0.38 ns). The repeater goes where the path leaves the lane row and its channels
+# free, walking the vertical leg first or the horizontal one first, and a net whose midpoint is blocked both ways
+# gets it at the nearest free corner.
 set slew_cell $::env(ELORN_ECO_SLEW_CELL)
+set repeater_cell $::env(ELORN_ECO_REPEATER_CELL)
 
 # Drive strength from the kit's cell name (BUFx6f, NAND2x1p5, INVx11)
 proc drive_strength {master} {
   if {![regexp {x([0-9]+)(?:p([0-9]+))?[a-z]*_ASAP7} $master -> whole fraction]} { return 0.0 }
   return [expr {$fraction eq "" ? double($whole) : double("$whole.$fraction")}]
 }
+
+# The lane row with its channels, where nothing is placed
+set row_box {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock] || [[$inst getMaster] getName] ne "elorn_lane"} { continue }
+  set box [$inst getBBox]
+  if {$row_box eq ""} {
+    set row_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign $row_box x0 y0 x1 y1
+    set row_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+}
+proc free_point {point} {
+  upvar #0 row_box row_box
+  lassign $row_box x0 y0 x1 y1
+  lassign $point x y
+  set margin [expr {round(2.0 * $::dbu)}]
+  return [expr {$x < $x0 - $margin || $x > $x1 + $margin || $y < $y0 - $margin || $y > $y1 + $margin}]
+}
+
+# Point halfway along an L-shaped path, vertical leg first or horizontal first
+proc path_middle {from to vertical_first} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set half [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2}]
+  set dy [expr {abs($y1 - $y0)}]
+  set dx [expr {abs($x1 - $x0)}]
+  set sx [expr {$x1 >= $x0 ? 1 : -1}]
+  set sy [expr {$y1 >= $y0 ? 1 : -1}]
+  if {$vertical_first} {
+    if {$half <= $dy} { return [list $x0 [expr {$y0 + $sy * $half}]] }
+    return [list [expr {$x0 + $sx * ($half - $dy)}] $y1]
+  }
+  if {$half <= $dx} { return [list [expr {$x0 + $sx * $half}] $y0] }
+  return [list $x1 [expr {$y0 + $sy * ($half - $dx)}]]
+}
+
 set slew_strength [drive_strength $slew_cell]
 set slew_buffers 0
-set channel_m3 [expr {round($::env(ELORN_ECO_CHANNEL_M3) * $dbu)}]
-set m3 [[[ord::get_db_tech] findLayer M3] getNumber]
 dict for {name slew} $slew_nets {
   set net [db_net $name]
   if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
     utl::warn FLW 957 "slew net $name is not a signal net of the database and is left"
     continue
   }
-  set wire [$net getWire]
-  set length [expr {$wire eq "NULL" ? 0 : [lindex [drt::route_layer_lengths $wire] $m3]}]
-  if {$length >= $channel_m3} {
-    utl::warn FLW 962 [format "slew net %s (%.1f ps) runs %.1f um on M3 down a channel and is left" $name $slew \
-      [expr {double($length) / $dbu}]]
-    continue
-  }
   set driver ""
+  set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver $iterm }
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
   }
   if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
     utl::warn FLW 958 "slew net $name has no cell driver and is left"
     continue
   }
-  # A buffer helps only behind a weaker driver. Behind a buffer as strong as the slew cell it only adds a stage: on
-  # the first ECO three such nets went from 0.29 ns to 0.35 to 0.40 ns.
-  set driver_master [[$driver getInst] getMaster]
-  if {[drive_strength [$driver_master getName]] >= $slew_strength} {
-    utl::warn FLW 964 [format "slew net %s (%.1f ps) has a driver as strong as %s (%s) and is left" $name $slew \
-      $slew_cell [$driver_master getName]]
+  set driver_master [[[$driver getInst] getMaster] getName]
+  set strength [drive_strength $driver_master]
+  if {$strength < $slew_strength} {
+    set buffer eco${round}_slew_[incr slew_buffers]
+    insert_buffer -buffer_cell $slew_cell -net [get_nets $name] -location [microns [center [$driver getInst]]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    puts [format "eco: slew net %s (%.1f ps), %s after %s" $name $slew $buffer [$driver getName]]
     continue
   }
-  set buffer eco${round}_slew_[incr slew_buffers]
-  insert_buffer -buffer_cell $slew_cell -net [get_nets $name] -location [microns [center $driver]] -buffer_name $buffer \
+  if {[llength $loads] > 8 && $strength < 16 && [regexp {^BUFx[0-9]+f?_ASAP7_75t_(.+)$} $driver_master -> flavour]} {
+    set larger [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$flavour]
+    [$driver getInst] swapMaster $larger
+    puts [format "eco: slew net %s (%.1f ps, %d loads), %s from %s to %s" $name $slew [llength $loads] \
+      [[$driver getInst] getName] $driver_master [$larger getName]]
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set from [list $driver_x $driver_y]
+  set farthest ""
+  set distance -1
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $distance} {
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set farthest [list $x $y]
+    }
+  }
+  set location ""
+  foreach vertical_first {1 0} {
+    set point [path_middle $from $farthest $vertical_first]
+    if {$location eq "" && [free_point $point]} { set location $point }
+  }
+  if {$location eq ""} {
+    foreach point [list [list [lindex $from 0] [lindex $farthest 1]] [list [lindex $farthest 0] [lindex $from 1]]] {
+      if {$location eq "" && [free_point $point]} { set location $point }
+    }
+  }
+  if {$location eq ""} {
+    utl::warn FLW 962 [format "slew net %s (%.1f ps) has no free point on its path for a repeater and is left" \
+      $name $slew]
+    continue
+  }
+  set buffer eco${round}_repeater_[incr slew_buffers]
+  insert_buffer -buffer_cell $repeater_cell -net [get_nets $name] -location [microns $location] -buffer_name $buffer \
     -net_name ${buffer}_net
-  puts [format "eco: slew net %s (%.1f ps), %s after %s" $name $slew $buffer [$driver getName]]
+  puts [format "eco: slew net %s (%.1f ps, %.1f um to its farthest load), %s at %.1f %.1f um" $name $slew \
+    [expr {double($distance) / $dbu}] $buffer {*}[microns $location]]
 }
 
 # hold

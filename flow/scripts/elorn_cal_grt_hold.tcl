@@ -59,7 +59,7 @@ set block [ord::get_db_block]
 set trunk_rule [$block findNonDefaultRule elorn_trunk]
 set trunks 0
 foreach net [$block getNets] {
-  if {[regexp {^(lane_trunk_|strip_trunk|strip_leaf_|strip_far_).*_net$} [$net getName]]} {
+  if {[regexp {^(lane_trunk_|strip_trunk|strip_leaf_|strip_far_|coef_trunk|coef_leaf_).*_net$} [$net getName]]} {
     $net setNonDefaultRule $trunk_rule
     incr trunks
   }

@@ -35,7 +35,7 @@ proc distance {a b} {
 # detached sinks back
 foreach entry $elorn_detached {
   lassign $entry kind iterm net_name
-  if {$kind in {lane strip}} { continue }
+  if {$kind in {lane strip port forward}} { continue }
   set root [$block findNet $net_name]
   switch $kind {
     root {
@@ -49,21 +49,6 @@ foreach entry $elorn_detached {
         if {$nearest eq "" || [distance $sink $iterm] < [distance $nearest $iterm]} { set nearest $sink }
       }
       set target [$nearest getNet]
-    }
-    forward {
-      # on the leaf net that clocks most of the coefficient output registers
-      set counts {}
-      foreach sink [tree_sinks $root] {
-        if {[string match u_coef_port.* [[$sink getInst] getName]]} { dict incr counts [[$sink getNet] getName] }
-      }
-      set best ""
-      dict for {name count} $counts {
-        if {$best eq "" || $count > [dict get $counts $best]} { set best $name }
-      }
-      if {$best eq ""} {
-        utl::error FLW 954 "no coefficient output register below $net_name"
-      }
-      set target [$block findNet $best]
     }
   }
   set inst [$iterm getInst]
@@ -167,8 +152,14 @@ foreach x $leaf_x {
 # strip leaves: port_open arrived 83.2 ps after the mean of the tap registers (port skew limit 50 ps),
 # u_sync_rst.first was the latest clk_smp register (641.0 ps, 293.1 ps of clock slew at TT), and the reset
 # synchronizer's paths into start_count missed hold at FF.
+#
+# The far leaves have a feed of their own from the root of the strip trunk, which the balance below delays until
+# their registers meet the mean of the strip registers. On the fifth rebuild they hung on a trunk net, whose
+# 140 um wire north slowed the two leaves beside them by 15 to 30 ps, and port_open still came 51.5 ps after the
+# mean of clk_smp at SS (port skew limit 50 ps).
 set leaf_count {}
 set far_buffers {}
+set far_feed ""
 foreach pin $strip_pins {
   lassign $pin x iterm
   set best 0
@@ -183,8 +174,13 @@ foreach pin $strip_pins {
       if {abs($far_x - $x) + abs($far_y - $pin_y) <= 20.0} { set far_net $net }
     }
     if {$far_net eq ""} {
+      if {$far_feed eq ""} {
+        lassign [[[$block findInst strip_trunk] findITerm A] getAvgXY] ok root_x root_y
+        set far_feed [clock_buffer strip_far_feed [$block findNet [lindex $pin 2]] [expr {double($root_x) / $dbu}] \
+          [expr {$leaf_y - 3 * $row_height}]]
+      }
       set far_index [expr {[llength $far_buffers] / 3}]
-      set far_net [clock_buffer strip_far_$far_index [lindex $nets [expr {$best / 2}]] $x $pin_y]
+      set far_net [clock_buffer strip_far_$far_index $far_feed $x $pin_y]
       lappend far_buffers $x $pin_y $far_net
     }
     $iterm connect $far_net
@@ -195,6 +191,65 @@ foreach pin $strip_pins {
   dict incr leaf_count $best
 }
 puts "cts: [llength $::trunk_buffers] trunk buffers, strip registers per leaf: [dict values $leaf_count]"
+
+# Coefficient port trunk
+# The clk_half mux sits at the south edge, and the coefficient registers in its south-east corner, so their trunk
+# runs east along the strip from the mux: a buffer every 80 um, then a leaf buffer for each group of about 24
+# registers, at the group's centre. The balance below delays it until the registers meet the mean of clk_half.
+set port_pins {}
+foreach entry $elorn_detached {
+  lassign $entry kind iterm net_name
+  if {$kind eq "port"} {
+    lappend port_pins [list [pin_x $iterm] $iterm]
+    set port_root $net_name
+  }
+}
+set port_pins [lsort -real -index 0 $port_pins]
+lassign [[[$block findInst u_clocks.u_mux_half.mux] findITerm Y] getAvgXY] ok mux_x mux_y
+set mux_x [expr {double($mux_x) / $dbu}]
+set port_x [expr {[tcl::mathop::+ {*}[lmap pin $port_pins {lindex $pin 0}]] / [llength $port_pins]}]
+set port_y [expr {$strip_bottom + 25 * $row_height}]
+set stages [expr {max(1, int(ceil(($port_x - $mux_x) / 80.0)))}]
+set port_net [$block findNet $port_root]
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set x [expr {$mux_x + ($port_x - $mux_x) * $stage / double($stages)}]
+  set port_net [clock_buffer [expr {$stage == 0 ? "coef_trunk" : "coef_trunk_$stage"}] $port_net $x $port_y]
+}
+set groups [expr {max(1, int(round([llength $port_pins] / 24.0)))}]
+set size [expr {int(ceil([llength $port_pins] / double($groups)))}]
+set coef_leaves {}
+for {set group 0} {$group < $groups} {incr group} {
+  set members [lrange $port_pins [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    lassign [[lindex $member 1] getAvgXY] ok x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set leaf_net [clock_buffer coef_leaf_$group $port_net [expr {$sum_x / [llength $members] / $dbu}] \
+    [expr {$sum_y / [llength $members] / $dbu}]]
+  foreach member $members { [lindex $member 1] connect $leaf_net }
+  lappend coef_leaves $leaf_net
+}
+puts "cts: [llength $port_pins] coefficient registers on $groups leaves behind $stages trunk buffers"
+
+# The clk_half_out buffer starts on the leaf nearest its pin and moves up below.
+foreach entry $elorn_detached {
+  lassign $entry kind iterm net_name
+  if {$kind ne "forward"} { continue }
+  set nearest ""
+  foreach leaf_net $coef_leaves {
+    if {$nearest eq "" || [distance [$leaf_net getFirstOutput] $iterm] < [distance [$nearest getFirstOutput] $iterm]} {
+      set nearest $leaf_net
+    }
+  }
+  set inst [$iterm getInst]
+  $inst setDoNotTouch 0
+  $iterm connect $nearest
+  $inst setDoNotTouch 1
+  puts "cts: [$iterm getName] on [$nearest getName]"
+}
 
 detailed_placement
 foreach inst $::trunk_buffers { $inst setPlacementStatus FIRM }
@@ -245,6 +300,26 @@ proc strip_registers {} {
   return [mean_arrival $pins]
 }
 
+proc far_registers {} {
+  set pins {}
+  foreach inst $::trunk_buffers {
+    if {![string match strip_far_\[0-9\]* [$inst getName]]} { continue }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend pins [get_pins [$iterm getName]] }
+    }
+  }
+  return [mean_arrival $pins]
+}
+
+# Mean of the clk_half registers outside (0) or inside (1) the coefficient port
+proc half_registers {port} {
+  set pins {}
+  foreach pin [all_registers -clock clk_half -clock_pins -edge_triggered] {
+    if {[string match u_coef_port.* [get_full_name $pin]] == $port} { lappend pins $pin }
+  }
+  return [mean_arrival $pins]
+}
+
 # Loads of a clock net other than the trunks
 proc tree_roots {net} {
   set loads {}
@@ -265,6 +340,9 @@ proc tree_roots {net} {
 # rising and once falling, and the buffers keep the early and late figures within the derate. Large units come
 # first while they overshoot by less than a fifth, then small ones, and pairs of fast inverters take the last step.
 # The units sit beside the driver of the net, so that a mux output never drives the long wire to a far tree.
+# They are SLVT like the trees they balance against. On the fifth rebuild they were RVT, which gains more from SS
+# to FF, and the strip and block control registers balanced at SS came 20 to 40 ps early at FF (skew within
+# clk_smp 100.2 ps and within clk_qtr 111.8 ps at FF, limit 100).
 proc delay_unit {name count loads masters} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -290,10 +368,10 @@ proc delay_unit {name count loads masters} {
 
 proc delay_loads {name loads gap_script} {
   set db [ord::get_db]
-  set inverter [$db findMaster INVx2_ASAP7_75t_R]
+  set inverter [$db findMaster INVx2_ASAP7_75t_SL]
   set fast_inverter [$db findMaster INVx2_ASAP7_75t_SL]
   set units {}
-  foreach buffer {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL} {
+  foreach buffer {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} {
     set master [$db findMaster $buffer]
     lappend units [list $inverter $master $inverter $master]
   }
@@ -331,6 +409,10 @@ if {[lane_window clk_qtr] >= [lane_window clk_smp]} {
 # fourth rebuild had a tap register 351.7 ps early against a lane register 463.3 ps late at SS, which put the skew
 # within clk_smp at 106.1 ps.
 delay_loads strip [list [[$block findInst strip_trunk] findITerm A]] {expr {[lane_latest clk_smp] - [strip_registers]}}
+if {$far_feed ne ""} {
+  delay_loads far [list [[$block findInst strip_far_feed] findITerm A]] {expr {[strip_registers] - [far_registers]}}
+}
+delay_loads coef [list [[$block findInst coef_trunk] findITerm A]] {expr {[half_registers 0] - [half_registers 1]}}
 report_clock_arrivals "after balancing"
 
 # Paths out of the root group
