@@ -134,6 +134,9 @@ export ELORN_ECO_CLOCK_SLEW = 60
 export ELORN_ECO_CLOCK_CELL = BUFx16f_ASAP7_75t_SL
 # A repeater halfway along a slew net drives 80 to 130 um of wire and one or a few loads.
 export ELORN_ECO_REPEATER_CELL = BUFx12f_ASAP7_75t_L
+# Lane clock trim: a lane whose clk_qtr leads its clk_smp by more than this (ps, SS) gets SLVT buffers at its pin.
+export ELORN_ECO_TRIM_CELL = BUFx4_ASAP7_75t_SL
+export ELORN_ECO_TRIM_LIMIT = 12
 # Flat findings (elorn_cal_eco_flat.tcl), and memory pins where a trial buffer shows no gain, estimate a chain from
 # the shortfall at this much hold per buffer, below the 9.9 to 12 ps (median 10.9) that one BUFx2 added at FF in the
 # first ECO's own findings.

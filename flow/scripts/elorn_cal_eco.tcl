@@ -19,15 +19,18 @@ proc findings {mode corner} {
   set eco_hold {}
   set eco_slew {}
   set eco_clock_slew {}
+  set eco_lane_trim {}
   source $path
-  return [list $eco_hold $eco_slew $eco_clock_slew]
+  return [list $eco_hold $eco_slew $eco_clock_slew $eco_lane_trim]
 }
 
 source $::env(ELORN_ROOT)/flow/scripts/elorn_cal_eco_chains.tcl
 set chains [hold_chains $round]
 set slew_nets [lindex [findings func slow] 1]
 set clock_nets [lindex [findings func typ] 2]
-puts "eco: round $round, [dict size $chains] hold chains, [dict size $slew_nets] slew nets, [dict size $clock_nets] clock nets"
+set lane_trims [lindex [findings func slow] 3]
+puts "eco: round $round, [dict size $chains] hold chains, [dict size $slew_nets] slew nets, [dict size $clock_nets] clock nets,\
+  [dict size $lane_trims] lane clock pins to trim"
 
 # The findings name nets as the timer does, and sta_to_db_net finds them with their escaped brackets.
 proc db_net {name} {
@@ -106,6 +109,21 @@ if {$round == 1 && [file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
   }
 }
 
+# lane clock bands
+set trim_cell $::env(ELORN_ECO_TRIM_CELL)
+set trim_buffers 0
+dict for {pin count} $lane_trims {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  lassign [$iterm getAvgXY] found x y
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer eco${round}_trim_[incr trim_buffers]
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $trim_cell -load_pins [get_pins $pin] \
+      -location [microns [list $x $y]] -buffer_name $buffer -net_name ${buffer}_net]]
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+  }
+  puts "eco: $count trim buffers at $pin"
+}
+
 # slew
 # A net behind a weaker driver gets the slew cell next to its driver. A buffer there behind a driver as strong only
 # adds a stage (on the first ECO three such nets went from 0.29 ns to 0.35 to 0.40 ns), so a buffer driver of many
@@ -113,8 +131,8 @@ if {$round == 1 && [file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
 # the fifth rebuild that left 44 pins over the limit: a BUFx6f before 108 loads in the solver (net6870, 0.34 ns),
 # and 130 to 170 um of M3 and M4 between BUFx16f repeaters of the coefficient port's nets, up the east margin and
 # along the north band (net8234, 0.38 ns). The repeater goes where the path leaves the lane row and its channels
-# free, walking the vertical leg first or the horizontal one first, and a net whose midpoint is blocked both ways
-# gets it at the nearest free corner.
+# free, walking the vertical leg first or the horizontal one first. A net whose midpoint is blocked both ways, as
+# a crossing of the row is, gets it at a corner of its path just outside the row, where the crossing ends.
 set slew_cell $::env(ELORN_ECO_SLEW_CELL)
 set repeater_cell $::env(ELORN_ECO_REPEATER_CELL)
 
@@ -143,6 +161,17 @@ proc free_point {point} {
   lassign $point x y
   set margin [expr {round(2.0 * $::dbu)}]
   return [expr {$x < $x0 - $margin || $x > $x1 + $margin || $y < $y0 - $margin || $y > $y1 + $margin}]
+}
+
+# A corner at a pin on the row's edge moves just outside it, north or south.
+proc outside_row {point} {
+  upvar #0 row_box row_box
+  lassign $row_box x0 y0 x1 y1
+  lassign $point x y
+  if {[free_point $point] || $x < $x0 || $x > $x1} { return $point }
+  set step [expr {round(3.0 * $::dbu)}]
+  if {abs($y - $y0) < abs($y - $y1)} { return [list $x [expr {$y0 - $step}]] }
+  return [list $x [expr {$y1 + $step}]]
 }
 
 # Point halfway along an L-shaped path, vertical leg first or horizontal first
@@ -214,6 +243,7 @@ dict for {name slew} $slew_nets {
   }
   if {$location eq ""} {
     foreach point [list [list [lindex $from 0] [lindex $farthest 1]] [list [lindex $farthest 0] [lindex $from 1]]] {
+      set point [outside_row $point]
       if {$location eq "" && [free_point $point]} { set location $point }
     }
   }

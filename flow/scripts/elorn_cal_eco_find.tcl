@@ -134,6 +134,54 @@ if {$corner eq "slow"} {
   }
 }
 
+# Lane clock bands
+# The lanes' clk_smp and clk_qtr trunks run side by side along the strip, and on the routed fifth rebuild the west
+# lanes' clk_qtr came 33 to 39 ps before their clk_smp (the east lanes' 17 to 19 ps after it), which put clk_smp
+# against clk_qtr at 105 to 111 ps there. A lane whose clk_qtr is early by more than the trim limit gets buffers at
+# its clk_qtr pin until the two meet. The band is taken between the middles of the lane's own insertion windows,
+# from its Liberty view, so that the two directions of the skew come out equal. Only clk_qtr is delayed: the tap
+# data into the lanes' clk_smp registers had 21 ps of hold at FF.
+if {$corner eq "slow" && $mode eq "func"} {
+  source $::env(ELORN_ROOT)/flow/scripts/elorn_cal_clock_report.tcl
+  set late [lane_insertion]
+  set early [lane_insertion min_clock_tree_path]
+  foreach pin {clk_smp clk_qtr} {
+    set middle($pin) [expr {([dict get $late $pin] + [dict get $early $pin]) / 2.0}]
+  }
+  proc lane_band {lane} {
+    upvar #0 middle middle
+    return [expr {[get_property [get_pins $lane/clk_qtr] arrival_max_rise] + $middle(clk_qtr)
+      - [get_property [get_pins $lane/clk_smp] arrival_max_rise] - $middle(clk_smp)}]
+  }
+  set trim_cell $::env(ELORN_ECO_TRIM_CELL)
+  set trim_limit $::env(ELORN_ECO_TRIM_LIMIT)
+  set trims {}
+  set trial 0
+  foreach lane [lsort [lmap cell [get_cells g_lane*.u_lane] {get_full_name $cell}]] {
+    set before [lane_band $lane]
+    set band $before
+    set count 0
+    if {$band < -$trim_limit} {
+      while {$band < 0 && $count < 8} {
+        set buffer eco_trim_[incr trial]
+        insert_buffer -buffer_cell $trim_cell -load_pins [get_pins $lane/clk_qtr] -buffer_name $buffer \
+          -net_name ${buffer}_net
+        set last $band
+        set band [lane_band $lane]
+        incr count
+      }
+      # the count that leaves the band nearest zero
+      if {abs($last) < abs($band)} {
+        incr count -1
+        set band $last
+      }
+      dict set trims $lane/clk_qtr $count
+    }
+    puts [format "eco find: lane band %s %.1f ps, %d buffers at clk_qtr, %.1f ps" $lane $before $count $band]
+  }
+  puts $stream "set eco_lane_trim [list $trims]"
+}
+
 if {$corner eq "typ"} {
   # Clock nets that drive a register clock pin over the clock slew limit less the margin
   set limit [expr {$::env(ELORN_ECO_CLOCK_SLEW) * (1.0 - $::env(ELORN_ECO_SLEW_MARGIN) / 100.0)}]
