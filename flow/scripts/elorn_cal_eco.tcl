@@ -119,7 +119,11 @@ dict for {pin count} $lane_trims {
     set buffer eco${round}_trim_[incr trim_buffers]
     set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $trim_cell -load_pins [get_pins $pin] \
       -location [microns [list $x $y]] -buffer_name $buffer -net_name ${buffer}_net]]
-    [[$inst findITerm Y] getNet] setSigType CLOCK
+    # The new net takes the trunk's wide spacing from insert_buffer. In the south strip that overflowed the
+    # incremental global route, and the full route after it stopped in its extra iterations (vector range check).
+    set net [[$inst findITerm Y] getNet]
+    $net setSigType CLOCK
+    $net setNonDefaultRule NULL
   }
   puts "eco: $count trim buffers at $pin"
 }
