@@ -337,7 +337,11 @@ foreach net [$block getNets] {
   }
 }
 pin_access
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+# With overflow left by the incremental route, this route stopped in its extra iterations on a second round on the
+# fifth rebuild's database (vector range check). The guides of the incremental route then stand.
+if {[catch {global_route {*}$::env(GLOBAL_ROUTE_ARGS)} message]} {
+  utl::warn FLW 968 "the global route after the incremental one stopped ($message), its guides stand"
+}
 foreach item $trunk_nets {
   lassign $item net rule
   $net setNonDefaultRule $rule
