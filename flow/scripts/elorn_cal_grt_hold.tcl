@@ -54,12 +54,14 @@ grt_hold_summary after
 # and their clk_qtr 20 to 30 ps earlier than the west lanes'. They get five times the minimum spacing for the
 # detailed route. The global route does not carry the rule: with it, the route dropped the rule net by net and
 # started its iterations again for each, and an incremental route after setting it rerouted none of these nets.
+# The coefficient port's leaf nets go without it: among its 143 registers, packed at the south-east corner, the
+# rule left 8 to 29 M2 and M3 spacing violations through 22 iterations of the flow's detailed route.
 create_ndr -name elorn_trunk -spacing {M2:M7 *5}
 set block [ord::get_db_block]
 set trunk_rule [$block findNonDefaultRule elorn_trunk]
 set trunks 0
 foreach net [$block getNets] {
-  if {[regexp {^(lane_trunk_|strip_trunk|strip_leaf_|strip_far_|coef_trunk|coef_leaf_).*_net$} [$net getName]]} {
+  if {[regexp {^(lane_trunk_|strip_trunk|strip_leaf_|strip_far_|coef_trunk).*_net$} [$net getName]]} {
     $net setNonDefaultRule $trunk_rule
     incr trunks
   }
