@@ -298,11 +298,12 @@ top, and each changed the plan's clock, floorplan or flow sections.
        on the tap inputs out of the setup room.
      - ``scripts/timing/lane_clocks.tcl`` at SS and FF, sign-off ``slack``
        and port budgets
-     - Open. The tree hook balances the strip to the lanes' latest clk_smp
-       registers (``77c53f3``), and the earliest tap register moved from
-       351.7 to 363.4 ps early at SS. The skew within clk_smp is now set by
-       port_open on the far strip leaf: 106.6 ps before the ECO and 132.2 ps
-       after its reroute of the clock nets (``runs/elorn_rebuild_5.rst``).
+     - Done on the sixth rebuild. The strip is balanced to the lanes' latest
+       clk_smp registers (``77c53f3``), the far leaf has a feed of its own
+       (F7) and the delay units are SLVT (F8). After the ECO the skew within
+       clk_smp is 95.0 ps at SS (earliest tap register 377.9 ps early) and
+       78.6 ps at FF, and tap setup and hold pass in sign-off at SS, TT and
+       FF (``runs/elorn_rebuild_6.rst``).
    * - F2
      - Nets between the south strip and the area north of the lanes run
        about 130 um through a placement-blocked channel with no room for a
@@ -313,24 +314,26 @@ top, and each changed the plan's clock, floorplan or flow sections.
        crossing nets run on M5 or M7. The nets that cross and their logic
        are listed by ``scripts/channel_nets.tcl``.
      - sign-off ``electrical``
-     - Open. M3 is blocked and M5 taken out in every channel, in every
-       session that routes globally (``07d1b93``), so all 157 crossings run
-       on M7. Sign-off still finds 44 slew pins at SS (worst 0.378 ns): the
-       coefficient port's crossings near channel 7 are about 200 um from
-       buffer to buffer, and some nets run 100 um of M3 down the east
-       margin. Fewer and shorter crossings are the next step
-       (``runs/elorn_rebuild_5.rst``).
+     - Done for the crossings on the sixth rebuild. The crossings run on M7
+       (``07d1b93``), and the ECO puts a repeater where each slow crossing
+       leaves the row (``9739d16``), so no crossing is over the limit. One pin
+       stays over it, on a net along the north edge (F3).
    * - F3
      - The ECO's slew rule put a BUFx6f behind drivers that were already
        buffers as strong, which added a stage and took three nets from 0.29
        ns to 0.35 to 0.40 ns.
      - minor
-     - The ECO buffers a slew net only behind a driver weaker than its slew
-       cell and lists the others.
+     - The ECO buffers a slew net beside its driver only behind a driver
+       weaker than its slew cell. A buffer driving more than eight loads
+       becomes a BUFx16f, and any other slew net gets a repeater halfway to
+       its farthest load, or where its path leaves the lane row
+       (``8f70c81``, ``9739d16``).
      - sign-off ``electrical`` after the ECO
-     - Done in the ECO of the third rebuild: 31 nets behind strong drivers
-       were listed and left, and none of the three nets is over the limit
-       (``runs/elorn_cal_rebuild_3.rst``).
+     - Open on one pin. With the repeaters the slew pins went from 44 to 1
+       on the sixth rebuild. The one left is the input of the repeater on
+       the scan_mode net along the north edge (0.444 ns at SS), whose new
+       180 um segment the incremental global route put on M2
+       (``runs/elorn_rebuild_6.rst``).
    * - F4
      - When scan_mode falls while a divider register holds 1, the clock
        muxes switch from a stopped tclk to that register, and clk_half_out,
@@ -365,3 +368,52 @@ top, and each changed the plan's clock, floorplan or flow sections.
        after the tree step's repair and +3.4 ps on the global route before
        its own repair, a gap of 15.5 ps where it was 77 ps
        (``runs/elorn_rebuild_4.rst``).
+   * - F6
+     - The coefficient registers hung on the tree builder's clk_half tree,
+       which reached them from the solver north of the lanes down the east
+       margin behind a repeater, so they came 100 to 138 ps after the mean
+       of clk_half at SS (port skew 100.45 ps against 100 ps).
+     - serious
+     - They leave the builder, and the tree hook gives them a trunk of their
+       own along the south strip from the clk_half mux, delayed until their
+       mean meets that of the other clk_half registers.
+     - sign-off ``clocks`` (port skew at SS, TT and FF)
+     - Done on the sixth rebuild: port skew on clk_half 23.4 ps at SS, 20.3
+       ps at TT and 19.6 ps at FF (``runs/elorn_rebuild_6.rst``).
+   * - F7
+     - The far strip leaf (the clock block's start-up registers, 140 um north
+       of the strip) hung on a trunk net, so its wire slowed the two leaves
+       beside it, and port_open came 51.5 ps after the mean of clk_smp at SS
+       (limit 50 ps).
+     - serious
+     - The far leaves get a feed of their own from the strip trunk's root,
+       with their own delay, balanced to the mean of the strip registers.
+     - sign-off ``clocks``, ``scripts/timing/lane_clocks.tcl``
+     - Done on the sixth rebuild: port skew on clk_smp 18.2 ps at SS, and
+       port_open is no longer the latest clk_smp register.
+   * - F8
+     - The balancing delay units were RVT, which gains more from SS to FF
+       than the SLVT trees they balance, so the block control and strip
+       registers balanced at SS came 20 to 40 ps early at FF (skew within
+       clk_smp 100.2 ps and within clk_qtr 111.8 ps at FF).
+     - serious
+     - The delay units are SLVT.
+     - ``scripts/timing/lane_clocks.tcl`` at FF
+     - Done on the sixth rebuild: at FF the skew within clk_smp is 78.6 ps
+       and within clk_qtr 72.1 ps.
+   * - F9
+     - On the routed top the west lanes' clk_qtr came 33 to 39 ps before
+       their clk_smp and the east lanes' 17 to 19 ps after it, from the
+       routing of the two lane trunks beside each other, and clk_smp against
+       clk_qtr read up to 110.9 ps in lanes 0 to 3. The tree stage does not
+       see it.
+     - serious
+     - The ECO measures each lane's band on the routed parasitics and puts
+       SLVT buffers at the clk_qtr pin of a lane whose clk_qtr leads by more
+       than 12 ps. clk_smp is never delayed, to keep the tap inputs' hold.
+     - ``scripts/timing/lane_clocks.tcl`` at SS and FF after the ECO
+     - Done on the sixth rebuild. Before its ECO the bands were -13.7 to +6.2
+       ps, and the ECO put one buffer at lanes 2 and 3. After it, clk_smp
+       against clk_qtr is at most 93.5 ps at SS and 65.7 ps at FF. On the
+       fifth rebuild's database a second ECO round took lanes 0 to 3 from
+       105.3 to 110.9 ps down to 62.7 to 79.5 ps.

@@ -8,13 +8,13 @@ block needs: outline and pins, the power connection, clocks, interfaces, resets 
 not been checked. Its views (GDS, LEF, Liberty, netlist, SPEF and the SDC of both modes) are written by
 ``make views``. The block is not signed off, and the open items are listed at the end.
 
-Every figure names the run that gave it, by the marks in the table below. The marks C4, C5, L5, F, P and X read
-the finished top of the third rebuild (the run record *Third top rebuild: channel nets off M3, trunk spacing in the
-flow, flat hold in the ECO*). The marks C6 and S read the finished top of the fifth rebuild (the run record *Fifth
-rebuild: tap registers, channel layers in every routing session, the ECO's route*), and the figures quoted from
-them replace the third rebuild's where this document gives them: the scan chains, the static IR drop and the open
-items. The rest is still the third rebuild's. After a rebuild the figures are refreshed by running these commands
-again on the new databases.
+Every figure names the run that gave it, by the marks in the table below. The marks C7, R, RL, F6, S6 and X read
+the finished top of the sixth rebuild (the run record *Sixth rebuild: coefficient trunk, far feed, SLVT delay
+units, ECO repeaters and lane trim*) with the lane of the fifth, and their figures replace the older ones wherever
+this document gives them: clocks, interfaces, scan, power, IR drop and the open items. The marks C4, C5, L5 and P
+read the third rebuild's top and are kept only where a figure has not been measured again (the recovery margin and
+the power breakdown). After a rebuild the figures are refreshed by running these commands again on the new
+databases.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +53,20 @@ again on the new databases.
    * - O
      - ``scripts/handoff/outline.tcl`` on the top's ``6_final.odb``
      - outline and pins
+   * - C7
+     - ``signoff run signoff/elorn_cal.toml -j 8 --record --out build/signoff/elorn_cal_record`` on the sixth
+       rebuild's top after its ECO round
+     - SIGNOFF FAIL, 26 passed (hold in shift mode at FF -2.6 ps, 1 slew pin; ``rebuilt`` ran before the views
+       were written)
+   * - R, RL
+     - ``signoff run --release`` of the top and of the lane at the release commit (*Release 1.0*)
+     - see that record
+   * - F6
+     - ``scripts/timing/run_flat.sh`` on the sixth rebuild, flat timing and ``lane_clocks.tcl``
+     - PASS
+   * - S6
+     - ``scripts/scan/run.sh elorn_cal`` with the lane netlist, sixth rebuild
+     - FAIL on chain 17 (17 of 18 chains pass), see the open items
 
 C5 read the same files as C4 and gave the same figures apart from the RTL simulation time, and it passes
 ``record`` against the figures that C4 recorded. The figures below are quoted from C4, and C5 adds only its
@@ -188,41 +202,46 @@ Insertion at the lanes
 
 The neighbours balance their trees to the insertion from the clk_smp pin to the lane registers. The specification's
 targets at SS are 600 ps on clk_smp and 715 ps on the divided clocks. The table gives the mean and the latest
-arrival per lane, with 5% OCV (F, ``lane_clocks``). The earliest arrivals are 491.9 to 504.9 ps on clk_smp and
-459.3 to 474.3 ps on clk_qtr at SS, and 296.2 to 306.7 ps and 288.6 to 301.5 ps at FF.
+arrival per lane, with 5% OCV (F6, ``lane_clocks``). The earliest arrivals are 383.7 to 395.4 ps on clk_smp and
+380.9 to 404.8 ps on clk_qtr at SS, and 261.3 to 270.5 ps and 250.5 to 270.6 ps at FF.
 
 ====  ===============  ===============  ===============  ===============
 Lane  SS clk_smp       SS clk_qtr       FF clk_smp       FF clk_qtr
       mean / max (ps)  mean / max (ps)  mean / max (ps)  mean / max (ps)
 ====  ===============  ===============  ===============  ===============
-0     592.4 / 605.8    560.2 / 572.7    358.5 / 372.3    355.6 / 367.5
-1     592.4 / 605.8    559.8 / 572.3    358.5 / 372.3    355.3 / 367.2
-2     599.7 / 613.1    571.8 / 584.2    364.1 / 377.9    365.1 / 377.0
-3     601.1 / 614.5    570.1 / 582.6    365.3 / 379.1    363.5 / 375.4
-4     590.6 / 604.1    558.7 / 571.1    356.2 / 370.0    353.6 / 365.6
-5     589.9 / 603.3    558.1 / 570.6    355.6 / 369.4    353.2 / 365.1
-6     595.7 / 609.1    554.2 / 566.6    360.1 / 373.9    349.9 / 361.8
-7     605.6 / 619.0    567.4 / 579.9    368.3 / 382.1    361.0 / 372.9
+0     459.2 / 466.8    452.6 / 461.1    311.9 / 317.3    299.5 / 310.5
+1     461.0 / 468.5    452.7 / 461.1    313.5 / 318.9    299.5 / 310.5
+2     462.1 / 469.7    472.0 / 480.5    313.8 / 319.2    308.5 / 319.5
+3     461.0 / 468.5    472.2 / 480.7    312.8 / 318.2    308.6 / 319.7
+4     460.6 / 468.1    476.8 / 485.2    312.8 / 318.2    320.6 / 331.7
+5     461.9 / 469.4    477.5 / 485.9    314.0 / 319.4    321.3 / 332.3
+6     469.9 / 477.5    480.1 / 488.5    320.2 / 325.6    322.7 / 333.7
+7     472.0 / 479.5    478.5 / 486.9    322.1 / 327.5    321.2 / 332.2
 ====  ===============  ===============  ===============  ===============
 
-Every lane is over the 600 ps clk_smp target, by 3.3 to 19.0 ps, and the skew targets are missed (see the open
-items).
+Every lane is inside the 600 ps and 715 ps targets. The skew within clk_smp is 95.0 ps at SS and 78.6 ps at FF,
+within clk_qtr 85.7 and 72.1 ps, and clk_smp against clk_qtr at a lane register at most 93.5 ps at SS and 65.7 ps
+at FF, all against 100 ps (F6). The ECO put one SLVT buffer at the clk_qtr pins of lanes 2 and 3 to bring their
+clk_qtr level with their clk_smp.
 
-The registers at the ports see these mean arrivals from their clock pins (C4 ``clocks``), which is where the APB
-budgets count from:
+The registers of each clock see these mean arrivals from their clock pins (C7 ``clocks``, the mean over every
+register of the clock), which is where the APB budgets count from. The last column is the farthest port register
+from that mean:
 
 =======================================  ========  ========  ========  ======================
 Registers                                SS (ps)   TT (ps)   FF (ps)   Skew at SS (limit)
 =======================================  ========  ========  ========  ======================
-clk_smp, tap registers and port_open     509.1     372.4     296.6     34.7 ps (50 ps)
-clk_half, coefficient output registers   470.2     372.9     322.0     92.6 ps (100 ps)
-pclk, APB registers                      226.6     186.7     166.1     16.7 ps (500 ps)
-tclk in shift mode, all port registers   767.2     591.8     492.1     101.4 ps (500 ps)
-clk_half_out at its pin                  480.1     383.4     330.1
+clk_smp, tap registers and port_open     422.8     327.3     276.3     18.2 ps (50 ps)
+clk_half, coefficient output registers   407.8     318.9     271.9     23.4 ps (100 ps)
+pclk, APB registers                      228.4     186.7     164.9     11.8 ps (500 ps)
+tclk in shift mode, all port registers   669.1     505.0     412.3     46.9 ps (500 ps)
+clk_half_out at its pin                  456.8     357.0     304.7
 =======================================  ========  ========  ========  ======================
 
-The clk_half_out row is the arrival at the pin after the clk_smp edge at its pin, the mean of the early and the late
-arrival.
+The clk_half_out row is the arrival at the output buffer beside the pin after the clk_smp edge at its pin, the mean
+of the early and the late arrival, each corner in an OpenROAD session of its own on the finished database with the
+functional SDC. The buffer hangs on a leaf of the coefficient registers' own trunk (``coef_leaf_5_net``), where the
+tree step found it far enough ahead of the data for the neighbour's 80 ps of hold.
 
 Paths between the functional clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,23 +279,23 @@ Interfaces
 ----------
 
 The tap bus and the coefficient port are budgeted at the pins, so the neighbour needs no particular clock
-insertion for them. The APB budgets count from the APB registers' mean clock arrival, 226.6 ps after the pclk pin at
-SS and 166.1 ps at FF, so the parent's APB registers should see pclk about as late. Margins are the worst slack of
-the interface in the functional mode (C4).
+insertion for them. The APB budgets count from the APB registers' mean clock arrival, 228.4 ps after the pclk pin at
+SS and 164.9 ps at FF, so the parent's APB registers should see pclk about as late. Margins are the worst slack of
+the interface in the functional mode (C7).
 
 ===========================  ===================================  ========  ========  ========  =========
 Interface                    Budget at the pin                    SS setup  SS hold   FF setup  FF hold
 ===========================  ===================================  ========  ========  ========  =========
-Tap bus, clk_smp             valid from 450 ps after the rising   +149.5    +59.9     +116.4    +65.7 or
+Tap bus, clk_smp             valid from 450 ps after the rising   +208.1    +52.3     +157.1    +55.2 or
                              edge, held 40 ps after the next one                                more
-Coefficient port,            valid 0.9 ns before the rising       +180.3    +193.2    +420.5    +70.7
+Coefficient port,            valid 0.9 ns before the rising       +157.1    +130.0    +448.3    +25.9
 clk_half_out                 edge, held 80 ps after it
-APB inputs, pclk             4 ns input delay                     +4602.2   +131.7    +5064.7   +63.8
-APB outputs, pclk            4 ns output delay                    +749.0    +198.5    +1167.4   +93.5
+APB inputs, pclk             4 ns input delay                     +4526.6   +109.8    +5061.2   +53.4
+APB outputs, pclk            4 ns output delay                    +771.0    +189.6    +1197.9   +89.3
 ===========================  ===================================  ========  ========  ========  =========
 
 At FF the worst hold path into every tap register starts at its synchronous reset, so the run lists no path from the
-tap pins, and +65.7 ps is a lower bound for them. prdata is decoded from paddr in the same access, so a path runs
+tap pins, and +55.2 ps (from the taps' falling-edge reset register) is a lower bound for them. prdata is decoded from paddr in the same access, so a path runs
 from paddr to prdata through the block, and the 4 ns on each side leave it 2 ns inside (the APB outputs' setup
 figure is that path). The interface's cycle-level behaviour is given in *Elorn-CAL interface*.
 
@@ -299,13 +318,13 @@ presetn rises               APB accesses are taken from the fifth pclk rising ed
                             configuration registers again
 ==========================  ==========================================================================================
 
-rst_n reaches its synchronizer 1.71 ns inside the 2 ns bound at SS (C4, recovery).
+rst_n reaches its synchronizer 1.73 ns inside the 2 ns bound at SS (C7, recovery).
 
 Scan chains
 ~~~~~~~~~~~
 
 In shift mode (scan_mode and scan_en high) tclk is muxed onto every tree and the dividers are bypassed. There are 18
-chains on scan_in and scan_out (S).
+chains on scan_in and scan_out (S6).
 
 =========  =============================  =======  =============  ================================================
 Chains     Registers                      Flops    Shift cycles   Notes
@@ -317,7 +336,8 @@ Chains     Registers                      Flops    Shift cycles   Notes
            clk_qtr registers                                      so it shifts in one cycle less than its length
 =========  =============================  =======  =============  ================================================
 
-The whole shift run of S takes 4,947 tclk cycles. The two reset synchronizers (four flops) are kept off the chains,
+The whole shift run of S6 takes 4,947 tclk cycles. In it chain 17 gave its pattern after 936 cycles instead of 938,
+which the open items explain. The two reset synchronizers (four flops) are kept off the chains,
 and so are the two divider registers and port_open, which scan_mode clears.
 tclk is 100 MHz, and every data port is timed in shift mode with 4 ns of input or output delay, counted from the
 registers' mean tclk arrival.
@@ -339,8 +359,8 @@ at the top checks this with and without rst_n around the fall of scan_mode (*Des
 Power
 -----
 
-The block draws 157.4 mW from VDD on the top-level workload (``test=workload``) at TT and 1.0 GHz (C4 ``power``),
-which is about 225 mA at 0.7 V.
+The block draws 150.7 mW from VDD on the top-level workload (``test=workload``) at TT and 1.0 GHz (C7 ``power``),
+which is about 215 mA at 0.7 V. The breakdown below is the third rebuild's (C4 and L5), whose total was 157.4 mW.
 
 ===================================  ===========  ===============================================================
 Part                                 Power (mW)   Source
@@ -357,19 +377,19 @@ macro total (146.15 mW) equals the lanes, the SRAMs' Liberty power and the assum
 total may be about 9.8 mW high. The SRAM figures rest on the fakeram
 models and are estimates, and the activity comes from a simulation without cell delays, so glitch power is left out.
 
-Static IR drop at TT, with ideal supplies at the pins (C6 and L5 ``ir``):
+Static IR drop at TT, with ideal supplies at the pins (C7 and L5 ``ir``):
 
 =====  =================  =================  =====================
 Rail   Top (limit 2.0%)   Lane (limit 1.0%)  Sum (limit 3%)
 =====  =================  =================  =====================
-VDD    0.73% (5.10 mV)    0.40% (2.81 mV)    1.13%
-VSS    1.24% (8.65 mV)    0.39% (2.72 mV)    1.63%
+VDD    0.68% (4.78 mV)    0.40% (2.81 mV)    1.08%
+VSS    0.99% (6.95 mV)    0.39% (2.72 mV)    1.38%
 =====  =================  =================  =====================
 
 Checks and open items
 ---------------------
 
-C4 runs every check of ``signoff`` on the top, with the lanes through their Liberty views. The notes below say what
+C7 runs every check of ``signoff`` on the top, with the lanes through their Liberty views. The notes below say what
 each check left out.
 
 ==============  ===============================================================================================
@@ -378,41 +398,40 @@ Check           What it covers and what it leaves out
 Timing          Setup and hold at SS, TT and FF in both modes with 5% OCV on extracted parasitics. The top times
                 the lanes through their views, so the flat check F covers the lanes inside the hierarchy. Paths
                 through the SRAMs rest on their typical-only Liberty and are estimates.
-DRC             The deck ran on 252 of the die's 1,260 windows. The 82,577 markers in 17 rules that stock blocks
-                also break are not judged, and the SRAMs are black boxes taken as their LEF pins.
+DRC             The deck ran its 258 rules on the top (C7). Markers in rules that stock blocks also break are
+                not judged, and the SRAMs are black boxes taken as their LEF pins.
 LVS             The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no device
                 was extracted. The lanes are traced to their pins at the top and checked inside by L5.
 Antenna         Not checked, since the kit has no antenna rules.
 Function        The bench passes on the RTL and on the synthesized and routed netlists, from three random
-                register starts and from all ones (C4 ``bench`` and ``gatesim``).
+                register starts and from all ones (C7 ``bench`` and ``gatesim``).
 Equivalence     Compared with scan_en low only, and the scan outputs are not compared.
 Crossings       Structure only. Gray coding, pulse widths and data stability are left to the bench.
 Power, IR       Estimates, for the SRAM reasons given above.
 ==============  ===============================================================================================
 
-These items are still open on the fifth rebuild:
+These items are still open on the sixth rebuild:
 
 =============================  ==================================  ============================================
 Item                           Figure                              Reason
 =============================  ==================================  ============================================
-Data slew (C6 ``electrical``)  44 pins over 0.32 ns at SS, worst   The coefficient port's crossings near
-                               0.378 ns                            channel 7 run about 200 um from buffer to
-                                                                   buffer, 130 um of it on M7, and some nets
-                                                                   run 100 um of M3 down the east margin.
-Port skew (C6 ``clocks``)      clk_smp 51.5 ps (limit 50) at       The ECO's reroute of the clock nets moved
-                               port_open, clk_half 100.45 ps       the clock block's start-up register and
-                               (limit 100) at coef_data[10]        the coefficient registers.
-Lane clock targets             skew within clk_smp 132.2 ps at     port_open on the far strip leaf is late and
-                               SS, clk_smp against clk_qtr up to   a tap register early; the ECO's reroute made
-                               112.8 ps in lanes 0 to 3            the west lanes' clk_smp 32 ps later.
+Data slew (C7 ``electrical``)  1 pin over 0.32 ns at SS, 0.444 ns  The ECO's repeater on the scan_mode net
+                                                                   along the north edge; its new 180 um
+                                                                   segment was routed on M2.
+Shift-mode hold (C7           -2.6 ps at FF, pwdata[0] into        The ECO's route of every data net moved
+``slack``)                    u_apb.win_addr[0]                    this input path after its find sessions.
+Scan chain 17 (S6)            pattern after 936 of 938 cycles      By reasoning, zero-delay cell models race
+                                                                   where the chain enters the start-up
+                                                                   registers behind the far feed's delay.
 Lane netlist four-state check  bank_data unknown after reset in    Gate models' pessimism where a register's
                                the routed lane netlist             output reaches its own next state twice. The
                                                                    RTL check passes.
-Cell counts                    31,128 per lane and 49,385 in the   Above the first plan's estimate, and within
+Cell counts                    31,128 per lane and 49,471 in the   Above the first plan's estimate, and within
                                top after routing                   the locked ceilings.
 =============================  ==================================  ============================================
 
-Timing is met in C6 at SS, TT and FF in both modes: setup +76.6 ps (func) and +129.9 ps (shift) at SS, hold +7.2 ps
-at FF. The scan exit no longer gives a stray clock edge, since scan_mode clears the divider registers and port_open.
+Timing is otherwise met in C7 at SS, TT and FF in both modes: setup +77.0 ps (func) and +133.7 ps (shift) at SS,
+functional hold +13.3 ps at FF. The scan exit no longer gives a stray clock edge, since scan_mode clears the divider
+registers and port_open.
 
 The design is not signed off until one full build gives SIGNOFF PASS at both levels and the project's own checks pass.

@@ -55,6 +55,12 @@ elorn_cal    77c53f3     ECO          stopped, FLW-0959  n/a       n/a         n
 elorn_cal    07d1b93     5_1_grt      +45.6 (clk_smp)    0         +10.9       0          n/a     73,039.4 ***
 elorn_cal    07d1b93     5_route      +45.6 (clk_smp)    0         +10.9       0          0       73,039.4 ***
 elorn_cal    0240055     sign-off     +76.6 (clk_smp)    0         +7.2        0          0       6,632.1
+elorn_cal    8f70c81     4_cts        +38.6 (clk_smp)    0         +20.0       n/a        n/a     72,716.6 ***
+elorn_cal    8f70c81     5_1_grt      +40.4 (clk_smp)    0         +25.0       0          n/a     73,013.4 ***
+elorn_cal    8f70c81     5_route      stopped, iter 22   n/a       n/a         0          8       n/a
+elorn_cal    7301808     5_route      +39.9 (clk_smp)    0         +14.9       0          0       73,017.3 ***
+elorn_cal    7301808     6_final      +77.0 (clk_smp)    0         -6.2 ^^^    0          0       73,026.4 ***
+elorn_cal    9d4112d     sign-off     +77.0 (clk_smp)    0         -2.6        0          0       6,615.0
 ===========  ==========  ===========  =================  ========  ==========  =========  ======  ==========
 
 ``*`` lane RTL of that commit with the working tree's flow files of the time (``placement.rst``). ``**`` with fill
@@ -85,7 +91,13 @@ mode at FF at five memory input pins. The ``eff9deb`` lane rows are the tree ste
 fifth rebuilds, which repeated it exactly. The ``77c53f3``, ``07d1b93`` and ``0240055`` top rows are the fifth rebuild
 (``elorn_rebuild_5.rst``): the first build from synthesis, then a second from its tree database with the channel
 adjustment in every routing session and the ECO that routes the whole top again; its ECO row is the first build's
-incremental route. The ``0240055`` sign-off row is ``build/signoff/elorn_cal_record``.
+incremental route. The ``0240055`` sign-off row is ``build/signoff/elorn_cal_record`` of that rebuild. The
+``8f70c81`` to ``9d4112d`` top rows are the sixth rebuild (``elorn_rebuild_6.rst``) from the fifth's placement: the
+tree, the global route and the stopped detailed route ran with the flow of ``8f70c81``, and the route stage again,
+with the same global-route figures, and the ECO with that of ``7301808``, which the sign-off commit ``9d4112d``
+leaves unchanged. ``^^^`` clk_qtr in the
+flow's two-corner report; sign-off, one corner at a time, read the functional hold at FF at +13.3 ps and the shift
+mode's at -2.6 ps (pwdata[0]), which is the sign-off row's figure.
 
 Records
 -------
@@ -111,6 +123,8 @@ Record                             What it decided
 ``elorn_cal_rebuild_3.rst``        M3 blocked in the channels, trunk spacing in routing, flat hold findings in the ECO
 ``elorn_rebuild_4.rst``            both levels rebuilt on a new machine, scan exit fixed in the RTL, ECO route stopped
 ``elorn_rebuild_5.rst``            channel adjustment in every routing session, the ECO routing the whole top again
+``elorn_rebuild_6.rst``            coefficient trunk, far feed and SLVT delay units in the tree; repeaters and lane trim in the ECO
+``release_1.0.rst``                the release runs of both levels
 ``crossings.rst``                  the lane hand-off and read-out at the selected and the coincident edges (generated)
 ``mode_sdf.rst``                   SDF annotation proved on the lane, its run time, and the mode cases worth running with it
 ``signoff.csv``                    the sign-off figures that ``record`` compares each run with

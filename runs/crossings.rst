@@ -24,7 +24,7 @@ Lane netlist      ``build/elorn_lane/results/asap7/elorn_lane/base/6_final.v``
 Lane parasitics   ``build/elorn_lane/results/asap7/elorn_lane/base/6_final.spef``, read in each lane instance
 Top constraints   ``constraints/elorn_cal_func.sdc``
 Lane constraints  ``constraints/elorn_lane_func.sdc``, its multicycle paths given in each lane instance
-Checkout          811600f
+Checkout          c31668a
 ================  ===========================================================================================
 
 Edges
@@ -64,7 +64,7 @@ Multicycle paths
      - ``constraints/elorn_cal_func.sdc``, line 120
      - ``set_multicycle_path -hold 1 -end -through [get_pins {g_lane*.u_lane/bank_data*}] -to [get_clocks clk_half]``
      - The bank reader takes bank_data only on the clk_half edge midway between clk_qtr edges (its enable is half_mid, checked by the half_mid_phase assertion in elorn_clocks). Setup keeps that edge, 2 ns after launch. Hold moves back to the midway edge before the launch, because the coincident clk_half edge never captures (Static Timing Analysis for Nanometer Designs, 9.4).
-     - half_mid_phase, ``rtl/elorn_clocks.sv`` line 190
+     - half_mid_phase, ``rtl/elorn_clocks.sv`` line 210
 
 The selected sessions left out the copy of the hand-off multicycle in ``scripts/timing/flat_load.tcl`` lines 157, 158, since the lane's own SDC gives it.
 
@@ -78,14 +78,14 @@ Slack in ps at the selected edges, judged.
 ====  =========  ========  =======  ========  =======
 Lane  Endpoints  SS setup  SS hold  FF setup  FF hold
 ====  =========  ========  =======  ========  =======
-0     891        +717.7    +1048.7  +1250.5   +991.1
-1     891        +717.5    +1049.0  +1250.2   +991.4
-2     891        +720.4    +1043.5  +1252.9   +986.4
-3     891        +717.5    +1046.2  +1250.4   +988.9
-4     891        +718.2    +1048.9  +1251.2   +991.2
-5     891        +718.5    +1048.7  +1251.3   +991.1
-6     891        +709.4    +1057.5  +1244.1   +998.1
-7     891        +710.4    +1052.5  +1245.1   +993.8
+0     891        +756.0    +1042.7  +1251.6   +1011.9
+1     891        +754.3    +1044.2  +1250.1   +1013.3
+2     891        +771.0    +1026.0  +1258.4   +1004.6
+3     891        +772.2    +1024.8  +1259.5   +1003.6
+4     891        +775.6    +1020.0  +1269.1   +991.5
+5     891        +775.0    +1020.4  +1268.5   +991.9
+6     891        +769.2    +1025.1  +1263.5   +996.1
+7     891        +765.7    +1028.5  +1260.3   +999.4
 ====  =========  ========  =======  ========  =======
 
 Slack in ps at the coincident edges, not judged.
@@ -93,14 +93,14 @@ Slack in ps at the coincident edges, not judged.
 ====  =========  ========  =======  ========  =======
 Lane  Endpoints  SS setup  SS hold  FF setup  FF hold
 ====  =========  ========  =======  ========  =======
-0     891        -282.3    +48.7    +250.5    -8.9
-1     891        -282.5    +49.0    +250.2    -8.6
-2     891        -279.6    +43.5    +252.9    -13.6
-3     891        -282.5    +46.2    +250.4    -11.1
-4     891        -281.8    +48.9    +251.2    -8.8
-5     891        -281.5    +48.7    +251.3    -8.9
-6     891        -290.6    +57.5    +244.1    -1.9
-7     891        -289.6    +52.5    +245.1    -6.2
+0     891        -244.0    +42.7    +251.6    +11.9
+1     891        -245.7    +44.2    +250.1    +13.3
+2     891        -229.0    +26.0    +258.4    +4.6
+3     891        -227.8    +24.9    +259.5    +3.6
+4     891        -224.4    +20.0    +269.1    -8.5
+5     891        -225.0    +20.4    +268.5    -8.1
+6     891        -230.8    +25.1    +263.5    -3.9
+7     891        -234.3    +28.5    +260.3    -0.6
 ====  =========  ========  =======  ========  =======
 
 Read-out, clk_qtr to clk_half
@@ -111,14 +111,14 @@ Slack in ps at the selected edges, judged.
 ====  =========  ========  =======  ========  =======
 Lane  Endpoints  SS setup  SS hold  FF setup  FF hold
 ====  =========  ========  =======  ========  =======
-0     48         +1085.4   +2402.6  +1500.3   +2178.1
-1     48         +1158.1   +2358.4  +1534.7   +2146.9
-2     48         +1223.1   +2298.3  +1585.9   +2116.2
-3     48         +1299.6   +2281.8  +1619.1   +2106.0
-4     48         +1329.8   +2209.1  +1658.6   +2065.4
-5     48         +1380.1   +2215.1  +1679.2   +2066.8
-6     48         +1278.2   +2247.3  +1614.5   +2090.8
-7     48         +1218.0   +2349.9  +1560.5   +2144.8
+0     48         +1131.6   +2391.3  +1498.9   +2191.2
+1     48         +1162.4   +2351.2  +1510.3   +2165.8
+2     48         +1232.1   +2294.3  +1570.2   +2129.1
+3     48         +1265.0   +2273.3  +1577.5   +2123.6
+4     48         +1305.2   +2183.6  +1614.9   +2083.4
+5     48         +1382.7   +2206.7  +1645.4   +2092.1
+6     48         +1285.4   +2261.9  +1587.0   +2125.9
+7     48         +1227.9   +2373.5  +1542.3   +2175.7
 ====  =========  ========  =======  ========  =======
 
 Slack in ps at the coincident edges, not judged.
@@ -126,14 +126,14 @@ Slack in ps at the coincident edges, not judged.
 ====  =========  ========  =======  ========  =======
 Lane  Endpoints  SS setup  SS hold  FF setup  FF hold
 ====  =========  ========  =======  ========  =======
-0     48         +1085.4   +402.6   +1500.3   +178.1
-1     48         +1158.1   +358.4   +1534.7   +146.9
-2     48         +1223.1   +298.3   +1585.9   +116.2
-3     48         +1299.6   +281.8   +1619.1   +106.0
-4     48         +1329.8   +209.1   +1658.6   +65.4
-5     48         +1380.1   +215.1   +1679.2   +66.8
-6     48         +1278.2   +247.3   +1614.5   +90.8
-7     48         +1218.0   +349.9   +1560.5   +144.8
+0     48         +1131.6   +391.4   +1498.9   +191.2
+1     48         +1162.4   +351.2   +1510.3   +165.8
+2     48         +1232.1   +294.3   +1570.2   +129.1
+3     48         +1265.0   +273.3   +1577.5   +123.6
+4     48         +1305.2   +183.6   +1614.9   +83.4
+5     48         +1382.7   +206.7   +1645.4   +92.1
+6     48         +1285.4   +261.9   +1587.0   +125.9
+7     48         +1227.9   +373.5   +1542.3   +175.7
 ====  =========  ========  =======  ========  =======
 
 Worst paths
@@ -157,66 +157,66 @@ The worst path of each crossing, edges and check over both corners and all lanes
      - selected
      - setup
      - SS
-     - 6
-     - +709.4
-     - ``g_lane[6].u_lane/u_partial_sums.handoff[88]$_DFF_P_/QN``
-     - ``g_lane[6].u_lane/u_banks.g_bank[3].accumulate[45]$_DFF_P_/D``
+     - 1
+     - +754.3
+     - ``g_lane[1].u_lane/u_partial_sums.handoff[88]$_DFF_P_/QN``
+     - ``g_lane[1].u_lane/u_banks.g_bank[3].accumulate[44]$_DFF_P_/D``
    * - Hand-off
      - selected
      - hold
      - FF
-     - 2
-     - +986.4
-     - ``g_lane[2].u_lane/u_partial_sums.handoff[365]$_DFF_P_/QN``
-     - ``g_lane[2].u_lane/u_banks.g_bank[14].accumulate[1]$_DFF_P_/D``
+     - 4
+     - +991.5
+     - ``g_lane[4].u_lane/u_partial_sums.handoff[365]$_DFF_P_/QN``
+     - ``g_lane[4].u_lane/u_banks.g_bank[14].accumulate[1]$_DFF_P_/D``
    * - Hand-off
      - coincident
      - setup
      - SS
-     - 6
-     - -290.6
-     - ``g_lane[6].u_lane/u_partial_sums.handoff[88]$_DFF_P_/QN``
-     - ``g_lane[6].u_lane/u_banks.g_bank[3].accumulate[45]$_DFF_P_/D``
+     - 1
+     - -245.7
+     - ``g_lane[1].u_lane/u_partial_sums.handoff[88]$_DFF_P_/QN``
+     - ``g_lane[1].u_lane/u_banks.g_bank[3].accumulate[44]$_DFF_P_/D``
    * - Hand-off
      - coincident
      - hold
      - FF
-     - 2
-     - -13.6
-     - ``g_lane[2].u_lane/u_partial_sums.handoff[365]$_DFF_P_/QN``
-     - ``g_lane[2].u_lane/u_banks.g_bank[14].accumulate[1]$_DFF_P_/D``
+     - 4
+     - -8.5
+     - ``g_lane[4].u_lane/u_partial_sums.handoff[365]$_DFF_P_/QN``
+     - ``g_lane[4].u_lane/u_banks.g_bank[14].accumulate[1]$_DFF_P_/D``
    * - Read-out
      - selected
      - setup
      - SS
      - 0
-     - +1085.4
-     - ``g_lane[0].u_lane/u_banks.bank_data[6]$_SDFF_PN0_/QN``
-     - ``u_solver.u_bank_reader.capture_value[6]$_DFFE_PP_/D``
+     - +1131.6
+     - ``g_lane[0].u_lane/u_banks.bank_data[9]$_SDFF_PN0_/QN``
+     - ``u_solver.u_bank_reader.capture_value[9]$_DFFE_PP_/D``
    * - Read-out
      - selected
      - hold
      - FF
      - 4
-     - +2065.4
-     - ``g_lane[4].u_lane/u_banks.bank_data[37]$_SDFF_PN0_/QN``
-     - ``u_solver.u_bank_reader.capture_value[37]$_DFFE_PP_/D``
+     - +2083.4
+     - ``g_lane[4].u_lane/u_banks.bank_data[36]$_SDFF_PN0_/QN``
+     - ``u_solver.u_bank_reader.capture_value[36]$_DFFE_PP_/D``
    * - Read-out
      - coincident
      - setup
      - SS
      - 0
-     - +1085.4
-     - ``g_lane[0].u_lane/u_banks.bank_data[6]$_SDFF_PN0_/QN``
-     - ``u_solver.u_bank_reader.capture_value[6]$_DFFE_PP_/D``
+     - +1131.6
+     - ``g_lane[0].u_lane/u_banks.bank_data[9]$_SDFF_PN0_/QN``
+     - ``u_solver.u_bank_reader.capture_value[9]$_DFFE_PP_/D``
    * - Read-out
      - coincident
      - hold
      - FF
      - 4
-     - +65.4
-     - ``g_lane[4].u_lane/u_banks.bank_data[37]$_SDFF_PN0_/QN``
-     - ``u_solver.u_bank_reader.capture_value[37]$_DFFE_PP_/D``
+     - +83.4
+     - ``g_lane[4].u_lane/u_banks.bank_data[36]$_SDFF_PN0_/QN``
+     - ``u_solver.u_bank_reader.capture_value[36]$_DFFE_PP_/D``
 
 Seen to fail on a bad input
 ---------------------------

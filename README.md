@@ -11,58 +11,72 @@ built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) with OpenROAD-
 (orange) and the 64x64 register file (green) in pairs along the north edge with their shared channels (tinted), top
 logic as grey density, pins in red](runs/elorn_cal_final.png)
 
-The picture shows the routed top of the fifth rebuild after its ECO round (`runs/elorn_rebuild_5.rst`), drawn by
+The picture shows the routed top of the sixth rebuild after its ECO round (`runs/elorn_rebuild_6.rst`), drawn by
 `scripts/layout_picture.sh` from its finished database. The routed lane is in `runs/elorn_lane_final.png`.
 
 ## Status
 
-The design is **not signed off**. The lane is signed off; the top is open.
+The design is **not signed off**. The lane is signed off; the top misses sign-off on one slew pin and one shift-mode
+hold path, and its own scan check fails on one chain. All figures below come from commit `9d4112d` (the sixth
+rebuild) unless a row names another run.
 
-- Fifth rebuild (`runs/elorn_rebuild_5.rst`), both levels from an empty build folder on a new machine. The lane
-  repeated the fourth rebuild exactly. The top was built with the flow of `0240055` (channel adjustment in every
-  routing session, strip registers balanced to the lanes' latest registers, one ECO round that routes the whole top
-  again); `make cal-final` ran its first ECO round to 0 route violations, and the second round was stopped, which
-  the flow of `ccc8a7b` and later makes its only round.
-- Lane. `signoff run signoff/elorn_lane.toml` (`build/signoff/elorn_lane`, 4 jobs, no `--record`) ends
-  **SIGNOFF PASS**, 29 checks: setup +54.4 ps, hold +15.9 ps, 4,416.1 um2.
-- Top. `signoff run signoff/elorn_cal.toml -j 10 --record` on that top (`build/signoff/elorn_cal_record`):
-  SIGNOFF FAIL, 26 passed, 29 minutes. `rebuilt` and `levels` failed because they ran before the new top views and
-  the lane's run were in that checkout; `signoff run --only rebuilt,levels` then passed both
-  (`build/signoff/elorn_cal_rebuilt`). drc judged 0 markers in 252 of 1,260 windows, lvs 7 of 7. Timing (`slack`) passes at SS, TT and FF in both modes. `electrical` is open on 44 slew pins
-  at SS (worst 0.378 ns), and `clocks` fails on port skew by 0.45 ps (clk_half) and 1.5 ps (clk_smp).
-- Clock targets at the lane registers (`lane_clocks.tcl`): before the ECO only the skew within clk_smp missed
-  (106.6 ps at SS, port_open late against a tap register early); after the ECO's reroute of the clock nets, 132.2 ps
-  and clk_smp against clk_qtr 110.5 to 112.8 ps in lanes 0 to 3. The ECO now keeps clock wires (`a6ccacd`, not yet
-  run).
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on `0240055` in 1,139 s.
-- The table below names the rebuild of each figure.
+- Sixth rebuild (`runs/elorn_rebuild_6.rst`): the top rebuilt from its placement with the tree and ECO changes of
+  `8f70c81` to `7301808`, one ECO round, 0 route violations. The lane is the fifth rebuild's database, unchanged.
+- Lane. `signoff run signoff/elorn_lane.toml --release` (`build/signoff/elorn_lane_release`) ends **SIGNOFF PASS**,
+  28 checks passed in a clean clone (`lock` had no locked copy there; in the project checkout the same run passed it
+  too, 29 checks); see `runs/release_1.0.rst`.
+- Top. `signoff run signoff/elorn_cal.toml -j 8 --record` (`build/signoff/elorn_cal_record`, 34 minutes): SIGNOFF
+  FAIL with 26 passed. Port skew is met (clk_half 23.4 ps, clk_smp 18.2 ps at SS), slew is over on 1 pin (0.444 ns at
+  SS, was 44 pins), hold in shift mode at FF misses by 2.6 ps at one input path, and `rebuilt` failed only because
+  the views were still being written. The release run (`build/signoff/elorn_cal_release`, 45 minutes beside a flow
+  run) ends SIGNOFF FAIL with 28 passed, failing only `slack` and `electrical` on those two misses.
+- Clock targets at the lane registers (`lane_clocks.tcl`) are met at SS and FF after the ECO.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on `7301808` in 1,049 s.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, lane | WNS >= 0 | fifth rebuild: +54.4 ps (clk_smp), TNS 0 | lane sign-off (`build/signoff/elorn_lane`) | met |
-| Hold at FF, lane | WNS >= 0 | fifth rebuild: +15.9 ps | lane sign-off | met |
-| Setup at SS with 5% OCV, top | WNS >= 0 | fifth rebuild: +76.6 ps (func), +129.9 ps (shift) in sign-off; flat with the routed lanes passes at SS | top sign-off `slack` (`elorn_cal_record`), `scripts/timing/run_flat.sh` | met |
-| Hold at SS and FF, top | WNS >= 0 | fifth rebuild: +7.2 ps at FF in both modes, +32.2 ps (func) and +20.1 ps (shift) at SS; flat with the routed lanes passes at FF | top sign-off `slack` (`elorn_cal_record`), `run_flat.sh` | met |
-| Tap bus, coefficient port, APB | 450/40 ps, 0.9 ns/80 ps, 4 ns | port budgets met in sign-off | top sign-off `clocks` | met |
-| Port skew at the port registers | 50 ps (clk_smp), 100 ps (clk_half) | fifth rebuild after its ECO: 51.5 ps at SS (u_clocks.port_open), clk_half 100.45 ps (coef_data[10]) | top sign-off `clocks` (`elorn_cal_record`) | missed by 1.5 and 0.45 ps |
-| Skew within a domain | 100 ps | lane met in its sign-off; top with the routed lanes, fifth rebuild, at SS with 5% OCV: 106.6 ps in clk_smp before the ECO (port_open late, a tap register early), 132.2 ps after it; clk_qtr 96.6 ps; at FF clk_smp 100.2 ps and clk_qtr 111.8 ps | lane sign-off, `lane_clocks.tcl` | lane met, top missed |
-| Skew between clk_smp and the divided clocks at lane registers | 100 ps | fifth rebuild at SS with 5% OCV: at most 92.3 ps before the ECO; after it 110.5 to 112.8 ps in lanes 0 to 3 (their clk_smp 32 ps later after the ECO rerouted the clock nets), 57.7 to 90.3 ps in lanes 4 to 7 | `lane_clocks.tcl` | missed after the ECO |
-| Insertion at lane registers | 600 ps clk_smp, 715 ps divided | fifth rebuild after its ECO, late max at SS: clk_smp 467.3 to 498.1 ps, clk_qtr 448.0 to 487.6 ps | `lane_clocks.tcl` | met |
-| SLVT share | at most 28% of cells | fifth rebuild: lane 8.6%, top 5.0% of its own 49,385 cells, 8.0% over the whole design | `scripts/check_targets.tcl` | met |
-| Lane utilization, short side south | 58% | 57.8% at the floorplan, 59.6% routed (fifth rebuild), core 60.48 x 123.66 um, die 7,745.5 um2 | `scripts/check_floorplan.tcl` | met |
+| Setup at SS with 5% OCV, lane | WNS >= 0 | +54.4 ps (clk_smp), TNS 0 | lane release run (`elorn_lane_release`) | met |
+| Hold at FF, lane | WNS >= 0 | +15.9 ps | lane release run | met |
+| Setup at SS with 5% OCV, top | WNS >= 0 | +77.0 ps (func), +133.7 ps (shift); flat with the routed lanes passes at SS | top sign-off `slack` (`elorn_cal_record`), `scripts/timing/run_flat.sh` | met |
+| Hold at SS and FF, top | WNS >= 0 | func: +19.1 ps at SS, +13.3 ps at FF; shift: +12.7 ps at SS, -2.6 ps at FF (pwdata[0] into u_apb.win_addr[0], 1 of 12,499 endpoints); flat with the routed lanes passes | top sign-off `slack` (`elorn_cal_record`), `run_flat.sh` | missed by 2.6 ps in shift mode |
+| Tap bus, coefficient port, APB | 450/40 ps, 0.9 ns/80 ps, 4 ns | port budgets met in sign-off | top sign-off `slack` | met |
+| Port skew at the port registers | 50 ps (clk_smp), 100 ps (clk_half) | 18.2 ps and 23.4 ps at SS | top sign-off `clocks` (`elorn_cal_record`) | met |
+| Skew within a domain | 100 ps | top with the routed lanes, 5% OCV: clk_smp 95.0 ps at SS and 78.6 ps at FF, clk_qtr 85.7 and 72.1 ps; lane met in its sign-off | `lane_clocks.tcl` (`runs/elorn_rebuild_6_lane_clocks_*.txt`) | met |
+| Skew between clk_smp and the divided clocks at lane registers | 100 ps | at most 93.5 ps at SS and 65.7 ps at FF, either direction | `lane_clocks.tcl` | met |
+| Insertion at lane registers | 600 ps clk_smp, 715 ps divided | late max at SS: clk_smp 466.8 to 479.5 ps, clk_qtr 461.1 to 488.5 ps | `lane_clocks.tcl` | met |
+| SLVT share | at most 28% of cells | lane 8.6%, top 5.0% of its own cells, 8.0% over the whole design | `scripts/check_targets.tcl` | met |
+| Lane utilization, short side south | 58% | 57.8% at the floorplan, 59.6% routed, core 60.48 x 123.66 um, die 7,745.5 um2 | `scripts/check_floorplan.tcl` | met |
 | Top outline and lane channels | rectangle, long side south, channels at most 12 um | die 594.0 x 207.9 um (123,492.6 um2), channels 8.62 to 8.66 um | `scripts/check_floorplan.tcl` | met |
-| Die area goal | lane at most 7,750 um2, top at most 124,000 um2 | lane 7,745.5 um2, top 123,493 um2 | sign-off `goals` | met |
+| Die area goal | lane at most 7,750 um2, top at most 124,000 um2 | lane 7,745.5 um2, top 123,492.6 um2 | sign-off `goals` | met |
 | Routing layers | lane M1 to M6, top M1 to M7 | lane M2 to M6, top M2 to M7 | sign-off `routing` | met |
-| Static IR drop | 3% per rail, split 1.0% lane and 2.0% top | lane 0.40% (2.8 mV); top, fifth rebuild, VDD 0.73% (5.1 mV), VSS 1.24% (8.65 mV) | sign-off `ir` (`elorn_cal_record`) | met |
-| DRC, LVS | no class beyond a stock block's | lane 0 judged markers; top 0 judged markers in 252 of 1,260 windows (82,577 markers in 17 rules that stock blocks break too), LVS 7 of 7 (metal traced to the cell pins, no device extraction in the kit) | sign-off `drc`, `lvs` (`elorn_cal_4`) | met |
-| Slew, capacitance | Liberty and 320 ps data, 60 ps clock | lane met; top, fifth rebuild: clock pins met; 44 data pins over at SS, worst 0.378 ns (wire8234/A), the coefficient port's crossings near channel 7 and nets down the east margin | top sign-off `electrical`, `clocks` (`elorn_cal_record`) | data slew missed |
-| Cells | about 24,000 per lane, 18,000 top | fifth rebuild: lane 31,128 routed; top 49,385 routed (6,632.1 um2 of its own cells) | sign-off `size`, `scripts/check_targets.tcl` | over the plan, within the ceilings |
+| Static IR drop | 3% per rail, split 1.0% lane and 2.0% top | lane 0.40% (2.8 mV); top VDD 0.68% (4.78 mV), VSS 0.99% (6.95 mV) | sign-off `ir` | met |
+| DRC, LVS | no class beyond a stock block's | lane and top pass `drc` (258 rules run on the top) and `lvs` 7 of 7 (metal traced to the cell pins, no device extraction in the kit) | sign-off `drc`, `lvs` (`elorn_cal_record`) | met |
+| Slew, capacitance | Liberty and 320 ps data, 60 ps clock | lane met; top: clock pins met, 1 data pin over at SS, 0.444 ns (the ECO's repeater on the scan_mode net along the north edge, whose new segment was routed on M2) | top sign-off `electrical` (`elorn_cal_record`) | 1 pin over |
+| Cells | about 24,000 per lane, 18,000 top | lane 31,128 routed; top 49,471 routed (6,615.0 um2 of its own cells) | sign-off `size`, `scripts/check_targets.tcl` | over the plan, within the ceilings |
 | Pass length | 512 K^3 clk_half cycles (64,000 at K = 5) | 39,880 (319 K^3) | bench `test=workload` | met |
 | Bench, both levels | every run passes | RTL: lane 5 of 5, top 11 of 11; synthesized and routed netlists of both levels: every run passes from three random register starts and all ones | CI, sign-off `gatesim` | met |
 | Mutants | 26 of 30 and 14 of 20 | lane 29 of 30 and 16 of 20, top 30 of 30 and 20 of 20 | `runs/mutants.rst` | met |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 97.5% and 94.0% | CI, `runs/coverage.rst` | met |
 | Four-state check after reset | no unknown control output | RTL of both levels and the routed top netlist pass; the routed lane netlist shows bank_data unknown from gate-model pessimism | `scripts/xcheck/run.sh` | open on the lane netlist |
-| Scan chains | every chain shifts | lane 2 of 2 routed; top, fifth rebuild, 18 of 18 routed (4,947 tclk cycles) | `scripts/scan/run.sh` | met |
+| Scan chains | every chain shifts | lane 2 of 2; top 17 of 18, chain 17 gives its pattern 2 cycles early in a zero-delay simulation | `scripts/scan/run.sh` | open on the top's chain 17 |
+
+## Release 1.0
+
+Release 1.0 is commit `9d4112d`, and every figure in this README comes from it unless a row names another run
+(`runs/release_1.0.rst`).
+
+- Signed off: the lane, `signoff run --release` SIGNOFF PASS.
+- Not signed off: the top, `signoff run --release` SIGNOFF FAIL, 28 passed. It is released with two misses that stand
+  in `signoff/pending`: hold in shift mode at FF (-2.6 ps at pwdata[0] into u_apb.win_addr[0]) and one slew pin
+  (0.444 ns at SS on the ECO's repeater of the north-edge scan_mode net). Timing, port skew, the clock targets at the
+  lane registers, DRC, LVS, IR drop and the views' comparison pass.
+- Own checks: all pass except the top's scan chain 17 in zero-delay simulation and the routed lane netlist's
+  four-state run, both listed in `signoff/pending`.
+- Committed views: LEF, Liberty and SDC of both levels under `views/`. Built only, by `make views` into
+  `build/views`: the GDS of both levels and the top's netlist and SPEF.
+- `make signoff` did not run end to end from a clean checkout for this release. It pins `NUM_CORES = 8` and
+  `SIGNOFF_CORES = 8`; its top stages took 18 minutes of global route, 43 of detailed route and 46 for the ECO
+  round on this machine, and the lane about 30 minutes to GDS.
 
 ## Own checks
 
@@ -70,17 +84,17 @@ The design is **not signed off**. The lane is signed off; the top is open.
 
 | Script | Checks | Last result |
 |---|---|---|
-| `scripts/scan/run.sh` | traces every chain in the netlist and shifts a pattern through it | fifth rebuild: lane routed PASS (2 chains); top routed PASS (18 chains, 4,947 tclk cycles) |
-| `scripts/xcheck/run.sh` | four-state simulation in Icarus, no unknown control output after reset and after shift | RTL PASS both; fifth rebuild: top routed PASS, lane routed FAIL (pessimism, `signoff/pending`) |
-| `scripts/timing/run_flat.sh` | flat timing in sta with both netlists and each lane's SPEF, both modes, SS and FF; clock insertion and skew at lane registers (`lane_clocks.tcl`) | fifth rebuild FAIL: the four flat sessions pass, `lane_clocks.tcl` misses at SS (5 misses) and FF (skew within clk_smp 100.2 ps, clk_qtr 111.8 ps) (`signoff/pending`) |
-| `scripts/timing/path_report.tcl` | every path group between clk_smp, clk_half and clk_qtr with launch and capture edges, each multicycle with its reason and proof, no false path between them | fifth rebuild: lane routed PASS, top routed PASS |
-| `scripts/check_floorplan.tcl` | utilization, outline, pin sides and order, channels, macro orientation, chains, layers in the settings | fifth rebuild: lane routed PASS; top routed FAIL on the three flops that scan_mode clears, then PASS once the check allows them (`a6ccacd`) |
-| `scripts/check_targets.tcl` | SLVT share of the block | fifth rebuild PASS (8.0% of the design, 5.0% of the top's 49,385 cells) |
-| `scripts/handoff/crossings.sh` | setup and hold of the lane hand-off and read-out in every lane at SS and FF, at the edges each multicycle selects and at the coincident edges, with each multicycle's reason and assertion | PASS on the third rebuild (`runs/crossings.rst`): worst hold at FF at the selected edges +986.4 ps (hand-off) and +2065.4 ps (read-out); at the coincident edges the hand-off would miss by up to 13.6 ps, which its multicycle and the handoff_phase assertion cover |
-| `scripts/mode/run.sh` | directed bench of func, shift, func at the top, with rst_n around the fall of scan_mode, on the RTL or a routed netlist | RTL PASS, 11 of 11 cases, since the RTL fix of `a65bc0c` (it failed 6 of 11 before); on the fifth rebuild's routed netlist, zero delay, the cases ones and reset_across PASS (2 of 2, 48,520 and 48,499 checks, no stray edge, about 32 minutes each), the other nine not run; with `--sdf slow` or `--sdf fast` it annotates one corner's delays, not yet run on the top, where a case is estimated at 45 to 60 min (`runs/mode_sdf.rst`); `make own-checks` does not run it (`signoff/pending`) |
+| `scripts/scan/run.sh` | traces every chain in the netlist and shifts a pattern through it | lane PASS (2 chains); sixth rebuild's top FAIL: 17 of 18 chains pass, chain 17 gives its pattern after 936 of 938 cycles (zero-delay models, `signoff/pending`) |
+| `scripts/xcheck/run.sh` | four-state simulation in Icarus, no unknown control output after reset and after shift | RTL PASS both; top routed PASS; lane routed FAIL (pessimism, `signoff/pending`) |
+| `scripts/timing/run_flat.sh` | flat timing in sta with both netlists and each lane's SPEF, both modes, SS and FF; clock insertion and skew at lane registers (`lane_clocks.tcl`) | sixth rebuild PASS: the four flat sessions and `lane_clocks.tcl` at SS and FF |
+| `scripts/timing/path_report.tcl` | every path group between clk_smp, clk_half and clk_qtr with launch and capture edges, each multicycle with its reason and proof, no false path between them | lane PASS, top PASS |
+| `scripts/check_floorplan.tcl` | utilization, outline, pin sides and order, channels, macro orientation, chains, layers in the settings | lane PASS, top PASS |
+| `scripts/check_targets.tcl` | SLVT share of the block | PASS (8.0% of the design, 5.0% of the top's cells) |
+| `scripts/handoff/crossings.sh` | setup and hold of the lane hand-off and read-out in every lane at SS and FF, at the edges each multicycle selects and at the coincident edges, with each multicycle's reason and assertion | PASS on the sixth rebuild (`runs/crossings.rst`): worst hold at FF at the selected edges +991.5 ps (hand-off) and +2083.4 ps (read-out); at the coincident edges the hand-off would miss hold by up to 8.5 ps at FF, which its multicycle and the handoff_phase assertion cover |
+| `scripts/mode/run.sh` | directed bench of func, shift, func at the top, with rst_n around the fall of scan_mode, on the RTL or a routed netlist | RTL PASS, 11 of 11 cases, since the RTL fix of `a65bc0c` (it failed 6 of 11 before); on the fifth rebuild's routed netlist, zero delay, the cases ones and reset_across PASS; on the sixth rebuild's netlist all 11 cases were started and had not finished when this release was landed; no SDF case has run on the top (`signoff/pending`) |
 | `scripts/mode/lane_sdf.sh` | SDF of the routed lane annotated in Icarus the way `run.sh --sdf` does it, a flop's clock-to-output against its SDF entry | lane routed PASS at SS (80 and 82 ps) and FF (37 and 36 ps), every cell and path placed (`runs/mode_sdf.rst`) |
 
-Results marked fifth rebuild are those of `runs/elorn_rebuild_5.rst`, run as `make own-checks` runs them; `scripts/handoff/crossings.sh` was not run on it, so its row is the third rebuild's.
+The results are those of `make -k own-checks` on the sixth rebuild (`9d4112d`), with the lane's unchanged database.
 
 ## Layout of the repository
 
@@ -127,32 +141,30 @@ check.
 
 ## Open items
 
-- Data slew on the top. The crossings of the lane row now run on M7 in every routing session (`07d1b93`), and the
-  slew misses stay: on the fifth rebuild the ECO's find session read 49 nets over 90% of the limit at SS before the
-  ECO, worst 0.440 ns. The worst are the coefficient port's nets near channel 7, from a repair buffer in the south
-  strip to one at lane 7's north edge: about 130 um of M7 plus 70 to 100 um of M4 and M6 to reach the channel, behind
-  BUFx16f. Others run about 100 um of M3 down the east margin, or over a memory from a weak driver (the ECO buffers
-  those). Three layer-level attempts have missed (M3 blocked, M5 taken out, the adjustment kept in every session), so
-  the next step is structural: fewer and shorter crossings, by keeping the coefficient port's logic east of lane 7,
-  where repeaters fit (`runs/elorn_rebuild_5.rst`).
-- The ECO's first incremental detailed route did not converge on two rebuilds. It now routes the whole top again
-  from the guides (`a1819b0`), which converged on the fifth rebuild in about 33 minutes a round.
-- Port skew and the clock targets at the lane registers. The ECO's reroute of the clock nets put the top's port
-  skew over its limits by 0.45 ps (clk_half) and 1.5 ps (clk_smp, port_open) and the west lanes' clk_smp 32 ps late.
-  The ECO now keeps clock wires (`a6ccacd`), which has not run. Before the ECO only the skew within clk_smp missed
-  (106.6 ps), set by port_open on the far strip leaf against a tap register; port_open needs a leaf nearer the
-  strip's insertion.
-- The mode-change bench has run on the routed netlist for two of its eleven cases (both pass) and with SDF on no
-  case of the top.
+- One slew pin on the top (0.444 ns at SS against 0.32 ns). It is the input of the repeater that the ECO put on
+  `net8683`, the buffered scan_mode net along the north edge. The flow routed the net on M6; the ECO's incremental
+  global route took the new 180 um segment along the top row on M2. The other 43 slew pins of the fifth rebuild are
+  met since the ECO's repeaters at the crossings of the lane row and the larger driver of the solver's 108-load net
+  (`runs/elorn_rebuild_6.rst`).
+- Shift-mode hold at FF misses by 2.6 ps on one input path (pwdata[0] into u_apb.win_addr[0]). The ECO's find
+  sessions before its route saw no endpoint under 10 ps in shift mode; its route of every data net moved this one.
+  A second ECO round would buffer it.
+- The top's scan chain 17 gives its pattern two cycles early in the zero-delay simulation of `scripts/scan/run.sh`.
+  By reasoning from the chain order, the chain passes from strip registers into the clock block's start-up
+  registers, whose far leaf now sits behind eight more delay units, and the kit's delay-free cell models race there.
+  No trace confirms it yet, and sign-off's shift-mode timing meets hold on every register-to-register path.
+- The mode-change bench has run on a routed netlist for two of its eleven cases (the fifth rebuild's, both pass);
+  on the sixth rebuild's netlist its cases had not finished, and no SDF case has run on the top.
 - The routed lane netlist's four-state run shows bank_data unknown from simulation pessimism (`signoff/pending`).
-- Cell counts are over the plan: 31,128 per lane at K = 5 (the nearest K to 24,000) and 49,385 in the routed top,
+- `make signoff` has not run end to end from a clean checkout. The sixth rebuild ran the top's stages from its
+  committed placement inputs; the lane is the fifth rebuild's database, built from committed files on the previous
+  machine.
+- Cell counts are over the plan: 31,128 per lane at K = 5 (the nearest K to 24,000) and 49,471 in the routed top,
   where the two FMA pipes alone are about 13,700.
 - Mutant survivors that no input reaches are listed with their reasons in `runs/mutants.rst`.
 - ORFS redoes the top from the synthesized database on when the lane views' folder changes (it compares the LEF's
   date and path), so every top stage of one build must get the same `ELORN_LANE_VIEWS`.
-- The sign-off power figure of the fifth rebuild is 151.32 mW with the lane's run in place
-  (`build/signoff/elorn_cal_power`); the recorded run read 32.5 mW without the lanes, because the lane's run was not
-  in its checkout, so `runs/signoff.csv` holds that figure. It adds the memories' own Liberty power to the locked
+- The sign-off power figure (150.73 mW on the workload at TT) adds the memories' own Liberty power to the locked
   per-macro figures, so it may count the memories twice. No limit is judged on it.
 
 Each miss of a `signoff` check or of an own check stands in `signoff/pending`, with its reason.
