@@ -39,7 +39,7 @@ rebuild) unless a row names another run.
 | Hold at FF, lane | WNS >= 0 | +15.9 ps | lane release run | met |
 | Setup at SS with 5% OCV, top | WNS >= 0 | +77.0 ps (func), +133.7 ps (shift); flat with the routed lanes passes at SS | top sign-off `slack` (`elorn_cal_record`), `scripts/timing/run_flat.sh` | met |
 | Hold at SS and FF, top | WNS >= 0 | func: +19.1 ps at SS, +13.3 ps at FF; shift: +12.7 ps at SS, -2.6 ps at FF (pwdata[0] into u_apb.win_addr[0], 1 of 12,499 endpoints); flat with the routed lanes passes | top sign-off `slack` (`elorn_cal_record`), `run_flat.sh` | missed by 2.6 ps in shift mode |
-| Tap bus, coefficient port, APB | 450/40 ps, 0.9 ns/80 ps, 4 ns | functional mode at SS and FF: taps +208.1 / +52.3 ps, coefficient port +157.1 / +25.9 ps (worst setup at SS / worst hold at FF), APB inputs +4,526.6 / +53.4 ps; shift mode: APB input pwdata[0] -2.6 ps of hold at FF | top sign-off `slack` (`elorn_cal_record`), `doc/handoff.rst` | met in the functional mode, missed by 2.6 ps in shift mode |
+| Tap bus, coefficient port, APB | 450/40 ps, 0.9 ns/80 ps, 4 ns | functional mode, worst setup at SS / worst hold at FF: taps +208.1 / +55.2 ps or more, coefficient port +157.1 / +25.9 ps, APB inputs +4,526.6 / +53.4 ps; shift mode: APB input pwdata[0] -2.6 ps of hold at FF | top sign-off `slack` (`elorn_cal_record`), `doc/handoff.rst` | met in the functional mode, missed by 2.6 ps in shift mode |
 | Port skew at the port registers | 50 ps (clk_smp), 100 ps (clk_half) | 18.2 ps and 23.4 ps at SS | top sign-off `clocks` (`elorn_cal_record`) | met |
 | Skew within a domain | 100 ps | top with the routed lanes, 5% OCV: clk_smp 95.0 ps at SS and 78.6 ps at FF, clk_qtr 85.7 and 72.1 ps; lane met in its sign-off | `lane_clocks.tcl` (`runs/elorn_rebuild_6_lane_clocks_*.txt`) | met |
 | Skew between clk_smp and the divided clocks at lane registers | 100 ps | at most 93.5 ps at SS and 65.7 ps at FF, either direction | `lane_clocks.tcl` | met |
