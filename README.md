@@ -31,7 +31,7 @@ rebuild) unless a row names another run.
   the views were still being written. The release run (`build/signoff/elorn_cal_release`, 45 minutes beside a flow
   run) ends SIGNOFF FAIL with 28 passed, failing only `slack` and `electrical` on those two misses.
 - Clock targets at the lane registers (`lane_clocks.tcl`) are met at SS and FF after the ECO.
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on `7301808` in 1,049 s.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on `c8df601` in 1,137 s.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
