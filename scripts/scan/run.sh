@@ -90,10 +90,28 @@ if ! python3 "$root/scripts/xcheck/vt_aliases.py" "$out/vt_aliases.v" "${netlist
   fail "cell wrappers failed, see ${out#"$root"/}/vt_aliases.log"
 fi
 
+# Every flop output is delayed by 100 ps in simulation. With the kit's zero-delay models, a flop whose clock leaf sits
+# more buffers down the tree than its neighbour's sees the edge after the neighbour's output has changed and takes the
+# new bit. 100 ps is far below the 10 ns shift period.
+sim_models=()
+for file in "${models[@]}"; do
+  case "$file" in
+    */asap7sc7p5t_SEQ_*.v)
+      sed -E '/^module (DFF|SDF)/,/^endmodule/ s/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #(0.1) (\2, \3);/' "$file" \
+        > "$out/flop_models.v"
+      delayed=$(grep -c 'buf #(0.1)' "$out/flop_models.v")
+      flops=$(grep -cE '^module (DFF|SDF)' "$file")
+      [ "$delayed" -eq "$flops" ] || fail "output delay on $delayed of $flops flop models"
+      sim_models+=("$out/flop_models.v")
+      ;;
+    *) sim_models+=("$file") ;;
+  esac
+done
+
 # build
 start=$(date +%s.%N)
 if ! iverilog -g2012 -o "$out/sim.vvp" -s "${level}_scan_tb" "$here/scan_tb.sv" "${netlists[@]}" \
-    "${models[@]}" "${macros[@]}" "$out/vt_aliases.v" > "$out/build.log" 2>&1; then
+    "${sim_models[@]}" "${macros[@]}" "$out/vt_aliases.v" > "$out/build.log" 2>&1; then
   first=$(grep -v "sorry: ifnone" "$out/build.log" | grep -m1 -i "error")
   fail "build error (${first:-see ${out#"$root"/}/build.log})"
 fi
