@@ -95,11 +95,12 @@ lane-route cal-route: %-route:
 
 # ECO on the routed top, written back to 5_route before the finish. A round finishes the top, finds the misses
 # one mode and corner per session (elorn_cal_eco_find.tcl) and edits and routes the database (elorn_cal_eco.tcl).
-# Each round routes the whole top again (about 33 minutes), so there is one. On the fifth rebuild a second round
-# would have added 9 hold buffers at endpoints already at +7.2 to +9.8 ps at FF against the 10 ps target, and
-# buffers on slew nets. ELORN_ECO_ROUNDS sets more. The stamp follows the detailed route.
+# Each round routes every data net of the top again (about 33 minutes). The second takes what the first one's
+# route moved, such as the sixth rebuild's shift-mode hold miss of 2.6 ps at FF and a repeater's 180 um of M2. A
+# detailed route that kept the other wires stayed at 3,098 violations from its first pass on (mostly M2 spacing).
+# ELORN_ECO_ROUNDS sets the count. The stamp follows the detailed route.
 ELORN_ECO_DONE = $(call elorn_results,elorn_cal)/5_4_eco.done
-ELORN_ECO_ROUNDS ?= 1
+ELORN_ECO_ROUNDS ?= 2
 # The fast corner's sessions run side by side, flat ones (stand-alone sta, with the routed lanes) among them, and
 # then the others, which read the fast corner's findings.
 ELORN_ECO_FAST = func:fast shift:fast flat-func:fast flat-shift:fast
