@@ -125,6 +125,8 @@ netlist copy with one SI pin moved                                 scan trace FA
 netlist copy with one flop dropped from a chain                    trace FAIL (1 flop on no chain)
 netlist copy with one SE pin tied low                              trace FAIL, shift FAIL
 top copy with a synchronizer first stage at the end of chain 17    trace FAIL (chain ends on it)
+lane netlist with one SI pin tied low, flop outputs delayed        trace FAIL, chain 0 never shows the pattern
+lane netlist with one scan flop's clock tied low, outputs delayed  trace PASS, shift FAIL on chain 0
 lane SDC with a false path from clk_smp to clk_qtr                 path report FAIL, 892 endpoints hidden
 lane SDC without the hand-off multicycle's comment                 path report FAIL, no reason, no assertion
 lane copy with every third RVT cell swapped to SLVT                check_targets FAIL, 32.8%
