@@ -38,7 +38,7 @@ done
 [ $# -eq 1 ] || usage
 
 target=lane_sdf_$corner
-out=${MODE_OUT:-$root/build/mode}/$target
+out=$(realpath -m "${MODE_OUT:-$root/build/mode}/$target")
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.v "$out"/*.sdf "$out/sim.vvp"
 

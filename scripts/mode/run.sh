@@ -55,7 +55,7 @@ else
   usage
 fi
 
-out=${MODE_OUT:-$root/build/mode}/$target
+out=$(realpath -m "${MODE_OUT:-$root/build/mode}/$target")
 jobs=${MODE_JOBS:-2}
 mkdir -p "$out"
 rm -f "$out"/build.log "$out"/write_sdf.log "$out"/*.v "$out"/*.sdf "$out/sim.vvp"
