@@ -7,6 +7,7 @@
 SHELL := /bin/bash
 NUM_CORES ?= 8
 SIGNOFF_CORES ?= 8
+OWN_JOBS ?= 4
 
 include flow/flow.mk
 
@@ -58,21 +59,27 @@ early-cal: lane-gpl-views
 
 # full rebuild and sign-off
 # The top is built on the views of the finished lane, and its finish takes the ECO rounds on the routed database
-# (cal-eco, a prerequisite of cal-final). The project's own checks run after both sign-off runs, and every one of
-# them runs even when another fails.
+# (cal-eco, a prerequisite of cal-final). The lane's sign-off run goes beside the top's route and finish (its
+# output is printed after them); the top's run needs the lane's verdict (levels) and goes beside the project's
+# own checks, OWN_JOBS at a time, each of which runs even when another fails.
 LANE_FINAL := build/elorn_lane/results/asap7/elorn_lane/base/6_final
 CAL_FINAL := build/elorn_cal/results/asap7/elorn_cal/base/6_final
 
 signoff:
 	$(MAKE) lane-final NUM_CORES=$(NUM_CORES)
 	$(MAKE) lane-views ELORN_VIEW_SOURCE=6_final NUM_CORES=$(NUM_CORES)
-	$(MAKE) cal-route NUM_CORES=$(NUM_CORES)
-	$(MAKE) cal-final NUM_CORES=$(NUM_CORES)
+	$(MAKE) lane-handoff-views
+	mkdir -p build/signoff
 	status=0; \
-	$(MAKE) views NUM_CORES=$(NUM_CORES) || status=1; \
-	signoff run signoff/elorn_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/elorn_lane || status=1; \
+	signoff run signoff/elorn_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/elorn_lane \
+	  >build/signoff/elorn_lane.log 2>&1 & lane=$$!; \
+	{ $(MAKE) cal-route NUM_CORES=$(NUM_CORES) && $(MAKE) cal-final NUM_CORES=$(NUM_CORES); } || status=1; \
+	wait $$lane || status=1; cat build/signoff/elorn_lane.log; \
+	[ $$status = 0 ] || exit 1; \
+	$(MAKE) cal-views NUM_CORES=$(NUM_CORES) || exit 1; \
+	$(MAKE) -k -j $(OWN_JOBS) own-checks >build/signoff/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/elorn_cal.toml -j $(SIGNOFF_CORES) --out build/signoff/elorn_cal || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	wait $$own || status=1; cat build/signoff/own_checks.log; \
 	exit $$status
 
 # hand-off views

@@ -97,7 +97,7 @@ lane-route cal-route: %-route:
 # one mode and corner per session (elorn_cal_eco_find.tcl) and edits and routes the database (elorn_cal_eco.tcl).
 # Each round routes every data net of the top again (about 33 minutes). The second takes what the first one's
 # route moved, such as the sixth rebuild's shift-mode hold miss of 2.6 ps at FF and a repeater's 180 um of M2. A
-# detailed route that kept the other wires stayed at 3,098 violations from its first pass on (mostly M2 spacing).
+# detailed route that kept the other wires stayed at about 3,100 violations (mostly M2 spacing) over three passes.
 # ELORN_ECO_ROUNDS sets the count. The stamp follows the detailed route.
 ELORN_ECO_DONE = $(call elorn_results,elorn_cal)/5_4_eco.done
 ELORN_ECO_ROUNDS ?= 2
