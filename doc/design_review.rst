@@ -314,10 +314,10 @@ top, and each changed the plan's clock, floorplan or flow sections.
        crossing nets run on M5 or M7. The nets that cross and their logic
        are listed by ``scripts/channel_nets.tcl``.
      - sign-off ``electrical``
-     - Done for the crossings on the sixth rebuild. The crossings run on M7
-       (``07d1b93``), and the ECO puts a repeater where each slow crossing
-       leaves the row (``9739d16``), so no crossing is over the limit. One pin
-       stays over it, on a net along the north edge (F3).
+     - Done on the sixth rebuild. The crossings run on M7 (``07d1b93``),
+       and the ECO puts a repeater where each slow crossing leaves the row
+       (``9739d16``), so no crossing is over the limit. After the second ECO
+       round no data pin is over it (F3).
    * - F3
      - The ECO's slew rule put a BUFx6f behind drivers that were already
        buffers as strong, which added a stage and took three nets from 0.29
@@ -329,11 +329,12 @@ top, and each changed the plan's clock, floorplan or flow sections.
        its farthest load, or where its path leaves the lane row
        (``8f70c81``, ``9739d16``).
      - sign-off ``electrical`` after the ECO
-     - Open on one pin. With the repeaters the slew pins went from 44 to 1
-       on the sixth rebuild. The one left is the input of the repeater on
-       the scan_mode net along the north edge (0.444 ns at SS), whose new
-       180 um segment the incremental global route put on M2
-       (``runs/elorn_rebuild_6.rst``).
+     - Done on the sixth rebuild. With the repeaters the slew pins went
+       from 44 to 1 after the first ECO round. The one left was the input of
+       the repeater on the scan_mode net along the north edge (0.444 ns at
+       SS), whose new 180 um segment had been routed on M2. The second round
+       (``e903dce``) put a repeater halfway along it, and sign-off finds no
+       pin over the limit at any corner (``runs/elorn_rebuild_6.rst``).
    * - F4
      - When scan_mode falls while a divider register holds 1, the clock
        muxes switch from a stopped tclk to that register, and clk_half_out,
@@ -417,3 +418,30 @@ top, and each changed the plan's clock, floorplan or flow sections.
        against clk_qtr is at most 93.5 ps at SS and 65.7 ps at FF. On the
        fifth rebuild's database a second ECO round took lanes 0 to 3 from
        105.3 to 110.9 ps down to 62.7 to 79.5 ps.
+   * - F10
+     - The top's scan shift lost two bits in chain 17 in simulation. With
+       the kit's delay-free cell models, u_clocks.phase[0] into
+       start_count[4] and phase[1] into slow_n took the new bit at every
+       edge, since the capturing leaf sits seven cells deeper in the tree
+       and no buffer lies in the scan wire.
+     - minor
+     - The shift simulation gives every flop's output 100 ps of delay in the
+       cell models, written at run time (``7ca8407``). The design is
+       unchanged. Sign-off's shift-mode timing meets hold on both links.
+     - ``scripts/scan/run.sh`` on the routed top, and on lane netlists with
+       a cut scan link and a stopped flop clock, which must fail
+     - Done. The 18 chains of the top pass after the second ECO round, and
+       both bad netlists fail (``runs/own_checks.rst``).
+   * - F11
+     - Each ECO round routes every data net again, which moves the hold of
+       input paths that its find sessions saw at 10 ps or more. On the
+       sixth rebuild the first round's route left pwdata[0] into
+       u_apb.win_addr[0] at -2.6 ps at FF in shift mode.
+     - serious
+     - Two ECO rounds (``e903dce``). A detailed route that keeps the
+       untouched wires was tried for the second round and stalled at about
+       3,100 violations, so the second round routes every data net too.
+     - sign-off ``slack`` after the second round
+     - Done. Shift-mode hold at FF is +4.5 ps after the second round
+       (pwdata[23] into u_apb.win_wdata_hi[23]), the route having moved
+       another APB input. A third round would move it again.

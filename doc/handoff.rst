@@ -8,13 +8,13 @@ block needs: outline and pins, the power connection, clocks, interfaces, resets 
 not been checked. Its views (GDS, LEF, Liberty, netlist, SPEF and the SDC of both modes) are written by
 ``make views``. The block is not signed off, and the open items are listed at the end.
 
-Every figure names the run that gave it, by the marks in the table below. The marks C7, R, RL, F6, S6 and X read
-the finished top of the sixth rebuild (the run record *Sixth rebuild: coefficient trunk, far feed, SLVT delay
-units, ECO repeaters and lane trim*) with the lane of the fifth, and their figures replace the older ones wherever
-this document gives them: clocks, interfaces, scan, power, IR drop and the open items. The marks C4, C5, L5 and P
-read the third rebuild's top and are kept only where a figure has not been measured again (the recovery margin and
-the power breakdown). After a rebuild the figures are refreshed by running these commands again on the new
-databases.
+Every figure names the run that gave it, by the marks in the table below. The marks C8, R2, RL2, F7, S7, M7 and X
+read the finished top of the sixth rebuild after its second ECO round (the run record *Sixth rebuild: coefficient
+trunk, far feed, SLVT delay units, ECO repeaters and lane trim*) with the lane of the fifth, and their figures replace
+the older ones wherever this document gives them: clocks, interfaces, scan, power, IR drop and the open items. C7,
+R, RL, F6 and S6 read the same top after its first round. The marks C4, C5, L5 and P read the third rebuild's top
+and are kept only where a figure has not been measured again (the power breakdown). After a rebuild the figures are
+refreshed by running these commands again on the new databases.
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +67,24 @@ databases.
    * - S6
      - ``scripts/scan/run.sh elorn_cal`` with the lane netlist, sixth rebuild
      - FAIL on chain 17 (17 of 18 chains pass), see the open items
+   * - C8
+     - ``signoff run signoff/elorn_cal.toml -j 6 --record --out build/signoff/elorn_cal_record7`` on the sixth
+       rebuild's top after its second ECO round (``ec97596``)
+     - SIGNOFF FAIL, 27 passed; every slack, slew and clock item passed, and it failed only on two pending rows
+       under which nothing failed any more and on ``rebuilt``, which ran before the views were written
+   * - R2, RL2
+     - ``signoff run --release`` of the top and of the lane on ``ec97596`` (*Release 1.0*)
+     - top not finished (the machine was shut down in its last checks); lane SIGNOFF PASS, 29 passed
+   * - F7
+     - ``scripts/timing/run_flat.sh`` after the second ECO round, flat timing and ``lane_clocks.tcl``
+     - PASS
+   * - S7
+     - ``scripts/scan/run.sh elorn_cal`` with the lane netlist, after the second ECO round
+     - PASS, 18 chains in 4,947 tclk cycles
+   * - M7
+     - ``scripts/mode/run.sh`` on the routed netlists after the second ECO round, zero delay, and with ``--sdf slow``
+       and ``--sdf fast``
+     - zero delay: 10 cases PASS, one not ended; SDF cases not ended (the machine was shut down)
 
 C5 read the same files as C4 and gave the same figures apart from the RTL simulation time, and it passes
 ``record`` against the figures that C4 recorded. The figures below are quoted from C4, and C5 adds only its
@@ -202,29 +220,29 @@ Insertion at the lanes
 
 The neighbours balance their trees to the insertion from the clk_smp pin to the lane registers. The specification's
 targets at SS are 600 ps on clk_smp and 715 ps on the divided clocks. The table gives the mean and the latest
-arrival per lane, with 5% OCV (F6, ``lane_clocks``). The earliest arrivals are 383.7 to 395.4 ps on clk_smp and
-380.9 to 404.8 ps on clk_qtr at SS, and 261.3 to 270.5 ps and 250.5 to 270.6 ps at FF.
+arrival per lane, with 5% OCV (F7, ``lane_clocks``). The earliest arrivals are 383.7 to 395.4 ps on clk_smp and
+381.0 to 404.9 ps on clk_qtr at SS, and 261.3 to 270.6 ps and 250.5 to 270.7 ps at FF.
 
 ====  ===============  ===============  ===============  ===============
 Lane  SS clk_smp       SS clk_qtr       FF clk_smp       FF clk_qtr
       mean / max (ps)  mean / max (ps)  mean / max (ps)  mean / max (ps)
 ====  ===============  ===============  ===============  ===============
 0     459.2 / 466.8    452.6 / 461.1    311.9 / 317.3    299.5 / 310.5
-1     461.0 / 468.5    452.7 / 461.1    313.5 / 318.9    299.5 / 310.5
-2     462.1 / 469.7    472.0 / 480.5    313.8 / 319.2    308.5 / 319.5
-3     461.0 / 468.5    472.2 / 480.7    312.8 / 318.2    308.6 / 319.7
-4     460.6 / 468.1    476.8 / 485.2    312.8 / 318.2    320.6 / 331.7
-5     461.9 / 469.4    477.5 / 485.9    314.0 / 319.4    321.3 / 332.3
-6     469.9 / 477.5    480.1 / 488.5    320.2 / 325.6    322.7 / 333.7
-7     472.0 / 479.5    478.5 / 486.9    322.1 / 327.5    321.2 / 332.2
+1     461.0 / 468.5    452.7 / 461.2    313.5 / 318.9    299.5 / 310.5
+2     462.1 / 469.7    472.1 / 480.5    313.8 / 319.2    308.5 / 319.6
+3     461.0 / 468.6    472.2 / 480.7    312.8 / 318.2    308.6 / 319.7
+4     460.8 / 468.3    477.1 / 485.5    313.0 / 318.4    320.9 / 331.9
+5     462.1 / 469.6    477.8 / 486.3    314.2 / 319.5    321.5 / 332.6
+6     470.0 / 477.5    480.2 / 488.7    320.2 / 325.6    322.8 / 333.8
+7     472.0 / 479.6    478.6 / 487.1    322.1 / 327.5    321.3 / 332.3
 ====  ===============  ===============  ===============  ===============
 
-Every lane is inside the 600 ps and 715 ps targets. The skew within clk_smp is 95.0 ps at SS and 78.6 ps at FF,
-within clk_qtr 85.7 and 72.1 ps, and clk_smp against clk_qtr at a lane register at most 93.5 ps at SS and 65.7 ps
-at FF, all against 100 ps (F6). The ECO put one SLVT buffer at the clk_qtr pins of lanes 2 and 3 to bring their
-clk_qtr level with their clk_smp.
+Every lane is inside the 600 ps and 715 ps targets. The skew within clk_smp is 95.1 ps at SS and 78.8 ps at FF,
+within clk_qtr 85.9 and 72.2 ps, and clk_smp against clk_qtr at a lane register at most 93.7 ps at SS and 65.8 ps
+at FF, all against 100 ps (F7). The first ECO round put one SLVT buffer at the clk_qtr pins of lanes 2 and 3 to
+bring their clk_qtr level with their clk_smp.
 
-The registers of each clock see these mean arrivals from their clock pins (C7 ``clocks``, the mean over every
+The registers of each clock see these mean arrivals from their clock pins (C8 ``clocks``, the mean over every
 register of the clock), which is where the APB budgets count from. The last column is the farthest port register
 from that mean:
 
@@ -232,10 +250,10 @@ from that mean:
 Registers                                SS (ps)   TT (ps)   FF (ps)   Skew at SS (limit)
 =======================================  ========  ========  ========  ======================
 clk_smp, tap registers and port_open     422.8     327.3     276.3     18.2 ps (50 ps)
-clk_half, coefficient output registers   407.8     318.9     271.9     23.4 ps (100 ps)
-pclk, APB registers                      228.4     186.7     164.9     11.8 ps (500 ps)
-tclk in shift mode, all port registers   669.1     505.0     412.3     46.9 ps (500 ps)
-clk_half_out at its pin                  456.8     357.0     304.7
+clk_half, coefficient output registers   409.0     319.9     272.9     22.5 ps (100 ps)
+pclk, APB registers                      227.3     185.7     164.0     11.7 ps (500 ps)
+tclk in shift mode, all port registers   681.9     513.1     418.4     48.2 ps (500 ps)
+clk_half_out at its pin                  457.1     357.3     304.9
 =======================================  ========  ========  ========  ======================
 
 The clk_half_out row is the arrival at the output buffer beside the pin after the clk_smp edge at its pin, the mean
@@ -271,27 +289,27 @@ clk_qtr to clk_qtr        Block control and the lane banks            4000 / 0  
 
 No path runs from clk_qtr to clk_smp. Each multicycle rests on an enable whose phase an RTL assertion checks
 (handoff_phase, half_mid_phase and port_open_phase). At the coincident edges, timed without the multicycles, the
-hand-off would miss hold at FF in every lane (worst -13.6 ps, lane 2) and setup at SS (worst -290.6 ps, lane 6), so
-it depends on its multicycle and the enable behind it. The read-out meets hold even at the coincident edge (+65.4 ps
-at FF, lane 4), and its multicycle only adds margin (X).
+hand-off would miss setup at SS in every lane (worst -245.6 ps, lane 1) and hold at FF in lanes 4 to 7 (worst
+-8.6 ps, lane 4), so it depends on its multicycle and the enable behind it. The read-out meets hold even at the
+coincident edge (+82.9 ps at FF, lane 4), and its multicycle only adds margin (X).
 
 Interfaces
 ----------
 
 The tap bus and the coefficient port are budgeted at the pins, so the neighbour needs no particular clock
-insertion for them. The APB budgets count from the APB registers' mean clock arrival, 228.4 ps after the pclk pin at
-SS and 164.9 ps at FF, so the parent's APB registers should see pclk about as late. Margins are the worst slack of
-the interface in the functional mode (C7).
+insertion for them. The APB budgets count from the APB registers' mean clock arrival, 227.3 ps after the pclk pin at
+SS and 164.0 ps at FF, so the parent's APB registers should see pclk about as late. Margins are the worst slack of
+the interface in the functional mode (C8).
 
 ===========================  ===================================  ========  ========  ========  =========
 Interface                    Budget at the pin                    SS setup  SS hold   FF setup  FF hold
 ===========================  ===================================  ========  ========  ========  =========
-Tap bus, clk_smp             valid from 450 ps after the rising   +208.1    +52.3     +157.1    +55.2 or
+Tap bus, clk_smp             valid from 450 ps after the rising   +208.1    +52.4     +157.0    +55.2 or
                              edge, held 40 ps after the next one                                more
-Coefficient port,            valid 0.9 ns before the rising       +157.1    +130.0    +448.3    +25.9
+Coefficient port,            valid 0.9 ns before the rising       +156.3    +130.6    +447.7    +26.3
 clk_half_out                 edge, held 80 ps after it
-APB inputs, pclk             4 ns input delay                     +4526.6   +109.8    +5061.2   +53.4
-APB outputs, pclk            4 ns output delay                    +771.0    +189.6    +1197.9   +89.3
+APB inputs, pclk             4 ns input delay                     +4520.6   +133.3    +5056.5   +61.1
+APB outputs, pclk            4 ns output delay                    +764.1    +187.9    +1194.8   +88.7
 ===========================  ===================================  ========  ========  ========  =========
 
 At FF the worst hold path into every tap register starts at its synchronous reset, so the run lists no path from the
@@ -318,13 +336,13 @@ presetn rises               APB accesses are taken from the fifth pclk rising ed
                             configuration registers again
 ==========================  ==========================================================================================
 
-rst_n reaches its synchronizer 1.73 ns inside the 2 ns bound at SS (C7, recovery).
+rst_n reaches its synchronizer 1.74 ns inside the 2 ns bound at SS (C8, recovery).
 
 Scan chains
 ~~~~~~~~~~~
 
 In shift mode (scan_mode and scan_en high) tclk is muxed onto every tree and the dividers are bypassed. There are 18
-chains on scan_in and scan_out (S6).
+chains on scan_in and scan_out (S7).
 
 =========  =============================  =======  =============  ================================================
 Chains     Registers                      Flops    Shift cycles   Notes
@@ -336,9 +354,13 @@ Chains     Registers                      Flops    Shift cycles   Notes
            clk_qtr registers                                      so it shifts in one cycle less than its length
 =========  =============================  =======  =============  ================================================
 
-The whole shift run of S6 takes 4,947 tclk cycles. In it chain 17 gave its pattern after 936 cycles instead of 938,
-which the open items explain. The two reset synchronizers (four flops) are kept off the chains,
-and so are the two divider registers and port_open, which scan_mode clears.
+The whole shift run of S7 takes 4,947 tclk cycles, and each chain gives its pattern out after as many cycles as
+the table lists. The simulation delays every flop output by 100 ps in cell models that it writes at run time. With
+the kit's zero-delay models, two links of chain 17 (u_clocks.phase[0] into start_count[4] and phase[1] into slow_n)
+took the new bit on the same edge, because the capturing flop's clock leaf is seven cells deeper in the tree than
+the launching flop's. Timing meets hold on both links in shift mode, by 19.4 ps at SS on the worse one (C8). The two
+reset synchronizers (four flops) are kept off the chains, and so are the two divider registers and port_open, which
+scan_mode clears.
 tclk is 100 MHz, and every data port is timed in shift mode with 4 ns of input or output delay, counted from the
 registers' mean tclk arrival.
 
@@ -359,7 +381,7 @@ at the top checks this with and without rst_n around the fall of scan_mode (*Des
 Power
 -----
 
-The block draws 150.7 mW from VDD on the top-level workload (``test=workload``) at TT and 1.0 GHz (C7 ``power``),
+The block draws 150.7 mW from VDD on the top-level workload (``test=workload``) at TT and 1.0 GHz (C8 ``power``),
 which is about 215 mA at 0.7 V. The breakdown below is the third rebuild's (C4 and L5), whose total was 157.4 mW.
 
 ===================================  ===========  ===============================================================
@@ -377,19 +399,19 @@ macro total (146.15 mW) equals the lanes, the SRAMs' Liberty power and the assum
 total may be about 9.8 mW high. The SRAM figures rest on the fakeram
 models and are estimates, and the activity comes from a simulation without cell delays, so glitch power is left out.
 
-Static IR drop at TT, with ideal supplies at the pins (C7 and L5 ``ir``):
+Static IR drop at TT, with ideal supplies at the pins (C8 and RL2 ``ir``):
 
 =====  =================  =================  =====================
 Rail   Top (limit 2.0%)   Lane (limit 1.0%)  Sum (limit 3%)
 =====  =================  =================  =====================
-VDD    0.68% (4.78 mV)    0.40% (2.81 mV)    1.08%
-VSS    0.99% (6.95 mV)    0.39% (2.72 mV)    1.38%
+VDD    0.68% (4.78 mV)    0.38% (2.63 mV)    1.06%
+VSS    0.99% (6.95 mV)    0.37% (2.62 mV)    1.37%
 =====  =================  =================  =====================
 
 Checks and open items
 ---------------------
 
-C7 runs every check of ``signoff`` on the top, with the lanes through their Liberty views. The notes below say what
+C8 runs every check of ``signoff`` on the top, with the lanes through their Liberty views. The notes below say what
 each check left out.
 
 ==============  ===============================================================================================
@@ -398,40 +420,34 @@ Check           What it covers and what it leaves out
 Timing          Setup and hold at SS, TT and FF in both modes with 5% OCV on extracted parasitics. The top times
                 the lanes through their views, so the flat check F covers the lanes inside the hierarchy. Paths
                 through the SRAMs rest on their typical-only Liberty and are estimates.
-DRC             The deck ran its 258 rules on the top (C7). Markers in rules that stock blocks also break are
+DRC             The deck ran its 258 rules on the top (C8). Markers in rules that stock blocks also break are
                 not judged, and the SRAMs are black boxes taken as their LEF pins.
 LVS             The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no device
-                was extracted. The lanes are traced to their pins at the top and checked inside by L5.
+                was extracted. The lanes are traced to their pins at the top and checked inside by RL2.
 Antenna         Not checked, since the kit has no antenna rules.
 Function        The bench passes on the RTL and on the synthesized and routed netlists, from three random
-                register starts and from all ones (C7 ``bench`` and ``gatesim``).
+                register starts and from all ones (C8 ``bench`` and ``gatesim``).
 Equivalence     Compared with scan_en low only, and the scan outputs are not compared.
 Crossings       Structure only. Gray coding, pulse widths and data stability are left to the bench.
 Power, IR       Estimates, for the SRAM reasons given above.
 ==============  ===============================================================================================
 
-These items are still open on the sixth rebuild:
+These items are still open on the sixth rebuild after its second ECO round:
 
-=============================  ==================================  ============================================
-Item                           Figure                              Reason
-=============================  ==================================  ============================================
-Data slew (C7 ``electrical``)  1 pin over 0.32 ns at SS, 0.444 ns  The ECO's repeater on the scan_mode net
-                                                                   along the north edge; its new 180 um
-                                                                   segment was routed on M2.
-Shift-mode hold (C7           -2.6 ps at FF, pwdata[0] into        The ECO's route of every data net moved
-``slack``)                    u_apb.win_addr[0]                    this input path after its find sessions.
-Scan chain 17 (S6)            pattern after 936 of 938 cycles      By reasoning, zero-delay cell models race
-                                                                   where the chain enters the start-up
-                                                                   registers behind the far feed's delay.
-Lane netlist four-state check  bank_data unknown after reset in    Gate models' pessimism where a register's
-                               the routed lane netlist             output reaches its own next state twice. The
-                                                                   RTL check passes.
-Cell counts                    31,128 per lane and 49,471 in the   Above the first plan's estimate, and within
-                               top after routing                   the locked ceilings.
-=============================  ==================================  ============================================
+==============================  ==================================  ============================================
+Item                            Figure                              Reason
+==============================  ==================================  ============================================
+Lane netlist four-state check   bank_data unknown after reset in    Gate models' pessimism where a register's
+                                the routed lane netlist             output reaches its own next state twice. The
+                                                                    RTL check passes.
+Mode change on the routed top     zero delay: 10 of 11 cases pass;    The runs ended with the machine before the
+                                  SDF: not ended                      last case and the SDF cases finished.
+Full rebuild from a clean       lane and top through detailed       The top's two ECO rounds, its finish and the
+checkout                        routing repeated exactly            sign-off runs have not run in a clean clone.
+Cell counts                     31,128 per lane and 49,474 in the   Above the first plan's estimate, and within
+                                top after routing                   the locked ceilings.
+==============================  ==================================  ============================================
 
-Timing is otherwise met in C7 at SS, TT and FF in both modes: setup +77.0 ps (func) and +133.7 ps (shift) at SS,
-functional hold +13.3 ps at FF. The scan exit no longer gives a stray clock edge, since scan_mode clears the divider
-registers and port_open.
-
-The design is not signed off until one full build gives SIGNOFF PASS at both levels and the project's own checks pass.
+Timing is met in C8 and R2 at SS, TT and FF in both modes: setup +76.5 ps (func) and +133.1 ps (shift) at SS,
+hold +13.6 ps (func) and +4.5 ps (shift) at FF, and no pin is over its slew limit. The scan exit gives no stray clock
+edge, since scan_mode clears the divider registers and port_open.

@@ -61,6 +61,8 @@ elorn_cal    8f70c81     5_route      stopped, iter 22   n/a       n/a         0
 elorn_cal    7301808     5_route      +39.9 (clk_smp)    0         +14.9       0          0       73,017.3 ***
 elorn_cal    7301808     6_final      +77.0 (clk_smp)    0         -6.2 ^^^    0          0       73,026.4 ***
 elorn_cal    9d4112d     sign-off     +77.0 (clk_smp)    0         -2.6        0          0       6,615.0
+elorn_cal    e903dce     6_final      +76.5 (clk_smp)    0         -3.9 ^^^    0          0       73,027.0 ***
+elorn_cal    ec97596     sign-off     +76.5 (clk_smp)    0         +4.5        0          0       6,615.6
 ===========  ==========  ===========  =================  ========  ==========  =========  ======  ==========
 
 ``*`` lane RTL of that commit with the working tree's flow files of the time (``placement.rst``). ``**`` with fill
@@ -95,9 +97,10 @@ incremental route. The ``0240055`` sign-off row is ``build/signoff/elorn_cal_rec
 ``8f70c81`` to ``9d4112d`` top rows are the sixth rebuild (``elorn_rebuild_6.rst``) from the fifth's placement: the
 tree, the global route and the stopped detailed route ran with the flow of ``8f70c81``, and the route stage again,
 with the same global-route figures, and the ECO with that of ``7301808``, which the sign-off commit ``9d4112d``
-leaves unchanged. ``^^^`` clk_qtr in the
-flow's two-corner report; sign-off, one corner at a time, read the functional hold at FF at +13.3 ps and the shift
-mode's at -2.6 ps (pwdata[0]), which is the sign-off row's figure.
+leaves unchanged. The ``e903dce`` row is the same top after the second ECO round, and the ``ec97596`` row its
+sign-off (``build/signoff/elorn_cal_record7``). ``^^^`` clk_qtr in the flow's two-corner report; sign-off, one corner
+at a time, read the functional hold at FF at +13.3 ps and the shift mode's at -2.6 ps (pwdata[0]) after the first
+round, and +13.6 ps and +4.5 ps (pwdata[23]) after the second, which are the sign-off rows' figures.
 
 Records
 -------
@@ -123,7 +126,7 @@ Record                             What it decided
 ``elorn_cal_rebuild_3.rst``        M3 blocked in the channels, trunk spacing in routing, flat hold findings in the ECO
 ``elorn_rebuild_4.rst``            both levels rebuilt on a new machine, scan exit fixed in the RTL, ECO route stopped
 ``elorn_rebuild_5.rst``            channel adjustment in every routing session, the ECO routing the whole top again
-``elorn_rebuild_6.rst``            coefficient trunk, far feed and SLVT delay units in the tree; repeaters and lane trim in the ECO
+``elorn_rebuild_6.rst``            coefficient trunk, far feed and SLVT delay units in the tree; repeaters and lane trim in the ECO; a second ECO round
 ``release_1.0.rst``                the release runs of both levels
 ``crossings.rst``                  the lane hand-off and read-out at the selected and the coincident edges (generated)
 ``mode_sdf.rst``                   SDF annotation proved on the lane, its run time, and the mode cases worth running with it

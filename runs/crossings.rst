@@ -24,7 +24,7 @@ Lane netlist      ``build/elorn_lane/results/asap7/elorn_lane/base/6_final.v``
 Lane parasitics   ``build/elorn_lane/results/asap7/elorn_lane/base/6_final.spef``, read in each lane instance
 Top constraints   ``constraints/elorn_cal_func.sdc``
 Lane constraints  ``constraints/elorn_lane_func.sdc``, its multicycle paths given in each lane instance
-Checkout          c31668a
+Checkout          ec97596
 ================  ===========================================================================================
 
 Edges
@@ -79,13 +79,13 @@ Slack in ps at the selected edges, judged.
 Lane  Endpoints  SS setup  SS hold  FF setup  FF hold
 ====  =========  ========  =======  ========  =======
 0     891        +756.0    +1042.7  +1251.6   +1011.9
-1     891        +754.3    +1044.2  +1250.1   +1013.3
+1     891        +754.4    +1044.2  +1250.1   +1013.2
 2     891        +771.0    +1026.0  +1258.4   +1004.6
-3     891        +772.2    +1024.8  +1259.5   +1003.6
-4     891        +775.6    +1020.0  +1269.1   +991.5
-5     891        +775.0    +1020.4  +1268.5   +991.9
-6     891        +769.2    +1025.1  +1263.5   +996.1
-7     891        +765.7    +1028.5  +1260.3   +999.4
+3     891        +772.2    +1024.8  +1259.5   +1003.5
+4     891        +775.7    +1019.8  +1269.2   +991.4
+5     891        +775.1    +1020.2  +1268.6   +991.8
+6     891        +769.2    +1025.0  +1263.5   +996.1
+7     891        +765.8    +1028.4  +1260.3   +999.3
 ====  =========  ========  =======  ========  =======
 
 Slack in ps at the coincident edges, not judged.
@@ -93,14 +93,14 @@ Slack in ps at the coincident edges, not judged.
 ====  =========  ========  =======  ========  =======
 Lane  Endpoints  SS setup  SS hold  FF setup  FF hold
 ====  =========  ========  =======  ========  =======
-0     891        -244.0    +42.7    +251.6    +11.9
-1     891        -245.7    +44.2    +250.1    +13.3
+0     891        -244.0    +42.7    +251.6    +11.8
+1     891        -245.6    +44.2    +250.1    +13.2
 2     891        -229.0    +26.0    +258.4    +4.6
-3     891        -227.8    +24.9    +259.5    +3.6
-4     891        -224.4    +20.0    +269.1    -8.5
-5     891        -225.0    +20.4    +268.5    -8.1
-6     891        -230.8    +25.1    +263.5    -3.9
-7     891        -234.3    +28.5    +260.3    -0.6
+3     891        -227.8    +24.8    +259.5    +3.5
+4     891        -224.3    +19.8    +269.2    -8.6
+5     891        -224.9    +20.2    +268.6    -8.2
+6     891        -230.8    +25.0    +263.5    -3.9
+7     891        -234.2    +28.4    +260.3    -0.7
 ====  =========  ========  =======  ========  =======
 
 Read-out, clk_qtr to clk_half
@@ -111,14 +111,14 @@ Slack in ps at the selected edges, judged.
 ====  =========  ========  =======  ========  =======
 Lane  Endpoints  SS setup  SS hold  FF setup  FF hold
 ====  =========  ========  =======  ========  =======
-0     48         +1131.6   +2391.3  +1498.9   +2191.2
-1     48         +1162.4   +2351.2  +1510.3   +2165.8
-2     48         +1232.1   +2294.3  +1570.2   +2129.1
-3     48         +1265.0   +2273.3  +1577.5   +2123.6
-4     48         +1305.2   +2183.6  +1614.9   +2083.4
-5     48         +1382.7   +2206.7  +1645.4   +2092.1
-6     48         +1285.4   +2261.9  +1587.0   +2125.9
-7     48         +1227.9   +2373.5  +1542.3   +2175.7
+0     48         +1131.7   +2388.7  +1499.1   +2189.5
+1     48         +1161.5   +2348.4  +1511.7   +2164.9
+2     48         +1233.0   +2293.7  +1570.9   +2128.5
+3     48         +1287.7   +2271.2  +1599.5   +2123.1
+4     48         +1304.9   +2183.0  +1615.0   +2082.9
+5     48         +1379.7   +2206.3  +1644.1   +2091.4
+6     48         +1285.7   +2261.9  +1587.5   +2125.3
+7     48         +1225.1   +2372.4  +1540.7   +2174.7
 ====  =========  ========  =======  ========  =======
 
 Slack in ps at the coincident edges, not judged.
@@ -126,14 +126,14 @@ Slack in ps at the coincident edges, not judged.
 ====  =========  ========  =======  ========  =======
 Lane  Endpoints  SS setup  SS hold  FF setup  FF hold
 ====  =========  ========  =======  ========  =======
-0     48         +1131.6   +391.4   +1498.9   +191.2
-1     48         +1162.4   +351.2   +1510.3   +165.8
-2     48         +1232.1   +294.3   +1570.2   +129.1
-3     48         +1265.0   +273.3   +1577.5   +123.6
-4     48         +1305.2   +183.6   +1614.9   +83.4
-5     48         +1382.7   +206.7   +1645.4   +92.1
-6     48         +1285.4   +261.9   +1587.0   +125.9
-7     48         +1227.9   +373.5   +1542.3   +175.7
+0     48         +1131.7   +388.7   +1499.1   +189.5
+1     48         +1161.5   +348.4   +1511.7   +164.9
+2     48         +1233.0   +293.7   +1570.9   +128.5
+3     48         +1287.7   +271.2   +1599.5   +123.0
+4     48         +1304.9   +183.0   +1615.0   +82.9
+5     48         +1379.7   +206.3   +1644.1   +91.4
+6     48         +1285.7   +261.9   +1587.5   +125.3
+7     48         +1225.1   +372.4   +1540.7   +174.7
 ====  =========  ========  =======  ========  =======
 
 Worst paths
@@ -158,7 +158,7 @@ The worst path of each crossing, edges and check over both corners and all lanes
      - setup
      - SS
      - 1
-     - +754.3
+     - +754.4
      - ``g_lane[1].u_lane/u_partial_sums.handoff[88]$_DFF_P_/QN``
      - ``g_lane[1].u_lane/u_banks.g_bank[3].accumulate[44]$_DFF_P_/D``
    * - Hand-off
@@ -166,7 +166,7 @@ The worst path of each crossing, edges and check over both corners and all lanes
      - hold
      - FF
      - 4
-     - +991.5
+     - +991.4
      - ``g_lane[4].u_lane/u_partial_sums.handoff[365]$_DFF_P_/QN``
      - ``g_lane[4].u_lane/u_banks.g_bank[14].accumulate[1]$_DFF_P_/D``
    * - Hand-off
@@ -174,7 +174,7 @@ The worst path of each crossing, edges and check over both corners and all lanes
      - setup
      - SS
      - 1
-     - -245.7
+     - -245.6
      - ``g_lane[1].u_lane/u_partial_sums.handoff[88]$_DFF_P_/QN``
      - ``g_lane[1].u_lane/u_banks.g_bank[3].accumulate[44]$_DFF_P_/D``
    * - Hand-off
@@ -182,7 +182,7 @@ The worst path of each crossing, edges and check over both corners and all lanes
      - hold
      - FF
      - 4
-     - -8.5
+     - -8.6
      - ``g_lane[4].u_lane/u_partial_sums.handoff[365]$_DFF_P_/QN``
      - ``g_lane[4].u_lane/u_banks.g_bank[14].accumulate[1]$_DFF_P_/D``
    * - Read-out
@@ -190,7 +190,7 @@ The worst path of each crossing, edges and check over both corners and all lanes
      - setup
      - SS
      - 0
-     - +1131.6
+     - +1131.7
      - ``g_lane[0].u_lane/u_banks.bank_data[9]$_SDFF_PN0_/QN``
      - ``u_solver.u_bank_reader.capture_value[9]$_DFFE_PP_/D``
    * - Read-out
@@ -198,7 +198,7 @@ The worst path of each crossing, edges and check over both corners and all lanes
      - hold
      - FF
      - 4
-     - +2083.4
+     - +2082.9
      - ``g_lane[4].u_lane/u_banks.bank_data[36]$_SDFF_PN0_/QN``
      - ``u_solver.u_bank_reader.capture_value[36]$_DFFE_PP_/D``
    * - Read-out
@@ -206,7 +206,7 @@ The worst path of each crossing, edges and check over both corners and all lanes
      - setup
      - SS
      - 0
-     - +1131.6
+     - +1131.7
      - ``g_lane[0].u_lane/u_banks.bank_data[9]$_SDFF_PN0_/QN``
      - ``u_solver.u_bank_reader.capture_value[9]$_DFFE_PP_/D``
    * - Read-out
@@ -214,7 +214,7 @@ The worst path of each crossing, edges and check over both corners and all lanes
      - hold
      - FF
      - 4
-     - +83.4
+     - +82.9
      - ``g_lane[4].u_lane/u_banks.bank_data[36]$_SDFF_PN0_/QN``
      - ``u_solver.u_bank_reader.capture_value[36]$_DFFE_PP_/D``
 

@@ -116,33 +116,85 @@ same happened to the same net in the second ECO round on the fifth rebuild's dat
 in shift mode that the find sessions before the ECO saw at 10 ps or more, and the ECO's route of every data net moved
 it. A second ECO round would buffer it; it did not run in this session.
 
+Second ECO round
+----------------
+
+The first round's route of every data net had moved the shift-mode input path and left the repeater's 180 um of M2,
+so ``e903dce`` sets two rounds. We ran the second round in the project's build folder with the commands of
+``cal-eco`` (the find sessions on 3 threads each, the ECO on 8) and then ``make -f flow/flow.mk cal-final`` and
+``make views``. Its findings were one hold chain and two slew nets::
+
+    eco: round 2, 1 hold chains, 2 slew nets, 0 clock nets, 0 lane clock pins to trim
+    eco: slew net eco1_repeater_25_net14430 (443.8 ps, 180.8 um to its farthest load), eco2_repeater_1 at 274.7 206.7 um
+    eco: slew net net8547 (290.8 ps, 155.5 um to its farthest load), eco2_repeater_2 at 564.7 122.2 um
+    eco: 1 hold buffers on 1 pins
+    eco: round 2, detailed route 2307 s, 0 violations
+    eco: slew net eco1_repeater_25_net14430 now M2 70.9, M3 0.8, M4 0.0, M5 0.0, M6 0.0, M7 0.0
+
+We first tried a detailed route that kept the wires of every untouched net, since only 6 nets had changed. It
+did not converge. The router still walked the whole die, found 3,175 violations after its first pass (2,109 of
+them M2 spacing) and was at 3,098 after the second and third, so we stopped it after about 28 minutes and routed every data
+net again as in the first round. That route reached 0 violations in 2,307 s.
+
+``signoff run signoff/elorn_cal.toml -j 6 --record --out build/signoff/elorn_cal_record7`` then met every slack and
+slew item at SS, TT and FF in both modes. It ended SIGNOFF FAIL with 27 passed, failing only on the two pending rows
+under which nothing failed any more and on ``rebuilt``, because ``make views`` was still writing the views when the
+run started. Both rows and the scan row went in ``ec97596``, with the new views::
+
+    slack pass hold/shift/FF 0.004506 ns (at least 0), pwdata[23] to u_apb.win_wdata_hi[23]$_SDFFE_PN0P_/D
+    slack pass hold/func/FF 0.013553 ns (at least 0), u_solver.u_exec.back_data[0][182]$_DFF_P_/QN to u_solver.u_exec.back_data[0][268]$_DFF_P_/D
+    slack pass setup/func/SS 0.076515 ns (at least 0), u_clocks.u_sync_rst.rst_n$_DFF_PN0_/QN to u_clocks.half_divided$_DFF_PP0_/D
+    electrical pass slew/func/SS 0 pins over; worst g_lane[4].u_lane/bank_sel[1] 0.09022 ns (at most 0.1)
+    clocks pass port_skew/func/SS/clk_smp 0.0182 ns (at most 0.05)
+    clocks pass port_skew/func/SS/clk_half 0.022543 ns (at most 0.1)
+
+==============================  ========================  ========================
+Figure                          After the first round     After the second round
+==============================  ========================  ========================
+Setup, func at SS               +77.0 ps                  +76.5 ps
+Setup, shift at SS              +133.7 ps                 +133.1 ps
+Hold, func at SS / FF           +19.1 / +13.3 ps          +19.4 / +13.6 ps
+Hold, shift at SS / FF          +12.7 / -2.6 ps           +19.4 / +4.5 ps
+Slew pins over 0.32 ns at SS    1, 0.444 ns               0
+Port skew clk_smp / clk_half    18.2 / 23.4 ps            18.2 / 22.5 ps
+Static IR drop VDD / VSS        0.68% / 0.99%             0.68% / 0.99%
+Cells, SLVT share               49,471, 5.0%              49,474, 5.0%
+Power on the workload (TT)      150.73 mW                 150.73 mW
+==============================  ========================  ========================
+
+The route of every data net moved the APB inputs again: the worst shift-mode hold at FF is now pwdata[23] into
+u_apb.win_wdata_hi[23] at +4.5 ps, an endpoint that the find sessions had seen at 10 ps or more. It is met, but a
+third round would move it once more, since each round routes every data net. The repeater halved the M2 run of the
+scan_mode net to 70.9 um.
+
 Clock targets at the lane registers
 -----------------------------------
 
-``make own-checks`` ran ``scripts/timing/run_flat.sh`` on the finished top with the routed lanes, and
-``lane_clocks.tcl`` passed at both corners (``runs/elorn_rebuild_6_lane_clocks_slow.txt`` and ``_fast.txt``). The
-table gives the latest late arrival of each clock per lane and clk_smp against clk_qtr in both directions, in ps,
-with 5% early and late derates. The common-path credit is that of the clk_smp mux output, 6.5 ps at SS and 3.8 ps at
-FF. Within each domain the skew is 95.0 ps (clk_smp) and 85.7 ps (clk_qtr, credit 21.8 ps at the clk_qtr mux) at SS,
-and 78.6 and 72.1 ps (credit 12.2 ps) at FF, against 100 ps.
+``make own-checks`` ran ``scripts/timing/run_flat.sh`` on the finished top after the second round (``ec97596``) with
+the routed lanes, and ``lane_clocks.tcl`` passed at both corners (``runs/elorn_rebuild_6_lane_clocks_slow.txt`` and
+``_fast.txt``). The table gives the latest late arrival of each clock per lane and clk_smp against clk_qtr in both
+directions, in ps, with 5% early and late derates. The common-path credit is that of the clk_smp mux output, 6.5 ps
+at SS and 3.8 ps at FF. Within each domain the skew is 95.1 ps (clk_smp) and 85.9 ps (clk_qtr, credit 21.8 ps at the
+clk_qtr mux) at SS, and 78.8 and 72.2 ps (credit 12.2 ps) at FF, against 100 ps. After the first round the same
+figures were within 0.4 ps of these.
 
 ====  ========  ========  =======  =======  ========  ========  =======  =======
 Lane  SS smp    SS qtr    SS       SS       FF smp    FF qtr    FF       FF
       late max  late max  qtr-smp  smp-qtr  late max  late max  qtr-smp  smp-qtr
 ====  ========  ========  =======  =======  ========  ========  =======  =======
-0     466.8     461.1     70.8     79.3     317.3     310.5     45.4     63.1
-1     468.5     461.1     69.3     81.0     318.9     310.5     44.0     64.6
-2     469.7     480.5     87.5     64.3     319.2     319.5     52.7     56.3
-3     468.5     480.7     88.7     63.1     318.2     319.7     53.7     55.2
-4     468.1     485.2     93.5     59.7     318.2     331.7     65.7     45.6
-5     469.4     485.9     93.1     60.3     319.4     332.3     65.4     46.1
-6     477.5     488.5     88.4     66.2     325.6     333.7     61.1     51.2
-7     479.5     486.9     85.0     69.6     327.5     332.2     57.9     54.4
+0     466.8     461.1     70.8     79.3     317.3     310.5     45.4     63.0
+1     468.5     461.2     69.3     81.0     318.9     310.5     44.0     64.6
+2     469.7     480.5     87.5     64.3     319.2     319.6     52.7     56.3
+3     468.6     480.7     88.7     63.1     318.2     319.7     53.7     55.1
+4     468.3     485.5     93.7     59.6     318.4     331.9     65.8     45.5
+5     469.6     486.3     93.3     60.2     319.5     332.6     65.5     46.1
+6     477.5     488.7     88.5     66.1     325.6     333.8     61.2     51.1
+7     479.6     487.1     85.1     69.5     327.5     332.3     57.9     54.3
 ====  ========  ========  =======  =======  ========  ========  =======  =======
 
 The insertion limits are 600 ps (clk_smp) and 715 ps (clk_qtr). The trim moved lanes 2 and 3 from a band of -13 ps
-to +10 and +11 ps. The ECO's route moved the east lanes' clk_qtr about 10 ps later than before it, although their
-clock wires were kept, so the bands there grew from +5 to +16 ps.
+to +10 and +11 ps. The first round's route moved the east lanes' clk_qtr about 10 ps later than before it, although
+their clock wires were kept, so the bands there grew from +5 to +16 ps.
 
 A second ECO round on the fifth rebuild
 ---------------------------------------
@@ -158,34 +210,37 @@ incremental guides to 0 violations in 2,639 s.
 Own checks
 ----------
 
-``make -k own-checks`` on the finished top (``9d4112d``):
+``make -k own-checks`` on the finished top after the first round (``9d4112d``) and after the second (``ec97596``):
 
-==========================  =====================================================================================
-Check                       Result
-==========================  =====================================================================================
-Scan, lane                  PASS, 2 chains
-Scan, top                   FAIL: chains 0 to 16 pass; chain 17 (939 flops, 938 shift cycles) gives the pattern
-                            after 936 cycles. The kit's cell models have no delays, and the chain passes from
-                            strip registers into the start-up registers behind the far feed's eight delay units
-                            (``u_taps.sample[7]`` into ``start_count[3]``, ``u_clocks.phase[0]`` into
-                            ``start_count[4]``), where a zero-delay simulation races. This is reasoning from the
-                            chain order, not a trace. Sign-off's shift-mode timing meets hold on every
-                            register-to-register path.
-Four-state, lane netlist    FAIL, bank_data unknown from gate-model pessimism, as before
-Four-state, top netlist     PASS
-Flat timing                 PASS in both modes at SS and FF
-Lane clocks                 PASS at SS and FF (table above)
-Path report                 PASS on both levels
-Floorplan                   PASS on both levels
-Targets                     PASS
-Crossings                   PASS (``runs/crossings.rst``): worst hold at FF at the selected edges +991.5 ps
-                            (hand-off) and +2083.4 ps (read-out)
-==========================  =====================================================================================
+==========================  ========================================  ========================================
+Check                       After the first round                     After the second round
+==========================  ========================================  ========================================
+Scan, lane                  PASS, 2 chains                            PASS, 2 chains
+Scan, top                   FAIL on chain 17 (pattern after 936 of    PASS, 18 chains in 4,947 tclk cycles,
+                            938 cycles), zero-delay flop models       flop models with 100 ps output delay
+Four-state, lane netlist    FAIL, gate-model pessimism                FAIL, gate-model pessimism
+Four-state, top netlist     PASS                                      PASS
+Flat timing                 PASS in both modes at SS and FF           PASS in both modes at SS and FF
+Lane clocks                 PASS at SS and FF                         PASS at SS and FF (table above)
+Path report                 PASS on both levels                       PASS on both levels
+Floorplan                   PASS on both levels                       PASS on both levels
+Targets                     PASS                                      PASS
+Crossings                   PASS, worst selected-edge hold at FF      PASS, +991.4 ps and +2082.9 ps
+                            +991.5 ps (hand-off), +2083.4 ps
+                            (read-out)
+==========================  ========================================  ========================================
+
+Chain 17 runs from strip registers into the clock block's start-up registers. A probe of its shift showed
+``u_clocks.phase[0]`` into ``start_count[4]`` and ``phase[1]`` into ``slow_n`` taking the new bit at the same edge
+in the zero-delay simulation, since the capture leaf sits seven cells deeper and the scan wire has no buffer. With
+100 ps of output delay on every flop model (``7ca8407``) the chain passes, and sign-off's shift-mode timing meets
+hold on every register-to-register path.
 
 What was not run
 ----------------
 
-``make signoff`` did not run end to end from a clean checkout in this session: the lane's database is the fifth
-rebuild's, and the top was rebuilt from its committed placement inputs by stage. The mode-change bench's 11 cases
-were started on this top's routed netlist (zero delay, 6 at a time) and had not finished when the release was
-landed, and no case ran with SDF.
+``make signoff`` did not run end to end from a clean checkout on this rebuild: the lane's database is the fifth
+rebuild's, and the top was rebuilt from its committed placement inputs by stage. The mode-change bench ran on this
+top's routed netlist after the second round (zero delay, ``build/mode7``): ten cases passed, and zeros_reset_low and
+the three SDF cases (ones and reset_across at SS, ones at FF) had not ended when the machine was shut down, which also
+took the build folder.

@@ -1,11 +1,12 @@
 Release 1.0
 ===========
 
-Release 1.0 is made from commit ``9d4112d``: the lane of the fifth rebuild and the top of the sixth rebuild
-(*Sixth rebuild: coefficient trunk, far feed, SLVT delay units, ECO repeaters and lane trim*). Both release runs
-started from a clean clone of that commit whose ``build`` folder is a link to the project machine's build folder,
-which holds the databases, the views and the lane's sign-off run that the top's ``levels`` check reads. The release
-bars allow nothing open, so a row of ``signoff/pending`` does not soften a failing check here.
+Release 1.0 is made from commit ``ec97596``: the lane of the fifth rebuild and the top of the sixth rebuild after
+its second ECO round (*Sixth rebuild: coefficient trunk, far feed, SLVT delay units, ECO repeaters and lane trim*).
+Both release runs started from a clean clone of that commit beside the project's checkout, so that ``lock`` found
+the locked limits, with a ``build`` folder that is a link to the project machine's build folder. That folder holds
+the databases, the views and the lane's sign-off run that the top's ``levels`` check reads. The release bars allow
+nothing open, so a row of ``signoff/pending`` does not soften a failing check here.
 
 Verdicts
 --------
@@ -13,36 +14,38 @@ Verdicts
 ==========  ============================================================  ==================================  ========
 Level       Command and run folder                                        Verdict                             Duration
 ==========  ============================================================  ==================================  ========
-elorn_lane  ``signoff run signoff/elorn_lane.toml --release -j 4 --out    **SIGNOFF PASS**, 28 passed         21 min
-            build/signoff/elorn_lane_release``
-elorn_cal   ``signoff run signoff/elorn_cal.toml --release -j 8 --out     SIGNOFF FAIL, 28 passed; failed:    45 min
-            build/signoff/elorn_cal_release``                             ``slack``, ``electrical``
+elorn_lane  ``signoff run signoff/elorn_lane.toml --release -j 3 --out    **SIGNOFF PASS**, 29 passed         18 min
+            build/signoff/elorn_lane_release2``
+elorn_cal   ``signoff run signoff/elorn_cal.toml --release -j 6 --out     not finished                        --
+            build/signoff/elorn_cal_release2``
 ==========  ============================================================  ==================================  ========
 
-The two runs shared the machine with a flow run, so their durations are longer than a run alone (the top's
-``--record`` run before took 34 minutes). Both found no locked copy of the limits to compare with in the clone, so
-``lock`` was not applicable there. In the project's own checkout the lane's whole run with ``--release``
-(``build/signoff/elorn_lane_release_try``, on ``7301808``, whose lane files are those of ``9d4112d``) passed it with
-every other check, 29 passed, and ``levels`` of the top read that run.
+Both runs shared the machine with a flow run and up to seven simulations, so their durations are longer than a run
+alone (the top's ``--record`` run before took 38 minutes beside fewer jobs).
 
-The top's release verdict is recorded as it came. Its two failing checks are the misses that stand in
-``signoff/pending``, so Release 1.0 is released with them:
+The top's release run passed every check up to and including ``gatesim`` and was in its last checks (mutants, DRC,
+RTL, levels, goals and the record) when the machine it ran on was shut down, so it has no verdict. Its build folder
+went with the machine.
 
-* ``slack``: hold in shift mode at FF, -2.6 ps on one of 12,499 endpoints (pwdata[0] into u_apb.win_addr[0]).
-* ``electrical``: one slew pin, 0.444 ns at SS against 0.32 ns (the input of the ECO's repeater on the scan_mode net
-  along the north edge), at every corner in both modes.
-
-Every other check of the top passed, among them ``clocks`` (port skew 18.2 ps on clk_smp and 23.4 ps on clk_half at
-SS), ``drc``, ``lvs``, ``ir``, ``rebuilt`` (9 of 9 views equal to the committed ones) and ``record`` (19 of 19 figures
-within 2% of ``runs/signoff.csv``).
+The first release runs, on ``9d4112d`` after one ECO round, ended SIGNOFF PASS for the lane and SIGNOFF FAIL for the
+top with 28 passed, on a shift-mode hold path at FF (-2.6 ps) and one slew pin (0.444 ns at SS). The second ECO
+round removed both (``runs/elorn_rebuild_6.rst``).
 
 Own checks
 ----------
 
-``make -k own-checks`` on the same databases (``9d4112d``) passed every script except two: the routed lane netlist's
-four-state check (bank_data unknown from gate-model pessimism, as on every rebuild) and the top's scan shift, where
-chain 17 gives its pattern two cycles early in a zero-delay simulation. Flat timing and the clock targets at the
+``make -k own-checks`` on the same databases (``ec97596``) passed every script except the routed lane netlist's
+four-state check (bank_data unknown from gate-model pessimism, as on every rebuild, listed in ``signoff/pending``).
+The top's 18 scan chains shift with the flop models' 100 ps output delay, flat timing and the clock targets at the
 lane registers pass at SS and FF, and the crossing table passes (``runs/crossings.rst``).
+
+Mode changes
+------------
+
+``scripts/mode/run.sh`` on the finished top's netlist with the routed lane netlist, zero delay (``build/mode7``):
+zeros, ones, reset_across, reset_before, reset_after, reset_low, alternate, zeros_reset_before, zeros_reset_across
+and zeros_reset_after passed, and zeros_reset_low had not ended when the machine was shut down. The SDF cases (ones
+and reset_across at SS, ones at FF) were annotated and still shifting at that time.
 
 Views
 -----
@@ -61,8 +64,6 @@ Lane GDS                      ``build/views/elorn_lane``, built only  ``make vie
 What the release does not show
 ------------------------------
 
-``make signoff`` did not run end to end from a clean checkout for this release: the lane database is the fifth
-rebuild's, built from committed files on the previous machine, and the top was rebuilt by stage from its committed
-inputs. The stage times on 8 threads were 18 minutes of global route, 43 of detailed route and 46 for the ECO round
-with its find sessions; the lane took about 30 minutes to GDS on the fifth rebuild. A run of ``make signoff`` pins
-``NUM_CORES = 8`` for the flow and ``SIGNOFF_CORES = 8`` for the sign-off runs.
+``make signoff`` has not yet run end to end from a clean checkout. A clean clone of ``e903dce`` rebuilt the lane
+(38 minutes on 8 threads) and the top through detailed routing (1 hour 33 minutes beside other runs) to the same
+databases as the project's build folder.

@@ -11,72 +11,74 @@ built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) with OpenROAD-
 (orange) and the 64x64 register file (green) in pairs along the north edge with their shared channels (tinted), top
 logic as grey density, pins in red](runs/elorn_cal_final.png)
 
-The picture shows the routed top of the sixth rebuild after its ECO round (`runs/elorn_rebuild_6.rst`), drawn by
+The picture shows the routed top of the sixth rebuild after its second ECO round (`runs/elorn_rebuild_6.rst`), drawn by
 `scripts/layout_picture.sh` from its finished database. The routed lane is in `runs/elorn_lane_final.png`.
 
 ## Status
 
-The design is **not signed off**. The lane is signed off; the top misses sign-off on one slew pin and one shift-mode
-hold path, and its own scan check fails on one chain. All figures below come from commit `9d4112d` (the sixth
-rebuild) unless a row names another run.
+The lane is signed off: its release run ends **SIGNOFF PASS**. The top met every timing, slew, clock, IR, DRC and
+LVS item in its last whole run, and its release run had passed every check up to the mutants when the machine it ran
+on was shut down, so the top's verdict is not recorded yet. The build folder went with that machine, and
+`make signoff` from a clean checkout of `3545541` (the build inputs of `ec97596`) rebuilds both levels on its
+replacement.
 
 - Sixth rebuild (`runs/elorn_rebuild_6.rst`): the top rebuilt from its placement with the tree and ECO changes of
-  `8f70c81` to `7301808`, one ECO round, 0 route violations. The lane is the fifth rebuild's database, unchanged.
-- Lane. `signoff run signoff/elorn_lane.toml --release` (`build/signoff/elorn_lane_release`) ends **SIGNOFF PASS**,
-  28 checks passed in a clean clone (`lock` had no locked copy there; in the project checkout the same run passed it
-  too, 29 checks); see `runs/release_1.0.rst`.
-- Top. `signoff run signoff/elorn_cal.toml -j 8 --record` (`build/signoff/elorn_cal_record`, 34 minutes): SIGNOFF
-  FAIL with 26 passed. Port skew is met (clk_half 23.4 ps, clk_smp 18.2 ps at SS), slew is over on 1 pin (0.444 ns at
-  SS, was 44 pins), hold in shift mode at FF misses by 2.6 ps at one input path, and `rebuilt` failed only because
-  the views were still being written. The release run (`build/signoff/elorn_cal_release`, 45 minutes beside a flow
-  run) ends SIGNOFF FAIL with 28 passed, failing only `slack` and `electrical` on those two misses.
-- Clock targets at the lane registers (`lane_clocks.tcl`) are met at SS and FF after the ECO.
+  `8f70c81` to `7301808`, then a second ECO round (`e903dce`) that buffered the one shift-mode hold path and split
+  the one slow net that the first round's route had left. 0 route violations after each round. The lane is the
+  fifth rebuild's database, unchanged.
+- Lane. `signoff run signoff/elorn_lane.toml --release` (`build/signoff/elorn_lane_release2`, on `ec97596`) ends
+  **SIGNOFF PASS**, 29 checks passed (`runs/release_1.0.rst`).
+- Top. `signoff run signoff/elorn_cal.toml -j 6 --record` (`build/signoff/elorn_cal_record7`) met every slack,
+  slew and clock item at SS, TT and FF in both modes: setup +76.5 ps (func) and +133.1 ps (shift) at SS, hold
+  +13.6 ps (func) and +4.5 ps (shift) at FF, no slew pin over, port skew 18.2 ps (clk_smp) and 22.5 ps (clk_half).
+  Its release run (`elorn_cal_release2`) did not finish (see above).
+- Clock targets at the lane registers (`lane_clocks.tcl`) are met at SS and FF, and so is flat timing with the routed
+  lanes in both modes.
+- A clean clone of `e903dce` rebuilt the lane with `make lane-final` (8 threads, 38 minutes) to the same DEF, netlist
+  and SPEF and an equal GDS (KLayout's layout comparison) as the database signed off here. A clean clone of the same commit also rebuilt the top from synthesis through detailed routing (`make cal-route`, 1 hour 33 minutes) to a DEF equal to that of the build folder's `5_2_route.odb`; its ECO rounds and finish did not run there.
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on `c8df601` in 1,137 s.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, lane | WNS >= 0 | +54.4 ps (clk_smp), TNS 0 | lane release run (`elorn_lane_release`) | met |
+| Setup at SS with 5% OCV, lane | WNS >= 0 | +54.4 ps (clk_smp), TNS 0 | lane release run (`elorn_lane_release2`) | met |
 | Hold at FF, lane | WNS >= 0 | +15.9 ps | lane release run | met |
-| Setup at SS with 5% OCV, top | WNS >= 0 | +77.0 ps (func), +133.7 ps (shift); flat with the routed lanes passes at SS | top sign-off `slack` (`elorn_cal_record`), `scripts/timing/run_flat.sh` | met |
-| Hold at SS and FF, top | WNS >= 0 | func: +19.1 ps at SS, +13.3 ps at FF; shift: +12.7 ps at SS, -2.6 ps at FF (pwdata[0] into u_apb.win_addr[0], 1 of 12,499 endpoints); flat with the routed lanes passes | top sign-off `slack` (`elorn_cal_record`), `run_flat.sh` | missed by 2.6 ps in shift mode |
-| Tap bus, coefficient port, APB | 450/40 ps, 0.9 ns/80 ps, 4 ns | functional mode, worst setup at SS / worst hold at FF: taps +208.1 / +55.2 ps or more, coefficient port +157.1 / +25.9 ps, APB inputs +4,526.6 / +53.4 ps; shift mode: APB input pwdata[0] -2.6 ps of hold at FF | top sign-off `slack` (`elorn_cal_record`), `doc/handoff.rst` | met in the functional mode, missed by 2.6 ps in shift mode |
-| Port skew at the port registers | 50 ps (clk_smp), 100 ps (clk_half) | 18.2 ps and 23.4 ps at SS | top sign-off `clocks` (`elorn_cal_record`) | met |
-| Skew within a domain | 100 ps | top with the routed lanes, 5% OCV: clk_smp 95.0 ps at SS and 78.6 ps at FF, clk_qtr 85.7 and 72.1 ps; lane met in its sign-off | `lane_clocks.tcl` (`runs/elorn_rebuild_6_lane_clocks_*.txt`) | met |
-| Skew between clk_smp and the divided clocks at lane registers | 100 ps | at most 93.5 ps at SS and 65.7 ps at FF, either direction | `lane_clocks.tcl` | met |
-| Insertion at lane registers | 600 ps clk_smp, 715 ps divided | late max at SS: clk_smp 466.8 to 479.5 ps, clk_qtr 461.1 to 488.5 ps | `lane_clocks.tcl` | met |
+| Setup at SS with 5% OCV, top | WNS >= 0 | +76.5 ps (func), +133.1 ps (shift); flat with the routed lanes passes at SS | top sign-off `slack` (`elorn_cal_record7`), `scripts/timing/run_flat.sh` | met |
+| Hold at SS and FF, top | WNS >= 0 | func: +19.4 ps at SS, +13.6 ps at FF; shift: +19.4 ps at SS, +4.5 ps at FF (pwdata[23] into u_apb.win_wdata_hi[23]); flat with the routed lanes passes | top sign-off `slack` (`elorn_cal_record7`), `run_flat.sh` | met |
+| Tap bus, coefficient port, APB | 450/40 ps, 0.9 ns/80 ps, 4 ns | functional mode, worst setup at SS / worst hold at FF: taps +208.1 / +55.2 ps or more, coefficient port +156.3 / +26.3 ps, APB inputs +4,520.6 / +61.1 ps; shift mode: worst APB input hold +4.5 ps at FF | top sign-off `slack` (`elorn_cal_record7`), `doc/handoff.rst` | met |
+| Port skew at the port registers | 50 ps (clk_smp), 100 ps (clk_half) | 18.2 ps and 22.5 ps at SS | top sign-off `clocks` (`elorn_cal_record7`) | met |
+| Skew within a domain | 100 ps | top with the routed lanes, 5% OCV: clk_smp 95.1 ps at SS and 78.8 ps at FF, clk_qtr 85.9 and 72.2 ps; lane met in its sign-off | `lane_clocks.tcl` (`runs/elorn_rebuild_6_lane_clocks_*.txt`) | met |
+| Skew between clk_smp and the divided clocks at lane registers | 100 ps | at most 93.7 ps at SS and 65.8 ps at FF, either direction | `lane_clocks.tcl` | met |
+| Insertion at lane registers | 600 ps clk_smp, 715 ps divided | late max at SS: clk_smp 466.8 to 479.6 ps, clk_qtr 461.1 to 488.7 ps | `lane_clocks.tcl` | met |
 | SLVT share | at most 28% of cells | lane 8.6%, top 5.0% of its own cells, 8.0% over the whole design | `scripts/check_targets.tcl` | met |
 | Lane utilization, short side south | 58% | 57.8% at the floorplan, 59.6% routed, core 60.48 x 123.66 um, die 7,745.5 um2 | `scripts/check_floorplan.tcl` | met |
 | Top outline and lane channels | rectangle, long side south, channels at most 12 um | die 594.0 x 207.9 um (123,492.6 um2), channels 8.62 to 8.66 um | `scripts/check_floorplan.tcl` | met |
 | Die area goal | lane at most 7,750 um2, top at most 124,000 um2 | lane 7,745.5 um2, top 123,492.6 um2 | sign-off `goals` | met |
 | Routing layers | lane M1 to M6, top M1 to M7 | lane M2 to M6, top M2 to M7 | sign-off `routing` | met |
-| Static IR drop | 3% per rail, split 1.0% lane and 2.0% top | lane 0.40% (2.8 mV); top VDD 0.68% (4.78 mV), VSS 0.99% (6.95 mV) | sign-off `ir` | met |
-| DRC, LVS | no class beyond a stock block's | lane and top pass `drc` (258 rules run on the top) and `lvs` 7 of 7 (metal traced to the cell pins, no device extraction in the kit) | sign-off `drc`, `lvs` (`elorn_cal_record`) | met |
-| Slew, capacitance | Liberty and 320 ps data, 60 ps clock | lane met; top: clock pins met, 1 data pin over at SS, 0.444 ns (the ECO's repeater on the scan_mode net along the north edge, whose new segment was routed on M2) | top sign-off `electrical` (`elorn_cal_record`) | 1 pin over |
-| Cells | about 24,000 per lane, 18,000 top | lane 31,128 routed; top 49,471 routed (6,615.0 um2 of its own cells) | sign-off `size`, `scripts/check_targets.tcl` | over the plan, within the ceilings |
+| Static IR drop | 3% per rail, split 1.0% lane and 2.0% top | lane VDD 0.38% (2.63 mV), VSS 0.37% (2.62 mV); top VDD 0.68% (4.78 mV), VSS 0.99% (6.95 mV) | sign-off `ir` | met |
+| DRC, LVS | no class beyond a stock block's | lane and top pass `drc` (258 rules run on the top) and `lvs` 7 of 7 (metal traced to the cell pins, no device extraction in the kit) | sign-off `drc`, `lvs` (`elorn_cal_record7`, `elorn_lane_release2`) | met |
+| Slew, capacitance | Liberty and 320 ps data, 60 ps clock | lane met; top: no pin over at SS, TT or FF in either mode, clock pins at most 52.6 ps at TT | top sign-off `electrical`, `clocks` (`elorn_cal_record7`) | met |
+| Cells | about 24,000 per lane, 18,000 top | lane 31,128 routed; top 49,474 routed (6,615.6 um2 of its own cells) | sign-off `size`, `scripts/check_targets.tcl` | over the plan, within the ceilings |
 | Pass length | 512 K^3 clk_half cycles (64,000 at K = 5) | 39,880 (319 K^3) | bench `test=workload` | met |
 | Bench, both levels | every run passes | RTL: lane 5 of 5, top 11 of 11; synthesized and routed netlists of both levels: every run passes from three random register starts and all ones | CI, sign-off `gatesim` | met |
 | Mutants | 26 of 30 and 14 of 20 | lane 29 of 30 and 16 of 20, top 30 of 30 and 20 of 20 | `runs/mutants.rst` | met |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 97.5% and 94.0% | CI, `runs/coverage.rst` | met |
 | Four-state check after reset | no unknown control output | RTL of both levels and the routed top netlist pass; the routed lane netlist shows bank_data unknown from gate-model pessimism | `scripts/xcheck/run.sh` | open on the lane netlist |
-| Scan chains | every chain shifts | lane 2 of 2; top 17 of 18, chain 17 gives its pattern 2 cycles early in a zero-delay simulation | `scripts/scan/run.sh` | open on the top's chain 17 |
+| Scan chains | every chain shifts | lane 2 of 2; top 18 of 18, with 100 ps of flop output delay in the simulation models | `scripts/scan/run.sh` | met |
 
 ## Release 1.0
 
-Release 1.0 is commit `9d4112d`, and every figure in this README comes from it unless a row names another run
+Release 1.0 is commit `ec97596`, and every figure in this README comes from it unless a row names another run
 (`runs/release_1.0.rst`).
 
-- Signed off: the lane, `signoff run --release` SIGNOFF PASS.
-- Not signed off: the top, `signoff run --release` SIGNOFF FAIL, 28 passed. It is released with two misses that stand
-  in `signoff/pending`: hold in shift mode at FF (-2.6 ps at pwdata[0] into u_apb.win_addr[0]) and one slew pin
-  (0.444 ns at SS on the ECO's repeater of the north-edge scan_mode net). Timing, port skew, the clock targets at the
-  lane registers, DRC, LVS, IR drop and the views' comparison pass.
-- Own checks: all pass except the top's scan chain 17 in zero-delay simulation and the routed lane netlist's
-  four-state run, both listed in `signoff/pending`.
+- Signed off: the lane (release run SIGNOFF PASS). The top's release verdict is not recorded yet.
+- Own checks: all pass except the routed lane netlist's four-state run, which stands in `signoff/pending`.
 - Committed views: LEF, Liberty and SDC of both levels under `views/`. Built only, by `make views` into
   `build/views`: the GDS of both levels and the top's netlist and SPEF.
 - `make signoff` did not run end to end from a clean checkout for this release. It pins `NUM_CORES = 8` and
-  `SIGNOFF_CORES = 8`; its top stages took 18 minutes of global route, 43 of detailed route and 46 for the ECO
-  round on this machine, and the lane about 30 minutes to GDS.
+  `SIGNOFF_CORES = 8`. A clean clone of `e903dce` rebuilt the lane (38 minutes) and the top through detailed routing
+  (1 hour 33 minutes from synthesis, beside other runs) to the same databases as the project's build folder; its two ECO rounds, the
+  finish and the sign-off runs did not run there. On this machine an ECO round takes about 50 minutes with its find
+  sessions, the finish 8 minutes, `make views` 10 minutes, and the sign-off runs 21 (lane) and 38 (top) minutes.
 
 ## Own checks
 
@@ -84,17 +86,18 @@ Release 1.0 is commit `9d4112d`, and every figure in this README comes from it u
 
 | Script | Checks | Last result |
 |---|---|---|
-| `scripts/scan/run.sh` | traces every chain in the netlist and shifts a pattern through it | lane PASS (2 chains); sixth rebuild's top FAIL: 17 of 18 chains pass, chain 17 gives its pattern after 936 of 938 cycles (zero-delay models, `signoff/pending`) |
+| `scripts/scan/run.sh` | traces every chain in the netlist and shifts a pattern through it, with 100 ps of output delay on every flop in the simulation models | lane PASS (2 chains); top PASS (18 chains, 4,947 tclk cycles) |
 | `scripts/xcheck/run.sh` | four-state simulation in Icarus, no unknown control output after reset and after shift | RTL PASS both; top routed PASS; lane routed FAIL (pessimism, `signoff/pending`) |
-| `scripts/timing/run_flat.sh` | flat timing in sta with both netlists and each lane's SPEF, both modes, SS and FF; clock insertion and skew at lane registers (`lane_clocks.tcl`) | sixth rebuild PASS: the four flat sessions and `lane_clocks.tcl` at SS and FF |
+| `scripts/timing/run_flat.sh` | flat timing in sta with both netlists and each lane's SPEF, both modes, SS and FF; clock insertion and skew at lane registers (`lane_clocks.tcl`) | PASS: the four flat sessions and `lane_clocks.tcl` at SS and FF |
 | `scripts/timing/path_report.tcl` | every path group between clk_smp, clk_half and clk_qtr with launch and capture edges, each multicycle with its reason and proof, no false path between them | lane PASS, top PASS |
 | `scripts/check_floorplan.tcl` | utilization, outline, pin sides and order, channels, macro orientation, chains, layers in the settings | lane PASS, top PASS |
 | `scripts/check_targets.tcl` | SLVT share of the block | PASS (8.0% of the design, 5.0% of the top's cells) |
-| `scripts/handoff/crossings.sh` | setup and hold of the lane hand-off and read-out in every lane at SS and FF, at the edges each multicycle selects and at the coincident edges, with each multicycle's reason and assertion | PASS on the sixth rebuild (`runs/crossings.rst`): worst hold at FF at the selected edges +991.5 ps (hand-off) and +2083.4 ps (read-out); at the coincident edges the hand-off would miss hold by up to 8.5 ps at FF, which its multicycle and the handoff_phase assertion cover |
-| `scripts/mode/run.sh` | directed bench of func, shift, func at the top, with rst_n around the fall of scan_mode, on the RTL or a routed netlist | RTL PASS, 11 of 11 cases, since the RTL fix of `a65bc0c` (it failed 6 of 11 before); on the fifth rebuild's routed netlist, zero delay, the cases ones and reset_across PASS; on the sixth rebuild's netlist all 11 cases were started and had not finished when this release was landed; no SDF case has run on the top (`signoff/pending`) |
+| `scripts/handoff/crossings.sh` | setup and hold of the lane hand-off and read-out in every lane at SS and FF, at the edges each multicycle selects and at the coincident edges, with each multicycle's reason and assertion | PASS (`runs/crossings.rst`): worst hold at FF at the selected edges +991.4 ps (hand-off) and +2082.9 ps (read-out); at the coincident edges the hand-off would miss hold by up to 8.6 ps at FF, which its multicycle and the handoff_phase assertion cover |
+| `scripts/mode/run.sh` | directed bench of func, shift, func at the top, with rst_n around the fall of scan_mode, on the RTL or a routed netlist, with or without SDF | RTL PASS, 11 of 11 cases; on the finished top's netlist, zero delay, 10 cases passed and the eleventh had not ended when the machine was shut down; the SDF cases had not ended |
 | `scripts/mode/lane_sdf.sh` | SDF of the routed lane annotated in Icarus the way `run.sh --sdf` does it, a flop's clock-to-output against its SDF entry | lane routed PASS at SS (80 and 82 ps) and FF (37 and 36 ps), every cell and path placed (`runs/mode_sdf.rst`) |
 
-The results are those of `make -k own-checks` on the sixth rebuild (`9d4112d`), with the lane's unchanged database.
+The results are those of `make -k own-checks` on `ec97596`, with the lane's unchanged database, and of the mode runs
+named in `runs/elorn_rebuild_6.rst`.
 
 ## Layout of the repository
 
@@ -141,25 +144,13 @@ check.
 
 ## Open items
 
-- One slew pin on the top (0.444 ns at SS against 0.32 ns). It is the input of the repeater that the ECO put on
-  `net8683`, the buffered scan_mode net along the north edge. The flow routed the net on M6; the ECO's incremental
-  global route took the new 180 um segment along the top row on M2. The other 43 slew pins of the fifth rebuild are
-  met since the ECO's repeaters at the crossings of the lane row and the larger driver of the solver's 108-load net
-  (`runs/elorn_rebuild_6.rst`).
-- Shift-mode hold at FF misses by 2.6 ps on one input path (pwdata[0] into u_apb.win_addr[0]). The ECO's find
-  sessions before its route saw no endpoint under 10 ps in shift mode; its route of every data net moved this one.
-  A second ECO round would buffer it.
-- The top's scan chain 17 gives its pattern two cycles early in the zero-delay simulation of `scripts/scan/run.sh`.
-  By reasoning from the chain order, the chain passes from strip registers into the clock block's start-up
-  registers, whose far leaf now sits behind eight more delay units, and the kit's delay-free cell models race there.
-  No trace confirms it yet, and sign-off's shift-mode timing meets hold on every register-to-register path.
-- The mode-change bench has run on a routed netlist for two of its eleven cases (the fifth rebuild's, both pass);
-  on the sixth rebuild's netlist its cases had not finished, and no SDF case has run on the top.
+- The top's release verdict is not recorded yet: its release run was in its last checks when the machine it ran on
+  was shut down.
+- The mode-change bench on the finished top's netlist: ten zero-delay cases passed; zeros_reset_low and the SDF
+  cases at SS and FF had not ended when the machine was shut down.
 - The routed lane netlist's four-state run shows bank_data unknown from simulation pessimism (`signoff/pending`).
-- `make signoff` has not run end to end from a clean checkout. The sixth rebuild ran the top's stages from its
-  committed placement inputs; the lane is the fifth rebuild's database, built from committed files on the previous
-  machine.
-- Cell counts are over the plan: 31,128 per lane at K = 5 (the nearest K to 24,000) and 49,471 in the routed top,
+- `make signoff` has not yet run end to end from a clean checkout.
+- Cell counts are over the plan: 31,128 per lane at K = 5 (the nearest K to 24,000) and 49,474 in the routed top,
   where the two FMA pipes alone are about 13,700.
 - Mutant survivors that no input reaches are listed with their reasons in `runs/mutants.rst`.
 - ORFS redoes the top from the synthesized database on when the lane views' folder changes (it compares the LEF's
