@@ -9,60 +9,62 @@ taps and macros. Overflow and DRC counts come from routing.
 ===========  ==========  ===========  =================  ========  ==========  =========  ======  ==========
 Level        Commit      Stage        Setup WNS (clock)  TNS       Hold WNS    Overflow   DRC     Area (um2)
 ===========  ==========  ===========  =================  ========  ==========  =========  ======  ==========
-elorn_lane   8a440a7 *   synthesis    ``k_count.rst``    n/a       n/a         n/a        n/a     4,340 (K=5)
+elorn_lane   8a440a7 \*   synthesis    ``k_count.rst``    n/a       n/a         n/a        n/a     4,340 (K=5)
 elorn_lane   cc587c5     3_place      +63.6 (clk_smp)    0         -6.1        n/a        n/a     4,215.8
-elorn_lane   783cf75 *   4_cts        +9.8 (clk_smp)     0         +19.7       n/a        n/a     4,581.3
-elorn_lane   783cf75 *   5_route      +1.3 (clk_smp)     0         +19.3       0          0       7,438.8 **
-elorn_cal    c20675c     3_place      +209.8 (clk_smp)   0         -77.9       n/a        n/a     72,028.6 ***
+elorn_lane   783cf75 \*   4_cts        +9.8 (clk_smp)     0         +19.7       n/a        n/a     4,581.3
+elorn_lane   783cf75 \*   5_route      +1.3 (clk_smp)     0         +19.3       0          0       7,438.8 \*\*
+elorn_cal    c20675c     3_place      +209.8 (clk_smp)   0         -77.9       n/a        n/a     72,028.6 \*\*\*
 elorn_lane   006122b +   4_cts        +22.5 (clk_smp)    0         +19.7       n/a        n/a     4,537.4
 elorn_lane   006122b +   5_1_grt      +5.9 (clk_smp)     0         +20.0       0          n/a     4,568.6
 elorn_lane   006122b +   6_final      +33.4 (clk_smp)    0         +10.3       0          0       4,568.6
 elorn_lane   006122b +   sign-off     +32.0 (clk_smp)    0         +12.7       0          0       4,568.6
 elorn_lane   f4fa48a     6_final      +33.4 (clk_smp)    0         +10.3       0          0       4,568.6
-elorn_cal    8d65828 +   4_cts        +12.8 (clk_smp)    0         -51.4       n/a        n/a     72,645 ***
+elorn_cal    8d65828 +   4_cts        +12.8 (clk_smp)    0         -51.4       n/a        n/a     72,645 \*\*\*
 elorn_cal    8d65828 +   5_1_grt      stopped, RSZ-3006  n/a       n/a         3,245      n/a     n/a
-elorn_cal    c48b548     3_place      +201.3 (clk_smp)   0         -77.7       0 (probe)  n/a     72,084.0 ***
-elorn_cal    cf644de +   4_cts        -9.2 (clk_smp)     -16.4     +20.0       n/a        n/a     72,577.8 ***
-elorn_cal    cf644de +   5_1_grt      -36.9 (clk_smp) ^  -73.3     -165.5 ^    0          n/a     72,779.6 ***
-elorn_cal    cf644de +   5_route      +21.7 (clk_smp) ^  0         -100.4 ^    0          0       72,779.6 ***
+elorn_cal    c48b548     3_place      +201.3 (clk_smp)   0         -77.7       0 (probe)  n/a     72,084.0 \*\*\*
+elorn_cal    cf644de +   4_cts        -9.2 (clk_smp)     -16.4     +20.0       n/a        n/a     72,577.8 \*\*\*
+elorn_cal    cf644de +   5_1_grt      -36.9 (clk_smp) ^  -73.3     -165.5 ^    0          n/a     72,779.6 \*\*\*
+elorn_cal    cf644de +   5_route      +21.7 (clk_smp) ^  0         -100.4 ^    0          0       72,779.6 \*\*\*
 elorn_cal    720db13 +   sign-off     met                0         -158.8      0          0       6,368.3
 elorn_cal    60dc673 +   4_cts        +2.4 (clk_smp)     0         +20.0       n/a        n/a     clock tree only
-elorn_cal    7169649     3_place      +152.1 (clk_smp)   0         -77.7       n/a        n/a     72,285.9 ***
-elorn_cal    7169649     4_cts        -6.9 (clk_smp)     -10.6     +20.0 ~     n/a        n/a     72,759.4 ***
-elorn_cal    7169649     5_1_grt      +20.3 (clk_smp)    0         +7.5        0          n/a     72,819.2 ***
-elorn_cal    7169649     5_route      +78.0 (clk_smp) ^  0         -41.4 ^     0          0       72,819.2 ***
+elorn_cal    7169649     3_place      +152.1 (clk_smp)   0         -77.7       n/a        n/a     72,285.9 \*\*\*
+elorn_cal    7169649     4_cts        -6.9 (clk_smp)     -10.6     +20.0 ~     n/a        n/a     72,759.4 \*\*\*
+elorn_cal    7169649     5_1_grt      +20.3 (clk_smp)    0         +7.5        0          n/a     72,819.2 \*\*\*
+elorn_cal    7169649     5_route      +78.0 (clk_smp) ^  0         -41.4 ^     0          0       72,819.2 \*\*\*
 elorn_cal    fcb1b2d     sign-off     met                0         -84.1       0          0       n/a ~~
 elorn_lane   d383c28     6_final      +33.4 (clk_smp)    0         +10.3       0          0       4,568.6
 elorn_lane   d383c28     sign-off     +32.0 (clk_smp)    0         +12.7       0          0       4,568.6
-elorn_cal    4522ad6     3_place      +222.2 (clk_smp)   0         -77.6       n/a        n/a     72,329.4 ***
-elorn_cal    4522ad6     4_cts        +11.3 (clk_smp)    0         +20.0       n/a        n/a     72,755.6 ***
-elorn_cal    4522ad6     5_1_grt      +4.6 (clk_smp) ^^  0         +23.4       0          n/a     73,077.1 ***
-elorn_cal    4522ad6     5_route      +4.1 (clk_smp) ^^  0         +12.8       0          0       73,118.3 ***
+elorn_cal    4522ad6     3_place      +222.2 (clk_smp)   0         -77.6       n/a        n/a     72,329.4 \*\*\*
+elorn_cal    4522ad6     4_cts        +11.3 (clk_smp)    0         +20.0       n/a        n/a     72,755.6 \*\*\*
+elorn_cal    4522ad6     5_1_grt      +4.6 (clk_smp) ^^  0         +23.4       0          n/a     73,077.1 \*\*\*
+elorn_cal    4522ad6     5_route      +4.1 (clk_smp) ^^  0         +12.8       0          0       73,118.3 \*\*\*
 elorn_cal    4522ad6     sign-off     met                0         -7.2        0          0       6,706.9
 elorn_cal    0694a27     sign-off     +103.3 (clk_smp)   0         +10.1       0          0       6,712.8
-elorn_cal    8d72615     5_1_grt      +21.7 (clk_smp)    0         +24.0       0          n/a     73,057.6 ***
-elorn_cal    8d72615     5_route      +22.4 (clk_smp)    0         +10.0       0          0       73,103.4 ***
-elorn_cal    bba8922     6_final      +111.0 (clk_smp)   0         +0.7        0          0       73,178.9 ***
+elorn_cal    8d72615     5_1_grt      +21.7 (clk_smp)    0         +24.0       0          n/a     73,057.6 \*\*\*
+elorn_cal    8d72615     5_route      +22.4 (clk_smp)    0         +10.0       0          0       73,103.4 \*\*\*
+elorn_cal    bba8922     6_final      +111.0 (clk_smp)   0         +0.7        0          0       73,178.9 \*\*\*
 elorn_cal    bba8922     sign-off     +111.0 (clk_smp)   0         -33.5       0          0       6,767.6
 elorn_lane   eff9deb     4_cts        +53.4 (clk_smp)    0         +19.8       n/a        n/a     4,407.0
 elorn_lane   eff9deb     5_1_grt      +31.3 (clk_smp)    0         +20.0       0          n/a     4,416.1
 elorn_lane   a65bc0c     6_final      +54.4 (clk_smp)    0         +14.7       0          0       4,416.1
 elorn_lane   a65bc0c     sign-off     +54.4 (clk_smp)    0         +15.9       0          0       4,416.1
-elorn_cal    77c53f3     4_cts        +44.0 (clk_smp)    0         +20.0       n/a        n/a     72,820.9 ***
-elorn_cal    77c53f3     5_1_grt      +47.7 (clk_smp)    0         +23.6       0          n/a     73,011.7 ***
-elorn_cal    77c53f3     5_route      +47.1 (clk_smp)    0         +10.6       0          0       73,014.0 ***
+elorn_cal    77c53f3     4_cts        +44.0 (clk_smp)    0         +20.0       n/a        n/a     72,820.9 \*\*\*
+elorn_cal    77c53f3     5_1_grt      +47.7 (clk_smp)    0         +23.6       0          n/a     73,011.7 \*\*\*
+elorn_cal    77c53f3     5_route      +47.1 (clk_smp)    0         +10.6       0          0       73,014.0 \*\*\*
 elorn_cal    77c53f3     ECO          stopped, FLW-0959  n/a       n/a         n/a        202     n/a
-elorn_cal    07d1b93     5_1_grt      +45.6 (clk_smp)    0         +10.9       0          n/a     73,039.4 ***
-elorn_cal    07d1b93     5_route      +45.6 (clk_smp)    0         +10.9       0          0       73,039.4 ***
+elorn_cal    07d1b93     5_1_grt      +45.6 (clk_smp)    0         +10.9       0          n/a     73,039.4 \*\*\*
+elorn_cal    07d1b93     5_route      +45.6 (clk_smp)    0         +10.9       0          0       73,039.4 \*\*\*
 elorn_cal    0240055     sign-off     +76.6 (clk_smp)    0         +7.2        0          0       6,632.1
-elorn_cal    8f70c81     4_cts        +38.6 (clk_smp)    0         +20.0       n/a        n/a     72,716.6 ***
-elorn_cal    8f70c81     5_1_grt      +40.4 (clk_smp)    0         +25.0       0          n/a     73,013.4 ***
+elorn_cal    8f70c81     4_cts        +38.6 (clk_smp)    0         +20.0       n/a        n/a     72,716.6 \*\*\*
+elorn_cal    8f70c81     5_1_grt      +40.4 (clk_smp)    0         +25.0       0          n/a     73,013.4 \*\*\*
 elorn_cal    8f70c81     5_route      stopped, iter 22   n/a       n/a         0          8       n/a
-elorn_cal    7301808     5_route      +39.9 (clk_smp)    0         +14.9       0          0       73,017.3 ***
-elorn_cal    7301808     6_final      +77.0 (clk_smp)    0         -6.2 ^^^    0          0       73,026.4 ***
+elorn_cal    7301808     5_route      +39.9 (clk_smp)    0         +14.9       0          0       73,017.3 \*\*\*
+elorn_cal    7301808     6_final      +77.0 (clk_smp)    0         -6.2 ^^^    0          0       73,026.4 \*\*\*
 elorn_cal    9d4112d     sign-off     +77.0 (clk_smp)    0         -2.6        0          0       6,615.0
-elorn_cal    e903dce     6_final      +76.5 (clk_smp)    0         -3.9 ^^^    0          0       73,027.0 ***
+elorn_cal    e903dce     6_final      +76.5 (clk_smp)    0         -3.9 ^^^    0          0       73,027.0 \*\*\*
 elorn_cal    ec97596     sign-off     +76.5 (clk_smp)    0         +4.5        0          0       6,615.6
+elorn_lane   3545541     sign-off     +54.4 (clk_smp)    0         +15.9       0          0       4,416.1
+elorn_cal    3545541     sign-off     +76.5 (clk_smp)    0         +4.5        0          0       6,615.6
 ===========  ==========  ===========  =================  ========  ==========  =========  ======  ==========
 
 ``*`` lane RTL of that commit with the working tree's flow files of the time (``placement.rst``). ``**`` with fill
@@ -98,7 +100,9 @@ incremental route. The ``0240055`` sign-off row is ``build/signoff/elorn_cal_rec
 tree, the global route and the stopped detailed route ran with the flow of ``8f70c81``, and the route stage again,
 with the same global-route figures, and the ECO with that of ``7301808``, which the sign-off commit ``9d4112d``
 leaves unchanged. The ``e903dce`` row is the same top after the second ECO round, and the ``ec97596`` row its
-sign-off (``build/signoff/elorn_cal_record7``). ``^^^`` clk_qtr in the flow's two-corner report; sign-off, one corner
+sign-off (``build/signoff/elorn_cal_record7``). The ``3545541`` rows are the sign-off runs of ``make signoff`` on a clean clone of that commit,
+which has the build inputs of ``ec97596`` and rebuilt both levels from synthesis on the replacement machine
+(``release_1.0.rst``). ``^^^`` clk_qtr in the flow's two-corner report; sign-off, one corner
 at a time, read the functional hold at FF at +13.3 ps and the shift mode's at -2.6 ps (pwdata[0]) after the first
 round, and +13.6 ps and +4.5 ps (pwdata[23]) after the second, which are the sign-off rows' figures.
 

@@ -24,7 +24,7 @@ Lane netlist      ``build/elorn_lane/results/asap7/elorn_lane/base/6_final.v``
 Lane parasitics   ``build/elorn_lane/results/asap7/elorn_lane/base/6_final.spef``, read in each lane instance
 Top constraints   ``constraints/elorn_cal_func.sdc``
 Lane constraints  ``constraints/elorn_lane_func.sdc``, its multicycle paths given in each lane instance
-Checkout          ec97596
+Checkout          3545541
 ================  ===========================================================================================
 
 Edges

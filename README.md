@@ -16,36 +16,34 @@ The picture shows the routed top of the sixth rebuild after its second ECO round
 
 ## Status
 
-The lane is signed off: its release run ends **SIGNOFF PASS**. The top met every timing, slew, clock, IR, DRC and
-LVS item in its last whole run, and its release run had passed every check up to the mutants when the machine it ran
-on was shut down, so the top's verdict is not recorded yet. The build folder went with that machine, and
-`make signoff` from a clean checkout of `3545541` (the build inputs of `ec97596`) rebuilds both levels on its
-replacement.
+Both levels are signed off. `make signoff` on a clean clone of `3545541` rebuilt the lane and the top from their
+committed files to GDS, ECO rounds included, in 4 hours 27 minutes (16,005 s, 8 flow threads), and both of its
+sign-off runs end **SIGNOFF PASS**: the lane with 29 checks passed, the top with 31, its `record` check passing
+against `runs/signoff.csv`. The release runs (`signoff run --release`) on the same build pass at both levels too
+(`runs/release_1.0.rst`). Every own check passes except the routed lane netlist's four-state run, whose unknowns come
+from the gate models' pessimism and which stands in `signoff/pending`, so `make signoff` exits with that one miss.
 
-- Sixth rebuild (`runs/elorn_rebuild_6.rst`): the top rebuilt from its placement with the tree and ECO changes of
-  `8f70c81` to `7301808`, then a second ECO round (`e903dce`) that buffered the one shift-mode hold path and split
-  the one slow net that the first round's route had left. 0 route violations after each round. The lane is the
-  fifth rebuild's database, unchanged.
-- Lane. `signoff run signoff/elorn_lane.toml --release` (`build/signoff/elorn_lane_release2`, on `ec97596`) ends
-  **SIGNOFF PASS**, 29 checks passed (`runs/release_1.0.rst`).
-- Top. `signoff run signoff/elorn_cal.toml -j 6 --record` (`build/signoff/elorn_cal_record7`) met every slack,
-  slew and clock item at SS, TT and FF in both modes: setup +76.5 ps (func) and +133.1 ps (shift) at SS, hold
-  +13.6 ps (func) and +4.5 ps (shift) at FF, no slew pin over, port skew 18.2 ps (clk_smp) and 22.5 ps (clk_half).
-  Its release run (`elorn_cal_release2`) did not finish (see above).
-- Clock targets at the lane registers (`lane_clocks.tcl`) are met at SS and FF, and so is flat timing with the routed
-  lanes in both modes.
-- A clean clone of `e903dce` rebuilt the lane with `make lane-final` (8 threads, 38 minutes) to the same DEF, netlist
-  and SPEF and an equal GDS (KLayout's layout comparison) as the database signed off here. A clean clone of the same commit also rebuilt the top from synthesis through detailed routing (`make cal-route`, 1 hour 33 minutes) to a DEF equal to that of the build folder's `5_2_route.odb`; its ECO rounds and finish did not run there.
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on `c8df601` in 1,137 s.
+- The build is the sixth rebuild's design (`runs/elorn_rebuild_6.rst`): the lane of the fifth rebuild and the top
+  with the tree, trunk and ECO changes of `8f70c81` to `e903dce`, finished by two ECO rounds on the routed top.
+  `3545541` has the build inputs of `ec97596`, where that top was first signed off on the earlier machine, and the
+  clean build gave the same figures: the committed views of both levels equal the rebuilt ones byte for byte
+  (sign-off `rebuilt`), and the second ECO round placed the same buffers.
+- Top timing at SS, TT and FF in both modes: setup +76.5 ps (func) and +133.1 ps (shift) at SS, hold +13.6 ps (func)
+  and +4.5 ps (shift) at FF, no slew pin over its limit, port skew 18.2 ps (clk_smp) and 22.5 ps (clk_half).
+- Clock targets at the lane registers (`lane_clocks.tcl`) and flat timing with the routed lanes in both modes are
+  met at SS and FF.
+- The mode-change bench passes on the finished top's routed netlist in every zero-delay case run on this build;
+  its SDF cases have not run on the finished top (Open items).
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on `3545541` in 1,050 s.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, lane | WNS >= 0 | +54.4 ps (clk_smp), TNS 0 | lane release run (`elorn_lane_release2`) | met |
-| Hold at FF, lane | WNS >= 0 | +15.9 ps | lane release run | met |
-| Setup at SS with 5% OCV, top | WNS >= 0 | +76.5 ps (func), +133.1 ps (shift); flat with the routed lanes passes at SS | top sign-off `slack` (`elorn_cal_record7`), `scripts/timing/run_flat.sh` | met |
-| Hold at SS and FF, top | WNS >= 0 | func: +19.4 ps at SS, +13.6 ps at FF; shift: +19.4 ps at SS, +4.5 ps at FF (pwdata[23] into u_apb.win_wdata_hi[23]); flat with the routed lanes passes | top sign-off `slack` (`elorn_cal_record7`), `run_flat.sh` | met |
-| Tap bus, coefficient port, APB | 450/40 ps, 0.9 ns/80 ps, 4 ns | functional mode, worst setup at SS / worst hold at FF: taps +208.1 / +55.2 ps or more, coefficient port +156.3 / +26.3 ps, APB inputs +4,520.6 / +61.1 ps; shift mode: worst APB input hold +4.5 ps at FF | top sign-off `slack` (`elorn_cal_record7`), `doc/handoff.rst` | met |
-| Port skew at the port registers | 50 ps (clk_smp), 100 ps (clk_half) | 18.2 ps and 22.5 ps at SS | top sign-off `clocks` (`elorn_cal_record7`) | met |
+| Setup at SS with 5% OCV, lane | WNS >= 0 | +54.4 ps (clk_smp), TNS 0 | lane sign-off `slack` (`make signoff`) | met |
+| Hold at FF, lane | WNS >= 0 | +15.9 ps | lane sign-off `slack` (`make signoff`) | met |
+| Setup at SS with 5% OCV, top | WNS >= 0 | +76.5 ps (func), +133.1 ps (shift); flat with the routed lanes passes at SS | top sign-off `slack` (`make signoff`), `scripts/timing/run_flat.sh` | met |
+| Hold at SS and FF, top | WNS >= 0 | func: +19.4 ps at SS, +13.6 ps at FF; shift: +19.4 ps at SS, +4.5 ps at FF (pwdata[23] into u_apb.win_wdata_hi[23]); flat with the routed lanes passes | top sign-off `slack` (`make signoff`), `run_flat.sh` | met |
+| Tap bus, coefficient port, APB | 450/40 ps, 0.9 ns/80 ps, 4 ns | functional mode, worst setup at SS / worst hold at FF: taps +208.1 / +55.2 ps or more, coefficient port +156.3 / +26.3 ps, APB inputs +4,520.6 / +61.1 ps; shift mode: worst APB input hold +4.5 ps at FF | top sign-off `slack` (`make signoff`), `doc/handoff.rst` | met |
+| Port skew at the port registers | 50 ps (clk_smp), 100 ps (clk_half) | 18.2 ps and 22.5 ps at SS | top sign-off `clocks` (`make signoff`) | met |
 | Skew within a domain | 100 ps | top with the routed lanes, 5% OCV: clk_smp 95.1 ps at SS and 78.8 ps at FF, clk_qtr 85.9 and 72.2 ps; lane met in its sign-off | `lane_clocks.tcl` (`runs/elorn_rebuild_6_lane_clocks_*.txt`) | met |
 | Skew between clk_smp and the divided clocks at lane registers | 100 ps | at most 93.7 ps at SS and 65.8 ps at FF, either direction | `lane_clocks.tcl` | met |
 | Insertion at lane registers | 600 ps clk_smp, 715 ps divided | late max at SS: clk_smp 466.8 to 479.6 ps, clk_qtr 461.1 to 488.7 ps | `lane_clocks.tcl` | met |
@@ -55,8 +53,8 @@ replacement.
 | Die area goal | lane at most 7,750 um2, top at most 124,000 um2 | lane 7,745.5 um2, top 123,492.6 um2 | sign-off `goals` | met |
 | Routing layers | lane M1 to M6, top M1 to M7 | lane M2 to M6, top M2 to M7 | sign-off `routing` | met |
 | Static IR drop | 3% per rail, split 1.0% lane and 2.0% top | lane VDD 0.38% (2.63 mV), VSS 0.37% (2.62 mV); top VDD 0.68% (4.78 mV), VSS 0.99% (6.95 mV) | sign-off `ir` | met |
-| DRC, LVS | no class beyond a stock block's | lane and top pass `drc` (258 rules run on the top) and `lvs` 7 of 7 (metal traced to the cell pins, no device extraction in the kit) | sign-off `drc`, `lvs` (`elorn_cal_record7`, `elorn_lane_release2`) | met |
-| Slew, capacitance | Liberty and 320 ps data, 60 ps clock | lane met; top: no pin over at SS, TT or FF in either mode, clock pins at most 52.6 ps at TT | top sign-off `electrical`, `clocks` (`elorn_cal_record7`) | met |
+| DRC, LVS | no class beyond a stock block's | lane and top pass `drc` (258 rules run on the top) and `lvs` 7 of 7 (metal traced to the cell pins, no device extraction in the kit) | sign-off `drc`, `lvs` (`make signoff`) | met |
+| Slew, capacitance | Liberty and 320 ps data, 60 ps clock | lane met; top: no pin over at SS, TT or FF in either mode, clock pins at most 52.6 ps at TT | top sign-off `electrical`, `clocks` (`make signoff`) | met |
 | Cells | about 24,000 per lane, 18,000 top | lane 31,128 routed; top 49,474 routed (6,615.6 um2 of its own cells) | sign-off `size`, `scripts/check_targets.tcl` | over the plan, within the ceilings |
 | Pass length | 512 K^3 clk_half cycles (64,000 at K = 5) | 39,880 (319 K^3) | bench `test=workload` | met |
 | Bench, both levels | every run passes | RTL: lane 5 of 5, top 11 of 11; synthesized and routed netlists of both levels: every run passes from three random register starts and all ones | CI, sign-off `gatesim` | met |
@@ -67,18 +65,18 @@ replacement.
 
 ## Release 1.0
 
-Release 1.0 is commit `ec97596`, and every figure in this README comes from it unless a row names another run
-(`runs/release_1.0.rst`).
+Release 1.0 is commit `3545541`. Its figures come from the clean-checkout build of that commit (`make signoff` and
+the two release runs, `runs/release_1.0.rst`), unless a row names another run.
 
-- Signed off: the lane (release run SIGNOFF PASS). The top's release verdict is not recorded yet.
-- Own checks: all pass except the routed lane netlist's four-state run, which stands in `signoff/pending`.
+- Signed off: `elorn_lane` and `elorn_cal`, each with **SIGNOFF PASS** from `make signoff` and from
+  `signoff run --release`.
+- Own checks: all pass except the routed lane netlist's four-state run (`signoff/pending`).
+- Open with the release: the mode-change bench with SDF on the finished top, and the four-state run above.
 - Committed views: LEF, Liberty and SDC of both levels under `views/`. Built only, by `make views` into
   `build/views`: the GDS of both levels and the top's netlist and SPEF.
-- `make signoff` did not run end to end from a clean checkout for this release. It pins `NUM_CORES = 8` and
-  `SIGNOFF_CORES = 8`. A clean clone of `e903dce` rebuilt the lane (38 minutes) and the top through detailed routing
-  (1 hour 33 minutes from synthesis, beside other runs) to the same databases as the project's build folder; its two ECO rounds, the
-  finish and the sign-off runs did not run there. On this machine an ECO round takes about 50 minutes with its find
-  sessions, the finish 8 minutes, `make views` 10 minutes, and the sign-off runs 21 (lane) and 38 (top) minutes.
+- `make signoff` pins `NUM_CORES = 8` for the flow, runs the sign-off runs with `SIGNOFF_CORES = 8` unless given
+  (4 in the release build) and the own checks four at a time (`OWN_JOBS`). It took 4 hours 27 minutes from a clean
+  clone on the project machine, with the two release runs beside it.
 
 ## Own checks
 
@@ -86,18 +84,18 @@ Release 1.0 is commit `ec97596`, and every figure in this README comes from it u
 
 | Script | Checks | Last result |
 |---|---|---|
-| `scripts/scan/run.sh` | traces every chain in the netlist and shifts a pattern through it, with 100 ps of output delay on every flop in the simulation models | lane PASS (2 chains); top PASS (18 chains, 4,947 tclk cycles) |
+| `scripts/scan/run.sh` | traces every chain in the netlist and shifts a pattern through it, with 100 ps of output delay on every flop in the simulation models | lane PASS (2 chains); top PASS (18 chains, 4,947 tclk cycles, 562 s) |
 | `scripts/xcheck/run.sh` | four-state simulation in Icarus, no unknown control output after reset and after shift | RTL PASS both; top routed PASS; lane routed FAIL (pessimism, `signoff/pending`) |
 | `scripts/timing/run_flat.sh` | flat timing in sta with both netlists and each lane's SPEF, both modes, SS and FF; clock insertion and skew at lane registers (`lane_clocks.tcl`) | PASS: the four flat sessions and `lane_clocks.tcl` at SS and FF |
 | `scripts/timing/path_report.tcl` | every path group between clk_smp, clk_half and clk_qtr with launch and capture edges, each multicycle with its reason and proof, no false path between them | lane PASS, top PASS |
 | `scripts/check_floorplan.tcl` | utilization, outline, pin sides and order, channels, macro orientation, chains, layers in the settings | lane PASS, top PASS |
 | `scripts/check_targets.tcl` | SLVT share of the block | PASS (8.0% of the design, 5.0% of the top's cells) |
 | `scripts/handoff/crossings.sh` | setup and hold of the lane hand-off and read-out in every lane at SS and FF, at the edges each multicycle selects and at the coincident edges, with each multicycle's reason and assertion | PASS (`runs/crossings.rst`): worst hold at FF at the selected edges +991.4 ps (hand-off) and +2082.9 ps (read-out); at the coincident edges the hand-off would miss hold by up to 8.6 ps at FF, which its multicycle and the handoff_phase assertion cover |
-| `scripts/mode/run.sh` | directed bench of func, shift, func at the top, with rst_n around the fall of scan_mode, on the RTL or a routed netlist, with or without SDF | RTL PASS, 11 of 11 cases; on the finished top's netlist, zero delay, 10 cases passed and the eleventh had not ended when the machine was shut down; the SDF cases had not ended |
+| `scripts/mode/run.sh` | directed bench of func, shift, func at the top, with rst_n around the fall of scan_mode, on the RTL or a routed netlist, with or without SDF | RTL PASS, 11 of 11 cases; finished top's routed netlist, zero delay: 6 of 6 cases run PASS; SDF not run on the finished top |
 | `scripts/mode/lane_sdf.sh` | SDF of the routed lane annotated in Icarus the way `run.sh --sdf` does it, a flop's clock-to-output against its SDF entry | lane routed PASS at SS (80 and 82 ps) and FF (37 and 36 ps), every cell and path placed (`runs/mode_sdf.rst`) |
 
-The results are those of `make -k own-checks` on `ec97596`, with the lane's unchanged database, and of the mode runs
-named in `runs/elorn_rebuild_6.rst`.
+The results are those of the own checks in `make signoff` on a clean clone of `3545541`, and of the mode runs named
+in `runs/release_1.0.rst`.
 
 ## Layout of the repository
 
@@ -130,8 +128,8 @@ signed off.
 | `make -f flow/flow.mk lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final` | the lane stage by stage into `build/elorn_lane` (likewise `cal-*` for the top) |
 | `make -f flow/flow.mk cal-shift-hold`, `cal-grt-hold` | the top's shift-mode hold steps after the tree and after global routing, each in a session of its own with the shift SDC; later top stages depend on them |
 | `make lane-views ELORN_VIEW_SOURCE=6_final` | the lane's LEF and Liberty for each corner, one corner per session |
-| `make signoff` | every level from a clean checkout to GDS (lane, its views, top route, the top's ECO round, finish), the hand-off views, `signoff run` on each, then `make -k own-checks` (hours) |
-| `make -f flow/flow.mk cal-eco` | the top's ECO on the routed database (about 45 minutes on 8 threads, most of it a detailed route of the whole top), a prerequisite of `cal-final` |
+| `make signoff` | every level from a clean checkout to GDS (lane, its views, top route, the top's two ECO rounds, finish), the hand-off views and `signoff run` on each level, with the lane's run beside the top's route and the own checks (four at a time) beside the top's run; 4 hours 27 minutes on the project machine |
+| `make -f flow/flow.mk cal-eco` | the top's ECO rounds on the routed database (`ELORN_ECO_ROUNDS`, 2; about 35 minutes each on 8 threads, most of it a detailed route of the whole top), a prerequisite of `cal-final` |
 | `make -f flow/flow.mk cal-slack SLACK_STAGE=5_route SLACK_MODE=shift SLACK_CORNER=fast` | worst slack per clock of a top stage, one mode and one corner per session |
 | `make views` | the hand-off views of both levels into `build/views` (the top's Liberty of both modes at SS, TT and FF, one session each, its abstract, SDC, netlist, SPEF and GDS, and the lane's views); the small text views are committed under `views/` |
 | `make handoff-outline` | outline, macros, blockages and pin groups of the finished top for `doc/handoff.rst` |
@@ -144,12 +142,12 @@ check.
 
 ## Open items
 
-- The top's release verdict is not recorded yet: its release run was in its last checks when the machine it ran on
-  was shut down.
-- The mode-change bench on the finished top's netlist: ten zero-delay cases passed; zeros_reset_low and the SDF
-  cases at SS and FF had not ended when the machine was shut down.
-- The routed lane netlist's four-state run shows bank_data unknown from simulation pessimism (`signoff/pending`).
-- `make signoff` has not yet run end to end from a clean checkout.
+- The routed lane netlist's four-state run shows bank_data unknown after reset from the gate models' pessimism
+  where a register's output reconverges on its own next state (`signoff/pending`). The RTL run passes, and no
+  design change is made to suit a simulator.
+- The mode-change bench with SDF has not run on the finished top. A case there shifts 4,800 tclk cycles through
+  all eight annotated lanes, and an attempt on the earlier machine was still shifting after 81 minutes.
+  Without SDF, six cases pass on the finished top of the release build (`runs/release_1.0.rst`).
 - Cell counts are over the plan: 31,128 per lane at K = 5 (the nearest K to 24,000) and 49,474 in the routed top,
   where the two FMA pipes alone are about 13,700.
 - Mutant survivors that no input reaches are listed with their reasons in `runs/mutants.rst`.
