@@ -91,7 +91,7 @@ refreshed by running these commands again on the new databases.
    * - M7
      - ``scripts/mode/run.sh`` on the routed netlists after the second ECO round, zero delay, and with ``--sdf slow``
        and ``--sdf fast``
-     - zero delay, on the build of B: 6 cases run, 6 PASS; SDF cases not run on the finished top
+     - zero delay, on the build of B: 10 of the 11 cases run, 10 PASS; SDF cases not run on the finished top
 
 C5 read the same files as C4 and gave the same figures apart from the RTL simulation time, and it passes
 ``record`` against the figures that C4 recorded. The figures below are quoted from C4, and C5 adds only its

@@ -76,15 +76,17 @@ ones                ones     high         PASS    1,844
 reset_across        ones     across       PASS    1,827
 reset_before        ones     before       PASS    1,850
 reset_low           ones     low          PASS    1,873
+reset_after         ones     after        PASS    1,739
+zeros               zeros    high         PASS    1,694
+zeros_reset_before  zeros    before       PASS    1,701
 zeros_reset_across  zeros    across       PASS    1,855
+zeros_reset_after   zeros    after        PASS    1,701
 zeros_reset_low     zeros    low          PASS    1,806
 ==================  =======  ===========  ======  ========
 
-The cases zeros, reset_after, zeros_reset_before and zeros_reset_after were started on the same build
-(``build/mode2``) and had not ended when this record was written. The case alternate (scan_in toggling every cycle,
-about two hours without SDF) was not run on this build. On the earlier machine every case except zeros_reset_low, which
-had not ended,
-passed on the netlist of ``ec97596``, whose build folder was lost with that machine.
+The first six ran three at a time in ``build/mode`` and the other four four at a time in ``build/mode2``. The case
+alternate (scan_in toggling every cycle, about two hours without SDF) was not run on this build. On the earlier
+machine every case except zeros_reset_low, which had not ended, passed on the netlist of ``ec97596``, whose build folder was lost with that machine.
 
 Each case runs func, then 4,800 tclk cycles of shift with its pattern, then func again with rst_n as the case plans
 it, and checks clk_half_out, clk_half and clk_qtr for runt or extra edges, that they rise on one clk_smp edge after

@@ -32,8 +32,8 @@ from the gate models' pessimism and which stands in `signoff/pending`, so `make 
   and +4.5 ps (shift) at FF, no slew pin over its limit, port skew 18.2 ps (clk_smp) and 22.5 ps (clk_half).
 - Clock targets at the lane registers (`lane_clocks.tcl`) and flat timing with the routed lanes in both modes are
   met at SS and FF.
-- The mode-change bench passes on the finished top's routed netlist in every zero-delay case run on this build;
-  its SDF cases have not run on the finished top (Open items).
+- The mode-change bench passes on the finished top's routed netlist in the ten zero-delay cases run on this
+  build; its SDF cases have not run on the finished top (Open items).
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on `3545541` in 1,050 s.
 
 | Target | Limit | Measured | Run | State |
@@ -91,7 +91,7 @@ the two release runs, `runs/release_1.0.rst`), unless a row names another run.
 | `scripts/check_floorplan.tcl` | utilization, outline, pin sides and order, channels, macro orientation, chains, layers in the settings | lane PASS, top PASS |
 | `scripts/check_targets.tcl` | SLVT share of the block | PASS (8.0% of the design, 5.0% of the top's cells) |
 | `scripts/handoff/crossings.sh` | setup and hold of the lane hand-off and read-out in every lane at SS and FF, at the edges each multicycle selects and at the coincident edges, with each multicycle's reason and assertion | PASS (`runs/crossings.rst`): worst hold at FF at the selected edges +991.4 ps (hand-off) and +2082.9 ps (read-out); at the coincident edges the hand-off would miss hold by up to 8.6 ps at FF, which its multicycle and the handoff_phase assertion cover |
-| `scripts/mode/run.sh` | directed bench of func, shift, func at the top, with rst_n around the fall of scan_mode, on the RTL or a routed netlist, with or without SDF | RTL PASS, 11 of 11 cases; finished top's routed netlist, zero delay: 6 of 6 cases run PASS; SDF not run on the finished top |
+| `scripts/mode/run.sh` | directed bench of func, shift, func at the top, with rst_n around the fall of scan_mode, on the RTL or a routed netlist, with or without SDF | RTL PASS, 11 of 11 cases; finished top's routed netlist, zero delay: 10 cases run, 10 PASS (alternate not run); SDF not run on the finished top |
 | `scripts/mode/lane_sdf.sh` | SDF of the routed lane annotated in Icarus the way `run.sh --sdf` does it, a flop's clock-to-output against its SDF entry | lane routed PASS at SS (80 and 82 ps) and FF (37 and 36 ps), every cell and path placed (`runs/mode_sdf.rst`) |
 
 The results are those of the own checks in `make signoff` on a clean clone of `3545541`, and of the mode runs named
@@ -147,7 +147,8 @@ check.
   design change is made to suit a simulator.
 - The mode-change bench with SDF has not run on the finished top. A case there shifts 4,800 tclk cycles through
   all eight annotated lanes, and an attempt on the earlier machine was still shifting after 81 minutes.
-  Without SDF, six cases pass on the finished top of the release build (`runs/release_1.0.rst`).
+  Without SDF, ten of the eleven cases ran on the finished top of the release build and pass; the eleventh
+  (alternate, about two hours) did not run there (`runs/release_1.0.rst`).
 - Cell counts are over the plan: 31,128 per lane at K = 5 (the nearest K to 24,000) and 49,474 in the routed top,
   where the two FMA pipes alone are about 13,700.
 - Mutant survivors that no input reaches are listed with their reasons in `runs/mutants.rst`.
