@@ -34,7 +34,8 @@ from the gate models' pessimism and which stands in `signoff/pending`, so `make 
   met at SS and FF.
 - The mode-change bench passes on the finished top's routed netlist in the ten zero-delay cases run on this
   build; its SDF cases have not run on the finished top (Open items).
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on `3545541` in 1,050 s.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on `3545541` in 1,050 s and on `41b8af3` in 992 s;
+  later commits change only records and documents.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
