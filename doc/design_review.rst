@@ -445,3 +445,22 @@ top, and each changed the plan's clock, floorplan or flow sections.
      - Done. Shift-mode hold at FF is +4.5 ps after the second round
        (pwdata[23] into u_apb.win_wdata_hi[23]), the route having moved
        another APB input. A third round would move it again.
+   * - F12
+     - With SDF at SS and at FF, an rst_n fall 0.19 ns before clk_smp edge
+       978 (case reset_after, 0.81 ns after edge 977) did not stop clk_half,
+       clk_qtr and clk_half_out on edge 978 as the interface specification
+       promises; they rose there once and stopped from edge 979. The fall
+       reaches the divider registers' synchronous reset through the reset
+       synchronizer's clear, 757.6 ps after the pin at SS and 472.0 ps at
+       FF, while the dividers take clk_smp about 30 ps after the pin. A fall
+       inside the dividers' setup and hold window can also leave a divider
+       register metastable, which Icarus does not model.
+     - serious
+     - None yet (RTL frozen for the release). Either the specification
+       states the lead (the clocks stop from the first clk_smp edge at least
+       0.8 ns after the fall, else one edge later) or the divider reset is
+       asserted synchronously, a fixed number of edges after the fall, which
+       also closes the metastable window.
+     - ``scripts/mode/run.sh --sdf slow`` and ``--sdf fast`` (reset_after,
+       zeros_reset_after); ``scripts/timing/reset_lead.tcl``
+     - Open. Failing case listed in ``signoff/pending`` (mode_change).

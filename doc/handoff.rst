@@ -91,7 +91,9 @@ refreshed by running these commands again on the new databases.
    * - M7
      - ``scripts/mode/run.sh`` on the routed netlists after the second ECO round, zero delay, and with ``--sdf slow``
        and ``--sdf fast``
-     - zero delay, on the build of B: 10 of the 11 cases run, 10 PASS; SDF cases not run on the finished top
+     - zero delay, on the build of B: 11 of 11 PASS. SDF at SS and FF: every case run passes except
+       reset_after and zeros_reset_after, whose rst_n fall 0.19 ns before a clk_smp edge stops the divided
+       clocks one edge later (*Release 1.0*, Mode changes)
 
 C5 read the same files as C4 and gave the same figures apart from the RTL simulation time, and it passes
 ``record`` against the figures that C4 recorded. The figures below are quoted from C4, and C5 adds only its
@@ -343,7 +345,12 @@ presetn rises               APB accesses are taken from the fifth pclk rising ed
                             configuration registers again
 ==========================  ==========================================================================================
 
-rst_n reaches its synchronizer 1.74 ns inside the 2 ns bound at SS (C8, recovery).
+rst_n reaches its synchronizer 1.74 ns inside the 2 ns bound at SS (C8, recovery). Its fall reaches the two
+divider registers through the synchronizer's clear 757.6 ps after the pin at SS and 472.0 ps at FF
+(``scripts/timing/reset_lead.tcl`` on B), and they take clk_smp about 30 ps after the pin. A fall that comes later
+than that before a clk_smp edge stops clk_half_out one edge later, after one more full-width pulse, which differs
+from the first row above and is open (design review F12). The parent should drop rst_n at least 0.8 ns before the
+clk_smp edge from which it needs the clocks stopped.
 
 Scan chains
 ~~~~~~~~~~~
@@ -447,9 +454,10 @@ Item                            Figure                              Reason
 Lane netlist four-state check   bank_data unknown after reset in    Gate models' pessimism where a register's
                                 the routed lane netlist             output reaches its own next state twice. The
                                                                     RTL check passes.
-Mode change with SDF            not run on the finished top         One case shifts 4,800 tclk cycles through all
-                                                                    eight annotated lanes and takes hours. The
-                                                                    zero-delay cases pass (M7).
+Mode change with SDF            reset_after and zeros_reset_after   The fall reaches the divider registers
+                                fail at SS and FF, an rst_n fall    757.6 ps after the pin at SS (472.0 ps at
+                                0.19 ns before a clk_smp edge       FF), and the interface promises the stop
+                                gives one more clock pulse          from the next edge (design review F12)
 Cell counts                     31,128 per lane and 49,474 in the   Above the first plan's estimate, and within
                                 top after routing                   the locked ceilings.
 ==============================  ==================================  ============================================

@@ -66,34 +66,72 @@ table passes (``crossings.rst``): worst hold at FF at the edges each multicycle 
 Mode changes
 ------------
 
-``scripts/mode/run.sh`` on the finished top's routed netlist with the routed lane netlist, zero delay, from the
-databases of this build (``MODE_OUT=build/mode`` and ``build/mode2``):
+``scripts/mode/run.sh`` ran on the finished top's routed netlist with the routed lane netlist, from the databases of
+this build, without delays and with the SDF of SS and of FF (``--sdf slow`` and ``--sdf fast``). Each case runs func,
+then 4,800 tclk cycles of shift with its pattern, then func again with rst_n as the case plans it, and checks
+clk_half_out, clk_half and clk_qtr for runt or extra edges, that they rise on one clk_smp edge after the restart,
+that they stay low while rst_n holds them, and that coef_valid gives no word outside a burst. Seconds are those of
+each case, with up to eleven cases side by side on the 15 cores.
 
-==================  =======  ===========  ======  ========
-Case                Pattern  rst_n        Result  Seconds
-==================  =======  ===========  ======  ========
-ones                ones     high         PASS    1,844
-reset_across        ones     across       PASS    1,827
-reset_before        ones     before       PASS    1,850
-reset_low           ones     low          PASS    1,873
-reset_after         ones     after        PASS    1,739
-zeros               zeros    high         PASS    1,694
-zeros_reset_before  zeros    before       PASS    1,701
-zeros_reset_across  zeros    across       PASS    1,855
-zeros_reset_after   zeros    after        PASS    1,701
-zeros_reset_low     zeros    low          PASS    1,806
-==================  =======  ===========  ======  ========
+====================  =========  =======  ==============  ==============  ==============
+Case                  Pattern    rst_n    Zero delay      SDF at SS       SDF at FF
+====================  =========  =======  ==============  ==============  ==============
+ones                  ones       high     PASS 1,844      PASS 5,397      PASS 5,995
+zeros                 zeros      high     PASS 1,694      PASS 5,342      PASS 5,765
+alternate             alternate  high     PASS 7,621      not run         not run
+reset_before          ones       before   PASS 1,850      PASS 5,299      PASS 7,920
+reset_across          ones       across   PASS 1,827      PASS 5,612      PASS 5,963
+reset_after           ones       after    PASS 1,739      **FAIL** 5,450  **FAIL** 7,749
+reset_low             ones       low      PASS 1,873      PASS 5,464      PASS 7,595
+zeros_reset_before    zeros      before   PASS 1,701      PASS 7,222      not run
+zeros_reset_across    zeros      across   PASS 1,855      PASS 7,307      PASS 7,691
+zeros_reset_after     zeros      after    PASS 1,701      **FAIL** 7,410  **FAIL** 8,001
+zeros_reset_low       zeros      low      PASS 1,806      PASS 7,444      not run
+====================  =========  =======  ==============  ==============  ==============
 
-The first six ran three at a time in ``build/mode`` and the other four four at a time in ``build/mode2``. The case
-alternate (scan_in toggling every cycle, about two hours without SDF) was not run on this build. On the earlier
-machine every case except zeros_reset_low, which had not ended, passed on the netlist of ``ec97596``, whose build folder was lost with that machine.
+The zero-delay cases ran in ``build/mode``, ``build/mode2`` and ``build/mode3`` (alternate). With SDF, sta wrote one
+SDF for each corner from both netlists and their SPEF (about 140 s), and every case found every SDF entry placed
+(no ``SDF WARNING``; 298,394 cells, the seven memories without delays). The cases ran in ``build/mode_sdf`` to
+``build/mode_sdf5``. At SS the divided clocks lag their clk_smp edge at the pins by 0.470 ns (clk_half_out), 0.133
+ns (clk_half) and 0.136 ns (clk_qtr), and at FF by 0.296, 0.070 and 0.072 ns. Cases marked not run did not fit in
+the session: an SDF case takes 1.5 to 2 hours, and alternate, which toggles every chain on every tclk edge, was
+about four times slower than the others without SDF.
 
-Each case runs func, then 4,800 tclk cycles of shift with its pattern, then func again with rst_n as the case plans
-it, and checks clk_half_out, clk_half and clk_qtr for runt or extra edges, that they rise on one clk_smp edge after
-the fall of scan_mode, and that coef_valid gives no word outside a burst. The SDF cases (``--sdf slow`` and
-``--sdf fast``) did not run on this build: one case shifts through all eight annotated lanes and takes hours (an
-attempt on the earlier machine was still shifting after 81 minutes), which did not fit before the release was
-landed. The short rst_n pulses in a coefficient burst and in an APB window access are runs of the top bench
+Every SDF case that ran passes except reset_after and zeros_reset_after, at both corners, where rst_n falls 0.81 ns
+after a clk_smp edge, one edge after the fall of scan_mode. reset_after at SS:
+
+.. code-block:: text
+
+   MODE reset_after: scan_mode falls at 49001.000 ns after clk_smp edge 975, edge 0 due on clk_smp edge 978
+   MODE FAIL reset_after at 49008.933 ns: clk_half rose on clk_smp edge 978 while held in reset since edge 977
+   MODE FAIL reset_after at 49008.936 ns: clk_qtr rose on clk_smp edge 978 while held in reset since edge 977
+   MODE FAIL reset_after at 49009.270 ns: clk_half_out rose on clk_smp edge 978 while held in reset since edge 977
+   MODE reset_after: clk_half and clk_qtr rise together on clk_smp edge 983, the third after the release
+
+At FF the same three clocks rose on edge 978 (clk_half at 49008.870 ns) and stopped from edge 979, and
+zeros_reset_after gives the same lines as reset_after at each corner.
+
+The interface specification has the divided clocks stop from the first clk_smp edge after rst_n falls. Here the
+fall comes 0.19 ns before edge 978, and the clocks rose there once, with a full-width pulse, and stopped from edge
+979. ``scripts/timing/reset_lead.tcl`` times the fall from the rst_n pin through the reset synchronizer's clear to
+the D pins of the two divider registers, with 5% derates and the clk_smp setup uncertainty, against the clk_smp
+edge that they take about 30 ps after the pin:
+
+.. code-block:: text
+
+   reset lead slow half_divided: 757.6 ps (slack 242.4 ps with rst_n on the edge)
+   reset lead slow qtr_divided: 731.0 ps (slack 269.0 ps with rst_n on the edge)
+   reset lead fast half_divided: 472.0 ps (slack 528.0 ps with rst_n on the edge)
+   reset lead fast qtr_divided: 448.5 ps (slack 551.5 ps with rst_n on the edge)
+
+So a fall needs about 0.76 ns at SS (0.47 ns at FF) ahead of an edge for that edge to stop the dividers. The path
+runs from the north-edge pin through the synchronizer in the south strip and back to the dividers at the clk_smp
+mux (``runs/elorn_cal_reset_lead.txt``). A fall that reaches the dividers inside their setup and hold window
+can also leave a divider register metastable, which Icarus does not show. The RTL is frozen for this release, so the
+two cases stand as a miss in ``signoff/pending`` (design review F12) with two fixes to choose from: the specification
+states the lead, or the dividers' reset is asserted synchronously a fixed number of edges after the fall, which also
+closes the window. The cases whose rst_n changes while clk_smp is stopped (before, across, low) pass wherever
+they ran. The short rst_n pulses in a coefficient burst and in an APB window access are runs of the top bench
 (``test=review``), which sign-off's ``gatesim`` passes on the routed netlists.
 
 Views

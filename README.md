@@ -20,8 +20,10 @@ Both levels are signed off. `make signoff` on a clean clone of `3545541` rebuilt
 committed files to GDS, ECO rounds included, in 4 hours 27 minutes (16,005 s, 8 flow threads), and both of its
 sign-off runs end **SIGNOFF PASS**: the lane with 29 checks passed, the top with 31, its `record` check passing
 against `runs/signoff.csv`. The release runs (`signoff run --release`) on the same build pass at both levels too
-(`runs/release_1.0.rst`). Every own check passes except the routed lane netlist's four-state run, whose unknowns come
-from the gate models' pessimism and which stands in `signoff/pending`, so `make signoff` exits with that one miss.
+(`runs/release_1.0.rst`). Every own check in `make signoff` passes except the routed lane netlist's four-state run,
+whose unknowns come from the gate models' pessimism and which stands in `signoff/pending`, so `make signoff` exits
+with that one miss. The mode-change bench, which runs outside `make signoff` for hours, fails two cases with SDF
+(Open items).
 
 - The build is the sixth rebuild's design (`runs/elorn_rebuild_6.rst`): the lane of the fifth rebuild and the top
   with the tree, trunk and ECO changes of `8f70c81` to `e903dce`, finished by two ECO rounds on the routed top.
@@ -32,8 +34,9 @@ from the gate models' pessimism and which stands in `signoff/pending`, so `make 
   and +4.5 ps (shift) at FF, no slew pin over its limit, port skew 18.2 ps (clk_smp) and 22.5 ps (clk_half).
 - Clock targets at the lane registers (`lane_clocks.tcl`) and flat timing with the routed lanes in both modes are
   met at SS and FF.
-- The mode-change bench passes on the finished top's routed netlist in the ten zero-delay cases run on this
-  build; its SDF cases have not run on the finished top (Open items).
+- The mode-change bench passes on the finished top's routed netlist in all eleven zero-delay cases. With SDF at SS
+  and FF every case run passes except reset_after and zeros_reset_after, whose rst_n fall 0.19 ns before a clk_smp
+  edge is taken one edge late (Open items).
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on `3545541` in 1,050 s and on `41b8af3` in 992 s;
   later commits change only records and documents.
 
@@ -71,8 +74,10 @@ the two release runs, `runs/release_1.0.rst`), unless a row names another run.
 
 - Signed off: `elorn_lane` and `elorn_cal`, each with **SIGNOFF PASS** from `make signoff` and from
   `signoff run --release`.
-- Own checks: all pass except the routed lane netlist's four-state run (`signoff/pending`).
-- Open with the release: the mode-change bench with SDF on the finished top, and the four-state run above.
+- Own checks: all pass except the routed lane netlist's four-state run and the mode-change cases reset_after and
+  zeros_reset_after with SDF (`signoff/pending`).
+- Open with the release: the mode-change cases reset_after and zeros_reset_after with SDF (an rst_n fall needs a
+  lead of 0.76 ns at SS before the clk_smp edge that is to stop the clocks), and the four-state run above.
 - Committed views: LEF, Liberty and SDC of both levels under `views/`. Built only, by `make views` into
   `build/views`: the GDS of both levels and the top's netlist and SPEF.
 - `make signoff` pins `NUM_CORES = 8` for the flow, runs the sign-off runs with `SIGNOFF_CORES = 8` unless given
@@ -92,7 +97,8 @@ the two release runs, `runs/release_1.0.rst`), unless a row names another run.
 | `scripts/check_floorplan.tcl` | utilization, outline, pin sides and order, channels, macro orientation, chains, layers in the settings | lane PASS, top PASS |
 | `scripts/check_targets.tcl` | SLVT share of the block | PASS (8.0% of the design, 5.0% of the top's cells) |
 | `scripts/handoff/crossings.sh` | setup and hold of the lane hand-off and read-out in every lane at SS and FF, at the edges each multicycle selects and at the coincident edges, with each multicycle's reason and assertion | PASS (`runs/crossings.rst`): worst hold at FF at the selected edges +991.4 ps (hand-off) and +2082.9 ps (read-out); at the coincident edges the hand-off would miss hold by up to 8.6 ps at FF, which its multicycle and the handoff_phase assertion cover |
-| `scripts/mode/run.sh` | directed bench of func, shift, func at the top, with rst_n around the fall of scan_mode, on the RTL or a routed netlist, with or without SDF | RTL PASS, 11 of 11 cases; finished top's routed netlist, zero delay: 10 cases run, 10 PASS (alternate not run); SDF not run on the finished top |
+| `scripts/mode/run.sh` | directed bench of func, shift, func at the top, with rst_n around the fall of scan_mode, on the RTL or a routed netlist, with or without SDF | RTL PASS, 11 of 11 cases; finished top's routed netlist, zero delay: 11 of 11 PASS; with SDF: SS 8 of 10 and FF 6 of 8 cases run pass, reset_after and zeros_reset_after FAIL at both (`runs/release_1.0.rst`) |
+| `scripts/timing/reset_lead.tcl` | time from the rst_n pin through the reset synchronizer's clear to the divider registers, against the clk_smp edge they take (a report) | 757.6 ps at SS, 472.0 ps at FF (half_divided) |
 | `scripts/mode/lane_sdf.sh` | SDF of the routed lane annotated in Icarus the way `run.sh --sdf` does it, a flop's clock-to-output against its SDF entry | lane routed PASS at SS (80 and 82 ps) and FF (37 and 36 ps), every cell and path placed (`runs/mode_sdf.rst`) |
 
 The results are those of the own checks in `make signoff` on a clean clone of `3545541`, and of the mode runs named
@@ -146,10 +152,14 @@ check.
 - The routed lane netlist's four-state run shows bank_data unknown after reset from the gate models' pessimism
   where a register's output reconverges on its own next state (`signoff/pending`). The RTL run passes, and no
   design change is made to suit a simulator.
-- The mode-change bench with SDF has not run on the finished top. A case there shifts 4,800 tclk cycles through
-  all eight annotated lanes, and an attempt on the earlier machine was still shifting after 81 minutes.
-  Without SDF, ten of the eleven cases ran on the finished top of the release build and pass; the eleventh
-  (alternate, about two hours) did not run there (`runs/release_1.0.rst`).
+- Mode-change cases reset_after and zeros_reset_after with SDF fail at SS and FF on the finished top of the release
+  build. Their rst_n falls 0.19 ns before a clk_smp edge, and the fall reaches the divider registers through the
+  reset synchronizer's clear 757.6 ps after the pin at SS (472.0 ps at FF), so clk_half, clk_qtr and clk_half_out
+  rise once more on that edge, where the interface specification has them stopped. A fall inside the dividers' setup and hold window could
+  also leave one metastable, which the simulator does not model. The RTL is frozen for the release. The fix is
+  either a stated lead in the specification or a divider reset asserted synchronously (design review F12,
+  `signoff/pending`). The alternate case did not run with SDF at either corner, nor zeros_reset_before and
+  zeros_reset_low at FF, since one case takes 1.5 to 2.2 hours there.
 - Cell counts are over the plan: 31,128 per lane at K = 5 (the nearest K to 24,000) and 49,474 in the routed top,
   where the two FMA pipes alone are about 13,700.
 - Mutant survivors that no input reaches are listed with their reasons in `runs/mutants.rst`.
