@@ -37,8 +37,8 @@ with that one miss. The mode-change bench, which runs outside `make signoff` for
 - The mode-change bench passes on the finished top's routed netlist in all eleven zero-delay cases. With SDF at SS
   and FF every case run passes except reset_after and zeros_reset_after, whose rst_n fall 0.19 ns before a clk_smp
   edge is taken one edge late (Open items).
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on `3545541` in 1,050 s and on `41b8af3` in 992 s;
-  later commits change only records and documents.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on `3545541` in 1,050 s, on `41b8af3` in 992 s and on
+  `5904468` in 1,180 s; later commits change only records and documents.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
