@@ -1,6 +1,6 @@
 # Elorn-CAL: tests, flow and sign-off
 #   make test      the landing checks (what CI runs), about half an hour on 8 cores
-#   make signoff   every level from a clean checkout to GDS, then the sign-off runs (hours)
+#   make signoff   every level from a clean checkout to GDS, the 1.1 ECO on the top, then the sign-off runs (hours)
 #   make views     the hand-off views of both levels into build/views
 # Flow targets per level (lane-synth ... lane-final, cal-synth ... cal-final) come from flow/flow.mk.
 
@@ -13,11 +13,12 @@ include flow/flow.mk
 
 LANE_GPL_ODB := build/elorn_lane/results/asap7/elorn_lane/base/3_3_place_gp.odb
 
-.PHONY: test model-test fp-test xcheck cases function-lane function-cal lane-gpl-views early-lane early-cal
+.PHONY: test model-test fp-test xcheck cases function-lane function-cal function-eco lane-gpl-views early-lane early-cal
 .PHONY: floorplan-check scan-check-lane signoff views handoff-outline own-checks $(addprefix own-,$(OWN_CHECKS))
 
 # landing checks
-test: model-test fp-test xcheck function-lane function-cal lane-gpl-check early-lane floorplan-check scan-check-lane early-cal
+test: model-test fp-test xcheck function-lane function-cal function-eco lane-gpl-check early-lane floorplan-check \
+  scan-check-lane early-cal
 
 model-test:
 	python3 -m model.selftest
@@ -39,6 +40,11 @@ function-lane:
 function-cal:
 	signoff run signoff/elorn_cal.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/check/cal-function
 
+# Release 1.1 sources: the frozen tree with the ECO's patch, in build/eco/tree
+function-eco:
+	eco/tree.sh
+	signoff run signoff/elorn_cal_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/check/eco-function
+
 early-lane: lane-gpl-check
 	signoff run signoff/elorn_lane.toml --early $(LANE_GPL_ODB) -j $(SIGNOFF_CORES) --out build/check/lane-early
 
@@ -58,12 +64,13 @@ early-cal: lane-gpl-views
 	signoff run signoff/elorn_cal.toml --early build/elorn_cal/synth.v -j $(SIGNOFF_CORES) --out build/check/cal-early
 
 # full rebuild and sign-off
-# The top is built on the views of the finished lane, and its finish takes the ECO rounds on the routed database
-# (cal-eco, a prerequisite of cal-final). The lane's sign-off run goes beside the top's route and finish (its
-# output is printed after them); the top's run needs the lane's verdict (levels) and goes beside the project's
-# own checks, OWN_JOBS at a time, each of which runs even when another fails.
+# The 1.0 top is built from the frozen sources on the views of the finished lane, and its finish takes the ECO rounds
+# on the routed database (cal-eco, a prerequisite of cal-final). Release 1.1 is the functional ECO on that finished
+# top (eco-final in flow/flow.mk). The lane's sign-off run goes beside the top's route, finish and ECO (its output is
+# printed after them); the top's run needs the lane's verdict (levels) and goes beside the project's own checks,
+# OWN_JOBS at a time, each of which runs even when another fails.
 LANE_FINAL := build/elorn_lane/results/asap7/elorn_lane/base/6_final
-CAL_FINAL := build/elorn_cal/results/asap7/elorn_cal/base/6_final
+CAL_FINAL := build/elorn_cal/results/asap7/elorn_cal/eco/6_final
 
 signoff:
 	$(MAKE) lane-final NUM_CORES=$(NUM_CORES)
@@ -73,22 +80,25 @@ signoff:
 	status=0; \
 	signoff run signoff/elorn_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/elorn_lane \
 	  >build/signoff/elorn_lane.log 2>&1 & lane=$$!; \
-	{ $(MAKE) cal-route NUM_CORES=$(NUM_CORES) && $(MAKE) cal-final NUM_CORES=$(NUM_CORES); } || status=1; \
+	{ $(MAKE) cal-route NUM_CORES=$(NUM_CORES) && $(MAKE) cal-final NUM_CORES=$(NUM_CORES) && \
+	  $(MAKE) eco-final NUM_CORES=$(NUM_CORES); } || status=1; \
 	wait $$lane || status=1; cat build/signoff/elorn_lane.log; \
 	[ $$status = 0 ] || exit 1; \
-	$(MAKE) cal-views NUM_CORES=$(NUM_CORES) || exit 1; \
+	$(MAKE) cal-views NUM_CORES=$(NUM_CORES) ELORN_CAL_VIEW_SOURCE=$(CAL_FINAL) || exit 1; \
 	$(MAKE) -k -j $(OWN_JOBS) own-checks >build/signoff/own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/elorn_cal.toml -j $(SIGNOFF_CORES) --out build/signoff/elorn_cal || status=1; \
+	signoff run signoff/elorn_cal_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/elorn_cal_eco || status=1; \
 	wait $$own || status=1; cat build/signoff/own_checks.log; \
 	exit $$status
 
 # hand-off views
 # The top's from its finished database and the lane's that the top was built on, into build/views. The small text
 # views are also committed under views/, and sign-off compares them with these.
-views: cal-views lane-handoff-views
+views:
+	$(MAKE) cal-views ELORN_CAL_VIEW_SOURCE=$(CAL_FINAL)
+	$(MAKE) lane-handoff-views
 
 OWN_CHECKS := scan-lane scan-cal xcheck-lane xcheck-cal flat-timing path-report-lane path-report-cal \
-  floorplan-lane floorplan-cal targets crossings
+  floorplan-lane floorplan-cal targets crossings coef-nets
 own-checks: $(addprefix own-,$(OWN_CHECKS))
 
 own-scan-lane:
@@ -113,6 +123,9 @@ own-floorplan-cal:
 	ELORN_LEVEL=elorn_cal ELORN_ODB=$(CAL_FINAL).odb openroad -exit -no_init scripts/check_floorplan.tcl
 own-targets:
 	ELORN_LANE_ODB=$(LANE_FINAL).odb ELORN_CAL_ODB=$(CAL_FINAL).odb openroad -exit -no_init scripts/check_targets.tcl
+
+own-coef-nets:
+	ELORN_ODB=$(CAL_FINAL).odb openroad -exit -no_init scripts/handoff/coef_nets.tcl
 
 # The crossing table is written into runs/crossings.rst, which is committed with it.
 own-crossings:

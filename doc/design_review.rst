@@ -449,18 +449,48 @@ top, and each changed the plan's clock, floorplan or flow sections.
      - With SDF at SS and at FF, an rst_n fall 0.19 ns before clk_smp edge
        978 (case reset_after, 0.81 ns after edge 977) did not stop clk_half,
        clk_qtr and clk_half_out on edge 978 as the interface specification
-       promises; they rose there once and stopped from edge 979. The fall
-       reaches the divider registers' synchronous reset through the reset
+       promised; they rose there once and stopped from edge 979. The fall
+       reached the divider registers' synchronous reset through the reset
        synchronizer's clear, 757.6 ps after the pin at SS and 472.0 ps at
-       FF, while the dividers take clk_smp about 30 ps after the pin. A fall
-       inside the dividers' setup and hold window can also leave a divider
-       register metastable, which Icarus does not model.
+       FF, so the dividers sampled a signal that is asynchronous to clk_smp,
+       and a fall inside their setup and hold window could leave one of them
+       metastable or stop the two dividers on different edges.
      - serious
-     - None yet (RTL frozen for the release). Either the specification
-       states the lead (the clocks stop from the first clk_smp edge at least
-       0.8 ns after the fall, else one edge later) or the divider reset is
-       asserted synchronously, a fixed number of edges after the fall, which
-       also closes the metastable window.
-     - ``scripts/mode/run.sh --sdf slow`` and ``--sdf fast`` (reset_after,
-       zeros_reset_after); ``scripts/timing/reset_lead.tcl``
-     - Open. Failing case listed in ``signoff/pending`` (mode_change).
+     - Release 1.1: two clk_smp registers retime the synchronizer's output
+       before the divider or any clk_smp control register sees it, and the
+       divider finishes a clk_qtr pulse that has just begun, so both divided
+       clocks stop on one stated edge with full-width last pulses and restart
+       on the fifth clk_smp edge after the rise. The interface specification
+       states the stop edge and the 0.3 ns window after an edge.
+     - ``scripts/reset/run.sh`` on the RTL and on the routed 1.1 netlist
+       with SDF at SS and FF; ``scripts/mode/run.sh`` with SDF
+     - See Release 1.1 in the README and ``runs/release_1.1.rst``.
+   * - F13
+     - The coefficient port's own address and valid registers also drove
+       block control's last-word compare north of the lane row, and the
+       placer left every port inverter there, so on the finished 1.0 top each
+       bit ran from its register in the south-east corner up past the lane
+       row and back to its pin (coef_addr[4]: eleven buffers and an
+       inverter, 807 ps at SS). The port's timing rested on two crossings per
+       bit and on wire that the next route could move.
+     - serious
+     - Release 1.1: block control reads a last-word register of its own,
+       loaded with the output registers and placed beside block control. The
+       port inverters move beside their registers, the repeaters go, and the
+       hold that the detour gave is bought back with buffers at the pins.
+     - ``scripts/handoff/coef_nets.tcl`` on the finished top (every net from
+       register to pin stays in the south strip), sign-off ``slack`` at SS
+       and FF
+     - See ``runs/release_1.1.rst``.
+   * - F14
+     - ``scripts/timing/path_report.tcl`` timed the slow and fast corners in
+       one session, where clk_half_out takes its latency at one corner for
+       both. On the release top it showed -54.3 ps of setup at SS and
+       -189.4 ps of hold at FF on the coefficient port, where sign-off, one
+       corner per session, reads +156.3 ps and +26.3 ps, and it still said
+       PASS because it judged only the structure.
+     - serious
+     - One corner per session, and a negative slack fails the report.
+     - ``scripts/timing/path_report.tcl`` on the finished top, and on a bad
+       input that must fail
+     - See ``runs/release_1.1.rst``.

@@ -217,9 +217,9 @@ clk_smp enters at the south pin at x = 286.188. The constraints assume that the 
 45% to 55% of the 1.0 ns period, because the tap registers capture on the falling edge. They add the 50 ps of
 duty-cycle error to the uncertainty of every path between the two edges of clk_smp.
 
-clk_half and clk_qtr come from one counter in the top, which a reset synchronizer on clk_smp starts. After rst_n
-rises, or after scan_mode falls, both rise on the third clk_smp rising edge and then on every second and every
-fourth one, so all three clocks rise together on every fourth clk_smp edge. The RTL assertion divided_edges_together
+clk_half and clk_qtr come from one counter in the top, which a reset synchronizer on clk_smp and two retiming
+registers behind it start (release 1.1). After rst_n rises, or after scan_mode falls, both rise on the fifth clk_smp
+rising edge and then on every second and every fourth one, so all three clocks rise together on every fourth clk_smp edge. The RTL assertion divided_edges_together
 checks this in every bench run. clk_half_out is clk_half forwarded. It is taken from the clk_half tree on the
 branch of the coefficient output registers and leaves through one buffer (``u_coef_port.u_clock_out.buffer``), so
 it rises on every second clk_smp rising edge.
@@ -336,21 +336,24 @@ released through their own two-flop synchronizers, and each may be pulsed alone.
 ==========================  ==========================================================================================
 Event                       What the neighbours see
 ==========================  ==========================================================================================
-rst_n falls                 From the next clk_smp rising edge clk_half_out stops low, coef_valid is low and the tap
-                            inputs are ignored
-rst_n rises                 clk_half_out edge 0 comes on the third clk_smp rising edge, if rst_n rose at least a setup
-                            time before the first of them. STATUS.READY rises 66 clk_smp cycles plus 2 to 3 pclk
+rst_n falls                 The fall is taken on the next clk_smp rising edge C (or on the edge just before it, for a
+                            fall less than 0.3 ns after that edge at the pins). From C + 1 clk_half_out has no rising
+                            edge, its last pulse has full width, coef_valid is low from C + 2 and the tap inputs are
+                            ignored
+rst_n rises                 clk_half_out edge 0 comes on the fifth clk_smp rising edge, if rst_n rose at least a setup
+                            time before the first of them. STATUS.READY rises 68 clk_smp cycles plus 2 to 3 pclk
                             cycles later, and with RUN set the block initializes and sends the all-zero set
 presetn rises               APB accesses are taken from the fifth pclk rising edge on. Software writes the
                             configuration registers again
 ==========================  ==========================================================================================
 
-rst_n reaches its synchronizer 1.74 ns inside the 2 ns bound at SS (C8, recovery). Its fall reaches the two
-divider registers through the synchronizer's clear 757.6 ps after the pin at SS and 472.0 ps at FF
-(``scripts/timing/reset_lead.tcl`` on B), and they take clk_smp about 30 ps after the pin. A fall that comes later
-than that before a clk_smp edge stops clk_half_out one edge later, after one more full-width pulse, which differs
-from the first row above and is open (design review F12). The parent should drop rst_n at least 0.8 ns before the
-clk_smp edge from which it needs the clocks stopped.
+rst_n needs no timing beyond the synchronizer's minimum pulse width: a pulse of any width is caught and gives
+exactly one restart. In release 1.0 the fall reached the two divider registers through the synchronizer's clear
+(757.6 ps after the pin at SS and 472.0 ps at FF), so a fall within that lead of an edge stopped clk_half_out one
+edge late after one more pulse (design review F12), and the parent had to drop rst_n at least 0.8 ns ahead. Release
+1.1 retimes the synchronizer's output on clk_smp before the divider sees it, and the stop follows the rule above.
+The window in which a fall may be taken on either of two edges is measured by ``scripts/timing/reset_lead.tcl``
+(run by ``scripts/timing/run_flat.sh``) on the finished top.
 
 Scan chains
 ~~~~~~~~~~~
@@ -373,8 +376,8 @@ the table lists. The simulation delays every flop output by 100 ps in cell model
 the kit's zero-delay models, two links of chain 17 (u_clocks.phase[0] into start_count[4] and phase[1] into slow_n)
 took the new bit on the same edge, because the capturing flop's clock leaf is seven cells deeper in the tree than
 the launching flop's. Timing meets hold on both links in shift mode, by 19.4 ps at SS on the worse one (C8). The two
-reset synchronizers (four flops) are kept off the chains, and so are the two divider registers and port_open, which
-scan_mode clears.
+reset synchronizers (four flops) are kept off the chains, and so are the two divider registers, port_open and, from
+release 1.1, the two reset retiming registers, which scan_mode clears.
 tclk is 100 MHz, and every data port is timed in shift mode with 4 ns of input or output delay, counted from the
 registers' mean tclk arrival.
 
@@ -383,7 +386,7 @@ Into and out of shift mode
 
 scan_mode may change only while clk_smp and tclk are stopped. To enter shift mode, stop clk_smp low, raise
 scan_mode and scan_en, then run tclk. To leave it, stop tclk low, lower scan_en, then lower scan_mode, and restart
-clk_smp. Leaving shift mode acts like a pulse on both rst_n and presetn. clk_half_out edge 0 comes on the third
+clk_smp. Leaving shift mode acts like a pulse on both rst_n and presetn. clk_half_out edge 0 comes on the fifth
 clk_smp rising edge after scan_mode falls, and the block must be programmed again.
 
 While scan_mode is high, clk_half_out carries tclk, coef_addr and coef_data show whatever the chains hold, and

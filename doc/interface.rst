@@ -142,21 +142,74 @@ clk_half_out edge lags the clk_smp edge that makes it by the difference in
 clock insertion delay, and the counts below always refer to that clk_smp edge.
 In an RTL simulation the two edges fall in the same time step.
 
-The first clk_half_out rising edge (edge 0) comes on the third clk_smp rising
+The first clk_half_out rising edge (edge 0) comes on the fifth clk_smp rising
 edge after rst_n rises. Since rst_n is asynchronous, it must rise at least a
-setup time before the first of those three edges, or the count starts one
-edge later. From then on clk_half_out rises on every second clk_smp edge.
+setup time before the first of those five edges, or the count starts one edge
+later. From then on clk_half_out rises on every second clk_smp edge.
 
-While rst_n is low, clk_half_out stops low and coef_valid is low, both from
-the first clk_smp rising edge after rst_n falls. The tap inputs are ignored
-until the end of the reset. A pulse of any width is caught, even one that
-no clk_smp edge samples low, and gives exactly one restart: clk_half_out has
-no rising edge from the first clk_smp edge after rst_n falls until edge 0.
+Stop at reset
+~~~~~~~~~~~~~
+
+The fall of rst_n is taken on one clk_smp rising edge, which we call edge C.
+The reset synchronizer's output falls at once, and a register on clk_smp
+samples it, so C is the first clk_smp rising edge after the fall. At the pins
+the sampling register's clock lags the clk_smp pin by more than rst_n takes to
+reach it, so a fall less than 0.3 ns after a rising edge at the pin may also
+be taken on that edge. A fall from 0.3 ns after one edge up to the next edge
+is always taken on the next one.
+
+From edge C + 1 on, clk_half, clk_qtr and clk_half_out have no rising edge
+until edge 0, and both dividers stop on that same edge. Every last pulse has
+its full width. clk_half falls on its normal edge, and a clk_qtr pulse that
+rose on edge C stays high until edge C + 2 and then falls, so both clocks are
+low from C + 2 at the latest. For example, when the divided clocks rose
+together on edge C, clk_half falls on C + 1, clk_qtr on C + 2, and neither
+rises again until edge 0. coef_valid is low from edge C + 2, and the tap
+inputs are ignored until the end of the reset.
+
+.. list-table:: Last pulses, by the last edge B on which both clocks rose
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - Edge B
+     - Last clk_half pulse
+     - Last clk_qtr pulse
+     - Both low from
+   * - C
+     - C to C + 1
+     - C to C + 2
+     - C + 2
+   * - C − 1
+     - C − 1 to C
+     - C − 1 to C + 1
+     - C + 1
+   * - C − 2
+     - C to C + 1
+     - C − 2 to C
+     - C + 1
+   * - C − 3
+     - C − 1 to C
+     - C − 3 to C − 1
+     - C
+
+A pulse of any width is caught, even one that no clk_smp edge samples low,
+and gives exactly one restart. Its fall is taken as above, the clocks stop
+from C + 1 with full-width last pulses, and edge 0 is the fifth clk_smp rising
+edge after the rise. The parent needs no timing on rst_n beyond the
+synchronizer's minimum pulse width, and a fall less than 0.3 ns after a
+clk_smp edge only leaves the choice between two stop edges.
+
 While scan_mode is high, clk_half_out carries tclk and coef_addr and
 coef_data show whatever the chains hold, but coef_valid is low, so the
 neighbour loads no word during test. Leaving shift mode acts like a pulse on
-both rst_n and presetn, and edge 0 is again the third clk_smp rising edge after
+both rst_n and presetn, and edge 0 is again the fifth clk_smp rising edge after
 scan_mode falls.
+
+Release 1.0 stopped the divided clocks on the first edge at which the
+synchronizer's output was seen low, through the dividers' own synchronous
+reset, with edge 0 on the third edge after the release. There a fall close to
+a clk_smp edge could give one more full clk_half_out pulse or cut a clk_qtr
+pulse short.
 
 Entering and leaving shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -169,7 +222,7 @@ trees carry tclk, so the chains never shift on a functional clock. pclk may
 keep running. rst_n may be at either level in shift mode and may change at any
 time, because scan_mode already holds the reset synchronizer. The restart
 begins at the later of the fall of scan_mode and the rise of rst_n, and edge 0
-is the third clk_smp rising edge after it. A pulse on rst_n that ends before
+is the fifth clk_smp rising edge after it. A pulse on rst_n that ends before
 scan_mode falls has no further effect. coef_valid stays low from the rise of
 scan_mode until the first burst after software sets RUN again, since leaving
 shift mode clears CTRL.
@@ -538,11 +591,11 @@ cycle, and the outcomes are given for either order.
        after presetn rises. An access whose access phase ends on the fifth
        edge or later is taken.
    * - Window access just after rst_n
-     - Ends with PSLVERR until READY is high, which happens 66 clk_smp cycles
+     - Ends with PSLVERR until READY is high, which happens 68 clk_smp cycles
        after rst_n rises plus 2 to 3 pclk cycles.
    * - rst_n pulse during a window access
      - The access ends within 5 pclk cycles after rst_n falls, however short
-       the pulse, because READY stays low for at least 66 clk_smp cycles. It
+       the pulse, because READY stays low for at least 65 clk_smp cycles. It
        ends with PSLVERR unless its answer was back before READY fell. After a
        PSLVERR a write may or may not have reached the memory.
    * - presetn during a window access

@@ -546,9 +546,10 @@ tclk          port, north edge            10 ns   Every register in shift mode.
 ============  ==========================  ======  ================================
 
 The three functional clocks are synchronous. After the reset synchronizer
-releases, clk_half and clk_qtr both rise on the first clk_smp edge and then on
-every second and fourth edge, so all three rise together on every fourth
-clk_smp edge. No path between them is false.
+releases and the two retiming registers behind it follow, clk_half and clk_qtr
+both rise on the next clk_smp edge and then on every second and fourth edge,
+so all three rise together on every fourth clk_smp edge. No path between them
+is false.
 
 The falling-edge tap capture depends on the clk_smp duty cycle, so its high
 time is specified as 45% to 55% of the period. The SDC adds the 50 ps of
@@ -564,8 +565,10 @@ Resets
 ~~~~~~
 
 rst_n resets the three functional clocks. It is asserted asynchronously and
-released through a synchronizer on clk_smp, which starts the divider and
-group_start on one edge. presetn resets the APB domain alone through its own
+released through a synchronizer on clk_smp. Two further clk_smp registers
+retime the synchronizer's output, whose fall is asynchronous, and only their
+outputs reach the divider and the clk_smp control registers, which start the
+divider and group_start on one edge. presetn resets the APB domain alone through its own
 synchronizer on pclk. Every other register takes its reset synchronously,
 since the kit's scan flops have no asynchronous clear. The two synchronizers
 are kept off the scan chains and are held in reset by scan_mode. The lanes get
@@ -587,17 +590,21 @@ reset.
      - Functional side (clk_smp, clk_half, clk_qtr)
      - APB side (pclk)
    * - rst_n alone
-     - The divider stops with clk_half_out low, and the tap inputs are
-       ignored. coef_valid is gated low from the first clk_smp edge by a
-       clk_smp register (port_open), because clk_half is stopped and the
-       port's own synchronous reset cannot act. After release the divider
-       starts on the third clk_smp edge, and the clk_half and clk_qtr resets
-       are held for at least two clk_qtr edges after that, so every
-       divided-clock register sees its reset. Lanes, block control, solver
-       and port restart, the configuration copy returns to its reset values
-       and the counters to zero. The memories keep their contents.
+     - The synchronizer's output is retimed by two clk_smp registers before
+       the divider or any control register sees it. The divider finishes
+       the clk_qtr pulse in progress and stops with clk_half, clk_qtr and
+       clk_half_out low, so every last pulse has its full width, and the
+       tap inputs are ignored. coef_valid is gated low from the second
+       clk_smp edge after the fall is taken by a clk_smp register
+       (port_open), because clk_half is stopped and the port's own
+       synchronous reset cannot act. After release the divider starts on the
+       fifth clk_smp edge, and the clk_half and clk_qtr resets are held for
+       at least two clk_qtr edges after that, so every divided-clock
+       register sees its reset. Lanes, block control, solver and port
+       restart, the configuration copy returns to its reset values and the
+       counters to zero. The memories keep their contents.
      - Registers keep their values. A clk_smp flag (func_alive) drops on the
-       first clk_smp edge after rst_n falls and stays low until 66 clk_smp
+       second clk_smp edge after the fall is taken and stays low until 68 clk_smp
        cycles after rst_n rises, so a pulse of any length reaches pclk through
        a plain two-flop synchronizer as STATUS.READY low. A window access
        ends with PSLVERR while READY is low, and a pending one ends within 5
@@ -615,7 +622,7 @@ reset.
        test. port_open and the port's output registers are on the chains
        and shift like every other register, so scan_mode itself holds
        coef_valid low. Leaving shift mode acts like a pulse on rst_n and
-       presetn together. The divider starts on the third clk_smp rising
+       presetn together. The divider starts on the fifth clk_smp rising
        edge after scan_mode falls, and clk_half and clk_qtr again rise on
        one clk_smp edge.
      - As presetn. The block must be programmed again after test.

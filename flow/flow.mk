@@ -247,3 +247,48 @@ lane-handoff-views:
 	  { echo '/* $(elorn_view_note) */'; cat $(ELORN_LANE_VIEWS)/$$view; } > $(ELORN_LANE_HANDOFF)/$$view || exit 1; \
 	done
 	cp $(ELORN_LANE_VIEWS)/final.gds $(ELORN_LANE_HANDOFF)/elorn_lane.gds
+
+# Release 1.1: functional ECO on the finished 1.0 top
+# The 1.1 sources are the frozen tree with eco/elorn_cal_1.1.patch applied in build/eco/tree. Synthesis of that copy
+# names the new registers and is the equivalence reference. The ECO script edits the finished 1.0 database, places
+# and routes only what it changed, and writes the routed database of FLOW_VARIANT eco, which the flow's own finish
+# then extracts, reports and streams out.
+ELORN_ECO_RESULTS = $(ELORN_ROOT)/build/elorn_cal/results/asap7/elorn_cal/eco
+ELORN_ECO_START ?= $(call elorn_results,elorn_cal)/6_final
+ELORN_ECO_TREE = $(ELORN_ROOT)/build/eco/tree
+elorn_eco_orfs = $(call elorn_orfs,elorn_cal) FLOW_VARIANT=eco
+.PHONY: eco-tree eco-synth eco-apply eco-final
+eco-tree:
+	$(ELORN_ROOT)/eco/tree.sh
+
+eco-synth: eco-tree
+	$(elorn_eco_orfs) synth \
+	  VERILOG_FILES="$(ELORN_ECO_TREE)/rtl/elorn_pkg.sv $(ELORN_ECO_TREE)/rtl/elorn_solver_pkg.sv \
+	    $(filter-out %/elorn_pkg.sv %/elorn_solver_pkg.sv %/elorn_clock_gate.sv %/elorn_clock_mux.sv \
+	      %/elorn_clock_buffer.sv, $(sort $(wildcard $(ELORN_ECO_TREE)/rtl/*.sv))) \
+	    $(ELORN_ROOT)/flow/cells/elorn_clock_gate_asap7.v $(ELORN_ROOT)/flow/cells/elorn_clock_mux_asap7.v \
+	    $(ELORN_ROOT)/flow/cells/elorn_clock_buffer_asap7.v"
+	mkdir -p $(ELORN_ROOT)/build/eco
+	cp $(ELORN_ECO_RESULTS)/1_2_yosys.v $(ELORN_ROOT)/build/eco/synth.v
+
+# Registers whose D cones the ECO takes from the 1.1 netlist: the two new retiming registers, the divider and its
+# counter, and the new last-word register of the coefficient port.
+# Hold at the coefficient pins on estimated wires, at FF, with room for the routed wires
+ELORN_ECO_PORT_HOLD = 30
+ELORN_ECO_REGISTERS = u_clocks.retime_first_n$$_DFF_PP0_ u_clocks.smp_run_n$$_DFF_PP0_ \
+  u_clocks.phase[0]$$_SDFF_PP0_ u_clocks.phase[1]$$_SDFF_PP0_ u_clocks.half_divided$$_DFF_PP0_ \
+  u_clocks.qtr_divided$$_DFF_PP0_ u_coef_port.coef_last$$_SDFF_PN0_
+eco-apply: eco-synth
+	python3 $(ELORN_ROOT)/eco/cones.py $(ELORN_ROOT)/build/eco/synth.v $(ELORN_ROOT)/build/eco/cones.tcl \
+	  $(foreach register,$(ELORN_ECO_REGISTERS),--register '$(register)')
+	$(elorn_eco_orfs) run RUN_SCRIPT=$(ELORN_ROOT)/flow/scripts/elorn_cal_eco_function.tcl \
+	  RUN_LOG_NAME_STEM=7_eco_function ELORN_ECO_START=$(abspath $(ELORN_ECO_START)) \
+	  ELORN_ECO_CONES=$(ELORN_ROOT)/build/eco/cones.tcl CORNERS=fast ELORN_ECO_HOLD_TARGET=$(ELORN_ECO_PORT_HOLD)
+
+eco-final: eco-apply
+	rm -f $(ELORN_ECO_RESULTS)/6_*
+	$(elorn_eco_orfs) do-finish do-gds
+	cp $(ELORN_ECO_RESULTS)/6_final.odb $(ELORN_ROOT)/build/eco/final.odb
+	cp $(ELORN_ECO_RESULTS)/6_final.gds $(ELORN_ROOT)/build/eco/final.gds
+	cp $(ELORN_ECO_RESULTS)/eco_frozen.toml $(ELORN_ROOT)/signoff/elorn_cal_eco_frozen.toml
+	$(call elorn_report,elorn_cal,6_final_eco) FLOW_VARIANT=eco

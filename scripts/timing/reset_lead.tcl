@@ -1,41 +1,44 @@
-# Lead of an rst_n fall ahead of a clk_smp edge at the pins, for that edge to stop the divided clocks
+# Window around a clk_smp edge at the pins in which an rst_n fall may be taken on that edge or the next
 
-set flat_check "RESET LEAD"
+set flat_check "RESET WINDOW"
 source [file dirname [info script]]/flat_load.tcl
 if {$mode ne "func"} { refuse "the divided clocks run in the functional mode only, not in $mode" }
 
 # rst_n against the clk_smp edge
-# The constraints bound rst_n like a crossing, with no edge to count from. Here it changes exactly on a clk_smp edge
-# at the pins, so a setup check one period later gives the time that the fall needs before the edge that is to stop
-# the dividers: the period less the slack. The 5% derates and the clk_smp setup uncertainty stay in.
-# OpenSTA follows a register's clear-to-output arc only when asked to.
+# The fall clears the reset synchronizer at once, and the first retiming register takes its output on clk_smp. With
+# rst_n changing exactly on a clk_smp edge at the pins (input delay 0), the setup slack one period later gives the
+# latest fall that that edge surely takes, and the hold slack on the same edge the earliest fall that it surely
+# misses. The interface specification allows the choice for a fall from 0 to 0.3 ns after an edge at the pins.
+# The 5% derates and the clk_smp uncertainty stay in, and OpenSTA follows the clear-to-output arc only when asked to.
 set sta_preset_clear_arcs_enabled 1
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 unset_path_exceptions -from [get_ports {rst_n presetn}]
 set_input_delay 0 -clock clk_smp [get_ports rst_n]
 set period [get_property [get_clocks clk_smp] period]
+set window_start 0.0
+set window_end 300.0
 
-set report [open $report_dir/reset_lead_$corner.rpt w]
-set failures 0
-foreach divider {half_divided qtr_divided} {
-  set pin [get_pins -quiet "u_clocks.${divider}\$_DFF_PP0_/D"]
-  if {[llength $pin] != 1} { refuse "no D pin on the $divider register" }
-  set paths [find_timing_paths -fall_from [get_ports rst_n] -to $pin -path_delay max]
-  if {[llength $paths] != 1} { refuse "no timed path from the fall of rst_n to $divider" }
-  set slack [get_property [lindex $paths 0] slack]
-  set lead [expr {$period - $slack}]
-  puts $report [capture { report_checks -fall_from [get_ports rst_n] -to $pin -path_delay max -format full_clock_expanded -digits 1 }]
-  puts [format "reset lead %s %s: %.1f ps (slack %.1f ps with rst_n on the edge)" $corner $divider $lead $slack]
-  if {$lead <= 0.0 || $lead >= $period} {
-    puts "the lead of $divider is outside one clk_smp period"
-    incr failures
-  }
+set pin [get_pins -quiet "u_clocks.retime_first_n\$_DFF_PP0_/D"]
+if {[llength $pin] != 1} { refuse "no D pin on the first retiming register" }
+set report [open $report_dir/reset_window_$corner.rpt w]
+foreach delay {max min} {
+  set paths [find_timing_paths -fall_from [get_ports rst_n] -to $pin -path_delay $delay]
+  if {[llength $paths] != 1} { refuse "no $delay path from the fall of rst_n to the first retiming register" }
+  set slack($delay) [get_property [lindex $paths 0] slack]
+  puts $report [capture { report_checks -fall_from [get_ports rst_n] -to $pin -path_delay $delay \
+    -format full_clock_expanded -digits 1 }]
 }
 close $report
 
-if {$failures} {
-  puts "RESET LEAD FAIL: $failures dividers"
+# A fall up to `taken` after the edge is taken on it; from `missed` on it waits for the next edge.
+set taken [expr {$slack(max) - $period}]
+set missed [expr {-$slack(min)}]
+puts [format "reset window %s: taken on the edge up to %.1f ps after it, on the next edge from %.1f ps" \
+  $corner $taken $missed]
+if {$taken < $window_start || $missed > $window_end || $taken > $missed} {
+  puts [format "RESET WINDOW FAIL: %.1f to %.1f ps is not within the specified %.0f to %.0f ps" $taken $missed \
+    $window_start $window_end]
   exit 1
 }
-puts "RESET LEAD DONE: $corner, report in $report_dir/reset_lead_$corner.rpt"
+puts "RESET WINDOW PASS: $corner, report in $report_dir/reset_window_$corner.rpt"
