@@ -32,75 +32,80 @@ proc driver {net} {
   return "NULL"
 }
 
-# Routed length and the highest point of a net's wires
+# Routed length of a net, and the highest point of its routing guides and pins. The detailed route stays inside
+# the guides, so a net whose guides and pins stay in the strip has its wires there too.
 proc wire_figures {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return {} }
   set length 0
+  foreach value [drt::route_layer_lengths $wire] { incr length $value }
   set top ""
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    set box [$shape getBox]
-    set dx [expr {[$box xMax] - [$box xMin]}]
-    set dy [expr {[$box yMax] - [$box yMin]}]
-    incr length [expr {max($dx, $dy) - min($dx, $dy)}]
-    if {$top eq "" || [$box yMax] > $top} { set top [$box yMax] }
+  foreach guide [$net getGuides] {
+    set y [[$guide getBox] yMax]
+    if {$top eq "" || $y > $top} { set top $y }
+  }
+  if {$top eq ""} { return {} }
+  foreach iterm [$net getITerms] {
+    set y [[[$iterm getInst] getBBox] yMax]
+    if {$y > $top} { set top $y }
   }
   return [list $length $top]
 }
 
 set lines {}
 set failures 0
-set ports {}
+set names {}
 foreach bterm [$block getBTerms] {
-  if {[string match coef_* [$bterm getName]] || [$bterm getName] eq "clk_half_out"} { lappend ports $bterm }
+  if {[string match coef_* [$bterm getName]] || [$bterm getName] eq "clk_half_out"} { lappend names [$bterm getName] }
 }
-set ports [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $ports]
-foreach bterm $ports {
-  set net [$bterm getNet]
-  set cells {}
+# From each pin back to the registers: through buffers and inverters, through every input of a gate such as the
+# valid gate (port_open), and up the clock tree to the clk_half mux, where the forwarded clock's own path begins.
+foreach name [lsort -dictionary $names] {
+  set bterm [$block findBTerm $name]
+  set nets [list [$bterm getNet]]
+  set seen {}
+  set cells 0
   set total 0
   set top 0
-  set source ""
-  while {$net ne "NULL"} {
+  set sources {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
     set figures [wire_figures $net]
     if {![llength $figures]} {
-      lappend lines "[$bterm getName]: net [$net getName] has no wires"
+      lappend lines "$name: net [$net getName] has no wires or routing guides"
       incr failures
-      break
+      continue
     }
     lassign $figures length net_top
     incr total $length
     if {$net_top > $top} { set top $net_top }
     set iterm [driver $net]
-    if {$iterm eq "NULL"} break
+    if {$iterm eq "NULL"} continue
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock]} {
-      set source [$inst getName]
-      break
+    if {[$master isSequential] || [$master isBlock] || [string match u_clocks.u_mux_* [$inst getName]]} {
+      lappend sources [$inst getName]
+      continue
     }
-    lappend cells "[$inst getName] ([$master getName])"
-    # the input that carries the port's own signal: the register side for the valid gate, the clock for the buffer
-    set next "NULL"
+    incr cells
     foreach input [$inst getITerms] {
-      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-      set candidate [driver [$input getNet]]
-      if {$candidate eq "NULL"} continue
-      if {$next eq "NULL" || [string match *valid* [[$candidate getInst] getName]]} { set next [$input getNet] }
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+        lappend nets [$input getNet]
+      }
     }
-    set net $next
   }
   set region [expr {$top <= $strip_top ? "south strip" : "leaves the south strip"}]
   if {$top > $strip_top} { incr failures }
-  lappend lines [format "%-14s %-40s %3d cells %8.1f um  top %.2f um  %s" [$bterm getName] $source [llength $cells] \
-    [expr {double($total) / $dbu}] [expr {double($top) / $dbu}] $region]
+  lappend lines [format "%-14s %-48s %3d cells %8.1f um  top %6.2f um  %s" $name [join [lsort $sources] ", "] \
+    $cells [expr {double($total) / $dbu}] [expr {double($top) / $dbu}] $region]
 }
 
 file mkdir [file dirname $report_file]
 set stream [open $report_file w]
 puts $stream "Coefficient port nets of $database (south strip below y = [format %.2f [expr {double($strip_top) / $dbu}]] um)"
-puts $stream [format "%-14s %-40s %9s %11s" Port Register Cells "Wire"]
+puts $stream [format "%-14s %-48s %9s %11s" Port "Registers or clock mux" Cells "Wire"]
 foreach line $lines { puts $stream $line }
 set verdict [expr {$failures ? "COEF NETS FAIL: $failures ports" : "COEF NETS PASS"}]
 puts $stream $verdict

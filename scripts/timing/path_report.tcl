@@ -11,6 +11,7 @@ set spef [expr {[info exists ::env(ELORN_SPEF)] ? $::env(ELORN_SPEF) : ""}]
 set ideal [expr {[info exists ::env(ELORN_IDEAL_CLOCKS)] && $::env(ELORN_IDEAL_CLOCKS)}]
 set lane_views [expr {[info exists ::env(ELORN_LANE_VIEWS)] ? $::env(ELORN_LANE_VIEWS) : "build/elorn_lane"}]
 set report_file [expr {[info exists ::env(ELORN_REPORT)] ? $::env(ELORN_REPORT) : "build/timing/${level}_path_report.txt"}]
+set timing_dir [expr {[info exists ::env(ELORN_TIMING_DIR)] ? $::env(ELORN_TIMING_DIR) : "build/timing"}]
 set started [clock seconds]
 
 set failures {}
@@ -26,30 +27,52 @@ proc say {{line ""}} {
   puts $line
 }
 
-foreach file [list $database $sdc {*}[expr {$spef eq "" ? {} : [list $spef]}]] {
+set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set inputs [list $database $sdc {*}[expr {$spef eq "" ? {} : [list $spef]}]]
+if {$level eq "elorn_cal"} {
+  lappend inputs $libraries/fakeram_256x64.lib $libraries/fakeregfile_64x64.lib $lane_views/elorn_lane_slow.lib \
+    $lane_views/elorn_lane_fast.lib
+}
+foreach file $inputs {
   if {![file exists $file]} {
     puts "PATH REPORT FAIL: no file $file"
     exit 1
   }
 }
 
+# one corner per session
+# Each corner is timed in a session of its own, as sign-off does. With both corners in one session, OpenSTA took the
+# source latency of the generated clocks from the fast corner for early paths and from the slow one for late paths,
+# at either corner and without common-path credit, so the coefficient port read about 200 ps short at SS and at FF.
+# read_spef without -corner also left the fast corner with no wires at all. This session times the slow corner and
+# starts the fast one beside it, which hands its tables back in a file.
+set fast_stem [file join $timing_dir [file rootname [file tail $report_file]]_fast]
+set corner [expr {[info exists ::env(ELORN_PATH_CORNER)] ? $::env(ELORN_PATH_CORNER) : "slow"}]
+if {$corner eq "slow"} {
+  file mkdir $timing_dir
+  file delete $report_file $fast_stem.tcl
+  set ::env(ELORN_PATH_CORNER) fast
+  set fast_session [open |[list openroad -exit -no_init -threads [sta::thread_count] [info script] >& $fast_stem.log] w]
+  unset ::env(ELORN_PATH_CORNER)
+} elseif {$corner ne "fast"} {
+  puts "PATH REPORT FAIL: ELORN_PATH_CORNER is $corner, not slow or fast"
+  exit 1
+}
+
 # libraries
-# The kit's own Liberty files as the flow reads them, slow and fast, with the memory and lane views at the top.
+# The kit's own Liberty files as the flow reads them, with the memory and lane views at the top.
 # STA-1212 flags output pins with timing groups in the kit's files, which the flow also reads as they are.
 suppress_message STA 1212
-set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-define_corners slow fast
-foreach corner {slow fast} process {SS FF} {
-  foreach vt {R L SL} {
-    foreach pattern {AO_%s_211120.lib.gz INVBUF_%s_220122.lib.gz OA_%s_211120.lib.gz SEQ_%s_220123.lib SIMPLE_%s_211120.lib.gz} {
-      read_liberty -corner $corner $libraries/asap7sc7p5t_[format $pattern ${vt}VT_${process}_nldm]
-    }
+set process [dict get {slow SS fast FF} $corner]
+foreach vt {R L SL} {
+  foreach pattern {AO_%s_211120.lib.gz INVBUF_%s_220122.lib.gz OA_%s_211120.lib.gz SEQ_%s_220123.lib SIMPLE_%s_211120.lib.gz} {
+    read_liberty $libraries/asap7sc7p5t_[format $pattern ${vt}VT_${process}_nldm]
   }
-  if {$level eq "elorn_cal"} {
-    read_liberty -corner $corner $libraries/fakeram_256x64.lib
-    read_liberty -corner $corner $libraries/fakeregfile_64x64.lib
-    read_liberty -corner $corner $lane_views/elorn_lane_$corner.lib
-  }
+}
+if {$level eq "elorn_cal"} {
+  read_liberty $libraries/fakeram_256x64.lib
+  read_liberty $libraries/fakeregfile_64x64.lib
+  read_liberty $lane_views/elorn_lane_$corner.lib
 }
 
 read_db $database
@@ -66,6 +89,25 @@ foreach command {set_multicycle_path set_false_path set_clock_groups set_max_del
     lappend ::exceptions [list %s [info script] $::sta::include_line $args]
     tailcall %s {*}$args
   } $command $target]
+}
+
+# derates as the constraints set them
+set derates {}
+rename ::set_timing_derate ::sta_set_timing_derate
+proc ::set_timing_derate {args} {
+  set objects {}
+  set flags {}
+  foreach argument $args {
+    if {[string match -* $argument]} {
+      lappend flags [string range $argument 1 end]
+    } elseif {[string is double -strict $argument]} {
+      set factor $argument
+    } else {
+      lappend objects {*}[lmap object $argument {get_name $object}]
+    }
+  }
+  lappend ::derates [list $flags $factor $objects]
+  tailcall ::sta_set_timing_derate {*}$args
 }
 
 # parasitics, constraints and parasitics again
@@ -154,9 +196,9 @@ proc sdc_command {file line} {
 # estimated from the required time and snapped to the nearest 500 ps, which only splits the groups. The edges shown
 # are read from OpenSTA's own report of one path of each group.
 # With keep set, each group also keeps its paths as {endpoint startpoint slack}.
-proc collect {selection check corner {keep 0}} {
+proc collect {selection check {keep 0}} {
   set groups {}
-  set ends [find_timing_paths {*}$selection -path_delay $check -corner $corner -group_path_count 100000000 \
+  set ends [find_timing_paths {*}$selection -path_delay $check -group_path_count 100000000 \
     -endpoint_path_count 1 -slack_max 1e30]
   foreach path_end $ends {
     if {[$path_end is_unconstrained]} {
@@ -183,10 +225,13 @@ proc collect {selection check corner {keep 0}} {
       sta::report_path_end $path_end
       set text [sta::redirect_string_end]
       set edges [regexp -all -inline -line {^\s*\S+\s+(-?[0-9.]+)\s+clock (\S+) \((rise|fall) edge\)} $text]
-      dict set groups $key [dict create edges $edges endpoints 0 slack $slack endpoint $endpoint paths {}]
+      dict set groups $key [dict create edges $edges endpoints 0 failing 0 slack $slack endpoint $endpoint paths {}]
     }
     set group [dict get $groups $key]
     dict incr group endpoints
+    if {$slack < 0} {
+      dict incr group failing
+    }
     if {$keep} {
       dict lappend group paths [list $endpoint [get_full_name [get_property $path_end startpoint]] $slack]
     }
@@ -204,18 +249,20 @@ proc collect {selection check corner {keep 0}} {
     lassign $key kind
     set edges [dict get $group edges]
     if {[llength $edges] != 8} {
-      fail "unparsed report of a $kind path to [dict get $group endpoint]: [llength $edges] clock edge fields"
+      fail "unparsed report of a $kind path to [dict get $group endpoint] at $::process:\
+        [llength $edges] clock edge fields"
       continue
     }
     lassign $edges -> launch_time launch_clock launch_edge -> capture_time capture_clock capture_edge
     set row_key [list [expr {$check eq "max" ? "setup" : "hold"}] $kind $launch_clock $launch_edge $launch_time \
       $capture_clock $capture_edge $capture_time]
     if {![dict exists $rows $row_key]} {
-      dict set rows $row_key [dict create endpoints 0 slack [dict get $group slack] endpoint [dict get $group endpoint] \
-        paths {}]
+      dict set rows $row_key [dict create endpoints 0 failing 0 slack [dict get $group slack] \
+        endpoint [dict get $group endpoint] paths {}]
     }
     set row [dict get $rows $row_key]
     dict incr row endpoints [dict get $group endpoints]
+    dict incr row failing [dict get $group failing]
     dict set row paths [concat [dict get $row paths] [dict get $group paths]]
     if {[dict get $group slack] < [dict get $row slack]} {
       dict set row slack [dict get $group slack]
@@ -253,17 +300,15 @@ proc endpoints_text {row} {
   return [join $counts /]
 }
 
-# every ordered pair, each launch edge, setup and hold at both corners
+# every ordered pair, each launch edge, setup and hold
 set pair_tables {}
 foreach launch $functional {
   foreach capture $functional {
     set table {}
     foreach from {-rise_from -fall_from} {
       foreach check {max min} {
-        foreach corner {slow fast} {
-          set table [merge_corners $table $corner \
-            [collect [list $from [get_clocks $launch] -to [get_clocks $capture]] $check $corner [expr {$launch ne $capture}]]]
-        }
+        set table [merge_corners $table $corner \
+          [collect [list $from [get_clocks $launch] -to [get_clocks $capture]] $check [expr {$launch ne $capture}]]]
       }
     }
     dict set pair_tables [list $launch $capture] $table
@@ -310,9 +355,7 @@ foreach exception $exceptions {
 
   set table {}
   foreach check $checks {
-    foreach corner {slow fast} {
-      set table [merge_corners $table $corner [collect $selection $check $corner]]
-    }
+    set table [merge_corners $table $corner [collect $selection $check]]
   }
 
   # The reason must name the assertion that checks the enable by its label, as in "the handoff_phase assertion".
@@ -413,7 +456,7 @@ proc pair_endpoints {} {
     foreach capture $functional {
       foreach check {max min} {
         set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $check \
-          -corner slow -group_path_count 100000000 -endpoint_path_count 1 -slack_max 1e30]
+          -group_path_count 100000000 -endpoint_path_count 1 -slack_max 1e30]
         dict set counts [list $launch $capture $check] [llength $ends]
         unset ends
       }
@@ -444,9 +487,121 @@ set hidden {}
 dict for {key count} $after {
   if {$count != [dict get $before $key]} {
     lassign $key launch capture check
-    lappend hidden [list $launch $capture $check [dict get $before $key] $count]
+    lappend hidden [list $launch $capture $check [dict get $before $key] $count $process]
     fail "false paths or clock groups hide [expr {$count - [dict get $before $key]}] endpoints from $launch to $capture\
-      ([expr {$check eq "max" ? "setup" : "hold"}])"
+      ([expr {$check eq "max" ? "setup" : "hold"}] at $process)"
+  }
+}
+
+# derates, by the objects they cover
+# A derate without -cell_delay, -net_delay or -cell_check covers all three, and one without objects the design.
+set factors {}
+foreach derate $derates {
+  lassign $derate flags factor objects
+  set types [lmap flag $flags {
+    if {$flag ni {cell_delay net_delay cell_check}} continue
+    set flag
+  }]
+  if {![llength $types]} {
+    set types {cell_delay net_delay cell_check}
+  }
+  foreach type $types {
+    foreach side {early late} {
+      if {$side in $flags || !("early" in $flags || "late" in $flags)} {
+        dict set factors [list $type $objects] $side $factor
+      }
+    }
+  }
+}
+set derate_groups {}
+dict for {key sides} $factors {
+  lassign $key type objects
+  set early [expr {[dict exists $sides early] ? [dict get $sides early] : 1.0}]
+  set late [expr {[dict exists $sides late] ? [dict get $sides late] : 1.0}]
+  dict lappend derate_groups [list $objects $early $late] [dict get {cell_delay cells net_delay nets cell_check checks} $type]
+}
+set derate_text {}
+dict for {key types} $derate_groups {
+  lassign $key objects early late
+  lappend derate_text [format "%s%s %.2f early, %.2f late" [join $types " and "] \
+    [expr {[llength $objects] ? " of [join $objects {, }]" : ""}] $early $late]
+}
+foreach type {cell_delay net_delay} {
+  set sides [expr {[dict exists $factors [list $type {}]] ? [dict get $factors [list $type {}]] : {}}]
+  if {![dict exists $sides early] || ![dict exists $sides late] || [dict get $sides early] > 0.95 ||
+    [dict get $sides late] < 1.05} {
+    fail "the constraints set no 5% derate, early and late, on all [dict get {cell_delay cells net_delay nets} $type]"
+  }
+}
+
+sta::redirect_string_begin
+report_clock_properties [get_clocks $functional]
+set clock_text [sta::redirect_string_end]
+
+# tables of the fast session
+if {$corner eq "fast"} {
+  set stream [open $fast_stem.tcl w]
+  puts $stream [dict create functional $functional tables $pair_tables multicycles $multicycles hidden $hidden \
+    failures $failures complete 1]
+  close $stream
+  puts "PATH SESSION DONE: fast, [expr {[clock seconds] - $started}] s"
+  exit 0
+}
+
+if {[catch {close $fast_session} message]} {
+  fail "the fast session ended with an error ($message), see $fast_stem.log"
+}
+set fast {}
+if {[file exists $fast_stem.tcl]} {
+  set stream [open $fast_stem.tcl]
+  set fast [read $stream]
+  close $stream
+}
+if {[catch {dict get $fast complete}]} {
+  fail "the fast session left no tables in $fast_stem.tcl, see $fast_stem.log"
+  set fast [dict create functional $functional tables {} multicycles {} hidden {} failures {}]
+}
+foreach failure [dict get $fast failures] {
+  if {$failure ni $failures} {
+    fail $failure
+  }
+}
+if {[dict get $fast functional] ne $functional} {
+  fail "the fast session found the clocks [join [dict get $fast functional] {, }]"
+}
+dict for {pair table} [dict get $fast tables] {
+  dict for {key row} $table {
+    dict set pair_tables $pair $key fast [dict get $row fast]
+  }
+}
+if {[dict exists $fast complete] && [llength [dict get $fast multicycles]] != [llength $multicycles]} {
+  fail "the fast session found [llength [dict get $fast multicycles]] multicycles, the slow one [llength $multicycles]"
+} else {
+  set index 0
+  foreach other [dict get $fast multicycles] {
+    set multicycle [lindex $multicycles $index]
+    dict for {key row} [dict get $other table] {
+      dict set multicycle table $key fast [dict get $row fast]
+    }
+    lset multicycles $index $multicycle
+    incr index
+  }
+}
+lappend hidden {*}[dict get $fast hidden]
+
+# slack
+# Setup and hold must hold at both corners, as at sign-off.
+dict for {pair table} $pair_tables {
+  dict for {key row} $table {
+    lassign $key check kind launch_clock launch_edge launch_time capture_clock capture_edge capture_time
+    foreach corner {slow fast} {
+      if {![dict exists $row $corner] || [dict get $row $corner slack] >= 0} continue
+      fail [format "%s at %s, %s -> %s%s: %+.1f ps, %d of %d endpoints below zero, worst %s" $check \
+        [dict get {slow SS fast FF} $corner] [edge_text $launch_clock $launch_edge $launch_time] \
+        [edge_text $capture_clock $capture_edge $capture_time] [expr {$kind eq "register" ? "" : " ($kind)"}] \
+        [dict get $row $corner slack] [dict get $row $corner failing] [dict get $row $corner endpoints] \
+        [dict get $row $corner endpoint]]
+    }
   }
 }
 
@@ -457,16 +612,18 @@ say "Database      $database"
 say "Constraints   $sdc"
 say "Parasitics    $parasitics"
 say "Clocks        [expr {$ideal ? "ideal, with the planned latencies of the constraints" : "propagated through the tree"}]"
-say "Corners       slow (ASAP7 SS) and fast (ASAP7 FF), derates as the constraints set them"
-say "Slack         worst path per endpoint, ps; endpoints counted at slow/fast"
+say "Corners       slow (ASAP7 SS) and fast (ASAP7 FF), one session each"
+say "Derates       [expr {[llength $derate_text] ? [lindex $derate_text 0] : "none"}]"
+foreach line [lrange $derate_text 1 end] {
+  say "              $line"
+}
+say "Slack         worst path per endpoint, ps; endpoints counted at slow/fast; a negative slack fails"
 say "Edges         times as OpenSTA reports them, where a multicycle moves an edge by whole periods of the clock it"
 say "              counts in (-hold 2 -start to clk_qtr shows a capture at -1000)"
 say ""
 say "Clocks"
 say ""
-sta::redirect_string_begin
-report_clock_properties [get_clocks $functional]
-foreach line [split [sta::redirect_string_end] "\n"] {
+foreach line [split $clock_text "\n"] {
   if {[string trim $line] ne ""} { say "  $line" }
 }
 
@@ -490,13 +647,14 @@ dict for {pair table} $pair_tables {
   }
   say ""
   say "$launch -> $capture"
-  say [format $format check launch capture relation endpoints "slack SS" "slack FF" mcp "worst endpoint (slow)"]
+  say [format $format check launch capture relation endpoints "slack SS" "slack FF" mcp "worst endpoint (setup SS, hold FF)"]
   foreach key [lsort -index 0 -decreasing [dict keys $table]] {
     set row [dict get $table $key]
     lassign $key check kind launch_clock launch_edge launch_time capture_clock capture_edge capture_time
     set name [expr {$kind eq "register" ? $check : "$check, $kind"}]
     set exception [expr {[dict exists $mark $key] ? [join [dict get $mark $key] ,] : "-"}]
-    set worst [expr {[dict exists $row slow] ? [dict get $row slow endpoint] : [dict get $row fast endpoint]}]
+    set binding [expr {$check eq "setup" ? {slow fast} : {fast slow}}]
+    set worst [dict get $row [lindex $binding [expr {![dict exists $row [lindex $binding 0]]}]] endpoint]
     say [format $format $name [edge_text $launch_clock $launch_edge $launch_time] \
       [edge_text $capture_clock $capture_edge $capture_time] [format %.0f [expr {$capture_time - $launch_time}]] \
       [endpoints_text $row] [slack_text $row slow] [slack_text $row fast] $exception $worst]
@@ -558,8 +716,8 @@ if {![llength $hidden]} {
 } else {
   say ""
   foreach entry $hidden {
-    lassign $entry launch capture check before_count after_count
-    say "  $launch -> $capture ([expr {$check eq "max" ? "setup" : "hold"}]): $before_count endpoints timed,\
+    lassign $entry launch capture check before_count after_count process
+    say "  $launch -> $capture ([expr {$check eq "max" ? "setup" : "hold"}] at $process): $before_count endpoints timed,\
       $after_count once the false paths and clock groups are lifted"
   }
 }
@@ -601,6 +759,7 @@ foreach failure $failures {
   say "FAIL $failure"
 }
 say "[llength $multicycles] multicycles, [dict size $pair_tables] clock pairs, [expr {[clock seconds] - $started}] s"
+say [expr {[llength $failures] ? "PATH REPORT FAIL: [llength $failures]" : "PATH REPORT PASS"}]
 
 file mkdir [file dirname $report_file]
 set stream [open $report_file w]
@@ -608,7 +767,5 @@ puts $stream [join [concat $report_lines $appendix] "\n"]
 close $stream
 
 if {[llength $failures]} {
-  puts "PATH REPORT FAIL: [llength $failures]"
   exit 1
 }
-puts "PATH REPORT PASS"

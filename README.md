@@ -16,7 +16,10 @@ The picture shows the routed top of the sixth rebuild after its second ECO round
 
 ## Status
 
-Both levels are signed off. `make signoff` on a clean clone of `3545541` rebuilt the lane and the top from their
+Release 1.0 (`3545541`) is signed off at both levels, and the figures of this section and of the table are its.
+Release 1.1, a functional ECO on that top, is in progress and not signed off (Release 1.1 below, Open items).
+
+Both levels of release 1.0 are signed off. `make signoff` on a clean clone of `3545541` rebuilt the lane and the top from their
 committed files to GDS, ECO rounds included, in 4 hours 27 minutes (16,005 s, 8 flow threads), and both of its
 sign-off runs end **SIGNOFF PASS**: the lane with 29 checks passed, the top with 31, its `record` check passing
 against `runs/signoff.csv`. The release runs (`signoff run --release`) on the same build pass at both levels too
@@ -37,8 +40,9 @@ with that one miss. The mode-change bench, which runs outside `make signoff` for
 - The mode-change bench passes on the finished top's routed netlist in all eleven zero-delay cases. With SDF at SS
   and FF every case run passes except reset_after and zeros_reset_after, whose rst_n fall 0.19 ns before a clk_smp
   edge is taken one edge late (Open items).
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on `3545541` in 1,050 s, on `41b8af3` in 992 s and on
-  `5904468` in 1,180 s; later commits change only records and documents.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on `3545541` in 1,050 s, on `41b8af3` in 992 s, on
+  `5904468` in 1,180 s and, with the 1.1 function checks added, on `0936cb5` in 2,393 s (on a loaded machine);
+  later commits change records, documents and own-check scripts that `make test` does not run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -67,6 +71,37 @@ with that one miss. The mode-change bench, which runs outside `make signoff` for
 | Four-state check after reset | no unknown control output | RTL of both levels and the routed top netlist pass; the routed lane netlist shows bank_data unknown from gate-model pessimism | `scripts/xcheck/run.sh` | open on the lane netlist |
 | Scan chains | every chain shifts | lane 2 of 2; top 18 of 18, with 100 ps of flop output delay in the simulation models | `scripts/scan/run.sh` | met |
 
+## Release 1.1 (in progress)
+
+Release 1.1 is a functional ECO on the signed-off 1.0 top, with the lane unchanged. It is not signed off yet: the
+ECO stage has not run to a finished database on the release build, and no sign-off run of `signoff/elorn_cal_eco.toml`
+has been made (Open items). What stands so far:
+
+- The frozen design stays as released. The 1.1 RTL and bench changes are `eco/elorn_cal_1.1.patch`, which
+  `eco/tree.sh` applies to a copy in `build/eco/tree`, and `signoff/elorn_cal_eco.toml` judges that copy with the
+  same locked limits, a frozen table (`signoff/elorn_cal_eco_frozen.toml`, written by the ECO stage) and targets of
+  its own. `make signoff` builds the 1.0 top from the frozen sources of this tree, which are those of `3545541`, and
+  then runs the ECO (`make eco-final`). Release 1.0 stays buildable by checking out `3545541` and running its
+  `make signoff`.
+- Divider stop at reset (design review F12). Two clk_smp registers retime the reset synchronizer's output before
+  the divider or any clk_smp control register sees it, and the divider finishes a clk_qtr pulse that has just
+  begun, so clk_half, clk_qtr and clk_half_out stop on one stated edge with full-width last pulses, and edge 0 is now
+  the fifth clk_smp edge after rst_n rises (*Elorn-CAL interface*, Stop at reset).
+- Coefficient port (F13). Block control reads a last-word register of its own, loaded with the port's output
+  registers and placed beside block control, and the port's 71 output gates move beside their registers, so the
+  detour north of the lane row goes.
+- Function of the 1.1 RTL (`signoff run signoff/elorn_cal_eco.toml --only lock,design,bench,mutants,coverage -j 3`):
+  bench 11 of 11 runs pass, coverage 97.43% of lines and 94.02% of branches, mutants 30 of 30 and 19 of 20 in
+  control logic. 1.0's RTL reads 97.47% and 94.00% on the same machine, and 20 of 20. The survivor cuts clk_qtr's
+  last high phase, which no port shows without delays; the reset sweep catches it (`signoff/pending`,
+  function_1_1). CI runs these checks on the 1.1 sources too (`make function-eco`).
+- Reset sweep (`scripts/reset/run.sh`): 250 of 250 cases pass on the 1.1 RTL, 0 of 250 on the 1.0 RTL.
+- The ECO stage was tried on the first detailed route of the 1.0 rebuild (before its ECO rounds): 641 cells added,
+  329 removed, the 71 port gates moved and nothing else, 626 hold buffers at the pins for FF, and the 806 changed
+  nets routed to 0 violations. It has not run on the finished 1.0 top (`runs/release_1.1.rst`).
+- Path report (design review F14): `scripts/timing/path_report.tcl` now times each corner in a session of its own
+  and fails on a negative slack (`runs/release_1.1.rst`).
+
 ## Release 1.0
 
 Release 1.0 is commit `3545541`. Its figures come from the clean-checkout build of that commit (`make signoff` and
@@ -93,12 +128,14 @@ the two release runs, `runs/release_1.0.rst`), unless a row names another run.
 | `scripts/scan/run.sh` | traces every chain in the netlist and shifts a pattern through it, with 100 ps of output delay on every flop in the simulation models | lane PASS (2 chains); top PASS (18 chains, 4,947 tclk cycles, 562 s) |
 | `scripts/xcheck/run.sh` | four-state simulation in Icarus, no unknown control output after reset and after shift | RTL PASS both; top routed PASS; lane routed FAIL (pessimism, `signoff/pending`) |
 | `scripts/timing/run_flat.sh` | flat timing in sta with both netlists and each lane's SPEF, both modes, SS and FF; clock insertion and skew at lane registers (`lane_clocks.tcl`) | PASS: the four flat sessions and `lane_clocks.tcl` at SS and FF |
-| `scripts/timing/path_report.tcl` | every path group between clk_smp, clk_half and clk_qtr with launch and capture edges, each multicycle with its reason and proof, no false path between them | lane PASS, top PASS |
+| `scripts/timing/path_report.tcl` | every path group between clk_smp, clk_half and clk_qtr with launch and capture edges, each multicycle with its reason and proof, no false path between them; from release 1.1 each corner in a session of its own, failing on a negative slack | 1.0 make signoff: lane PASS, top PASS, but it timed both corners in one session and judged only the structure (design review F14); new script: rebuilt lane 6_final PASS, 1.0 top before its ECO rounds PASS, 4_cts FAIL (three real pre-route misses) |
 | `scripts/check_floorplan.tcl` | utilization, outline, pin sides and order, channels, macro orientation, chains, layers in the settings | lane PASS, top PASS |
 | `scripts/check_targets.tcl` | SLVT share of the block | PASS (8.0% of the design, 5.0% of the top's cells) |
 | `scripts/handoff/crossings.sh` | setup and hold of the lane hand-off and read-out in every lane at SS and FF, at the edges each multicycle selects and at the coincident edges, with each multicycle's reason and assertion | PASS (`runs/crossings.rst`): worst hold at FF at the selected edges +991.4 ps (hand-off) and +2082.9 ps (read-out); at the coincident edges the hand-off would miss hold by up to 8.6 ps at FF, which its multicycle and the handoff_phase assertion cover |
 | `scripts/mode/run.sh` | directed bench of func, shift, func at the top, with rst_n around the fall of scan_mode, on the RTL or a routed netlist, with or without SDF | RTL PASS, 11 of 11 cases; finished top's routed netlist, zero delay: 11 of 11 PASS; with SDF: SS 8 of 10 and FF 6 of 8 cases run pass, reset_after and zeros_reset_after FAIL at both (`runs/release_1.0.rst`) |
-| `scripts/timing/reset_lead.tcl` | time from the rst_n pin through the reset synchronizer's clear to the divider registers, against the clk_smp edge they take (a report) | 757.6 ps at SS, 472.0 ps at FF (half_divided) |
+| `scripts/timing/reset_lead.tcl` | from release 1.1, the window after a clk_smp edge at the pins in which an rst_n fall may be taken on either of two edges, against the specified 0 to 0.3 ns, at SS and FF (run by `run_flat.sh`) | not run yet on a 1.1 top; in 1.0 it reported the fall reaching the dividers 757.6 ps after the pin at SS and 472.0 ps at FF |
+| `scripts/reset/run.sh` | reset sweep at the top: rst_n falls over one clk_smp period, short pulses and resets in a burst, checking the stop edge, last pulses, coef_valid and edge 0, on the RTL or a routed netlist with SDF | 1.1 RTL PASS (250 of 250); 1.0 RTL FAIL (0 of 250); SDF not run yet |
+| `scripts/handoff/coef_nets.tcl` | every coefficient pin traced back to its registers, with cells, routed length and whether the route leaves the south strip | 1.0 rebuild's first route FAIL (71 pins leave the strip); not run yet on a 1.1 top |
 | `scripts/mode/lane_sdf.sh` | SDF of the routed lane annotated in Icarus the way `run.sh --sdf` does it, a flop's clock-to-output against its SDF entry | lane routed PASS at SS (80 and 82 ps) and FF (37 and 36 ps), every cell and path placed (`runs/mode_sdf.rst`) |
 
 The results are those of the own checks in `make signoff` on a clean clone of `3545541`, and of the mode runs named
@@ -131,11 +168,13 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs (`.ci/run`), about 35 minutes on 8 cores |
+| `make test` | the landing checks that CI runs (`.ci/run`), about 40 minutes on 8 cores |
 | `make -f flow/flow.mk lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final` | the lane stage by stage into `build/elorn_lane` (likewise `cal-*` for the top) |
 | `make -f flow/flow.mk cal-shift-hold`, `cal-grt-hold` | the top's shift-mode hold steps after the tree and after global routing, each in a session of its own with the shift SDC; later top stages depend on them |
 | `make lane-views ELORN_VIEW_SOURCE=6_final` | the lane's LEF and Liberty for each corner, one corner per session |
-| `make signoff` | every level from a clean checkout to GDS (lane, its views, top route, the top's two ECO rounds, finish), the hand-off views and `signoff run` on each level, with the lane's run beside the top's route and the own checks (four at a time) beside the top's run; 4 hours 27 minutes on the project machine |
+| `make signoff` | every level from a clean checkout to GDS (lane, its views, top route, the top's two ECO rounds, finish, then the 1.1 ECO), the hand-off views and `signoff run` on the lane and on the 1.1 top (`signoff/elorn_cal_eco.toml`), with the lane's run beside the top's route and the own checks (four at a time) beside the top's run; 4 hours 27 minutes on the project machine for 1.0, not yet run with the ECO |
+| `make eco-tree`, `make -f flow/flow.mk eco-synth`, `eco-apply`, `eco-final` | the 1.1 sources in `build/eco/tree`, their synthesis, the ECO stage on the finished 1.0 top and the finish of flow variant eco |
+| `make function-eco` | `signoff run --only lock,design,bench,mutants,coverage` on the 1.1 sources (part of `make test`) |
 | `make -f flow/flow.mk cal-eco` | the top's ECO rounds on the routed database (`ELORN_ECO_ROUNDS`, 2; about 35 minutes each on 8 threads, most of it a detailed route of the whole top), a prerequisite of `cal-final` |
 | `make -f flow/flow.mk cal-slack SLACK_STAGE=5_route SLACK_MODE=shift SLACK_CORNER=fast` | worst slack per clock of a top stage, one mode and one corner per session |
 | `make views` | the hand-off views of both levels into `build/views` (the top's Liberty of both modes at SS, TT and FF, one session each, its abstract, SDC, netlist, SPEF and GDS, and the lane's views); the small text views are committed under `views/` |
@@ -143,7 +182,7 @@ signed off.
 | `make cases` | regenerates the bench cases from the model and fails if they differ from the committed ones |
 
 `make test` runs the model's self-test, the FP32 unit test, the four-state check on RTL, `signoff run --only
-lock,design,bench,mutants,coverage` at both levels, the lane's flow through global placement with its constraint and
+lock,design,bench,mutants,coverage` at both levels and on the 1.1 sources, the lane's flow through global placement with its constraint and
 supply checks, the scan shift through the lane's two chains, `signoff run --early` at both levels and the floorplan
 check.
 
@@ -152,13 +191,17 @@ check.
 - The routed lane netlist's four-state run shows bank_data unknown after reset from the gate models' pessimism
   where a register's output reconverges on its own next state (`signoff/pending`). The RTL run passes, and no
   design change is made to suit a simulator.
-- Mode-change cases reset_after and zeros_reset_after with SDF fail at SS and FF on the finished top of the release
+- Release 1.1 is not signed off: its ECO stage has not run on the finished 1.0 top, so there is no 1.1 database,
+  sign-off run, coefficient net list, port margin or SDF run yet (`signoff/pending` release_1_1). On its RTL one
+  control mutant survives the top bench and one new line is not covered (`signoff/pending` function_1_1). The ECO
+  buys back the coefficient port's hold with 626 buffers at the pins; an earlier tap of clk_half_out is the
+  alternative to try.
+- Release 1.0: mode-change cases reset_after and zeros_reset_after with SDF fail at SS and FF on the finished top of the release
   build. Their rst_n falls 0.19 ns before a clk_smp edge, and the fall reaches the divider registers through the
   reset synchronizer's clear 757.6 ps after the pin at SS (472.0 ps at FF), so clk_half, clk_qtr and clk_half_out
   rise once more on that edge, where the interface specification has them stopped. A fall inside the dividers' setup and hold window could
-  also leave one metastable, which the simulator does not model. The RTL is frozen for the release. The fix is
-  either a stated lead in the specification or a divider reset asserted synchronously (design review F12,
-  `signoff/pending`). The alternate case did not run with SDF at either corner, nor zeros_reset_before and
+  also leave one metastable, which the simulator does not model. Release 1.1 retimes the reset before the divider
+  (design review F12, `signoff/pending` mode_change); its SDF runs are still to do. The alternate case did not run with SDF at either corner, nor zeros_reset_before and
   zeros_reset_low at FF, since one case takes 1.5 to 2.2 hours there.
 - Cell counts are over the plan: 31,128 per lane at K = 5 (the nearest K to 24,000) and 49,474 in the routed top,
   where the two FMA pipes alone are about 13,700.
