@@ -463,8 +463,11 @@ top, and each changed the plan's clock, floorplan or flow sections.
        on the fifth clk_smp edge after the rise. The interface specification
        states the stop edge and the 0.3 ns window after an edge.
      - ``scripts/reset/run.sh`` on the RTL and on the routed 1.1 netlist
-       with SDF at SS and FF; ``scripts/mode/run.sh`` with SDF
-     - See Release 1.1 in the README and ``runs/release_1.1.rst``.
+       with SDF at SS and FF; ``scripts/mode/run.sh`` with SDF;
+       ``scripts/timing/reset_lead.tcl`` for the window
+     - Open. The reset sweep passes 250 of 250 cases on the 1.1 RTL and
+       fails all 250 on the 1.0 RTL. The SDF runs and the window wait for
+       the ECO on the finished top.
    * - F13
      - The coefficient port's own address and valid registers also drove
        block control's last-word compare north of the lane row, and the
@@ -481,7 +484,10 @@ top, and each changed the plan's clock, floorplan or flow sections.
      - ``scripts/handoff/coef_nets.tcl`` on the finished top (every net from
        register to pin stays in the south strip), sign-off ``slack`` at SS
        and FF
-     - See ``runs/release_1.1.rst``.
+     - Open. The ECO was tried on the 1.0 rebuild's first detailed route
+       (71 gates moved, 314 repeaters and the compare removed, 626 hold
+       buffers, 806 nets routed to 0 violations), where the trace fails
+       before the ECO as it should. Not yet run on the finished top.
    * - F14
      - ``scripts/timing/path_report.tcl`` timed the slow and fast corners in
        one session, where clk_half_out takes its latency at one corner for
@@ -493,4 +499,7 @@ top, and each changed the plan's clock, floorplan or flow sections.
      - One corner per session, and a negative slack fails the report.
      - ``scripts/timing/path_report.tcl`` on the finished top, and on a bad
        input that must fail
-     - See ``runs/release_1.1.rst``.
+     - Done on the rebuild's 1.0 top before its ECO rounds: coefficient port
+       +150.3 ps setup at SS and +27.3 ps hold at FF, as sign-off reads it,
+       and the report fails on a tightened budget. Not yet run on a 1.1
+       top.
