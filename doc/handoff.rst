@@ -463,7 +463,14 @@ Mode change with SDF            reset_after and zeros_reset_after   The fall rea
                                 gives one more clock pulse          from the next edge (design review F12)
 Cell counts                     31,128 per lane and 49,474 in the   Above the first plan's estimate, and within
                                 top after routing                   the locked ceilings.
+Release 1.1                     Not built yet: no finished 1.1      The ECO that fixes F12 and the coefficient
+                                top, margins or sign-off run        port's detour (F13) has been tried on the
+                                                                    rebuild's first route only
 ==============================  ==================================  ============================================
+
+The figures of this document are release 1.0's. Release 1.1 changes the reset sequence as the table under Resets,
+scan and mode changes gives, and moves the coefficient port's output gates beside their registers, so its port
+margins will differ from the 1.0 figures above; they are given here once the 1.1 top is finished and signed off.
 
 Timing is met in B, C8 and R2 at SS, TT and FF in both modes: setup +76.5 ps (func) and +133.1 ps (shift) at SS,
 hold +13.6 ps (func) and +4.5 ps (shift) at FF, and no pin is over its slew limit. The scan exit gives no stray clock
