@@ -72,6 +72,12 @@ last pulse of clk_half, clk_qtr and clk_half_out, coef_valid from C + 2 and edge
 With mutant 96 planted in a copy of the RTL it fails 62 of the 250 (``both low from C+1 (table C+2)``), and on the
 1.0 RTL it fails as well, so each of its checks has been seen to fail.
 
+The same sweep on the synthesized 1.1 top without delays (with the routed lane) passes 246 of 246 cases, and with
+SDF at SS on the rebuild's finished 1.0 top (before its second ECO round) it fails every case, as 1.0 behaves: in
+one of them (fall 0.375 ns after an edge) clk_half rose on C and clk_qtr did not, so the two 1.0 dividers stopped
+on different edges, the hazard that F12 named. The SDF run took 71 minutes, about 65 of them annotation. It also
+showed two gaps in the specification, listed below.
+
 The four-state check on the 1.1 RTL passes (``scripts/xcheck/run.sh --rtl build/eco/tree/rtl elorn_cal``: reset
 and shift 828 cycles, init 1015 cycles).
 
@@ -161,6 +167,14 @@ Still to run
 - ``signoff run signoff/elorn_cal_eco.toml`` with ``--record``, the lane's run, ``--release`` at both levels and the
   own checks, from a clean clone by ``make signoff``.
 - The reset sweep with SDF at SS and FF and the eleven mode-change cases with SDF on the routed 1.1 netlist.
+
+Gaps found by the sweep:
+
+- With SS delays on the 1.0 top every 30 ps rst_n pulse was swallowed by the input path and the clocks ran on,
+  while 100 ps and longer pulses were caught. *Elorn-CAL interface* promises that a pulse of any width is caught,
+  relying on the synchronizer's minimum pulse width without a figure; it needs one, measured on the routed top.
+- With SDF a rise less than 0.3 ns after an edge can start the count one edge early as well as late; the
+  specification only allows later. The bench accepts both there.
 
 The 626 hold buffers are the price of taking the detour's delay out of the data path. Taking clk_half_out from an
 earlier point of the clk_half tree would buy the same hold without them, but the forwarded clock's buffer sits at
