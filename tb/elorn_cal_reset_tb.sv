@@ -307,12 +307,13 @@ module elorn_cal_reset_tb;
   endfunction
 
   // Pulse rises never land on a clk_smp edge, where the restart edge would be a race. A burst case with a width is
-  // a pulse, and one without is held for its hold in edges.
+  // a pulse, and one without is held for its hold in edges. The 30 ps burst pulse comes late in the list, because the
+  // gate delays of a back-annotated run can swallow it, and the next burst case would then find no burst.
   int sweep_holds [4] = '{1, 2, 3, 6};
   int pulse_widths [4] = '{30, 100, 300, 700};
   int pulse_offsets [5] = '{10, 200, 450, 690, 950};
   int burst_offsets [8] = '{100, 950, 650, 250, 10, 975, 450, 0};
-  int burst_widths [8] = '{0, 30, 0, 300, 700, 0, 100, 0};
+  int burst_widths [8] = '{0, 100, 0, 300, 700, 0, 30, 0};
   int burst_holds [8] = '{2, 0, 1, 0, 0, 3, 0, 6};
 
   task automatic make_plan();

@@ -41,8 +41,8 @@ with that one miss. The mode-change bench, which runs outside `make signoff` for
   and FF every case run passes except reset_after and zeros_reset_after, whose rst_n fall 0.19 ns before a clk_smp
   edge is taken one edge late (Open items).
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on `3545541` in 1,050 s, on `41b8af3` in 992 s, on
-  `5904468` in 1,180 s and, with the 1.1 function checks added, on `0936cb5` in 2,393 s (on a loaded machine);
-  later commits change records, documents and own-check scripts that `make test` does not run.
+  `5904468` in 1,180 s and, with the 1.1 function checks added, on `0936cb5` in 2,393 s and on `897934a` in
+  1,938 s (on a loaded machine); later commits change only records and documents.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
