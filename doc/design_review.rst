@@ -499,7 +499,7 @@ top, and each changed the plan's clock, floorplan or flow sections.
      - One corner per session, and a negative slack fails the report.
      - ``scripts/timing/path_report.tcl`` on the finished top, and on a bad
        input that must fail
-     - Done on the rebuild's 1.0 top before its ECO rounds: coefficient port
-       +150.3 ps setup at SS and +27.3 ps hold at FF, as sign-off reads it,
-       and the report fails on a tightened budget. Not yet run on a 1.1
-       top.
+     - Done on the rebuild's finished 1.0 top: coefficient port +156.3 ps
+       setup at SS and +26.3 ps hold at FF, as sign-off reads them, and
+       clk_half to clk_qtr hold +75.7 ps at FF (report -3.9 ps before); it
+       fails on a tightened budget. Not yet run on a 1.1 top.

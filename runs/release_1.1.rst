@@ -131,13 +131,27 @@ clk_half_out, setup SS / hold FF
 1.0 top before ECO round 1: clk_half to      -6.4                +74.0
 clk_qtr hold at FF (committed report -3.9)
 Verdict, 4_cts / before round 1              PASS / PASS         FAIL: 3 / PASS
+Finished 1.0 top: clk_half to clk_half_out,  -54.3 / -189.4      +156.3 / +26.3
+setup SS / hold FF (committed report)
+Finished 1.0 top: coef_valid hold at FF      -50.8               +129.5
+Finished 1.0 top: clk_half to clk_qtr hold   -3.9                +75.7
+at FF
+Verdict, finished 1.0 top                    PASS                PASS
 ===========================================  ==================  =====================
+
+The finished-top rows come from a byte-identical copy of the rebuild's finished 1.0 top after its second ECO round
+(``make own-path-report-cal``, 94 s), and they equal sign-off's figures for the release (+156.3 ps at coef_addr[4],
++26.3 ps at coef_data[38]). The committed ``runs/elorn_cal_path_report.txt`` and ``runs/elorn_lane_path_report.txt``
+are those runs' reports (the lane's from its rebuilt 6_final, 39 s), and name the copies they read. On the finished
+top a copy of the constraints with 1,150 ps of output budget in place of 900 makes it fail with ``-93.7 ps, 5 of 71
+endpoints below zero, worst coef_addr[4]``.
 
 The three failures on 4_cts are real pre-route misses (for example u_clocks.qtr_divided D at -8.7 ps at SS) that the
 later repair and ECO rounds close; the old script printed them and still passed. The new one was seen to fail on a
 tightened coefficient budget (``-42.3 ps, 7 of 71 endpoints below zero, worst coef_addr[2]``, ``PATH REPORT FAIL:
 4``), on tightened lane budgets, on a missing SPEF, on a killed fast session, on a constraint error and on
-constraints without the 5% derates. The report on the finished top is still to run.
+constraints without the 5% derates. Each run now starts two sessions of two threads, so ``own-checks -j 4`` uses
+eight threads for the two path reports alone.
 
 What the flow's repair did with the false figures
 -------------------------------------------------

@@ -128,7 +128,7 @@ the two release runs, `runs/release_1.0.rst`), unless a row names another run.
 | `scripts/scan/run.sh` | traces every chain in the netlist and shifts a pattern through it, with 100 ps of output delay on every flop in the simulation models | lane PASS (2 chains); top PASS (18 chains, 4,947 tclk cycles, 562 s) |
 | `scripts/xcheck/run.sh` | four-state simulation in Icarus, no unknown control output after reset and after shift | RTL PASS both; top routed PASS; lane routed FAIL (pessimism, `signoff/pending`) |
 | `scripts/timing/run_flat.sh` | flat timing in sta with both netlists and each lane's SPEF, both modes, SS and FF; clock insertion and skew at lane registers (`lane_clocks.tcl`) | PASS: the four flat sessions and `lane_clocks.tcl` at SS and FF |
-| `scripts/timing/path_report.tcl` | every path group between clk_smp, clk_half and clk_qtr with launch and capture edges, each multicycle with its reason and proof, no false path between them; from release 1.1 each corner in a session of its own, failing on a negative slack | 1.0 make signoff: lane PASS, top PASS, but it timed both corners in one session and judged only the structure (design review F14); new script: rebuilt lane 6_final PASS, 1.0 top before its ECO rounds PASS, 4_cts FAIL (three real pre-route misses) |
+| `scripts/timing/path_report.tcl` | every path group between clk_smp, clk_half and clk_qtr with launch and capture edges, each multicycle with its reason and proof, no false path between them; from release 1.1 each corner in a session of its own, failing on a negative slack | 1.0 make signoff: lane PASS, top PASS, but it timed both corners in one session and judged only the structure (design review F14); new script on the rebuild: lane PASS, finished 1.0 top PASS with the coefficient port at +156.3 ps setup (SS) and +26.3 ps hold (FF) as sign-off reads them, 4_cts FAIL (three real pre-route misses); reports in `runs/` |
 | `scripts/check_floorplan.tcl` | utilization, outline, pin sides and order, channels, macro orientation, chains, layers in the settings | lane PASS, top PASS |
 | `scripts/check_targets.tcl` | SLVT share of the block | PASS (8.0% of the design, 5.0% of the top's cells) |
 | `scripts/handoff/crossings.sh` | setup and hold of the lane hand-off and read-out in every lane at SS and FF, at the edges each multicycle selects and at the coincident edges, with each multicycle's reason and assertion | PASS (`runs/crossings.rst`): worst hold at FF at the selected edges +991.4 ps (hand-off) and +2082.9 ps (read-out); at the coincident edges the hand-off would miss hold by up to 8.6 ps at FF, which its multicycle and the handoff_phase assertion cover |
