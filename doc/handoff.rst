@@ -348,12 +348,8 @@ presetn rises               APB accesses are taken from the fifth pclk rising ed
 ==========================  ==========================================================================================
 
 rst_n needs no timing beyond the synchronizer's minimum pulse width: a pulse of any width is caught and gives
-exactly one restart. In release 1.0 the fall reached the two divider registers through the synchronizer's clear
-(757.6 ps after the pin at SS and 472.0 ps at FF), so a fall within that lead of an edge stopped clk_half_out one
-edge late after one more pulse (design review F12), and the parent had to drop rst_n at least 0.8 ns ahead. Release
-1.1 retimes the synchronizer's output on clk_smp before the divider sees it, and the stop follows the rule above.
-The window in which a fall may be taken on either of two edges is measured by ``scripts/timing/reset_lead.tcl``
-(run by ``scripts/timing/run_flat.sh``) on the finished top.
+exactly one restart. The window in which a fall may be taken on either of two edges is measured by
+``scripts/timing/reset_lead.tcl`` (run by ``scripts/timing/run_flat.sh``) on the finished top.
 
 Scan chains
 ~~~~~~~~~~~
@@ -384,10 +380,11 @@ registers' mean tclk arrival.
 Into and out of shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-scan_mode may change only while clk_smp and tclk are stopped. To enter shift mode, stop clk_smp low, raise
-scan_mode and scan_en, then run tclk. To leave it, stop tclk low, lower scan_en, then lower scan_mode, and restart
-clk_smp. Leaving shift mode acts like a pulse on both rst_n and presetn. clk_half_out edge 0 comes on the fifth
-clk_smp rising edge after scan_mode falls, and the block must be programmed again.
+scan_mode may change only while clk_smp, tclk and pclk are stopped low. To enter shift mode, stop clk_smp and pclk
+low, raise scan_mode and scan_en, then run tclk with psel low. To leave it, stop tclk low, lower scan_en, then lower
+scan_mode, and restart clk_smp and pclk. Leaving shift mode acts like a pulse on both rst_n and presetn.
+clk_half_out edge 0 comes on the fifth clk_smp rising edge after scan_mode falls, and the block must be programmed
+again.
 
 While scan_mode is high, clk_half_out carries tclk, coef_addr and coef_data show whatever the chains hold, and
 coef_valid stays low, so the neighbour loads no word during test. scan_mode also holds the two divider registers

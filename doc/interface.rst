@@ -72,7 +72,8 @@ sub-ADC 0 to 7 and then the coefficient group.
      - in
      - 1
      - clock
-     - 100 MHz, asynchronous to clk_smp
+     - 100 MHz, asynchronous to clk_smp. pclk may stop low between
+       transfers and start again. The functional side runs on
    * - presetn
      - in
      - 1
@@ -112,7 +113,8 @@ sub-ADC 0 to 7 and then the coefficient group.
      - in
      - 1
      - static
-     - Low in functional mode. Changes only while clk_smp and tclk are stopped
+     - Low in functional mode. Changes only while clk_smp, tclk and pclk
+       are stopped low
    * - scan_en
      - in
      - 1
@@ -131,16 +133,16 @@ sub-ADC 0 to 7 and then the coefficient group.
 Clocks and reset release
 ------------------------
 
-clk_half and clk_qtr are made from clk_smp by a counter, and both rise on the
-same clk_smp edge, which is the first edge after the reset synchronizer
-releases. We number the rising edges of clk_half_out from 0, starting with the
-first one after reset. Every even-numbered edge is also a rising edge of
-clk_qtr, and the odd-numbered edges fall midway between clk_qtr edges. Most of
-the timing below is counted in these edges or in clk_smp cycles, and clk_smp
-cycle c is the one that starts on clk_smp rising edge c. At the pins each
-clk_half_out edge lags the clk_smp edge that makes it by the difference in
-clock insertion delay, and the counts below always refer to that clk_smp edge.
-In an RTL simulation the two edges fall in the same time step.
+clk_half and clk_qtr are made from clk_smp by a counter. We number the rising
+edges of clk_half_out from 0, starting with the first one after reset, and
+clk_half and clk_qtr both rise first on edge 0. Every even-numbered edge is
+also a rising edge of clk_qtr, and the odd-numbered edges fall midway between
+clk_qtr edges. Most of the timing below is counted in these edges or in
+clk_smp cycles, and clk_smp cycle c is the one that starts on clk_smp rising
+edge c. At the pins each clk_half_out edge lags the clk_smp edge that makes
+it by the difference in clock insertion delay, and the counts below always
+refer to that clk_smp edge. In an RTL simulation the two edges fall in the
+same time step.
 
 The first clk_half_out rising edge (edge 0) comes on the fifth clk_smp rising
 edge after rst_n rises. Since rst_n is asynchronous, it must rise at least a
@@ -205,33 +207,33 @@ neighbour loads no word during test. Leaving shift mode acts like a pulse on
 both rst_n and presetn, and edge 0 is again the fifth clk_smp rising edge after
 scan_mode falls.
 
-Release 1.0 stopped the divided clocks on the first edge at which the
-synchronizer's output was seen low, through the dividers' own synchronous
-reset, with edge 0 on the third edge after the release. There a fall close to
-a clk_smp edge could give one more full clk_half_out pulse or cut a clk_qtr
-pulse short.
-
 Entering and leaving shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-scan_mode changes only while clk_smp and tclk are stopped low. To enter shift
-mode, stop both clocks low, raise scan_mode and then scan_en, and start tclk.
-To leave it, stop tclk low after its last falling edge, lower scan_en and then
-scan_mode, and start clk_smp again. scan_en is therefore high only while the
-trees carry tclk, so the chains never shift on a functional clock. pclk may
-keep running. rst_n may be at either level in shift mode and may change at any
-time, because scan_mode already holds the reset synchronizer. The restart
-begins at the later of the fall of scan_mode and the rise of rst_n, and edge 0
-is the fifth clk_smp rising edge after it. A pulse on rst_n that ends before
+To enter or leave shift mode, stop clk_smp, tclk and pclk low. To enter,
+raise scan_mode and then scan_en, and start tclk. To leave, stop tclk low
+after its last falling edge, lower scan_en and then scan_mode, and start
+clk_smp and pclk again. scan_en is therefore high only while the trees carry
+tclk, so the chains never shift on a functional clock. psel stays low while
+scan_mode is high. Leaving shift mode resets the APB registers as presetn
+does.
+
+rst_n may be at either level in shift mode and may change at any time,
+because scan_mode already holds the reset synchronizer. The restart begins at
+the later of the fall of scan_mode and the rise of rst_n, and edge 0 is the
+fifth clk_smp rising edge after it. A pulse on rst_n that ends before
 scan_mode falls has no further effect. coef_valid stays low from the rise of
-scan_mode until the first burst after software sets RUN again, since leaving
-shift mode clears CTRL.
+scan_mode until the first burst after software sets RUN again, since CTRL is
+reset with the other APB registers.
 
 scan_mode clears the two divider registers and port_open, which are
 therefore not on the chains. When scan_mode falls the clock muxes switch
 from the stopped tclk to dividers that hold 0, so clk_half, clk_qtr and
 clk_half_out stay low until edge 0, and coef_valid is low whatever the
 chains left in the port's output registers.
+
+Shift mode may change any memory word. The initialization after RUN rewrites
+everything a pass reads.
 
 Tap bus
 -------
@@ -439,9 +441,13 @@ snapshot of the functional side.
      - STATUS
      - RO
      - 0
-     - Bit 0 pass running, bit 1 RUN active (initialized), bit 2
-       initialization or release in progress, up to its swap, bit 3 READY
-       (the functional side is out of reset and takes window accesses)
+     - Bit 0 pass running. Bit 1 RUN active, from the swap that opens
+       block 1 until RUN low reaches the functional side. Bit 2
+       initialization or release in progress, from RUN's arrival or the
+       release request until its swap, or until it finishes after RUN is
+       cleared. A deferred block shows 0 in bit 2 until the pass it waits
+       for ends. Bit 3 READY (the functional side is out of reset and takes
+       window accesses)
    * - 0x020
      - PASS_COUNT
      - RO
@@ -493,9 +499,12 @@ snapshot of the functional side.
 
 The functional side sends a new snapshot as soon as the last one has been
 acknowledged, so STATUS bits 0 to 2 and the counters lag the functional side
-by at most 80 ns. After presetn they read as zero until the first snapshot
-arrives, at most 8 pclk cycles after presetn rises. READY is taken from the
-functional side through a synchronizer and lags it by 2 to 3 pclk cycles.
+by at most 80 ns. If pclk stops, they may show the snapshot from before the
+stop until 80 ns after pclk restarts. While READY is low, STATUS bits 0 to 2
+and the counters keep the last snapshot from before the reset. After presetn
+they read as zero until the first snapshot arrives, at most 8 pclk cycles
+after presetn rises. READY is taken from the functional side through a
+synchronizer and lags it by 2 to 3 pclk cycles.
 
 APB transfers
 ~~~~~~~~~~~~~
@@ -577,9 +586,10 @@ cycle, and the outcomes are given for either order.
        release uses one value.
    * - RUN cleared
      - The solver finishes the operation it has started, and a burst that has
-       begun is sent in full. No further swap, pass or release follows, and
-       any pass result not yet released is dropped. Setting RUN again starts a
-       new initialization.
+       begun is sent in full. An initialization that block control has
+       requested still sends its zero set, and no swap follows. No other
+       swap, pass or release follows, and any pass result not yet released
+       is dropped. Setting RUN again starts a new initialization.
    * - APB access during presetn
      - Ends with PSLVERR and has no effect.
    * - APB access during rst_n

@@ -270,7 +270,9 @@ otherwise leave residuals that the solver reads as taken under zero.
 Blocks and passes are pipelined, so pass n folds block n while block n + 1 is
 taken. Block n + 1 runs under the set from pass n − 1, but pass n needs the
 set of block n. The solver therefore keeps two applied slots in the gain
-memory, and pass n uses the slot of block n.
+memory, and pass n uses the slot of block n. Blocks 1 and 2 use slot 0, and
+each release writes the other slot, so from block 2 on block n uses slot
+n mod 2. Only a window preload of a slot shows which one a block uses.
 
 The forgetting factor and leak are taken at the start of a pass, P_INIT at the
 start of an initialization, and BLOCK_LEN at the start of a block. A granted
@@ -559,7 +561,9 @@ the earliest (450 ps).
 
 In ``func`` mode scan_mode and scan_en are low. In ``shift`` mode both are
 high, tclk is muxed onto every tree and the dividers are bypassed. scan_mode
-changes only while clk_smp and tclk are stopped.
+changes only while clk_smp, tclk and pclk are stopped low, because plain muxes
+on scan_mode switch every tree, pclk's included, and its fall also releases
+both reset synchronizers.
 
 Resets
 ~~~~~~
@@ -619,13 +623,14 @@ reset.
        should write them all again.
    * - scan_mode
      - Both synchronizers are held, so both domains stay in reset during
-       test. port_open and the port's output registers are on the chains
-       and shift like every other register, so scan_mode itself holds
-       coef_valid low. Leaving shift mode acts like a pulse on rst_n and
-       presetn together. The divider starts on the fifth clk_smp rising
-       edge after scan_mode falls, and clk_half and clk_qtr again rise on
-       one clk_smp edge.
-     - As presetn. The block must be programmed again after test.
+       test. scan_mode clears port_open, so coef_valid is low whatever the
+       chains leave in the port's output registers. Leaving shift mode acts
+       like a pulse on rst_n. The divider starts on the fifth clk_smp
+       rising edge after scan_mode falls, and clk_half and clk_qtr again
+       rise on one clk_smp edge.
+     - psel stays low while scan_mode is high. Leaving shift mode resets
+       the APB registers as presetn does. The block must be programmed
+       again after test.
 
 The register values after each reset, and the cycle at which each side takes
 accesses again, are given in *Elorn-CAL interface*.
