@@ -337,7 +337,7 @@ released through their own two-flop synchronizers, and each may be pulsed alone.
 Event                       What the neighbours see
 ==========================  ==========================================================================================
 rst_n falls                 The fall is taken on the next clk_smp rising edge C (or on the edge just before it, for a
-                            fall less than 0.3 ns after that edge at the pins). From C + 1 clk_half_out has no rising
+                            fall less than 0.3 ns after that edge at the pins). From C + 2 clk_half_out has no rising
                             edge, its last pulse has full width, coef_valid is low from C + 2 and the tap inputs are
                             ignored
 rst_n rises                 clk_half_out edge 0 comes on the fifth clk_smp rising edge, if rst_n rose at least a setup

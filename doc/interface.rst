@@ -160,14 +160,14 @@ reach it, so a fall less than 0.3 ns after a rising edge at the pin may also
 be taken on that edge. A fall from 0.3 ns after one edge up to the next edge
 is always taken on the next one.
 
-From edge C + 1 on, clk_half, clk_qtr and clk_half_out have no rising edge
+From edge C + 2 on, clk_half, clk_qtr and clk_half_out have no rising edge
 until edge 0, and both dividers stop on that same edge. Every last pulse has
 its full width. clk_half falls on its normal edge, and a clk_qtr pulse that
-rose on edge C stays high until edge C + 2 and then falls, so both clocks are
-low from C + 2 at the latest. For example, when the divided clocks rose
-together on edge C, clk_half falls on C + 1, clk_qtr on C + 2, and neither
-rises again until edge 0. coef_valid is low from edge C + 2, and the tap
-inputs are ignored until the end of the reset.
+rose on edge C + 1 stays high until edge C + 3 and then falls, so both clocks
+are low from C + 3 at the latest. For example, when the divided clocks rose
+together on edge C + 1, clk_half falls on C + 2, clk_qtr on C + 3, and
+neither rises again until edge 0. coef_valid is low from edge C + 2, and the
+tap inputs are ignored until the end of the reset.
 
 .. list-table:: Last pulses, by the last edge B on which both clocks rose
    :header-rows: 1
@@ -177,26 +177,30 @@ inputs are ignored until the end of the reset.
      - Last clk_half pulse
      - Last clk_qtr pulse
      - Both low from
+   * - C + 1
+     - C + 1 to C + 2
+     - C + 1 to C + 3
+     - C + 3
    * - C
      - C to C + 1
      - C to C + 2
      - C + 2
    * - C − 1
-     - C − 1 to C
+     - C + 1 to C + 2
      - C − 1 to C + 1
-     - C + 1
+     - C + 2
    * - C − 2
      - C to C + 1
      - C − 2 to C
      - C + 1
-   * - C − 3
-     - C − 1 to C
-     - C − 3 to C − 1
-     - C
+
+On edge 0 every clk_half and clk_qtr register of the top takes its reset
+value, and no memory is enabled, so nothing that was under way when rst_n fell
+acts again after the restart.
 
 A pulse of any width is caught, even one that no clk_smp edge samples low,
 and gives exactly one restart. Its fall is taken as above, the clocks stop
-from C + 1 with full-width last pulses, and edge 0 is the fifth clk_smp rising
+from C + 2 with full-width last pulses, and edge 0 is the fifth clk_smp rising
 edge after the rise. The parent needs no timing on rst_n beyond the
 synchronizer's minimum pulse width, and a fall less than 0.3 ns after a
 clk_smp edge only leaves the choice between two stop edges.

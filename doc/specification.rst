@@ -570,9 +570,9 @@ Resets
 
 rst_n resets the three functional clocks. It is asserted asynchronously and
 released through a synchronizer on clk_smp. Two further clk_smp registers
-retime the synchronizer's output, whose fall is asynchronous, and only their
-outputs reach the divider and the clk_smp control registers, which start the
-divider and group_start on one edge. presetn resets the APB domain alone through its own
+retime the synchronizer's output, whose fall is asynchronous. Only the second
+reaches the divider and the clk_smp control registers, which start the divider
+and group_start on one edge, so the first has a whole cycle to settle. presetn resets the APB domain alone through its own
 synchronizer on pclk. Every other register takes its reset synchronously,
 since the kit's scan flops have no asynchronous clear. The two synchronizers
 are kept off the scan chains and are held in reset by scan_mode. The lanes get
@@ -594,17 +594,20 @@ reset.
      - Functional side (clk_smp, clk_half, clk_qtr)
      - APB side (pclk)
    * - rst_n alone
-     - The synchronizer's output is retimed by two clk_smp registers before
-       the divider or any control register sees it. The divider finishes
+     - The synchronizer's output is retimed by two clk_smp registers, and
+       only the second reaches the divider or any control register. The divider finishes
        the clk_qtr pulse in progress and stops with clk_half, clk_qtr and
        clk_half_out low, so every last pulse has its full width, and the
        tap inputs are ignored. coef_valid is gated low from the second
        clk_smp edge after the fall is taken by a clk_smp register
        (port_open), because clk_half is stopped and the port's own
-       synchronous reset cannot act. After release the divider starts on the
-       fifth clk_smp edge, and the clk_half and clk_qtr resets are held for
-       at least two clk_qtr edges after that, so every divided-clock
-       register sees its reset. Lanes, block control, solver and port
+       synchronous reset cannot act. The clk_half and clk_qtr resets of the
+       top are held low through the stop by a clk_smp register (slow_n),
+       and the memory enables are gated by them, so on the first divided
+       edge after release every divided-clock register takes its reset and
+       no memory is enabled. After release the divider starts on the fifth
+       clk_smp edge, and those resets are held for at least two clk_qtr
+       edges after that. Lanes, block control, solver and port
        restart, the configuration copy returns to its reset values and the
        counters to zero. The memories keep their contents.
      - Registers keep their values. A clk_smp flag (func_alive) drops on the
