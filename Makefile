@@ -1,6 +1,6 @@
 # Elorn-CAL: tests, flow and sign-off
 #   make test      the landing checks (what CI runs), about half an hour on 8 cores
-#   make signoff   every level from a clean checkout to GDS, the 1.1 ECO on the top, then the sign-off runs (hours)
+#   make signoff   every level from a clean checkout to GDS, then the sign-off runs and the own checks (hours)
 #   make views     the hand-off views of both levels into build/views
 # Flow targets per level (lane-synth ... lane-final, cal-synth ... cal-final) come from flow/flow.mk.
 
@@ -13,11 +13,11 @@ include flow/flow.mk
 
 LANE_GPL_ODB := build/elorn_lane/results/asap7/elorn_lane/base/3_3_place_gp.odb
 
-.PHONY: test model-test fp-test xcheck cases function-lane function-cal function-eco lane-gpl-views early-lane early-cal
+.PHONY: test model-test fp-test xcheck cases function-lane function-cal lane-gpl-views early-lane early-cal
 .PHONY: floorplan-check scan-check-lane signoff views handoff-outline own-checks $(addprefix own-,$(OWN_CHECKS))
 
 # landing checks
-test: model-test fp-test xcheck function-lane function-cal function-eco lane-gpl-check early-lane floorplan-check \
+test: model-test fp-test xcheck function-lane function-cal lane-gpl-check early-lane floorplan-check \
   scan-check-lane early-cal
 
 model-test:
@@ -37,13 +37,9 @@ cases:
 function-lane:
 	signoff run signoff/elorn_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/check/lane-function
 
-function-cal:
+# The top's release 1.1 sources are the frozen ones with eco/elorn_cal_1.1.patch applied, in build/eco/tree.
+function-cal: eco-tree
 	signoff run signoff/elorn_cal.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/check/cal-function
-
-# Release 1.1 sources: the frozen tree with the ECO's patch, in build/eco/tree
-function-eco:
-	eco/tree.sh
-	signoff run signoff/elorn_cal_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/check/eco-function
 
 early-lane: lane-gpl-check
 	signoff run signoff/elorn_lane.toml --early $(LANE_GPL_ODB) -j $(SIGNOFF_CORES) --out build/check/lane-early
@@ -64,13 +60,12 @@ early-cal: lane-gpl-views
 	signoff run signoff/elorn_cal.toml --early build/elorn_cal/synth.v -j $(SIGNOFF_CORES) --out build/check/cal-early
 
 # full rebuild and sign-off
-# The 1.0 top is built from the frozen sources on the views of the finished lane, and its finish takes the ECO rounds
-# on the routed database (cal-eco, a prerequisite of cal-final). Release 1.1 is the functional ECO on that finished
-# top (eco-final in flow/flow.mk). The lane's sign-off run goes beside the top's route, finish and ECO (its output is
-# printed after them); the top's run needs the lane's verdict (levels) and goes beside the project's own checks,
-# OWN_JOBS at a time, each of which runs even when another fails.
+# The top is built from the release 1.1 sources on the views of the finished lane, and its finish takes the ECO
+# rounds on the routed database (cal-eco, a prerequisite of cal-final). The lane's sign-off run goes beside the top's
+# route and finish (its output is printed after them); the top's run needs the lane's verdict (levels) and goes
+# beside the project's own checks, OWN_JOBS at a time, each of which runs even when another fails.
 LANE_FINAL := build/elorn_lane/results/asap7/elorn_lane/base/6_final
-CAL_FINAL := build/elorn_cal/results/asap7/elorn_cal/eco/6_final
+CAL_FINAL := build/elorn_cal/results/asap7/elorn_cal/base/6_final
 
 signoff:
 	$(MAKE) lane-final NUM_CORES=$(NUM_CORES)
@@ -80,13 +75,12 @@ signoff:
 	status=0; \
 	signoff run signoff/elorn_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/elorn_lane \
 	  >build/signoff/elorn_lane.log 2>&1 & lane=$$!; \
-	{ $(MAKE) cal-route NUM_CORES=$(NUM_CORES) && $(MAKE) cal-final NUM_CORES=$(NUM_CORES) && \
-	  $(MAKE) eco-final NUM_CORES=$(NUM_CORES); } || status=1; \
+	{ $(MAKE) cal-route NUM_CORES=$(NUM_CORES) && $(MAKE) cal-final NUM_CORES=$(NUM_CORES); } || status=1; \
 	wait $$lane || status=1; cat build/signoff/elorn_lane.log; \
 	[ $$status = 0 ] || exit 1; \
 	$(MAKE) cal-views NUM_CORES=$(NUM_CORES) ELORN_CAL_VIEW_SOURCE=$(CAL_FINAL) || exit 1; \
 	$(MAKE) -k -j $(OWN_JOBS) own-checks >build/signoff/own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/elorn_cal_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/elorn_cal_eco || status=1; \
+	signoff run signoff/elorn_cal.toml -j $(SIGNOFF_CORES) --out build/signoff/elorn_cal || status=1; \
 	wait $$own || status=1; cat build/signoff/own_checks.log; \
 	exit $$status
 
@@ -98,7 +92,7 @@ views:
 	$(MAKE) lane-handoff-views
 
 OWN_CHECKS := scan-lane scan-cal xcheck-lane xcheck-cal flat-timing path-report-lane path-report-cal \
-  floorplan-lane floorplan-cal targets crossings coef-nets
+  floorplan-lane floorplan-cal targets crossings coef-nets reset-slow reset-fast mode-slow mode-fast
 own-checks: $(addprefix own-,$(OWN_CHECKS))
 
 own-scan-lane:
@@ -126,6 +120,12 @@ own-targets:
 
 own-coef-nets:
 	ELORN_ODB=$(CAL_FINAL).odb openroad -exit -no_init scripts/handoff/coef_nets.tcl
+
+# reset sweep and mode changes on the routed netlists with the delays of each corner
+own-reset-slow own-reset-fast: own-reset-%:
+	scripts/reset/run.sh --sdf $* $(CAL_FINAL).odb $(LANE_FINAL).odb
+own-mode-slow own-mode-fast: own-mode-%:
+	scripts/mode/run.sh --sdf $* $(CAL_FINAL).odb $(LANE_FINAL).odb
 
 # The crossing table is written into runs/crossings.rst, which is committed with it.
 own-crossings:

@@ -29,6 +29,9 @@ elorn_report = $(call elorn_orfs,$(1)) run RUN_SCRIPT=$(ELORN_ROOT)/flow/scripts
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-clean
 .PHONY: cal-synth cal-floorplan cal-place cal-cts cal-grt cal-route cal-final cal-clean
 
+# The top's stages read the release 1.1 sources from build/eco/tree.
+cal-synth cal-floorplan cal-place cal-cts cal-grt cal-route cal-final cal-gpl-check: eco-tree
+
 lane-synth cal-synth: %-synth:
 	$(call elorn_fresh,$(elorn_$*))
 	$(call elorn_orfs,$(elorn_$*)) synth

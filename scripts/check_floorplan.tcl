@@ -357,7 +357,7 @@ proc clock_root {iterm} {
 # Off the chains by design: the reset synchronizers, and the divider registers, port_open and the two registers
 # that retime the reset (release 1.1), which scan_mode clears so that leaving shift mode gives no stray clock edge
 set unscanned {*u_sync_rst* *u_sync_preset* u_clocks.half_divided* u_clocks.qtr_divided* u_clocks.port_open*
-  u_clocks.retime_first_n* u_clocks.smp_run_n*}
+  u_clocks.retime_first_n* u_clocks.smp_run_n* u_clocks.smp_run_prev_n*}
 set scan_flops {}
 set plain {}
 foreach inst [$block getInsts] {

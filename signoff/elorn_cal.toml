@@ -1,5 +1,6 @@
 include = "signoff/elorn_cal.limits.toml"
-design = "design.json"
+# Release 1.1: the frozen sources with eco/elorn_cal_1.1.patch applied, which eco/tree.sh (make eco-tree) writes
+design = "build/eco/tree/design.json"
 
 # The lane's hand-off views (-D lane_views=FOLDER). Before the lane is routed, an early run can take views written
 # from its placed database.

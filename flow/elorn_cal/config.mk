@@ -11,13 +11,15 @@ export DESIGN_NICKNAME = elorn_cal
 export PLATFORM = asap7
 
 # sources
-# The lane is a hardened block: synthesis keeps it as a black box with its RTL's ports, and later stages take its
-# abstract and timing views. The clock gate, clock mux and clock buffer wrappers are replaced by kit cells.
+# Release 1.1 is built from the frozen sources with eco/elorn_cal_1.1.patch applied, a copy that eco/tree.sh writes
+# into build/eco/tree (make eco-tree). The lane is a hardened block: synthesis keeps it as a black box with its RTL's
+# ports, and later stages take its abstract and timing views. The clock gate, clock mux and clock buffer wrappers are
+# replaced by kit cells.
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(ELORN_ROOT)/rtl/elorn_pkg.sv \
-                       $(ELORN_ROOT)/rtl/elorn_solver_pkg.sv \
+export VERILOG_FILES = $(ELORN_ROOT)/build/eco/tree/rtl/elorn_pkg.sv \
+                       $(ELORN_ROOT)/build/eco/tree/rtl/elorn_solver_pkg.sv \
                        $(filter-out %/elorn_pkg.sv %/elorn_solver_pkg.sv %/elorn_clock_gate.sv %/elorn_clock_mux.sv %/elorn_clock_buffer.sv, \
-                         $(sort $(wildcard $(ELORN_ROOT)/rtl/*.sv))) \
+                         $(sort $(wildcard $(ELORN_ROOT)/build/eco/tree/rtl/*.sv))) \
                        $(ELORN_ROOT)/flow/cells/elorn_clock_gate_asap7.v \
                        $(ELORN_ROOT)/flow/cells/elorn_clock_mux_asap7.v \
                        $(ELORN_ROOT)/flow/cells/elorn_clock_buffer_asap7.v

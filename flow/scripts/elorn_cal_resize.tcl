@@ -10,12 +10,59 @@ set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set margin_left [expr {[$core xMax] - 28 * $dbu}]
 set index 0
+# Block control reads the port's last-word register, which stays where the placer put it, beside block control.
 foreach inst [$block getInsts] {
   if {![string match u_coef_port.* [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} { continue }
+  if {[string match u_coef_port.coef_last* [$inst getName]]} { continue }
   $inst setLocation [expr {$margin_left + ($index % 12) * 2 * $dbu}] [expr {[$core yMin] + ($index / 12) * $row_height}]
   incr index
 }
 puts "place: $index coefficient port cells moved to the east margin"
+
+# The port's output gates between its registers and the pins lost the module name in synthesis, so the move above
+# leaves them where the placer had the registers, north of the lane row, and every bit would run up past the lanes
+# and back. Each gate north of the south strip joins the register that drives it.
+set strip_top [expr {[$core yMin] + $::env(ELORN_SOUTH_STRIP) * $dbu}]
+set gates 0
+foreach bterm [$block getBTerms] {
+  if {![string match coef_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} { continue }
+  set nets [list [$bterm getNet]]
+  set cone {}
+  set register ""
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[$inst getName] in $cone} { continue }
+      if {[[$inst getMaster] isSequential]} {
+        if {$register eq "" && [string match u_coef_port.* [$inst getName]]} { set register $inst }
+        continue
+      }
+      lappend cone [$inst getName]
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
+      }
+    }
+  }
+  if {$register eq ""} { error "no coefficient port register drives [$bterm getName]" }
+  lassign [$register getLocation] x y
+  foreach name $cone {
+    set inst [$block findInst $name]
+    if {[lindex [$inst getLocation] 1] > $strip_top} {
+      $inst setLocation $x $y
+      incr gates
+    }
+  }
+}
+puts "place: $gates coefficient output gates moved beside their registers"
+
+# port_open gates coef_valid and has no other load, so it joins the valid register.
+set valid_register [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] u_coef_port.valid_q*] 0]
+set port_open [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] u_clocks.port_open*] 0]
+if {$valid_register eq "" || $port_open eq ""} { error "coef_valid's registers not found" }
+[$block findInst $port_open] setLocation {*}[[$block findInst $valid_register] getLocation]
+puts "place: $port_open moved beside $valid_register"
 
 source $::env(ELORN_ROOT)/flow/scripts/scan_enable.tcl
 

@@ -1,7 +1,7 @@
 # Outline, macros, blockages and pin groups of a finished elorn_cal database (um)
 # From the project's root: ELORN_ODB=DB openroad -exit -no_init scripts/handoff/outline.tcl
 
-set database [expr {[info exists ::env(ELORN_ODB)] ? $::env(ELORN_ODB) : "build/elorn_cal/results/asap7/elorn_cal/eco/6_final.odb"}]
+set database [expr {[info exists ::env(ELORN_ODB)] ? $::env(ELORN_ODB) : "build/elorn_cal/results/asap7/elorn_cal/base/6_final.odb"}]
 if {![file readable $database]} {
   puts "OUTLINE FAIL: no database $database"
   exit 1

@@ -11,7 +11,7 @@ usage() {
   cat >&2 <<EOF
 usage: $0 [--rtl DIR] rtl
        $0 [--sdf slow|fast] TOP LANE
-  rtl builds elorn_cal from the RTL in its design file, with the rtl/ files
+  rtl builds elorn_cal from the release sources that eco/tree.sh writes, with the rtl/ files
   taken from DIR when --rtl is given. TOP and LANE are the routed netlists
   (.v) or databases (.odb) of the top and the lane, simulated with the kit's
   cell models. With --sdf the delays of that corner are annotated as in
@@ -84,18 +84,22 @@ done
 [ ${#parts[@]} -gt 0 ] || fail "no part matches RESET_PARTS=$RESET_PARTS"
 
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-bench=$root/tb/elorn_cal_reset_tb.sv
-macros=("$root/tb/macros/fakeram_256x64.v" "$root/tb/macros/fakeregfile_64x64.v")
+
+# release 1.1 sources and benches, from the frozen ones and the release patch
+tree=$root/build/eco/tree
+"$root/eco/tree.sh" >/dev/null || fail "cannot write the release sources into $tree"
+bench=$tree/tb/elorn_cal_reset_tb.sv
+macros=("$tree/tb/macros/fakeram_256x64.v" "$tree/tb/macros/fakeregfile_64x64.v")
 sources=()
 defines=()
 plusargs=("+sweep_step_ps=${RESET_STEP_PS:-25}")
 
 if [ "$kind" = rtl ]; then
-  listing=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json") ||
+  listing=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$tree/design.json") ||
     fail "cannot read design.json"
   while read -r file; do
-    if [ -n "$rtl_dir" ] && [[ "$file" == rtl/* ]]; then
-      sources+=("$rtl_dir/${file#rtl/}")
+    if [ -n "$rtl_dir" ] && [[ "$file" == build/eco/tree/rtl/* ]]; then
+      sources+=("$rtl_dir/${file#build/eco/tree/rtl/}")
     else
       sources+=("$root/$file")
     fi

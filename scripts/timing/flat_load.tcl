@@ -41,8 +41,8 @@ set corner [setting ELORN_CORNER slow]
 if {$mode ni {func shift}} { refuse "ELORN_MODE is $mode, not func or shift" }
 if {$corner ni {slow fast}} { refuse "ELORN_CORNER is $corner, not slow or fast" }
 
-# The released top is the 1.1 ECO's finish (flow variant eco).
-set top_results build/elorn_cal/results/asap7/elorn_cal/eco
+# The released top is the flow's finish of the release 1.1 sources.
+set top_results build/elorn_cal/results/asap7/elorn_cal/base
 set lane_results build/elorn_lane/results/asap7/elorn_lane/base
 set top_netlist [need_file [setting ELORN_TOP_NETLIST $top_results/6_final.v]]
 set top_spef [need_file [setting ELORN_TOP_SPEF $top_results/6_final.spef]]

@@ -61,7 +61,8 @@ run_level() {
 
   case "$level" in
     elorn_cal)
-      design=$root/design.json
+      "$root/eco/tree.sh" >/dev/null || { echo "xcheck $level: cannot write the release sources FAIL"; return 1; }
+      design=$root/build/eco/tree/design.json
       runs=("reset_shift:" "init:+init")
       ;;
     elorn_lane)
@@ -109,8 +110,8 @@ run_level() {
     sources+=("${models[@]}")
   else
     while read -r file; do
-      if [ -n "$rtl_dir" ] && [[ "$file" == rtl/* ]]; then
-        sources+=("$rtl_dir/${file#rtl/}")
+      if [ -n "$rtl_dir" ] && [[ "$file" =~ ^(build/eco/tree/)?rtl/ ]]; then
+        sources+=("$rtl_dir/${file#*rtl/}")
       else
         sources+=("$root/$file")
       fi
