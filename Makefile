@@ -92,7 +92,7 @@ views:
 	$(MAKE) lane-handoff-views
 
 OWN_CHECKS := scan-lane scan-cal xcheck-lane xcheck-cal flat-timing path-report-lane path-report-cal \
-  floorplan-lane floorplan-cal targets crossings coef-nets reset-slow reset-fast mode-slow mode-fast
+  floorplan-lane floorplan-cal targets crossings coef-nets reset-slow reset-fast
 own-checks: $(addprefix own-,$(OWN_CHECKS))
 
 own-scan-lane:
@@ -121,11 +121,10 @@ own-targets:
 own-coef-nets:
 	ELORN_ODB=$(CAL_FINAL).odb openroad -exit -no_init scripts/handoff/coef_nets.tcl
 
-# reset sweep and mode changes on the routed netlists with the delays of each corner
+# Reset sweep on the routed netlists with the delays of each corner, about 75 minutes each. The mode-change cases
+# with SDF take 1.5 to 2.2 hours a case and run outside make signoff (scripts/mode/run.sh --sdf).
 own-reset-slow own-reset-fast: own-reset-%:
 	scripts/reset/run.sh --sdf $* $(CAL_FINAL).odb $(LANE_FINAL).odb
-own-mode-slow own-mode-fast: own-mode-%:
-	scripts/mode/run.sh --sdf $* $(CAL_FINAL).odb $(LANE_FINAL).odb
 
 # The crossing table is written into runs/crossings.rst, which is committed with it.
 own-crossings:
