@@ -36,36 +36,38 @@ set taken [expr {$slack(max) - $period}]
 set missed [expr {-$slack(min)}]
 puts [format "reset window %s: taken on the edge up to %.1f ps after it, on the next edge from %.1f ps" \
   $corner $taken $missed]
+set misses {}
 if {$taken < $window_start || $missed > $window_end || $taken > $missed} {
-  puts [format "RESET WINDOW FAIL: %.1f to %.1f ps is not within the specified %.0f to %.0f ps" $taken $missed \
+  lappend misses [format "%.1f to %.1f ps is not within the specified %.0f to %.0f ps" $taken $missed \
     $window_start $window_end]
-  exit 1
 }
 # settle time of the first retiming register
 # Only the second retiming register may read the first, which can go metastable when the fall comes close to an
 # edge. The setup slack of that one path is the time left for it to settle beyond its normal clock-to-output.
-set first_q [get_pins -quiet "u_clocks.retime_first_n\$_DFF_PP0_/QN u_clocks.retime_first_n\$_DFF_PP0_/Q"]
+set first [get_cells -quiet "u_clocks.retime_first_n\$_DFF_PP0_"]
 set second [get_cells -quiet "u_clocks.smp_run_n\$_DFF_PP0_"]
-if {[llength $first_q] == 0 || [llength $second] != 1} { refuse "retiming registers not found" }
+if {[llength $first] != 1 || [llength $second] != 1} { refuse "retiming registers not found" }
 set readers {}
-foreach endpoint [get_full_name [all_fanout -from $first_q -endpoints_only -flat]] {
-  lappend readers $endpoint
+foreach path [find_timing_paths -from $first -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+  set endpoint [get_full_name [$path pin]]
+  if {$endpoint ni $readers} { lappend readers $endpoint }
 }
 if {[llength $readers] != 1 || ![string match "u_clocks.smp_run_n*" [lindex $readers 0]]} {
   puts "RESET WINDOW FAIL: the first retiming register reaches [llength $readers] endpoints: [lrange $readers 0 9]"
   exit 1
 }
-set paths [find_timing_paths -from [get_cells "u_clocks.retime_first_n\$_DFF_PP0_"] -to $second -path_delay max]
+set paths [find_timing_paths -from $first -to $second -path_delay max]
 if {[llength $paths] != 1} { refuse "no path from the first retiming register to the second" }
 set settle [get_property [lindex $paths 0] slack]
 set report [open $report_dir/reset_window_$corner.rpt a]
-puts $report [capture { report_checks -from [get_cells "u_clocks.retime_first_n\$_DFF_PP0_"] -to $second \
+puts $report [capture { report_checks -from $first -to $second \
   -path_delay max -format full_clock_expanded -digits 1 }]
 close $report
 puts [format "reset settle %s: the first retiming register reaches only %s, with %.1f ps left to settle in the %.0f ps period" \
   $corner [lindex $readers 0] $settle $period]
-if {$settle < 0} {
-  puts [format "RESET WINDOW FAIL: %.1f ps of settle time" $settle]
+if {$settle < 0} { lappend misses [format "%.1f ps of settle time" $settle] }
+if {[llength $misses]} {
+  puts "RESET WINDOW FAIL: [join $misses {, }]"
   exit 1
 }
 
