@@ -466,8 +466,9 @@ top, and each changed the plan's clock, floorplan or flow sections.
        with SDF at SS and FF; ``scripts/mode/run.sh`` with SDF;
        ``scripts/timing/reset_lead.tcl`` for the window
      - Open. The reset sweep passes 250 of 250 cases on the 1.1 RTL and
-       fails all 250 on the 1.0 RTL. The SDF runs and the window wait for
-       the ECO on the finished top.
+       fails all 250 on the 1.0 RTL. The top is now built from the 1.1
+       sources; the sweep with SDF on it did not finish in this revision's
+       run, and the window misses by 1.0 ps at SS.
    * - F13
      - The coefficient port's own address and valid registers also drove
        block control's last-word compare north of the lane row, and the
@@ -478,16 +479,17 @@ top, and each changed the plan's clock, floorplan or flow sections.
        bit and on wire that the next route could move.
      - serious
      - Release 1.1: block control reads a last-word register of its own,
-       loaded with the output registers and placed beside block control. The
-       port inverters move beside their registers, the repeaters go, and the
-       hold that the detour gave is bought back with buffers at the pins.
+       loaded with the output registers and placed beside block control.
+       The placement hook that moves the port into the east margin also
+       moves the output gates beside their registers, and port_open beside
+       the valid register.
      - ``scripts/handoff/coef_nets.tcl`` on the finished top (every net from
        register to pin stays in the south strip), sign-off ``slack`` at SS
        and FF
-     - Open. The ECO was tried on the 1.0 rebuild's first detailed route
-       (71 gates moved, 314 repeaters and the compare removed, 626 hold
-       buffers, 806 nets routed to 0 violations), where the trace fails
-       before the ECO as it should. Not yet run on the finished top.
+     - Open. The top built from the 1.1 sources places the output gates
+       with their registers: 70 of 71 nets stay in the south strip, and
+       coef_addr[4] rises 1.1 um above it in the east margin. Port margins
+       in the path report: setup +553.3 ps at SS, hold +96.6 ps at FF.
    * - F14
      - ``scripts/timing/path_report.tcl`` timed the slow and fast corners in
        one session, where clk_half_out takes its latency at one corner for
@@ -502,4 +504,60 @@ top, and each changed the plan's clock, floorplan or flow sections.
      - Done on the rebuild's finished 1.0 top: coefficient port +156.3 ps
        setup at SS and +26.3 ps hold at FF, as sign-off reads them, and
        clk_half to clk_qtr hold +75.7 ps at FF (report -3.9 ps before); it
-       fails on a tightened budget. Not yet run on a 1.1 top.
+       fails on a tightened budget. On the release 1.1 top it fails on the
+       slow_n setup miss (-149.6 ps at SS), as sign-off and flat timing do.
+   * - F15
+     - A window write cut by rst_n was replayed at the restart to another
+       word: with WIN_ADDR and WIN_WDATA set up again during the reset, the
+       word set up then took the new data on clk_half_out edge 0, for rst_n
+       falls in a window about 1.5 ns wide, on every memory. The divided
+       clocks stop before slow_n falls, so rst_half_n and rst_qtr_n, which
+       are clk_half and clk_qtr registers, stayed high through the stop, and
+       every divided-clock register acted once more on edge 0 from its state
+       before the reset (here block control's window grant).
+     - serious
+     - The top's rst_half_n and rst_qtr_n are the registered resets ANDed
+       with slow_n, so they are low through the stop and act on edge 0, and
+       every memory enable is gated by rst_half_n. The lanes keep the
+       registered clk_qtr reset, since their state is rebuilt on the next
+       clk_qtr edge.
+     - Bench ``+test=reset_write`` (seven memories, rst_n fall swept over two
+       pclk cycles in 0.5 ns steps); ``scripts/reset/run.sh`` checks that no
+       memory is enabled on edge 0
+     - Open. The bench run fails 28 of 280 cases on the sources before
+       the mend and passes all 280 after it, and the sweep's edge-0 check
+       passes 250 of 250 on the RTL. The top built from these sources
+       misses setup at SS by 149.6 ps on the new slow_n gate to the memory
+       enables (``signoff/pending``).
+   * - F16
+     - The divider took its stop from the first reset retiming register,
+       which samples the synchronizer's asynchronous fall. The divider
+       registers are clocked at the root of the clk_smp tree and that
+       register on a leaf about 0.45 ns later, so it had roughly 0.4 ns of
+       the 1.0 ns cycle to settle, and an unresolved value could stop the
+       two dividers on different edges or give a runt last pulse.
+     - serious
+     - The stop comes from the second retiming register, and a third marks
+       the first edge of the stop so that clk_qtr finishes its high pulse.
+       Only the second register reads the first. The stop edges move one
+       edge later (*Elorn-CAL interface*, Stop at reset).
+     - ``scripts/timing/reset_lead.tcl`` (readers of the first register and
+       its settle time at SS and FF); ``scripts/reset/run.sh`` on the RTL and
+       with SDF
+     - Open. On the release 1.1 top only smp_run_n reads the first
+       register, which has 658.1 ps to settle at SS; the same run puts the
+       latest fall that an edge surely takes 1.0 ps before it, against the
+       specified 0 ns (``signoff/pending``).
+   * - F17
+     - Skew within clk_half, pclk and tclk was never measured, although the
+       requirements limit skew within every domain to 100 ps: the own script
+       covered clk_smp and clk_qtr, and sign-off judges only the registers
+       on port paths.
+     - serious
+     - ``scripts/timing/domain_skew.tcl`` measures skew within clk_half and
+       pclk in the functional mode and within tclk in shift mode, at SS and
+       FF with 5% OCV, by the method of ``lane_clocks.tcl``.
+     - ``scripts/timing/run_flat.sh`` in ``make signoff``
+     - Open. On the release 1.1 top: pclk 44.3 ps at SS and 43.1 ps
+       at FF; clk_half 184.2 and 160.6 ps; tclk 342.7 and 251.9 ps
+       (``signoff/pending``).

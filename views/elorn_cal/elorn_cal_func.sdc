@@ -94,7 +94,7 @@ set_multicycle_path -hold 1 -start -from $port_open -to [get_clocks clk_half_out
 
 # APB, pclk
 # The pclk register nearest the mean clock arrival of this layout
-set pclk_outside [list -clock pclk -reference_pin [get_pins {u_apb.win_wdata_lo[9]$_SDFFE_PN0P_/CLK}]]
+set pclk_outside [list -clock pclk -reference_pin [get_pins {u_apb.win_rdata_lo[14]$_SDFFE_PN0P_/CLK}]]
 set_input_delay {*}$pclk_outside -max 4000 [get_ports {paddr* psel penable pwrite pwdata*}]
 set_input_delay {*}$pclk_outside -min 0 [get_ports {paddr* psel penable pwrite pwdata*}]
 set_output_delay {*}$pclk_outside -max 4000 [get_ports {prdata* pready pslverr}]
