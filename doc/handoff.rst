@@ -349,7 +349,11 @@ presetn rises               APB accesses are taken from the fifth pclk rising ed
 
 rst_n needs no timing beyond the synchronizer's minimum pulse width: a pulse of any width is caught and gives
 exactly one restart. The window in which a fall may be taken on either of two edges is measured by
-``scripts/timing/reset_lead.tcl`` (run by ``scripts/timing/run_flat.sh``) on the finished top.
+``scripts/timing/reset_lead.tcl`` (run by ``scripts/timing/run_flat.sh``) on the finished top. The same script
+checks that only the second retiming register reads the first and gives the first one's settle time, the setup
+slack of that single path beyond the register's normal clock-to-output. On the release 1.1 top built at
+``3630525`` (routed, before its ECO round) it is 658.1 ps of the 1,000 ps cycle at SS, and the window is -1.0 to
+186.9 ps, so a fall exactly on an edge at the pins may still wait one edge, 1.0 ps short of the specification.
 
 Scan chains
 ~~~~~~~~~~~
@@ -460,14 +464,15 @@ Mode change with SDF            reset_after and zeros_reset_after   The fall rea
                                 gives one more clock pulse          from the next edge (design review F12)
 Cell counts                     31,128 per lane and 49,474 in the   Above the first plan's estimate, and within
                                 top after routing                   the locked ceilings.
-Release 1.1                     Not built yet: no finished 1.1      The ECO that fixes F12 and the coefficient
-                                top, margins or sign-off run        port's detour (F13) has been tried on the
-                                                                    rebuild's first route only
+Release 1.1                     Built at ``3630525``, not signed    slow_n gates the memory enables over one
+                                off: setup -149.6 ps at SS, shift   clk_smp cycle (F15); see the README's open
+                                hold -9.2 ps at FF, 3 slew pins     items and the run record *Release 1.1*
 ==============================  ==================================  ============================================
 
-The figures of this document are release 1.0's. Release 1.1 changes the reset sequence as the table under Resets,
-scan and mode changes gives, and moves the coefficient port's output gates beside their registers, so its port
-margins will differ from the 1.0 figures above; they are given here once the 1.1 top is finished and signed off.
+The figures of this document are release 1.0's unless they name release 1.1. Release 1.1 changes the reset
+sequence as the table under Resets, scan and mode changes gives, and places the coefficient port's output gates
+beside their registers. On its first build the port reads setup +553.3 ps at SS and hold +96.6 ps at FF
+(``scripts/timing/path_report.tcl``); the other figures are given here once the 1.1 top is signed off.
 
 Timing is met in B, C8 and R2 at SS, TT and FF in both modes: setup +76.5 ps (func) and +133.1 ps (shift) at SS,
 hold +13.6 ps (func) and +4.5 ps (shift) at FF, and no pin is over its slew limit. The scan exit gives no stray clock

@@ -65,6 +65,11 @@ elorn_cal    e903dce     6_final      +76.5 (clk_smp)    0         -3.9 ^^^    0
 elorn_cal    ec97596     sign-off     +76.5 (clk_smp)    0         +4.5        0          0       6,615.6
 elorn_lane   3545541     sign-off     +54.4 (clk_smp)    0         +15.9       0          0       4,416.1
 elorn_cal    3545541     sign-off     +76.5 (clk_smp)    0         +4.5        0          0       6,615.6
+elorn_lane   e83c83b     sign-off     +54.4 (clk_smp)    0         +15.9       0          0       4,416.1
+elorn_cal    3630525     4_cts        +12.9 (clk_smp)    0         +19.7       n/a        n/a     72,667.6 \*\*\*
+elorn_cal    3630525     5_1_grt      +21.7 (clk_smp) ^  0         +41.5 ^     0          n/a     73,032.8 \*\*\*
+elorn_cal    3630525     5_route      +17.7 (clk_smp)    0         +10.8       0          0       73,038.4 \*\*\*
+elorn_cal    3630525     sign-off     -149.6 (clk_half)  -894.8    -9.2        0          n/a     n/a
 ===========  ==========  ===========  =================  ========  ==========  =========  ======  ==========
 
 ``*`` lane RTL of that commit with the working tree's flow files of the time (``placement.rst``). ``**`` with fill
@@ -102,7 +107,10 @@ with the same global-route figures, and the ECO with that of ``7301808``, which 
 leaves unchanged. The ``e903dce`` row is the same top after the second ECO round, and the ``ec97596`` row its
 sign-off (``build/signoff/elorn_cal_record7``). The ``3545541`` rows are the sign-off runs of ``make signoff`` on a clean clone of that commit,
 which has the build inputs of ``ec97596`` and rebuilt both levels from synthesis on the replacement machine
-(``release_1.0.rst``). ``^^^`` clk_qtr in the flow's two-corner report; sign-off, one corner
+(``release_1.0.rst``). The ``e83c83b`` and ``3630525`` rows are release 1.1: the lane rebuilt from its unchanged files,
+and the top built from the 1.1 sources with the flow of ``3630525``, judged after its first ECO round
+(``release_1.1.rst``); its 5_1_grt figures are ``cal-slack`` at SS, one corner per session, and its sign-off row
+is ``build/signoff/elorn_cal``, whose ``drc`` and later checks had not ended when the figures were taken. ``^^^`` clk_qtr in the flow's two-corner report; sign-off, one corner
 at a time, read the functional hold at FF at +13.3 ps and the shift mode's at -2.6 ps (pwdata[0]) after the first
 round, and +13.6 ps and +4.5 ps (pwdata[23]) after the second, which are the sign-off rows' figures.
 
@@ -132,6 +140,7 @@ Record                             What it decided
 ``elorn_rebuild_5.rst``            channel adjustment in every routing session, the ECO routing the whole top again
 ``elorn_rebuild_6.rst``            coefficient trunk, far feed and SLVT delay units in the tree; repeaters and lane trim in the ECO; a second ECO round
 ``release_1.0.rst``                the release runs of both levels
+``release_1.1.rst``                release 1.1: the mends, the rebuild of the top from the 1.1 sources and its sign-off
 ``crossings.rst``                  the lane hand-off and read-out at the selected and the coincident edges (generated)
 ``mode_sdf.rst``                   SDF annotation proved on the lane, its run time, and the mode cases worth running with it
 ``signoff.csv``                    the sign-off figures that ``record`` compares each run with

@@ -1,88 +1,194 @@
 Release 1.1 (in progress)
 =========================
 
-Release 1.1 changes the top of release 1.0 (``3545541``) by a functional ECO on its finished database and keeps the
-lane. It fixes three faults found on a clean rebuild of the release: the divider stop at reset (design review F12),
-the coefficient port's detour north of the lane row (F13), and the path report that timed two corners in one
-session (F14). This record gives what ran in the session that made the ECO, on the machine that replaced the
-release machine, and what is still to run. Nothing here is signed off.
+Release 1.1 changes the top of release 1.0 (``3545541``) and keeps the lane. It mends five faults: the divider stop
+at reset (design review F12), the coefficient port's detour north of the lane row (F13), the path report that timed
+two corners in one session (F14), a window write cut by rst_n and replayed on clk_half edge 0 (F15), and the first
+reset retiming register that fed the divider with under half a cycle to settle (F16). It also adds the measurement of
+skew within clk_half, pclk and tclk (F17). The frozen 1.0 sources stay as released; the 1.1 changes are
+``eco/elorn_cal_1.1.patch``, which ``eco/tree.sh`` applies to a copy in ``build/eco/tree``. Nothing here is signed
+off yet.
 
 What changed
 ------------
 
-The frozen design stays as released, so ``make`` still rebuilds the 1.0 database. The RTL and bench changes are
-``eco/elorn_cal_1.1.patch``, applied to a copy by ``eco/tree.sh``:
+==============================  ==============================================================================
+File                            Change
+==============================  ==============================================================================
+``rtl/elorn_clocks.sv``         Two registers (retime_first_n, smp_run_n) retime the reset synchronizer's output
+                                on clk_smp, and only the second reaches the divider and the clk_smp control
+                                registers. A third (smp_run_prev_n) marks the first edge of a stop, on which the
+                                counter runs once more if both clocks have just risen, so clk_qtr finishes its
+                                pulse. The top's rst_half_n and rst_qtr_n are the registered resets ANDed with
+                                slow_n, so they are low through the stop and act on edge 0; the lanes keep the
+                                registered clk_qtr reset (lane_rst_qtr_n).
+``rtl/elorn_solver.sv``         Every memory enable (five P macros, gain, work read and write) is gated by
+                                rst_half_n, since a memory samples its inputs on edge 0 before any register resets.
+``rtl/elorn_coef_port.sv``      coef_last is a register of its own, loaded with the output registers; an assertion
+                                holds it equal to the old compare of valid_q and addr_q.
+``rtl/elorn_cal.sv``            The lanes take lane_rst_qtr_n.
+``tb/elorn_cal_tb.sv``          New run reset_write; ports judged from the new stop edges; edge 0 on the fifth
+                                clk_smp edge after the release
+``tb/elorn_cal_mode_tb.sv``     New stop edges; the RTL preload forces the registered resets
+``tb/elorn_cal_reset_tb.sv``    Last-pulse table of the new stop; no memory enable and both divided resets low on
+                                edge 0
+``design.json``                 Bench run ``+test=reset_write +seed=12``
+==============================  ==============================================================================
 
-==========================  ==================================================================================
-File                        Change
-==========================  ==================================================================================
-``rtl/elorn_clocks.sv``     Two registers (retime_first_n, smp_run_n) retime the reset synchronizer's output on
-                            clk_smp. The divider and counter stop from the retimed hold, except on the edge after
-                            both clocks rose, where clk_qtr finishes its pulse. Every other clk_smp control register
-                            takes smp_run_n. New assertion divider_stop_full_width.
-``rtl/elorn_coef_port.sv``  coef_last is a register of its own, loaded with the output registers; an assertion
-                            holds it equal to the old compare of valid_q and addr_q.
-``tb/elorn_cal_tb.sv``      Edge 0 on the fifth clk_smp edge after the release; ports judged from C + 1 and C + 2
-``tb/elorn_cal_mode_tb.sv`` Edge 0 on the fifth edge; one edge of grace after a fall of rst_n
-==========================  ==================================================================================
+The stop now comes one clk_smp edge later than in the first 1.1 sources: no divided rising edge from C + 2, both
+clocks low from C + 3 at the latest (*Elorn-CAL interface*, Stop at reset). Edge 0 stays the fifth clk_smp edge after
+rst_n rises, and the divided domains leave reset on the same edge as before.
 
-The ECO stage (``flow/scripts/elorn_cal_eco_function.tcl``, ``make eco-final``) edits the finished 1.0 top:
+A first version took the tail of the stop from the counter alone (``phase == 1``). The counter has no reset, so in
+the four-state check (``scripts/xcheck/run.sh elorn_cal``) it stayed unknown and clk_half_out never started
+(``clk_half_out has not started 7 clk_smp cycles after reset: x``). The third register, cleared by scan_mode like the
+other two, mends it, and the check passes.
 
-- the two retiming registers beside the reset synchronizer, with the synchronizer's loads (the 1.0 buffer tree to the
-  clk_smp control registers and the lanes' resets) moved onto the second one;
-- the fan-in cones of the divider and its counter copied from the synthesized 1.1 netlist (``eco/cones.py``), the
-  old cones removed once nothing reads them;
-- the last-word register beside block control, its D the compare of the output registers' D inputs with address 19
-  (4K − 1 at K = 5), made beside them, and the 1.0 compare removed;
-- the 71 output gates of the coefficient port moved beside their registers and the repeaters between them and the
-  pins removed, with hold buffers in front of each pin buffer sized at FF in a session that loads the fast corner
-  alone;
-- the last-word register linked into the clk_half scan chain next to the nearest chained flop.
+Why the top is rebuilt
+----------------------
 
-It places only the new and moved cells, routes only the nets whose pins changed, writes the frozen table for the
-ECO's sign-off, and stops if any other 1.0 cell moved or changed size.
+The first 1.1 sources were to be laid out by a functional ECO on the finished 1.0 top (``flow/scripts/
+elorn_cal_eco_function.tcl``, ``eco/cones.py``, ``signoff/elorn_cal_eco.toml``, run at ``e83c83b``). The mends of F15
+and F16 change the reset term of every clk_half and clk_qtr register of the top (rst_half_n and rst_qtr_n now depend
+on slow_n), the seven memory enables and the stop logic. The ECO stage copies the D cones of a list of named
+registers and moves a fixed set of port gates, so it cannot hold a change to the reset of every divided register, and
+its trial on the 1.0 rebuild already needed 641 new cells and a route of 806 nets. It also needs the finished 1.0 top,
+about 4.5 hours of rebuild on a new machine, before it can start. The top is therefore built by the flow from the
+patched copy (``flow/elorn_cal/config.mk`` reads ``build/eco/tree``), ``signoff/elorn_cal.toml`` judges those
+sources, and ``make signoff`` no longer runs the ECO. Its scripts stay in the tree and run at ``e83c83b``.
 
-Function of the 1.1 RTL
+Function of the 1.1 sources
+---------------------------
+
+``signoff run signoff/elorn_cal.toml --only lock,design,bench,mutants,coverage -j 4`` on ``e39d6a1``'s sources:
+
+================  ==================  =======================  ==========
+Figure            1.0 RTL             1.1 sources (e39d6a1)    Bar
+================  ==================  =======================  ==========
+Bench runs        11 of 11            12 of 12                 all
+Lines             97.47% (1846/1894)  97.43%                   90%
+Branches          94.00% (721/767)    94.03%                   90%
+Mutants, all      30 of 30            30 of 30                 26 of 30
+Mutants, control  20 of 20            19 of 20, 1 proved       14 of 20
+                                      equivalent
+================  ==================  =======================  ==========
+
+The control survivor is 109: ``g_lane[0].u_lane.rst_smp_n`` stuck at 1 in the reset of the lane's group-phase
+pipeline (stage_first). While rst_smp_n is low, group_start is low too, so the pipeline fills with zeros during any
+reset of two or more cycles; the stale bits that a short reset leaves can only raise handoff_load while group_valid
+and handoff_valid are still held at 0 by the reset, so no bank takes a sum from them. We found no input that shows it
+at the ports, and list it (``signoff/pending`` function_1_1).
+
+``+test=reset_write`` sweeps the fall of rst_n over two pclk cycles from the setup edge of a WIN_CMD write, in 0.5 ns
+steps, for each of the seven memories (280 cases), and reads back both words after READY rises. On the sources before
+the mend it fails 28 cases, every memory at falls 15.0 to 16.5 ns after the setup edge::
+
+    memory 0, rst_n fell 15.0 ns after the setup edge, PSLVERR 1: word 4 reads 6651a276417a6da1 (written
+    bfdc7dedb483480d), word 35 reads e0aa0634e15c5f38 (old e0aa0634e15c5f38, commanded c562298683f84c55)
+
+After it all 280 pass (PSLVERR in 280, word 35 written in 56), in 3.0 s of simulation.
+
+The reset sweep (``scripts/reset/run.sh --rtl ... rtl``) passes 250 of 250 cases on the mended sources, with the new
+last-pulse table and the edge-0 check; the sources before the mend fail all 250 with the new bench (124 on the old
+stop edges and the edge-0 check, 126 on the edge-0 check alone). The eleven mode cases pass on the RTL, and the
+four-state check passes. A copy of the RTL with the stop one edge late fails the top bench (reset_write,
+reset_functional, review) and the sweep's stop check, and a copy with the gain memory's enable forced high fails the
+edge-0 check in every case. The mode bench did not see the late stop: none of its cases drops rst_n while the divided
+clocks run.
+
+Build of the 1.1 top
+--------------------
+
+The lane was rebuilt from its committed files (``make lane-final``, 8 threads, 44 minutes) and repeated the 1.0 lane
+exactly: its hand-off views equal the committed ones byte for byte, and ``signoff run signoff/elorn_lane.toml -j 4``
+(``build/signoff/elorn_lane``) ended SIGNOFF PASS with 29 checks passed (setup +54.4 ps, hold +15.9 ps).
+
+The top was built by ``make cal-final NUM_CORES=8`` from the 1.1 sources. Three runs were stopped and changed before
+the one that finished:
+
+- Placement, first run. The hook that moves the coefficient port into the east margin moves the cells named
+  ``u_coef_port.*``, and flat synthesis leaves the port's output gates without that name, so they stayed where the
+  placer had put the registers, about y = 140 um. Every coefficient bit ran from its register at y = 1 um up past the
+  lane row and back (coef_data[13]: nine cells, up to y = 139.9 um on 3_place), which is how the 1.0 detour of F13
+  arose. The hook now moves each gate between a port register and its pin beside the register (152 gates), keeps
+  coef_last beside block control, and moves port_open, whose only load is coef_valid, beside the valid register.
+  On the next 3_place no cell between a port register and its pin lay above the south strip.
+- Tree, second run. The tree's hold repair runs both corners in one session, where the divided clocks take the slow
+  corner's latency at the fast one too, and read hold misses of up to 408 ps at 2,290 endpoints, nearly all of them
+  the new paths from slow_n into the reset of every divided register. It was stopped, and hold from slow_n into
+  clk_half and clk_qtr is now cut in that session as the coefficient port's already was; the ECO rounds judge those
+  paths at each corner. The next run inserted 1,752 hold buffers after the tree, mostly on shift-mode scan paths.
+  On its global route ``make -f flow/flow.mk cal-slack`` read clk_half setup +77.2 ps and hold +41.5 ps at SS, where
+  the flow's two-corner report read -36.3 ps.
+- The first ECO round found 137 hold chains (185 buffers), 40 slew nets and 2 clock nets, and routed the whole top
+  again. The second round was stopped in its find sessions for time, so the database is the finish after round 1,
+  while ``make signoff`` runs two rounds.
+
+==============================  ================================================================================
+Stage (3630525)                 Result
+==============================  ================================================================================
+4_cts                           45,770 cells, 5.3% SLVT, utilization 59.8%
+5_1_grt                         no overflow, 50,022 cells
+5_route                         0 violations after the 7th iteration, 50 minutes
+6_final (after ECO round 1)     50,323 cells, 5.1% SLVT, utilization 60.1%
+==============================  ================================================================================
+
+Sign-off and own checks
 -----------------------
 
-``signoff run signoff/elorn_cal_eco.toml --only lock,design,bench,mutants,coverage -j 3`` (``build/check/eco-function``):
+``signoff run signoff/elorn_cal.toml -j 6 --record --out build/signoff/elorn_cal`` on that finish ended SIGNOFF FAIL.
+``rebuilt`` failed only because the views were copied in after the run had started; ``--only rebuilt`` on the
+committed views passes 9 of 9. The misses::
 
-================  =================  =================  ==========
-Figure            1.0 RTL            1.1 RTL            Bar
-================  =================  =================  ==========
-Bench runs        11 of 11           11 of 11           all
-Lines             97.47% (1846/1894) 97.43% (1855/1904) 90%
-Branches          94.00% (721/767)   94.02% (723/769)   90%
-Mutants, all      30 of 30           30 of 30           26 of 30
-Mutants, control  20 of 20           19 of 20           14 of 20
-================  =================  =================  ==========
+    fail setup/func/SS: -0.14964 ns (at least 0), u_clocks.slow_n$_SDFFE_PN0P_/QN to u_solver.u_gain.u_macro/ce_in;
+         36 of 12504 endpoints miss, by 0.8948 ns in all
+    fail hold/shift/FF: -0.009155 ns (at least 0), u_apb.win_wdata_lo[16]$_SDFFE_PN0P_/QN to
+         u_solver.g_p[4].u_p.u_macro/wd_in[16]; 3 of 12504 endpoints miss, by 0.01876 ns in all
+    fail slew/func/SS: 3 pins over; worst u_clocks.port_open$_DFF_PP0_/SETN 0.4741 ns (at most 0.32),
+         u_coef_port.coef_last$_SDFF_PN0_/CLK 0.4129 ns (at most 0.32)
 
-The 1.0 coverage was measured again on this machine (``--only coverage``, ``build/check/cal-coverage``). Two figures
-are below 1.0's. The new line ``coef_last <= skid_valid && ...`` sits in the port's skid branch, which no run
-reaches, like the three lines beside it in 1.0, so lines fall by 0.04 points; a bench run with a burst that starts
-on a clk_qtr-aligned edge is owed. Control mutant 96 survives: ``!retime_first_n`` stuck at 0 in divider_tail stops
-clk_qtr one edge early when a reset begins just after both clocks rose. It only shortens clk_qtr's last high
-phase, which no port shows in a zero-delay run, so the top bench cannot see it. The reset bench
-(``scripts/reset/run.sh``) checks the width of the last clk_qtr pulse inside the design.
+The setup miss is the mend of F15 itself. slow_n is a clk_smp register that rises on the tenth clk_smp edge after the
+divider starts, an odd edge, so its path to a clk_half register is timed over one clk_smp cycle, and it now gates
+rst_half_n and every memory enable. From the far strip leaf (440 ps of clock at SS) through the hold buffers that
+the SRAM enables need at FF, the path reaches the gain memory's enable 149.6 ps late. The mend for the next layout is
+to take the gate from port_open instead, which rises only on a clk_half edge (the port_open_phase assertion proves
+it) and falls only while the divided clocks are stopped, so its paths into the divided domains have two clk_smp
+cycles, as its path to clk_half_out already has.
 
-The reset sweep (``scripts/reset/run.sh --rtl build/eco/tree/rtl rtl``, a bench written from *Elorn-CAL
-interface*, Stop at reset) passes 250 of 250 cases on the 1.1 RTL: the fall of rst_n swept over one clk_smp period in
-25 ps steps, pulses shorter than a period, and resets inside a zero-set burst, each checking the stop edge, the
-last pulse of clk_half, clk_qtr and clk_half_out, coef_valid from C + 2 and edge 0 on the fifth edge after the rise.
-With mutant 96 planted in a copy of the RTL it fails 62 of the 250 (``both low from C+1 (table C+2)``), and on the
-1.0 RTL it fails as well, so each of its checks has been seen to fail.
+The slew misses come from the same placement hook: port_open's asynchronous set now sits in the east margin far
+from its driver, and coef_last stays beside block control but is still hung on the coefficient trunk's leaf about
+370 um away, because the tree hook takes every ``u_coef_port.*`` register onto that trunk. The same leaf sets the
+worst skew within clk_half.
 
-The same sweep on the synthesized 1.1 top without delays (with the routed lane) passes 246 of 246 cases, and with
-SDF at SS on the rebuild's finished 1.0 top (before its second ECO round) it fails every case, as 1.0 behaves: in
-one of them (fall 0.375 ns after an edge) clk_half rose on C and clk_qtr did not, so the two 1.0 dividers stopped
-on different edges, the hazard that F12 named. The SDF run took 71 minutes, about 65 of them annotation. It also
-showed two gaps in the specification, listed below.
+===================================  ==============================================================================
+Own check (same finish)              Result
+===================================  ==============================================================================
+``scripts/handoff/coef_nets.tcl``    FAIL: 70 of 71 coefficient nets stay in the south strip; coef_addr[4] rises to
+                                     y = 11.97 um, 1.1 um above it, in the east margin where the port stands (5
+                                     cells, 81.7 um). clk_half_out stays in the strip.
+``scripts/timing/path_report.tcl``   FAIL: 1, the same setup miss (-149.6 ps, 36 of 1,369 clk_smp to clk_half
+                                     endpoints). Coefficient port setup +553.3 ps at SS (coef_data[11]) and hold
+                                     +96.6 ps at FF (coef_data[50]); coef_valid +626.7 / +81.4 ps. Release 1.0 read
+                                     +156.3 / +26.3 ps.
+``scripts/timing/run_flat.sh``       flat timing func/slow FAIL (-149.6 ps, clk_half), shift/fast FAIL (-9.2 ps),
+                                     func/fast and shift/slow PASS
+``scripts/timing/reset_lead.tcl``    FAIL at SS: a fall is surely taken on an edge only up to -1.0 ps after it
+                                     (specified 0), and on the next edge from 186.9 ps; only smp_run_n reads the first
+                                     retiming register, which has 658.1 ps to settle at SS (on the routed database
+                                     before the ECO round)
+``scripts/timing/domain_skew.tcl``   clk_half 184.2 ps at SS and 160.6 ps at FF, tclk 342.7 and 251.9 ps, FAIL;
+                                     pclk 44.3 and 43.1 ps, PASS
+``scripts/check_floorplan.tcl``      PASS
+``scripts/check_targets.tcl``        PASS, 8.0% SLVT over the design, 5.1% in the top
+===================================  ==============================================================================
 
-The four-state check on the 1.1 RTL passes (``scripts/xcheck/run.sh --rtl build/eco/tree/rtl elorn_cal``: reset
-and shift 828 cycles, init 1015 cycles).
+The reset sweep with SDF at SS and FF (``make own-reset-slow own-reset-fast``, about 75 minutes each) was started on
+this finish and had not ended when the session stopped; it has no result. The readers part of ``reset_lead.tcl``
+has not yet been seen to fail on a bad input: a netlist with another load on the first register's output was
+refused earlier by the parasitics check, since its SPEF no longer matched.
 
-ECO stage trials
-----------------
+ECO stage trials on the 1.0 rebuild (first 1.1 sources)
+-------------------------------------------------------
 
 The stage was tried on databases of the clean rebuild of ``3545541`` that ran in the same session, before its
 finished top existed. The 4_cts database and the first detailed route (before the two 1.0 ECO rounds) were used.
@@ -173,14 +279,14 @@ Per-corner treatment for the repair, not made in this release because it changes
 coefficient pins in the two-corner repair sessions as hold already is, and let the one-corner ECO sessions judge
 both.
 
-Still to run
-------------
+Still to do
+-----------
 
-- ``make eco-final`` on the finished 1.0 top, then ``scripts/handoff/coef_nets.tcl`` (every coefficient net from
-  register to pin in the south strip) and the port margins at SS and FF from sign-off.
-- ``signoff run signoff/elorn_cal_eco.toml`` with ``--record``, the lane's run, ``--release`` at both levels and the
-  own checks, from a clean clone by ``make signoff``.
-- The reset sweep with SDF at SS and FF and the eleven mode-change cases with SDF on the routed 1.1 netlist.
+- Take the edge-0 gate of the divided resets and memory enables from port_open with a two-cycle timing and its
+  proof, take coef_last off the coefficient trunk, and build the top again with both ECO rounds (``make signoff``
+  from a clean clone).
+- The reset sweep with SDF at SS and FF, the mode cases with SDF and ``--release`` at both levels on that build.
+- A minimum rst_n pulse width for the interface specification, measured on the routed 1.1 top.
 
 Gaps found by the sweep:
 

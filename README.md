@@ -11,96 +11,68 @@ built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) with OpenROAD-
 (orange) and the 64x64 register file (green) in pairs along the north edge with their shared channels (tinted), top
 logic as grey density, pins in red](runs/elorn_cal_final.png)
 
-The picture shows the routed top of the sixth rebuild after its second ECO round (`runs/elorn_rebuild_6.rst`), drawn by
+The picture shows the release 1.1 top built from its sources at `3630525` (finish after one ECO round), drawn by
 `scripts/layout_picture.sh` from its finished database. The routed lane is in `runs/elorn_lane_final.png`.
 
 ## Status
 
-Release 1.0 (`3545541`) is signed off at both levels, and the figures of this section and of the table are its.
-Release 1.1, a functional ECO on that top, is in progress and not signed off (Release 1.1 below, Open items).
+Release 1.0 (`3545541`) is signed off at both levels (Release 1.0 below). Release 1.1 is not signed off. Its top is
+now built by the flow from the 1.1 sources, and the figures of this section and of the table are those of that
+build, unless a row says otherwise: the lane rebuilt from `e83c83b`'s files (identical to the 1.0 lane) and the top
+built from the files of `3630525`, finished after its first ECO round because the second was stopped for time
+(`runs/release_1.1.rst`).
 
-Both levels of release 1.0 are signed off. `make signoff` on a clean clone of `3545541` rebuilt the lane and the top from their
-committed files to GDS, ECO rounds included, in 4 hours 27 minutes (16,005 s, 8 flow threads), and both of its
-sign-off runs end **SIGNOFF PASS**: the lane with 29 checks passed, the top with 31, its `record` check passing
-against `runs/signoff.csv`. The release runs (`signoff run --release`) on the same build pass at both levels too
-(`runs/release_1.0.rst`). Every own check in `make signoff` passes except the routed lane netlist's four-state run,
-whose unknowns come from the gate models' pessimism and which stands in `signoff/pending`, so `make signoff` exits
-with that one miss. The mode-change bench, which runs outside `make signoff` for hours, fails two cases with SDF
-(Open items).
+- Lane: `signoff run signoff/elorn_lane.toml` ends **SIGNOFF PASS** (29 checks), and its views equal the committed
+  ones byte for byte.
+- Top: `signoff run signoff/elorn_cal.toml -j 6 --record` (`build/signoff/elorn_cal`) ends SIGNOFF FAIL. It misses
+  setup at SS by 149.6 ps on the new gate from slow_n to the memory enables (36 endpoints), shift-mode hold at FF by
+  9.2 ps (3 endpoints, which the second ECO round would buffer) and slew at two pins; every other check that
+  finished passes. The setup miss needs a change of the 1.1 sources and a new layout (Open items).
+- The own checks on that top pass except where the table and `signoff/pending` say otherwise. The reset sweep with
+  SDF did not finish in the session, so it has no result.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on `460f9da` in 1,319 s; later commits change the flow's
+  tree repair, own checks, records and documents.
 
-- The build is the sixth rebuild's design (`runs/elorn_rebuild_6.rst`): the lane of the fifth rebuild and the top
-  with the tree, trunk and ECO changes of `8f70c81` to `e903dce`, finished by two ECO rounds on the routed top.
-  `3545541` has the build inputs of `ec97596`, where that top was first signed off on the earlier machine, and the
-  clean build gave the same figures: the committed views of both levels equal the rebuilt ones byte for byte
-  (sign-off `rebuilt`), and the second ECO round placed the same buffers.
-- Top timing at SS, TT and FF in both modes: setup +76.5 ps (func) and +133.1 ps (shift) at SS, hold +13.6 ps (func)
-  and +4.5 ps (shift) at FF, no slew pin over its limit, port skew 18.2 ps (clk_smp) and 22.5 ps (clk_half).
-- Clock targets at the lane registers (`lane_clocks.tcl`) and flat timing with the routed lanes in both modes are
-  met at SS and FF.
-- The mode-change bench passes on the finished top's routed netlist in all eleven zero-delay cases. With SDF at SS
-  and FF every case run passes except reset_after and zeros_reset_after, whose rst_n fall 0.19 ns before a clk_smp
-  edge is taken one edge late (Open items).
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on `3545541` in 1,050 s, on `41b8af3` in 992 s, on
-  `5904468` in 1,180 s and, with the 1.1 function checks added, on `0936cb5` in 2,393 s and on `897934a` in
-  1,938 s (on a loaded machine); later commits change only records and documents.
-
-| Target | Limit | Measured | Run | State |
+| Target | Limit | Measured (release 1.1 top, 3630525) | Run | State |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, lane | WNS >= 0 | +54.4 ps (clk_smp), TNS 0 | lane sign-off `slack` (`make signoff`) | met |
-| Hold at FF, lane | WNS >= 0 | +15.9 ps | lane sign-off `slack` (`make signoff`) | met |
-| Setup at SS with 5% OCV, top | WNS >= 0 | +76.5 ps (func), +133.1 ps (shift); flat with the routed lanes passes at SS | top sign-off `slack` (`make signoff`), `scripts/timing/run_flat.sh` | met |
-| Hold at SS and FF, top | WNS >= 0 | func: +19.4 ps at SS, +13.6 ps at FF; shift: +19.4 ps at SS, +4.5 ps at FF (pwdata[23] into u_apb.win_wdata_hi[23]); flat with the routed lanes passes | top sign-off `slack` (`make signoff`), `run_flat.sh` | met |
-| Tap bus, coefficient port, APB | 450/40 ps, 0.9 ns/80 ps, 4 ns | functional mode, worst setup at SS / worst hold at FF: taps +208.1 / +55.2 ps or more, coefficient port +156.3 / +26.3 ps, APB inputs +4,520.6 / +61.1 ps; shift mode: worst APB input hold +4.5 ps at FF | top sign-off `slack` (`make signoff`), `doc/handoff.rst` | met |
-| Port skew at the port registers | 50 ps (clk_smp), 100 ps (clk_half) | 18.2 ps and 22.5 ps at SS | top sign-off `clocks` (`make signoff`) | met |
-| Skew within a domain | 100 ps | top with the routed lanes, 5% OCV: clk_smp 95.1 ps at SS and 78.8 ps at FF, clk_qtr 85.9 and 72.2 ps; lane met in its sign-off | `lane_clocks.tcl` (`runs/elorn_rebuild_6_lane_clocks_*.txt`) | met |
-| Skew between clk_smp and the divided clocks at lane registers | 100 ps | at most 93.7 ps at SS and 65.8 ps at FF, either direction | `lane_clocks.tcl` | met |
-| Insertion at lane registers | 600 ps clk_smp, 715 ps divided | late max at SS: clk_smp 466.8 to 479.6 ps, clk_qtr 461.1 to 488.7 ps | `lane_clocks.tcl` | met |
-| SLVT share | at most 28% of cells | lane 8.6%, top 5.0% of its own cells, 8.0% over the whole design | `scripts/check_targets.tcl` | met |
-| Lane utilization, short side south | 58% | 57.8% at the floorplan, 59.6% routed, core 60.48 x 123.66 um, die 7,745.5 um2 | `scripts/check_floorplan.tcl` | met |
-| Top outline and lane channels | rectangle, long side south, channels at most 12 um | die 594.0 x 207.9 um (123,492.6 um2), channels 8.62 to 8.66 um | `scripts/check_floorplan.tcl` | met |
-| Die area goal | lane at most 7,750 um2, top at most 124,000 um2 | lane 7,745.5 um2, top 123,492.6 um2 | sign-off `goals` | met |
-| Routing layers | lane M1 to M6, top M1 to M7 | lane M2 to M6, top M2 to M7 | sign-off `routing` | met |
-| Static IR drop | 3% per rail, split 1.0% lane and 2.0% top | lane VDD 0.38% (2.63 mV), VSS 0.37% (2.62 mV); top VDD 0.68% (4.78 mV), VSS 0.99% (6.95 mV) | sign-off `ir` | met |
-| DRC, LVS | no class beyond a stock block's | lane and top pass `drc` (258 rules run on the top) and `lvs` 7 of 7 (metal traced to the cell pins, no device extraction in the kit) | sign-off `drc`, `lvs` (`make signoff`) | met |
-| Slew, capacitance | Liberty and 320 ps data, 60 ps clock | lane met; top: no pin over at SS, TT or FF in either mode, clock pins at most 52.6 ps at TT | top sign-off `electrical`, `clocks` (`make signoff`) | met |
-| Cells | about 24,000 per lane, 18,000 top | lane 31,128 routed; top 49,474 routed (6,615.6 um2 of its own cells) | sign-off `size`, `scripts/check_targets.tcl` | over the plan, within the ceilings |
-| Pass length | 512 K^3 clk_half cycles (64,000 at K = 5) | 39,880 (319 K^3) | bench `test=workload` | met |
-| Bench, both levels | every run passes | RTL: lane 5 of 5, top 11 of 11; synthesized and routed netlists of both levels: every run passes from three random register starts and all ones | CI, sign-off `gatesim` | met |
-| Mutants | 26 of 30 and 14 of 20 | lane 29 of 30 and 16 of 20, top 30 of 30 and 20 of 20 | `runs/mutants.rst` | met |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 97.5% and 94.0% | CI, `runs/coverage.rst` | met |
-| Four-state check after reset | no unknown control output | RTL of both levels and the routed top netlist pass; the routed lane netlist shows bank_data unknown from gate-model pessimism | `scripts/xcheck/run.sh` | open on the lane netlist |
-| Scan chains | every chain shifts | lane 2 of 2; top 18 of 18, with 100 ps of flop output delay in the simulation models | `scripts/scan/run.sh` | met |
+| Setup at SS with 5% OCV, lane | WNS >= 0 | +54.4 ps (clk_smp), TNS 0 | lane sign-off `slack` | met |
+| Hold at FF, lane | WNS >= 0 | +15.9 ps | lane sign-off `slack` | met |
+| Setup at SS with 5% OCV, top | WNS >= 0 | func -149.6 ps (u_clocks.slow_n to u_solver.u_gain.u_macro/ce_in, 36 endpoints), clk_smp +47.6 ps in the flow's report; flat with the routed lanes reads the same | top sign-off `slack`, `run_flat.sh` | missed |
+| Hold at SS and FF, top | WNS >= 0 | func met at both corners; shift -9.2 ps at FF (pwdata into u_apb.win_wdata_lo[16] to P macro 4, 3 endpoints) | top sign-off `slack`, `run_flat.sh` | missed |
+| Coefficient port | 0.9 ns / 80 ps | setup +553.3 ps at SS (coef_data[11]), hold +96.6 ps at FF (coef_data[50]); coef_valid +626.7 / +81.4 ps | `path_report.tcl` | met |
+| Skew within a domain | 100 ps | clk_smp 100.2 ps at SS and 85.4 ps at FF, clk_qtr 69.6 and 63.8 ps (`lane_clocks.tcl`); clk_half 184.2 and 160.6 ps, pclk 44.3 and 43.1 ps (func), tclk 342.7 and 251.9 ps (shift) (`domain_skew.tcl`); all with the routed lanes and 5% OCV | `run_flat.sh` | missed (clk_smp at SS, clk_half, tclk) |
+| SLVT share | at most 28% of cells | 8.0% over the whole design, 5.1% of the top's cells | `scripts/check_targets.tcl` | met |
+| Top outline and lane channels | rectangle, long side south, channels at most 12 um | die 594.0 x 207.9 um, channels 8.62 to 8.66 um | `scripts/check_floorplan.tcl` | met |
+| Slew, capacitance | Liberty and 320 ps data, 60 ps clock | 3 pins over at SS: u_clocks.port_open SETN 474.1 ps, u_coef_port.coef_last CLK 412.9 ps | top sign-off `electrical` | missed |
+| Reset window and settle | fall on an edge taken on it; first retiming register read only by the second | window -1.0 to 186.9 ps at SS against 0 to 300 ps; only smp_run_n reads it, 658.1 ps to settle at SS (routed database before the ECO round) | `reset_lead.tcl` | window missed by 1.0 ps |
+| Coefficient nets | register to pin in the south strip | 70 of 71; coef_addr[4] rises 1.1 um above the strip, in the east margin | `scripts/handoff/coef_nets.tcl` | missed |
+| Bench, RTL | every run passes | top 12 of 12 (new run reset_write: 280 cases, 28 fail on the sources before the mend), lane 5 of 5 | sign-off `bench` | met |
+| Mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 (survivor 109 in `signoff/pending`) | `signoff run --only mutants` | met |
+| Coverage | 90% of lines and branches | top 97.43% and 94.03% | `signoff run --only coverage` | met |
+
+The other targets of release 1.0 (lane utilization, die area, routing layers, IR drop, DRC and LVS, cell counts,
+pass length) are in Release 1.0 below; on the 1.1 top the sign-off checks that finished before the session stopped
+(among them `lvs`, `grid`, `power`, `crossings`, `equiv`, `placement`, `size`) pass.
 
 ## Release 1.1 (in progress)
 
-Release 1.1 is a functional ECO on the signed-off 1.0 top, with the lane unchanged. It is not signed off yet: the
-ECO stage has not run to a finished database on the release build, and no sign-off run of `signoff/elorn_cal_eco.toml`
-has been made (Open items). What stands so far:
+Release 1.1 changes the top and keeps the lane. The frozen 1.0 sources stay as released; the 1.1 RTL and bench
+changes are `eco/elorn_cal_1.1.patch`, which `eco/tree.sh` (`make eco-tree`) applies to a copy in `build/eco/tree`.
+The top's flow, `signoff/elorn_cal.toml` and `make test` read that copy. `runs/release_1.1.rst` has the runs.
 
-- The frozen design stays as released. The 1.1 RTL and bench changes are `eco/elorn_cal_1.1.patch`, which
-  `eco/tree.sh` applies to a copy in `build/eco/tree`, and `signoff/elorn_cal_eco.toml` judges that copy with the
-  same locked limits, a frozen table (`signoff/elorn_cal_eco_frozen.toml`, written by the ECO stage) and targets of
-  its own. `make signoff` builds the 1.0 top from the frozen sources of this tree, which are those of `3545541`, and
-  then runs the ECO (`make eco-final`). Release 1.0 stays buildable by checking out `3545541` and running its
-  `make signoff`.
-- Divider stop at reset (design review F12). Two clk_smp registers retime the reset synchronizer's output before
-  the divider or any clk_smp control register sees it, and the divider finishes a clk_qtr pulse that has just
-  begun, so clk_half, clk_qtr and clk_half_out stop on one stated edge with full-width last pulses, and edge 0 is now
-  the fifth clk_smp edge after rst_n rises (*Elorn-CAL interface*, Stop at reset).
-- Coefficient port (F13). Block control reads a last-word register of its own, loaded with the port's output
-  registers and placed beside block control, and the port's 71 output gates move beside their registers, so the
-  detour north of the lane row goes.
-- Function of the 1.1 RTL (`signoff run signoff/elorn_cal_eco.toml --only lock,design,bench,mutants,coverage -j 3`):
-  bench 11 of 11 runs pass, coverage 97.43% of lines and 94.02% of branches, mutants 30 of 30 and 19 of 20 in
-  control logic. 1.0's RTL reads 97.47% and 94.00% on the same machine, and 20 of 20. The survivor cuts clk_qtr's
-  last high phase, which no port shows without delays; the reset sweep catches it (`signoff/pending`,
-  function_1_1). CI runs these checks on the 1.1 sources too (`make function-eco`).
-- Reset sweep (`scripts/reset/run.sh`): 250 of 250 cases pass on the 1.1 RTL, 0 of 250 on the 1.0 RTL.
-- The ECO stage was tried on the first detailed route of the 1.0 rebuild (before its ECO rounds): 641 cells added,
-  329 removed, the 71 port gates moved and nothing else, 626 hold buffers at the pins for FF, and the 806 changed
-  nets routed to 0 violations. It has not run on the finished 1.0 top (`runs/release_1.1.rst`).
-- Path report (design review F14): `scripts/timing/path_report.tcl` now times each corner in a session of its own
-  and fails on a negative slack (`runs/release_1.1.rst`).
+- Divider stop at reset (design review F12, F16). Two clk_smp registers retime the reset synchronizer's output; only
+  the second reaches the divider and the control registers, so the first has a whole cycle to settle, and a third
+  marks the first edge of a stop so that clk_qtr finishes its pulse. No divided rising edge comes from C + 2, and
+  edge 0 is the fifth clk_smp edge after rst_n rises (*Elorn-CAL interface*, Stop at reset).
+- Restart (F15). The top's rst_half_n and rst_qtr_n are held low through the stop by slow_n, and every memory enable
+  is gated by rst_half_n, so no divided register or memory acts on edge 0 from its state before the reset. The new
+  bench run reset_write failed 28 of 280 cases before the mend and passes all after it.
+- Coefficient port (F13). Block control reads a last-word register of its own, and the placement hook moves the
+  port's output gates beside their registers, so the 1.0 detour north of the lane row is gone.
+- Path report (F14) and skew within clk_half, pclk and tclk (F17) are measured one corner per session.
+- The functional ECO that was to lay out the first 1.1 sources on the finished 1.0 top cannot hold a change to the
+  reset of every divided register, so the top is rebuilt instead. Its stage (`flow/scripts/elorn_cal_eco_function.tcl`,
+  `eco/cones.py`, `signoff/elorn_cal_eco.toml`, `make eco-final`) stays in the tree and runs at `e83c83b`.
 
 ## Release 1.0
 
@@ -127,19 +99,20 @@ the two release runs, `runs/release_1.0.rst`), unless a row names another run.
 |---|---|---|
 | `scripts/scan/run.sh` | traces every chain in the netlist and shifts a pattern through it, with 100 ps of output delay on every flop in the simulation models | lane PASS (2 chains); top PASS (18 chains, 4,947 tclk cycles, 562 s) |
 | `scripts/xcheck/run.sh` | four-state simulation in Icarus, no unknown control output after reset and after shift | RTL PASS both; top routed PASS; lane routed FAIL (pessimism, `signoff/pending`) |
-| `scripts/timing/run_flat.sh` | flat timing in sta with both netlists and each lane's SPEF, both modes, SS and FF; clock insertion and skew at lane registers (`lane_clocks.tcl`) | PASS: the four flat sessions and `lane_clocks.tcl` at SS and FF |
-| `scripts/timing/path_report.tcl` | every path group between clk_smp, clk_half and clk_qtr with launch and capture edges, each multicycle with its reason and proof, no false path between them; from release 1.1 each corner in a session of its own, failing on a negative slack | 1.0 make signoff: lane PASS, top PASS, but it timed both corners in one session and judged only the structure (design review F14); new script on the rebuild: lane PASS, finished 1.0 top PASS with the coefficient port at +156.3 ps setup (SS) and +26.3 ps hold (FF) as sign-off reads them, 4_cts FAIL (three real pre-route misses); reports in `runs/` |
+| `scripts/timing/run_flat.sh` | flat timing in sta with both netlists and each lane's SPEF, both modes, SS and FF; clock insertion and skew at lane registers (`lane_clocks.tcl`), skew within clk_half, pclk and tclk (`domain_skew.tcl`) and the reset window (`reset_lead.tcl`), one corner per session | 1.1 top: flat func/slow FAIL (-149.6 ps) and shift/fast FAIL (-9.2 ps), func/fast and shift/slow PASS; `lane_clocks.tcl` FAIL at SS (clk_smp 100.2 ps), PASS at FF; `domain_skew.tcl` FAIL (clk_half, tclk) |
+| `scripts/timing/path_report.tcl` | every path group between clk_smp, clk_half and clk_qtr with launch and capture edges, each multicycle with its reason and proof, no false path between them; each corner in a session of its own, failing on a negative slack | 1.1 top FAIL: 1 (the slow_n setup miss); coefficient port +553.3 ps setup at SS and +96.6 ps hold at FF |
 | `scripts/check_floorplan.tcl` | utilization, outline, pin sides and order, channels, macro orientation, chains, layers in the settings | lane PASS, top PASS |
-| `scripts/check_targets.tcl` | SLVT share of the block | PASS (8.0% of the design, 5.0% of the top's cells) |
+| `scripts/check_targets.tcl` | SLVT share of the block | 1.1 top PASS (8.0% of the design, 5.1% of the top's cells) |
 | `scripts/handoff/crossings.sh` | setup and hold of the lane hand-off and read-out in every lane at SS and FF, at the edges each multicycle selects and at the coincident edges, with each multicycle's reason and assertion | PASS (`runs/crossings.rst`): worst hold at FF at the selected edges +991.4 ps (hand-off) and +2082.9 ps (read-out); at the coincident edges the hand-off would miss hold by up to 8.6 ps at FF, which its multicycle and the handoff_phase assertion cover |
 | `scripts/mode/run.sh` | directed bench of func, shift, func at the top, with rst_n around the fall of scan_mode, on the RTL or a routed netlist, with or without SDF | RTL PASS, 11 of 11 cases; finished top's routed netlist, zero delay: 11 of 11 PASS; with SDF: SS 8 of 10 and FF 6 of 8 cases run pass, reset_after and zeros_reset_after FAIL at both (`runs/release_1.0.rst`) |
-| `scripts/timing/reset_lead.tcl` | from release 1.1, the window after a clk_smp edge at the pins in which an rst_n fall may be taken on either of two edges, against the specified 0 to 0.3 ns, at SS and FF (run by `run_flat.sh`) | not run yet on a 1.1 top; in 1.0 it reported the fall reaching the dividers 757.6 ps after the pin at SS and 472.0 ps at FF |
-| `scripts/reset/run.sh` | reset sweep at the top: rst_n falls over one clk_smp period, short pulses and resets in a burst, checking the stop edge, last pulses, coef_valid and edge 0, on the RTL or a routed netlist with SDF | 1.1 RTL PASS (250 of 250); 1.0 RTL FAIL (0 of 250); SDF not run yet |
-| `scripts/handoff/coef_nets.tcl` | every coefficient pin traced back to its registers, with cells, routed length and whether the route leaves the south strip | 1.0 rebuild's first route FAIL (71 pins leave the strip); not run yet on a 1.1 top |
+| `scripts/timing/reset_lead.tcl` | the window after a clk_smp edge at the pins in which an rst_n fall may be taken on either of two edges, against the specified 0 to 0.3 ns, that only the second retiming register reads the first, and the first one's settle time, at SS and FF (run by `run_flat.sh`) | 1.1 routed top before its ECO round, SS: FAIL, window -1.0 to 186.9 ps; settle 658.1 ps; the readers part not yet seen to fail on a bad input |
+| `scripts/reset/run.sh` | reset sweep at the top: rst_n falls over one clk_smp period, short pulses and resets in a burst, checking the stop edge, last pulses, coef_valid, edge 0 and, on the RTL, that no memory is enabled on edge 0, on the RTL or a routed netlist with SDF | 1.1 RTL PASS (250 of 250), sources before the F15 mend FAIL (0 of 250); SDF on the 1.1 top started, no result |
+| `scripts/handoff/coef_nets.tcl` | every coefficient pin traced back to its registers, with cells, routed length and whether the route leaves the south strip | 1.1 top FAIL: 70 of 71 in the strip, coef_addr[4] 1.1 um above it in the east margin; 1.0 rebuild's first route FAIL (71 pins) |
 | `scripts/mode/lane_sdf.sh` | SDF of the routed lane annotated in Icarus the way `run.sh --sdf` does it, a flop's clock-to-output against its SDF entry | lane routed PASS at SS (80 and 82 ps) and FF (37 and 36 ps), every cell and path placed (`runs/mode_sdf.rst`) |
 
-The results are those of the own checks in `make signoff` on a clean clone of `3545541`, and of the mode runs named
-in `runs/release_1.0.rst`.
+Rows that name the 1.1 top are from its build at `3630525` (finish after one ECO round, `runs/release_1.1.rst`); the
+others are from the own checks in `make signoff` on a clean clone of `3545541` and the mode runs in
+`runs/release_1.0.rst`.
 
 ## Layout of the repository
 
@@ -172,9 +145,9 @@ signed off.
 | `make -f flow/flow.mk lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final` | the lane stage by stage into `build/elorn_lane` (likewise `cal-*` for the top) |
 | `make -f flow/flow.mk cal-shift-hold`, `cal-grt-hold` | the top's shift-mode hold steps after the tree and after global routing, each in a session of its own with the shift SDC; later top stages depend on them |
 | `make lane-views ELORN_VIEW_SOURCE=6_final` | the lane's LEF and Liberty for each corner, one corner per session |
-| `make signoff` | every level from a clean checkout to GDS (lane, its views, top route, the top's two ECO rounds, finish, then the 1.1 ECO), the hand-off views and `signoff run` on the lane and on the 1.1 top (`signoff/elorn_cal_eco.toml`), with the lane's run beside the top's route and the own checks (four at a time) beside the top's run; 4 hours 27 minutes on the project machine for 1.0, not yet run with the ECO |
-| `make eco-tree`, `make -f flow/flow.mk eco-synth`, `eco-apply`, `eco-final` | the 1.1 sources in `build/eco/tree`, their synthesis, the ECO stage on the finished 1.0 top and the finish of flow variant eco |
-| `make function-eco` | `signoff run --only lock,design,bench,mutants,coverage` on the 1.1 sources (part of `make test`) |
+| `make signoff` | every level from a clean checkout to GDS (lane, its views, the top from the 1.1 sources with its two ECO rounds and finish), the hand-off views and `signoff run` on the lane and on the top, with the lane's run beside the top's route and the own checks (four at a time, the reset sweep with SDF at SS and FF among them) beside the top's run; 4 hours 27 minutes on the project machine for 1.0, not yet run whole for 1.1 |
+| `make eco-tree` | the 1.1 sources in `build/eco/tree` (the top's flow stages and `function-cal` call it) |
+| `make -f flow/flow.mk eco-synth`, `eco-apply`, `eco-final` | the functional ECO on the finished 1.0 top, outside the build; it runs at `e83c83b` |
 | `make -f flow/flow.mk cal-eco` | the top's ECO rounds on the routed database (`ELORN_ECO_ROUNDS`, 2; about 35 minutes each on 8 threads, most of it a detailed route of the whole top), a prerequisite of `cal-final` |
 | `make -f flow/flow.mk cal-slack SLACK_STAGE=5_route SLACK_MODE=shift SLACK_CORNER=fast` | worst slack per clock of a top stage, one mode and one corner per session |
 | `make views` | the hand-off views of both levels into `build/views` (the top's Liberty of both modes at SS, TT and FF, one session each, its abstract, SDC, netlist, SPEF and GDS, and the lane's views); the small text views are committed under `views/` |
@@ -182,7 +155,7 @@ signed off.
 | `make cases` | regenerates the bench cases from the model and fails if they differ from the committed ones |
 
 `make test` runs the model's self-test, the FP32 unit test, the four-state check on RTL, `signoff run --only
-lock,design,bench,mutants,coverage` at both levels and on the 1.1 sources, the lane's flow through global placement with its constraint and
+lock,design,bench,mutants,coverage` on the lane and on the top's 1.1 sources, the lane's flow through global placement with its constraint and
 supply checks, the scan shift through the lane's two chains, `signoff run --early` at both levels and the floorplan
 check.
 
@@ -191,18 +164,22 @@ check.
 - The routed lane netlist's four-state run shows bank_data unknown after reset from the gate models' pessimism
   where a register's output reconverges on its own next state (`signoff/pending`). The RTL run passes, and no
   design change is made to suit a simulator.
-- Release 1.1 is not signed off: its ECO stage has not run on the finished 1.0 top, so there is no 1.1 database,
-  sign-off run, coefficient net list, port margin or SDF run yet (`signoff/pending` release_1_1). On its RTL one
-  control mutant survives the top bench and one new line is not covered (`signoff/pending` function_1_1). The ECO
-  buys back the coefficient port's hold with 626 buffers at the pins; an earlier tap of clk_half_out is the
-  alternative to try.
+- Release 1.1 is not signed off. On its top (`3630525`, finish after one ECO round) sign-off misses setup at SS by
+  149.6 ps: slow_n, which now holds the divided resets and the memory enables off on edge 0, is timed over one
+  clk_smp cycle to clk_half and reaches the gain memory's enable late. The mend is to take that gate from port_open,
+  which rises only with a clk_half edge (proved by its port_open_phase assertion) and falls only while the divided
+  clocks are stopped, and time it over two cycles; that changes the 1.1 sources and needs a new layout. The same
+  build misses shift hold at FF by 9.2 ps (the second ECO round, stopped for time, would buffer it), slew at
+  port_open's clear and coef_last's clock pin, skew within clk_half (184.2 ps at SS), tclk (342.7 ps) and clk_smp
+  (100.2 ps at SS), the reset window by 1.0 ps, and the coefficient net trace by 1.1 um in the east margin. The reset
+  sweep with SDF has no result yet. Each stands in `signoff/pending`.
+- In shift mode OpenSTA passes no rising tclk edge through a lane clock gate while scan_en is held at 1, so the flat
+  shift-mode timing does not check the 32,056 registers behind those gates (`signoff/pending` shift-gated-timing).
 - Release 1.0: mode-change cases reset_after and zeros_reset_after with SDF fail at SS and FF on the finished top of the release
   build. Their rst_n falls 0.19 ns before a clk_smp edge, and the fall reaches the divider registers through the
   reset synchronizer's clear 757.6 ps after the pin at SS (472.0 ps at FF), so clk_half, clk_qtr and clk_half_out
-  rise once more on that edge, where the interface specification has them stopped. A fall inside the dividers' setup and hold window could
-  also leave one metastable, which the simulator does not model. Release 1.1 retimes the reset before the divider
-  (design review F12, `signoff/pending` mode_change); its SDF runs are still to do. The alternate case did not run with SDF at either corner, nor zeros_reset_before and
-  zeros_reset_low at FF, since one case takes 1.5 to 2.2 hours there.
+  rise once more on that edge, where the interface specification has them stopped. Release 1.1 retimes the reset
+  before the divider (design review F12); its mode cases with SDF have not run (`signoff/pending` mode_change).
 - Cell counts are over the plan: 31,128 per lane at K = 5 (the nearest K to 24,000) and 49,474 in the routed top,
   where the two FMA pipes alone are about 13,700.
 - Mutant survivors that no input reaches are listed with their reasons in `runs/mutants.rst`.
