@@ -26,8 +26,9 @@ built from the files of `3630525`, finished after its first ECO round because th
   ones byte for byte.
 - Top: `signoff run signoff/elorn_cal.toml -j 6 --record` (`build/signoff/elorn_cal`) ends SIGNOFF FAIL. It misses
   setup at SS by 149.6 ps on the new gate from slow_n to the memory enables (36 endpoints), shift-mode hold at FF by
-  9.2 ps (3 endpoints, which the second ECO round would buffer) and slew at two pins; every other check that
-  finished passes. The setup miss needs a change of the 1.1 sources and a new layout (Open items).
+  9.2 ps (3 endpoints, which the second ECO round would buffer) and slew at two pins. `rebuilt` failed there only
+  because the new views were copied in after the run had started, and `--only rebuilt` on the committed views
+  passes; every other check that finished before the session stopped passes. The setup miss needs a change of the 1.1 sources and a new layout (Open items).
 - The own checks on that top pass except where the table and `signoff/pending` say otherwise. The reset sweep with
   SDF did not finish in the session, so it has no result.
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on `460f9da` in 1,319 s; later commits change the flow's
@@ -52,7 +53,7 @@ built from the files of `3630525`, finished after its first ECO round because th
 
 The other targets of release 1.0 (lane utilization, die area, routing layers, IR drop, DRC and LVS, cell counts,
 pass length) are in Release 1.0 below; on the 1.1 top the sign-off checks that finished before the session stopped
-(among them `lvs`, `grid`, `power`, `crossings`, `equiv`, `placement`, `size`) pass.
+(among them `lvs`, `ir`, `routing`, `grid`, `power`, `crossings`, `equiv`, `placement`, `sdc`, `size`) pass.
 
 ## Release 1.1 (in progress)
 
@@ -97,11 +98,11 @@ the two release runs, `runs/release_1.0.rst`), unless a row names another run.
 
 | Script | Checks | Last result |
 |---|---|---|
-| `scripts/scan/run.sh` | traces every chain in the netlist and shifts a pattern through it, with 100 ps of output delay on every flop in the simulation models | lane PASS (2 chains); top PASS (18 chains, 4,947 tclk cycles, 562 s) |
+| `scripts/scan/run.sh` | traces every chain in the netlist and shifts a pattern through it, with 100 ps of output delay on every flop in the simulation models | 1.1 top PASS (18 chains, 4,948 tclk cycles, 658 s of shift); lane PASS (2 chains) |
 | `scripts/xcheck/run.sh` | four-state simulation in Icarus, no unknown control output after reset and after shift | RTL PASS both; top routed PASS; lane routed FAIL (pessimism, `signoff/pending`) |
 | `scripts/timing/run_flat.sh` | flat timing in sta with both netlists and each lane's SPEF, both modes, SS and FF; clock insertion and skew at lane registers (`lane_clocks.tcl`), skew within clk_half, pclk and tclk (`domain_skew.tcl`) and the reset window (`reset_lead.tcl`), one corner per session | 1.1 top: flat func/slow FAIL (-149.6 ps) and shift/fast FAIL (-9.2 ps), func/fast and shift/slow PASS; `lane_clocks.tcl` FAIL at SS (clk_smp 100.2 ps), PASS at FF; `domain_skew.tcl` FAIL (clk_half, tclk) |
 | `scripts/timing/path_report.tcl` | every path group between clk_smp, clk_half and clk_qtr with launch and capture edges, each multicycle with its reason and proof, no false path between them; each corner in a session of its own, failing on a negative slack | 1.1 top FAIL: 1 (the slow_n setup miss); coefficient port +553.3 ps setup at SS and +96.6 ps hold at FF |
-| `scripts/check_floorplan.tcl` | utilization, outline, pin sides and order, channels, macro orientation, chains, layers in the settings | lane PASS, top PASS |
+| `scripts/check_floorplan.tcl` | utilization, outline, pin sides and order, channels, macro orientation, chains, layers in the settings | 1.1 top PASS; lane PASS |
 | `scripts/check_targets.tcl` | SLVT share of the block | 1.1 top PASS (8.0% of the design, 5.1% of the top's cells) |
 | `scripts/handoff/crossings.sh` | setup and hold of the lane hand-off and read-out in every lane at SS and FF, at the edges each multicycle selects and at the coincident edges, with each multicycle's reason and assertion | PASS (`runs/crossings.rst`): worst hold at FF at the selected edges +991.4 ps (hand-off) and +2082.9 ps (read-out); at the coincident edges the hand-off would miss hold by up to 8.6 ps at FF, which its multicycle and the handoff_phase assertion cover |
 | `scripts/mode/run.sh` | directed bench of func, shift, func at the top, with rst_n around the fall of scan_mode, on the RTL or a routed netlist, with or without SDF | RTL PASS, 11 of 11 cases; finished top's routed netlist, zero delay: 11 of 11 PASS; with SDF: SS 8 of 10 and FF 6 of 8 cases run pass, reset_after and zeros_reset_after FAIL at both (`runs/release_1.0.rst`) |
