@@ -53,7 +53,8 @@ built from the files of `3630525`, finished after its first ECO round because th
 
 The other targets of release 1.0 (lane utilization, die area, routing layers, IR drop, DRC and LVS, cell counts,
 pass length) are in Release 1.0 below; on the 1.1 top the sign-off checks that finished before the session stopped
-(among them `lvs`, `ir`, `routing`, `grid`, `power`, `crossings`, `equiv`, `placement`, `sdc`, `size`) pass.
+(among them `gatesim`, `lvs`, `ir`, `routing`, `grid`, `power`, `crossings`, `equiv`, `placement`, `sdc`, `size`)
+pass.
 
 ## Release 1.1 (in progress)
 
@@ -99,7 +100,7 @@ the two release runs, `runs/release_1.0.rst`), unless a row names another run.
 | Script | Checks | Last result |
 |---|---|---|
 | `scripts/scan/run.sh` | traces every chain in the netlist and shifts a pattern through it, with 100 ps of output delay on every flop in the simulation models | 1.1 top PASS (18 chains, 4,948 tclk cycles, 658 s of shift); lane PASS (2 chains) |
-| `scripts/xcheck/run.sh` | four-state simulation in Icarus, no unknown control output after reset and after shift | RTL PASS both; top routed PASS; lane routed FAIL (pessimism, `signoff/pending`) |
+| `scripts/xcheck/run.sh` | four-state simulation in Icarus, no unknown control output after reset and after shift | RTL PASS both (1.1 sources too); 1.1 top routed netlist PASS; lane routed FAIL (pessimism, `signoff/pending`) |
 | `scripts/timing/run_flat.sh` | flat timing in sta with both netlists and each lane's SPEF, both modes, SS and FF; clock insertion and skew at lane registers (`lane_clocks.tcl`), skew within clk_half, pclk and tclk (`domain_skew.tcl`) and the reset window (`reset_lead.tcl`), one corner per session | 1.1 top: flat func/slow FAIL (-149.6 ps) and shift/fast FAIL (-9.2 ps), func/fast and shift/slow PASS; `lane_clocks.tcl` FAIL at SS (clk_smp 100.2 ps), PASS at FF; `domain_skew.tcl` FAIL (clk_half, tclk) |
 | `scripts/timing/path_report.tcl` | every path group between clk_smp, clk_half and clk_qtr with launch and capture edges, each multicycle with its reason and proof, no false path between them; each corner in a session of its own, failing on a negative slack | 1.1 top FAIL: 1 (the slow_n setup miss); coefficient port +553.3 ps setup at SS and +96.6 ps hold at FF |
 | `scripts/check_floorplan.tcl` | utilization, outline, pin sides and order, channels, macro orientation, chains, layers in the settings | 1.1 top PASS; lane PASS |
