@@ -31,8 +31,8 @@ built from the files of `3630525`, finished after its first ECO round because th
   passes; every other check that finished before the session stopped passes. The setup miss needs a change of the 1.1 sources and a new layout (Open items).
 - The own checks on that top pass except where the table and `signoff/pending` say otherwise. The reset sweep with
   SDF did not finish in the session, so it has no result.
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on `460f9da` in 1,319 s; later commits change the flow's
-  tree repair, own checks, records and documents.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on `460f9da` in 1,319 s and on `de3ea57` in 1,267 s;
+  later commits change only the README.
 
 | Target | Limit | Measured (release 1.1 top, 3630525) | Run | State |
 |---|---|---|---|---|
