@@ -517,10 +517,13 @@ top, and each changed the plan's clock, floorplan or flow sections.
        before the reset (here block control's window grant).
      - serious
      - The top's rst_half_n and rst_qtr_n are the registered resets ANDed
-       with slow_n, so they are low through the stop and act on edge 0, and
-       every memory enable is gated by rst_half_n. The lanes keep the
-       registered clk_qtr reset, since their state is rebuilt on the next
-       clk_qtr edge.
+       with divided_open, a clk_smp copy of port_open, so they are low
+       through the stop and act on edge 0, and every memory enable is gated
+       by rst_half_n. divided_open changes only on a clk_half edge or while
+       the divided clocks are stopped, so its paths into them have two
+       clk_smp cycles (multicycle with the divided_open_phase and
+       divided_open_stop assertions). The lanes keep the registered clk_qtr
+       reset, since their state is rebuilt on the next clk_qtr edge.
      - Bench ``+test=reset_write`` (seven memories, rst_n fall swept over two
        pclk cycles in 0.5 ns steps); ``scripts/reset/run.sh`` checks that no
        memory is enabled on edge 0

@@ -287,6 +287,8 @@ clk_smp to clk_qtr        Reset release, start counter into           1000 / 0  
                           bank_swap
 clk_smp to clk_qtr        Hand-off into the banks, in each lane       2000 / -1000           multicycle
 clk_smp to clk_half_out   port_open into coef_valid                   2000 / 0               multicycle
+clk_smp to clk_half       divided_open into the divided resets and    2000 / 0               multicycle
+and clk_qtr               the memory enables
 clk_half to clk_smp       The enable into the lane enable registers   1000 / 0               none
 clk_half to clk_half      Solver, memories, bank reader               2000 / 0               none
 clk_half to clk_qtr       Swap request into bank_swap, read start     2000 / 0               none
@@ -297,7 +299,7 @@ clk_qtr to clk_qtr        Block control and the lane banks            4000 / 0  
 ========================  ==========================================  =====================  ===================
 
 No path runs from clk_qtr to clk_smp. Each multicycle rests on an enable whose phase an RTL assertion checks
-(handoff_phase, half_mid_phase and port_open_phase). At the coincident edges, timed without the multicycles, the
+(handoff_phase, half_mid_phase, port_open_phase, divided_open_phase and divided_open_stop). At the coincident edges, timed without the multicycles, the
 hand-off would miss setup at SS in every lane (worst -245.6 ps, lane 1) and hold at FF in lanes 4 to 7 (worst
 -8.6 ps, lane 4), so it depends on its multicycle and the enable behind it. The read-out meets hold even at the
 coincident edge (+82.9 ps at FF, lane 4), and its multicycle only adds margin (X).
@@ -377,7 +379,7 @@ the kit's zero-delay models, two links of chain 17 (u_clocks.phase[0] into start
 took the new bit on the same edge, because the capturing flop's clock leaf is seven cells deeper in the tree than
 the launching flop's. Timing meets hold on both links in shift mode, by 19.4 ps at SS on the worse one (C8). The two
 reset synchronizers (four flops) are kept off the chains, and so are the two divider registers, port_open and, from
-release 1.1, the two reset retiming registers, which scan_mode clears.
+release 1.1, divided_open and the three reset retiming registers, which scan_mode clears.
 tclk is 100 MHz, and every data port is timed in shift mode with 4 ns of input or output delay, counted from the
 registers' mean tclk arrival.
 

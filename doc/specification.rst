@@ -602,8 +602,9 @@ reset.
        clk_smp edge after the fall is taken by a clk_smp register
        (port_open), because clk_half is stopped and the port's own
        synchronous reset cannot act. The clk_half and clk_qtr resets of the
-       top are held low through the stop by a clk_smp register (slow_n),
-       and the memory enables are gated by them, so on the first divided
+       top are held low through the stop by a clk_smp register
+       (divided_open, a copy of port_open), and the memory enables are
+       gated by them, so on the first divided
        edge after release every divided-clock register takes its reset and
        no memory is enabled. After release the divider starts on the fifth
        clk_smp edge, and those resets are held for at least two clk_qtr
@@ -662,6 +663,11 @@ Crossings
    * - clk_smp to clk_half_out, port_open gating coef_valid
      - port_open rises only on a clk_half edge and falls only while reset
        stops clk_half_out.
+     - Two clk_smp cycles of setup, hold at the coincident edge.
+   * - clk_smp to clk_half and clk_qtr, divided_open gating the top's
+       divided resets and memory enables
+     - divided_open is a copy of port_open, so it changes on the same
+       edges.
      - Two clk_smp cycles of setup, hold at the coincident edge.
    * - pclk and the functional clocks
      - Two-flop synchronizers, toggle handshake, held data qualified by it.

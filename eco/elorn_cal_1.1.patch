@@ -41,7 +41,7 @@ diff -ruN a/rtl/elorn_cal.sv b/rtl/elorn_cal.sv
        .bank_data(bank_data[BANK_W*lane +: BANK_W]),
 diff -ruN a/rtl/elorn_clocks.sv b/rtl/elorn_clocks.sv
 --- a/rtl/elorn_clocks.sv	2026-12-24 18:24:03.121730888 +0000
-+++ b/rtl/elorn_clocks.sv	2026-12-24 19:05:09.798412586 +0000
++++ b/rtl/elorn_clocks.sv	2026-12-25 00:28:50.091489097 +0000
 @@ -1,10 +1,13 @@
  // Clocks and resets of the top.
  // A two-bit counter on clk_smp sets the phase, and two divider registers
@@ -56,8 +56,8 @@ diff -ruN a/rtl/elorn_clocks.sv b/rtl/elorn_clocks.sv
 +// registers. At a reset the dividers finish a high clk_qtr pulse and then hold
 +// both clocks low, and they restart with both rising on one edge. Shift mode
 +// puts tclk on every tree. The divided domains see no edge while the clocks
-+// are stopped, so their resets are held low through the stop by slow_n and
-+// act on the first edge of the restart.
++// are stopped, so their resets are held low through the stop by a clk_smp
++// register and act on the first edge of the restart.
  module elorn_clocks
    import elorn_pkg::*;
  (
@@ -69,7 +69,7 @@ diff -ruN a/rtl/elorn_clocks.sv b/rtl/elorn_clocks.sv
    output logic             rst_pclk_n,
  
    output logic [LANES-1:0] lane_rst_smp_n,
-@@ -45,12 +49,18 @@
+@@ -45,12 +49,19 @@
    localparam logic [5:0] ALIVE_RELEASE = 6'd63;
  
    logic       smp_sync_n;
@@ -85,10 +85,11 @@ diff -ruN a/rtl/elorn_clocks.sv b/rtl/elorn_clocks.sv
    logic [5:0] start_count;
    logic       slow_n;
 +  logic       half_reset_n;
++  logic       divided_open;
    logic       test_clear_n;
  
    assign test_clear_n = !scan_mode;
-@@ -97,10 +107,43 @@
+@@ -97,10 +108,43 @@
      .rst_n(pclk_sync_n)
    );
  
@@ -133,7 +134,7 @@ diff -ruN a/rtl/elorn_clocks.sv b/rtl/elorn_clocks.sv
        phase <= 2'd0;
      end else begin
        phase <= phase + 2'd1;
-@@ -119,7 +162,7 @@
+@@ -119,7 +163,7 @@
      if (!test_clear_n) begin
        half_divided <= 1'b0;
        qtr_divided <= 1'b0;
@@ -142,7 +143,7 @@ diff -ruN a/rtl/elorn_clocks.sv b/rtl/elorn_clocks.sv
        half_divided <= 1'b0;
        qtr_divided <= 1'b0;
      end else begin
-@@ -132,7 +175,7 @@
+@@ -132,7 +176,7 @@
    // rst_smp_n is kept so that it does not merge into a lane's reset copy.
    (* keep *)
    always_ff @(posedge clk_smp_tree) begin
@@ -151,7 +152,11 @@ diff -ruN a/rtl/elorn_clocks.sv b/rtl/elorn_clocks.sv
        rst_smp_n <= 1'b0;
        start_count <= 6'd0;
        slow_n <= 1'b0;
-@@ -157,7 +200,7 @@
+@@ -154,16 +198,33 @@
+   // coefficient port enable
+   // Cleared by scan_mode like the dividers, so that coef_valid is low from
+   // the rise of scan_mode until the port opens again after the restart.
++  (* keep *)
    always_ff @(posedge clk_smp_tree or negedge test_clear_n) begin
      if (!test_clear_n) begin
        port_open <= 1'b0;
@@ -160,7 +165,29 @@ diff -ruN a/rtl/elorn_clocks.sv b/rtl/elorn_clocks.sv
        port_open <= 1'b0;
      end else begin
        port_open <= slow_n;
-@@ -171,7 +214,7 @@
+     end
+   end
+ 
++  // divided domain enable
++  // The same register as port_open, kept apart because port_open sits at the
++  // coefficient pins and this one gates every divided reset. Like port_open it
++  // changes only on a clk_half edge or during the stop, so its paths into
++  // clk_half and clk_qtr have two clk_smp cycles.
++  (* keep *)
++  always_ff @(posedge clk_smp_tree or negedge test_clear_n) begin
++    if (!test_clear_n) begin
++      divided_open <= 1'b0;
++    end else if (!smp_run_n) begin
++      divided_open <= 1'b0;
++    end else begin
++      divided_open <= slow_n;
++    end
++  end
++
+   // lane reset and group_start, one register per lane
+   // Each copy is placed beside its lane's pins. Synthesis merges equal
+   // registers, loses keep on a variable and merges equal bits of one register
+@@ -171,7 +232,7 @@
    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
      (* keep *)
      always_ff @(posedge clk_smp_tree) begin
@@ -169,13 +196,13 @@ diff -ruN a/rtl/elorn_clocks.sv b/rtl/elorn_clocks.sv
          lane_rst_smp_n[lane] <= 1'b0;
          lane_group_start[lane] <= 1'b0;
        end else begin
-@@ -182,14 +225,22 @@
+@@ -182,14 +243,22 @@
    end
  
    // divided domain resets
 +  // The divided clocks stop before slow_n falls, so the registers below see
-+  // no edge during the stop. slow_n holds the resets low until they do, to
-+  // avoid a divided register acting on the first edge of the restart from
++  // no edge during the stop. divided_open holds the resets low until they do,
++  // to avoid a divided register acting on the first edge of the restart from
 +  // its state before the reset. The lanes take the registered copy, since
 +  // their own state is rebuilt at the next clk_qtr edge.
    always_ff @(posedge clk_half) begin
@@ -188,13 +215,13 @@ diff -ruN a/rtl/elorn_clocks.sv b/rtl/elorn_clocks.sv
 +    lane_rst_qtr_n <= slow_n;
    end
  
-+  assign rst_half_n = half_reset_n && slow_n;
-+  assign rst_qtr_n = lane_rst_qtr_n && slow_n;
++  assign rst_half_n = half_reset_n && divided_open;
++  assign rst_qtr_n = lane_rst_qtr_n && divided_open;
 +
    // read-out phase flag
    always_ff @(posedge clk_half) begin
      if (!rst_half_n) begin
-@@ -213,11 +264,15 @@
+@@ -213,11 +282,23 @@
  
    // port_open rises only with the clk_half register, which the coefficient
    // port's two-cycle multicycle to clk_half_out relies on
@@ -202,6 +229,14 @@ diff -ruN a/rtl/elorn_clocks.sv b/rtl/elorn_clocks.sv
 +  port_open_phase: assert property (@(posedge clk_smp_tree) disable iff (!smp_run_n || scan_mode)
      !$rose(port_open) || (half_divided && !$past(half_divided)));
  
++  // divided_open rises only with the clk_half register and falls only once
++  // the divided clocks have stopped, which its two-cycle multicycles into
++  // clk_half and clk_qtr rely on
++  divided_open_phase: assert property (@(posedge clk_smp_tree) disable iff (!smp_run_n || scan_mode)
++    !$rose(divided_open) || (half_divided && !$past(half_divided)));
++  divided_open_stop: assert property (@(posedge clk_smp_tree) disable iff (scan_mode)
++    !$fell(divided_open) || !half_divided);
++
    // the divided clocks rise together on every fourth clk_smp edge
 -  divided_edges_together: assert property (@(posedge clk_smp_tree) disable iff (!smp_sync_n || scan_mode)
 -    !$past(smp_sync_n && (phase == 2'd0)) || (half_divided && qtr_divided));

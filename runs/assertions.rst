@@ -16,6 +16,26 @@ capture moves to the coincident edges        clk_qtr edge (read-out multicycle) 
 bank reader captures on every clk_half edge  none written                                all 14 items pass
 ===========================================  ==========================================  ==============================
 
+The release 1.1 register divided_open, which gates the top's divided resets and memory enables and has two-cycle
+multicycle paths into clk_half and clk_qtr, carries two assertions of its own. The top bench was run in the same way
+on two copies of the 1.1 sources (``build/eco/tree``) with one fault each:
+
+===========================================  ==========================================  ==============================
+Fault in the copy                            Assertion                                   Result
+===========================================  ==========================================  ==============================
+divided_open also set when start_count       ``elorn_clocks``: divided_open rises only   all 12 runs fail,
+reaches SLOW_RELEASE, so it rises one        with the clk_half register                  ``elorn_clocks.sv:291``
+clk_smp edge before a clk_half edge          (divided_open_phase)
+divided_open cleared by retime_first_n       ``elorn_clocks``: divided_open falls only   6 of 12 runs fail (registers,
+instead of smp_run_n, so it falls one edge   once the divided clocks have stopped        reset_functional, window,
+before the stop                              (divided_open_stop)                         review, limits, reset_write),
+                                                                                         ``elorn_clocks.sv:293``
+===========================================  ==========================================  ==============================
+
+The reset sweep on the RTL (``scripts/reset/run.sh --rtl``) passes all 250 cases on both copies, because the
+registered resets still hold the divided domains low on those edges, so in zero-delay simulation only the
+assertions see either fault.
+
 The last row is why the bank reader carries no assertion of its own. In zero-delay simulation the value launched by
 clk_qtr at a coincident edge is not yet visible to the clk_half register at that edge, so a capture on every edge
 holds the same value as a capture on the midway edges only, and no simulation can tell them apart. The read-out

@@ -354,10 +354,11 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Off the chains by design: the reset synchronizers, and the divider registers, port_open and the two registers
-# that retime the reset (release 1.1), which scan_mode clears so that leaving shift mode gives no stray clock edge
+# Off the chains by design: the reset synchronizers, and the divider registers, port_open, divided_open and the
+# registers that retime the reset (release 1.1), which scan_mode clears so that leaving shift mode gives no stray
+# clock edge
 set unscanned {*u_sync_rst* *u_sync_preset* u_clocks.half_divided* u_clocks.qtr_divided* u_clocks.port_open*
-  u_clocks.retime_first_n* u_clocks.smp_run_n* u_clocks.smp_run_prev_n*}
+  u_clocks.divided_open* u_clocks.retime_first_n* u_clocks.smp_run_n* u_clocks.smp_run_prev_n*}
 set scan_flops {}
 set plain {}
 foreach inst [$block getInsts] {
@@ -372,7 +373,7 @@ foreach inst [$block getInsts] {
 if {[llength $plain]} {
   fail "[llength $plain] flops have no scan, e.g. [lindex $plain 0]"
 } else {
-  pass "[dict size $scan_flops] scan flops, no plain flop outside the reset synchronizers, dividers and port_open"
+  pass "[dict size $scan_flops] scan flops, no plain flop outside the reset synchronizers, dividers and enables"
 }
 
 # The next link from a net: a scan flop's SI or the scan output, through the buffers that repair may have added.

@@ -91,6 +91,7 @@ set half_net [[[$block findInst u_clocks.u_mux_half.mux] findITerm Y] getNet]
 foreach iterm [$half_net getITerms] {
   if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} { continue }
   if {![string match u_coef_port.* [[$iterm getInst] getName]]} { continue }
+  if {[string match u_coef_port.coef_last* [[$iterm getInst] getName]]} { continue }
   lappend elorn_detached [list port $iterm [$half_net getName]]
   $iterm disconnect
 }

@@ -576,10 +576,10 @@ foreach inst [concat $::elorn_delay_cells $::trunk_buffers] { $inst setDoNotTouc
 # follow, and the ECO step checks it one corner at a time.
 set_false_path -hold -to [get_ports {coef_valid coef_addr* coef_data*}]
 
-# slow_n holds the top's clk_half and clk_qtr resets low through a stop, so it reaches the reset of every register
-# in those domains. With the divided clocks late at the fast corner here, the first run of this repair read hold
-# misses of up to 408 ps at 2,290 endpoints, which would have taken a buffer chain each. These paths too are left to
-# the ECO step.
-set_false_path -hold -from [get_cells u_clocks.slow_n*] -to [get_clocks {clk_half clk_qtr}]
+# divided_open holds the top's clk_half and clk_qtr resets low through a stop, so it reaches the reset of every
+# register in those domains. With the divided clocks late at the fast corner here, this repair read hold misses of
+# up to 408 ps at 2,290 such endpoints, which would have taken a buffer chain each. These paths too are left to the
+# ECO step.
+set_false_path -hold -from [get_cells u_clocks.divided_open*] -to [get_clocks {clk_half clk_qtr}]
 
 source $::env(ELORN_ROOT)/flow/scripts/post_cts.tcl

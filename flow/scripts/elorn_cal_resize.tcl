@@ -64,6 +64,27 @@ if {$valid_register eq "" || $port_open eq ""} { error "coef_valid's registers n
 [$block findInst $port_open] setLocation {*}[[$block findInst $valid_register] getLocation]
 puts "place: $port_open moved beside $valid_register"
 
+# The clear flop's unused set pin hangs on a tie net that it shares with the registers at the centre, so after the
+# move that net ran 300 um east, and its slew at SS reached 474 ps. port_open gets tie cells of its own.
+set register [$block findInst $port_open]
+foreach iterm [$register getITerms] {
+  set net [$iterm getNet]
+  if {![$iterm isInputSignal] || $net eq "NULL"} { continue }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} { continue }
+  set pin [[$iterm getMTerm] getName]
+  set tie [odb::dbInst_create $block [[$driver getInst] getMaster] port_open_tie_$pin]
+  $tie setLocation {*}[$register getLocation]
+  $tie setPlacementStatus PLACED
+  set tie_net [odb::dbNet_create $block port_open_tie_${pin}_net]
+  $tie_net setSigType [$net getSigType]
+  $iterm disconnect
+  $iterm connect $tie_net
+  [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+  foreach supply {VDD VSS} { [$tie findITerm $supply] connect [$block findNet $supply] }
+  puts "place: $port_open/$pin on its own tie cell, off [$net getName]"
+}
+
 source $::env(ELORN_ROOT)/flow/scripts/scan_enable.tcl
 
 # scan_mode selects every clock mux and holds the reset synchronizers, and both modes hold it by case analysis like
