@@ -349,8 +349,8 @@ presetn rises               APB accesses are taken from the fifth pclk rising ed
                             configuration registers again
 ==========================  ==========================================================================================
 
-rst_n needs no timing beyond the synchronizer's minimum pulse width: a pulse of any width is caught and gives
-exactly one restart. The window in which a fall may be taken on either of two edges is measured by
+rst_n must stay low for at least 0.3 ns at the pin. Such a pulse is always caught and gives exactly one restart,
+and a shorter one is either caught or ignored with no effect (*Elorn-CAL interface*, Stop at reset). The window in which a fall may be taken on either of two edges is measured by
 ``scripts/timing/reset_lead.tcl`` (run by ``scripts/timing/run_flat.sh``) on the finished top. The same script
 checks that only the second retiming register reads the first and gives the first one's settle time, the setup
 slack of that single path beyond the register's normal clock-to-output. On the release 1.1 top built at

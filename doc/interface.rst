@@ -198,11 +198,14 @@ On edge 0 every clk_half and clk_qtr register of the top takes its reset
 value, and no memory is enabled, so nothing that was under way when rst_n fell
 acts again after the restart.
 
-A pulse of any width is caught, even one that no clk_smp edge samples low,
-and gives exactly one restart. Its fall is taken as above, the clocks stop
-from C + 2 with full-width last pulses, and edge 0 is the fifth clk_smp rising
-edge after the rise. The parent needs no timing on rst_n beyond the
-synchronizer's minimum pulse width, and a fall less than 0.3 ns after a
+A pulse that holds rst_n low for at least 0.3 ns at the pin is caught, even
+one that no clk_smp edge samples low, and gives exactly one restart. Its fall
+is taken as above, the clocks stop from C + 2 with full-width last pulses,
+and edge 0 is the fifth clk_smp rising edge after the rise. A shorter pulse
+may be lost in the input path and the reset synchronizer's clear. It is then
+ignored: clk_half, clk_qtr and clk_half_out keep every regular edge, and
+nothing else changes. If it is caught, it acts as a longer one does. The
+parent needs no other timing on rst_n, and a fall less than 0.3 ns after a
 clk_smp edge only leaves the choice between two stop edges.
 
 While scan_mode is high, clk_half_out carries tclk and coef_addr and
@@ -608,8 +611,8 @@ cycle, and the outcomes are given for either order.
      - Ends with PSLVERR until READY is high, which happens 68 clk_smp cycles
        after rst_n rises plus 2 to 3 pclk cycles.
    * - rst_n pulse during a window access
-     - The access ends within 5 pclk cycles after rst_n falls, however short
-       the pulse, because READY stays low for at least 65 clk_smp cycles. It
+     - The access ends within 5 pclk cycles after rst_n falls, for any pulse
+       that is caught, because READY stays low for at least 65 clk_smp cycles. It
        ends with PSLVERR unless its answer was back before READY fell. After a
        PSLVERR a write may or may not have reached the memory.
    * - presetn during a window access

@@ -613,7 +613,7 @@ reset.
        counters to zero. The memories keep their contents.
      - Registers keep their values. A clk_smp flag (func_alive) drops on the
        second clk_smp edge after the fall is taken and stays low until 68 clk_smp
-       cycles after rst_n rises, so a pulse of any length reaches pclk through
+       cycles after rst_n rises, so any pulse that is caught reaches pclk through
        a plain two-flop synchronizer as STATUS.READY low. A window access
        ends with PSLVERR while READY is low, and a pending one ends within 5
        pclk cycles. When READY rises the whole configuration is sent again,

@@ -430,8 +430,18 @@ diff -ruN a/tb/elorn_cal_mode_tb.sv b/tb/elorn_cal_mode_tb.sv
      // leaving shift mode reset the APB side and the functional side
 diff -ruN a/tb/elorn_cal_reset_tb.sv b/tb/elorn_cal_reset_tb.sv
 --- a/tb/elorn_cal_reset_tb.sv	2026-12-24 18:24:03.123238195 +0000
-+++ b/tb/elorn_cal_reset_tb.sv	2026-12-24 19:42:55.363374677 +0000
-@@ -34,16 +34,18 @@
++++ b/tb/elorn_cal_reset_tb.sv	2026-12-25 01:22:51.434047418 +0000
+@@ -12,6 +12,9 @@
+   localparam int SETTLE_EDGES = 8;
+   localparam int RESTART_EDGES = 12;
+ 
++  // shortest pulse that must be caught
++  localparam int PULSE_MIN_PS = 300;
++
+   // A divided clock's edge belongs to the last clk_smp rising edge before it at the port. Its lag behind that edge
+   // may differ from the lag at power-on by LAG_TOLERANCE_NS, and a pulse shorter than RUNT_NS counts as a runt.
+   localparam real LAG_LIMIT_NS = 0.95;
+@@ -34,16 +37,18 @@
    localparam int SAME = 256;
    localparam int VALID = 512;
    localparam int BURST = 1024;
@@ -458,7 +468,7 @@ diff -ruN a/tb/elorn_cal_reset_tb.sv b/tb/elorn_cal_reset_tb.sv
  
    // run settings
    string groups = "sweep,pulse,burst";
-@@ -151,6 +153,27 @@
+@@ -151,6 +156,27 @@
    // clk_smp edge of the last edge 0
    int zero_edge = 0;
  
@@ -486,15 +496,27 @@ diff -ruN a/tb/elorn_cal_reset_tb.sv b/tb/elorn_cal_reset_tb.sv
    // divided clock events
    // per clock: 0 clk_half_out, 1 clk_half, 2 clk_qtr
    string clock_name [3] = '{"clk_half_out", "clk_half", "clk_qtr"};
-@@ -167,6 +190,7 @@
+@@ -167,8 +193,19 @@
    int event_value [$];
    realtime event_time [$];
    bit event_fault [$];
 +  bit event_quiet [$];
    string event_text [$];
  
++  task automatic clear_events();
++    event_clock.delete();
++    event_index.delete();
++    event_value.delete();
++    event_time.delete();
++    event_fault.delete();
++    event_quiet.delete();
++    event_text.delete();
++  endtask
++
    task automatic clock_change(input int id, input logic value);
-@@ -208,6 +232,7 @@
+     realtime now;
+     realtime lag;
+@@ -208,6 +245,7 @@
        event_value.push_back(value === 1'b1 ? 1 : value === 1'b0 ? 0 : 2);
        event_time.push_back(now);
        event_fault.push_back(bad);
@@ -502,7 +524,25 @@ diff -ruN a/tb/elorn_cal_reset_tb.sv b/tb/elorn_cal_reset_tb.sv
        event_text.push_back(text);
      end
      last_value[id] = value;
-@@ -381,6 +406,7 @@
+@@ -307,8 +345,7 @@
+   endfunction
+ 
+   // Pulse rises never land on a clk_smp edge, where the restart edge would be a race. A burst case with a width is
+-  // a pulse, and one without is held for its hold in edges. The 30 ps burst pulse comes late in the list, because the
+-  // gate delays of a back-annotated run can swallow it, and the next burst case would then find no burst.
++  // a pulse, and one without is held for its hold in edges.
+   int sweep_holds [4] = '{1, 2, 3, 6};
+   int pulse_widths [4] = '{30, 100, 300, 700};
+   int pulse_offsets [5] = '{10, 200, 450, 690, 950};
+@@ -350,6 +387,7 @@
+   // results
+   int passed = 0;
+   int failed = 0;
++  int ignored = 0;
+ 
+   function automatic string relative(input int index, input int base);
+     int step;
+@@ -381,6 +419,7 @@
    int falls [3][WINDOW];
    realtime rise_at [3][WINDOW];
    realtime fall_at [3][WINDOW];
@@ -510,7 +550,7 @@ diff -ruN a/tb/elorn_cal_reset_tb.sv b/tb/elorn_cal_reset_tb.sv
    int case_faults;
    string fault_text;
  
-@@ -406,6 +432,7 @@
+@@ -406,6 +445,7 @@
        if (event_value[i] == 1) begin
          rises[id][slot]++;
          rise_at[id][slot] = event_time[i];
@@ -518,7 +558,7 @@ diff -ruN a/tb/elorn_cal_reset_tb.sv b/tb/elorn_cal_reset_tb.sv
        end else if (event_value[i] == 0) begin
          falls[id][slot]++;
          fall_at[id][slot] = event_time[i];
-@@ -419,7 +446,7 @@
+@@ -419,11 +459,28 @@
    endfunction
  
    function automatic bit scheduled_rise(input int id, input int index, input int take, input int zero);
@@ -527,7 +567,28 @@ diff -ruN a/tb/elorn_cal_reset_tb.sv b/tb/elorn_cal_reset_tb.sv
      if (index >= zero && (index - zero) % clock_step[id] == 0) return 1'b1;
      return 1'b0;
    endfunction
-@@ -483,14 +510,14 @@
+ 
++  function automatic bit regular_rise(input int id, input int index);
++    return index >= zero_edge && (index - zero_edge) % clock_step[id] == 0;
++  endfunction
++
++  // every edge of every clock as before the pulse, nothing else
++  function automatic bit regular_clocks();
++    bit regular;
++    regular = case_faults == 0;
++    for (int id = 0; id < 3; id++) begin
++      for (int e = first_edge; e <= last_edge; e++) begin
++        if (observed(id, 1'b1, e) != int'(regular_rise(id, e)) ||
++            observed(id, 1'b0, e) != int'(regular_rise(id, e - clock_width[id]))) regular = 1'b0;
++      end
++    end
++    return regular;
++  endfunction
++
+   // The restart is the first clk_half rise after a gap, because clk_qtr can restart on its own regular edge.
+   function automatic int restart_rise();
+     int last;
+@@ -483,14 +540,14 @@
        int last_rise;
        int last_fall;
  
@@ -546,7 +607,7 @@ diff -ruN a/tb/elorn_cal_reset_tb.sv b/tb/elorn_cal_reset_tb.sv
          if (observed(id, 1'b1, e) != int'(scheduled_rise(id, e, take, zero))) flags |= LAST;
          if (observed(id, 1'b1, e) > 0) last_rise = e;
        end
-@@ -511,7 +538,7 @@
+@@ -511,7 +568,7 @@
        if (id > 0 && last_fall > low_from) low_from = last_fall;
  
        // edge 0 and the regular edges after it
@@ -555,7 +616,7 @@ diff -ruN a/tb/elorn_cal_reset_tb.sv b/tb/elorn_cal_reset_tb.sv
        for (int e = zero; e <= last_edge; e++) begin
          if (observed(id, 1'b1, e) != int'(scheduled_rise(id, e, take, zero)) ||
              observed(id, 1'b0, e) != int'(scheduled_rise(id, e - clock_width[id], take, zero))) flags |= RESTART;
-@@ -519,7 +546,9 @@
+@@ -519,10 +576,41 @@
      end
  
      if (low_from != take + table_low[phase]) flags |= LOW;
@@ -566,15 +627,79 @@ diff -ruN a/tb/elorn_cal_reset_tb.sv b/tb/elorn_cal_reset_tb.sv
      return flags;
    endfunction
  
-@@ -583,6 +612,7 @@
-     event_value.delete();
-     event_time.delete();
-     event_fault.delete();
-+    event_quiet.delete();
-     event_text.delete();
++  // restart before a burst case
++  // A burst pulse that was ignored, or a burst case that failed, may leave the block running, and its next zero-set
++  // burst would come only after a whole pass. The next burst case then first restarts the block with a held reset.
++  bit burst_spent = 1'b0;
++
++  task automatic restart_block();
++    int release_edge;
++    wait_edge(smp_count + 2);
++    #(release_offset_ns);
++    rst_n = 1'b0;
++    clear_events();
++    wait_edge(smp_count + SETTLE_EDGES);
++    #(release_offset_ns);
++    rst_n = 1'b1;
++    release_edge = smp_count;
++    first_edge = release_edge;
++    last_edge = release_edge + 5 + RESTART_EDGES;
++    wait_edge(last_edge + 2);
++    collect();
++    if (rise_after(2, release_edge) >= 0) begin
++      zero_edge = rise_after(2, release_edge);
++      $display("RESET restart before burst case, edge 0 on release+%0d", zero_edge - release_edge);
++    end else begin
++      zero_edge = release_edge + 5;
++      $display("RESET restart before burst case, clk_qtr never restarted");
++    end
++    burst_spent = 1'b0;
++  endtask
++
+   // one reset case
+   task automatic run_case(input int number);
+     string group;
+@@ -541,6 +629,7 @@
+     int zero;
+     int flags;
+     int clock_flags;
++    bit short_ignored;
+     int fits;
+     int later_take;
+     int valid_flags;
+@@ -563,6 +652,7 @@
+     // fall edge E with the divided clocks at the planned phase on E + 1
+     if (group == "burst") begin
+       int waited;
++      if (burst_spent) restart_block();
+       waited = 0;
+       while (coef_valid !== 1'b1 && waited < BURST_LIMIT) begin
+         @(posedge clk_smp);
+@@ -578,12 +668,7 @@
+ 
+     // events from the window start only
+     wait_edge(first_edge - 1);
+-    event_clock.delete();
+-    event_index.delete();
+-    event_value.delete();
+-    event_time.delete();
+-    event_fault.delete();
+-    event_text.delete();
++    clear_events();
  
      wait_edge(fall_edge);
-@@ -670,7 +700,8 @@
+     #(offset_ps * 0.001);
+@@ -665,12 +750,18 @@
+       valid_text = "coef_valid never low after the fall";
+     end
+ 
++    // A pulse shorter than PULSE_MIN_PS may be ignored, and then only the burst check still applies. Clocks that
++    // stopped or changed in any way are judged as for a caught pulse.
++    short_ignored = width_ps > 0 && width_ps < PULSE_MIN_PS && regular_clocks();
++    if (short_ignored) flags &= BURST;
++
+     // measured edges
+     take_text = fits > 1 ? ", E fits too" : "";
      line = $sformatf("%s fall %0.3f ns after E, ", group, offset_ps * 0.001);
      if (width_ps > 0) line = {line, $sformatf("%0d ps pulse", width_ps)};
      else line = {line, $sformatf("rise %0.3f ns after E+%0d", release_offset_ns, hold)};
@@ -584,7 +709,7 @@ diff -ruN a/tb/elorn_cal_reset_tb.sv b/tb/elorn_cal_reset_tb.sv
      for (int id = 0; id < 3; id++) begin
        int rise;
        rise = stop_rise(id);
-@@ -683,8 +714,8 @@
+@@ -683,25 +774,35 @@
                              relative(take + table_low[(take - zero_edge) % 4], take))};
      line = {line, ", ", valid_text};
      line = {line, $sformatf(", rise %0.3f ns after %s, edge 0 on %s %s %s (due %s)", rise_offset,
@@ -595,16 +720,36 @@ diff -ruN a/tb/elorn_cal_reset_tb.sv b/tb/elorn_cal_reset_tb.sv
                              relative(zero, take))};
      if (restart_rise() > last_edge) begin
        if (half_stop >= last_edge - clock_step[1]) line = {line, ", the clocks never stopped"};
-@@ -700,7 +731,7 @@
+       else line = {line, ", the clocks never restarted"};
+     end
+     if (flags & RUNT) line = {line, ", ", fault_text};
++    if (short_ignored) begin
++      line = $sformatf("%s fall %0.3f ns after E, %0d ps pulse: ignored, ", group, offset_ps * 0.001, width_ps);
++      line = {line, $sformatf("every divided clock regular from E-%0d to E+%0d", fall_edge - first_edge,
++                              last_edge - fall_edge)};
++      if (group == "burst") line = {line, $sformatf(", coef_valid %s at the fall", level_name(valid_at_fall))};
++    end
+ 
+     if (flags == 0) begin
+       passed++;
++      if (short_ignored) ignored++;
+       $display("RESET PASS case %0d %s", number, line);
+     end else begin
+       failed++;
        $display("RESET FAIL case %0d [%s] %s", number, failures(flags), line);
      end
      $fflush;
 -    if (rise_after(2, take) >= 0) zero_edge = rise_after(2, take);
-+    if (rise_after(2, take + 1) >= 0) zero_edge = rise_after(2, take + 1);
-     else zero_edge = zero;
+-    else zero_edge = zero;
++    if (group == "burst" && (short_ignored || flags != 0)) burst_spent = 1'b1;
++    if (!short_ignored) begin
++      if (rise_after(2, take + 1) >= 0) zero_edge = rise_after(2, take + 1);
++      else zero_edge = zero;
++    end
    endtask
  
-@@ -731,6 +762,7 @@
+   // power-on release
+@@ -731,6 +832,7 @@
        end
      end
      if (rise_after(1, release_edge) != rise_after(2, release_edge)) flags |= TOGETHER;
@@ -612,7 +757,7 @@ diff -ruN a/tb/elorn_cal_reset_tb.sv b/tb/elorn_cal_reset_tb.sv
      if (case_faults > 0) flags |= RUNT;
      if (coef_valid !== 1'b0) flags |= VALID;
  
-@@ -752,6 +784,7 @@
+@@ -752,6 +854,7 @@
    initial begin
      int bursts_started;
      bit taken;
@@ -620,7 +765,7 @@ diff -ruN a/tb/elorn_cal_reset_tb.sv b/tb/elorn_cal_reset_tb.sv
  
      void'($value$plusargs("groups=%s", groups));
      void'($value$plusargs("sweep_step_ps=%d", sweep_step_ps));
-@@ -764,8 +797,9 @@
+@@ -764,8 +867,9 @@
        $finish;
      end
      make_plan();
@@ -632,6 +777,16 @@ diff -ruN a/tb/elorn_cal_reset_tb.sv b/tb/elorn_cal_reset_tb.sv
      $fflush;
  
      power_on();
+@@ -780,7 +884,8 @@
+       run_case(number);
+     end
+ 
+-    $display("RESET SUMMARY %0d cases: %0d passed, %0d failed", plan_group.size() + 1, passed, failed);
++    $display("RESET SUMMARY %0d cases: %0d passed (%0d short pulses ignored), %0d failed", plan_group.size() + 1,
++             passed, ignored, failed);
+     if (failed == 0 && passed == plan_group.size() + 1) $display("RESET RESULT PASS");
+     else $display("RESET RESULT FAIL");
+     $finish;
 diff -ruN a/tb/elorn_cal_tb.sv b/tb/elorn_cal_tb.sv
 --- a/tb/elorn_cal_tb.sv	2026-12-24 18:24:03.123316542 +0000
 +++ b/tb/elorn_cal_tb.sv	2026-12-24 19:18:15.374342492 +0000

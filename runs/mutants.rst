@@ -264,3 +264,28 @@ another on this machine with other jobs running, the nine top runs took
 and the registers run 0.3 s. Inside the sign-off runs, with two of them and
 other jobs sharing the machine, the nine runs took 35.8 s of CPU time after
 the change and 37.0 s before it, so the difference is lost in the load.
+
+Release 1.1 sources
+~~~~~~~~~~~~~~~~~~~
+
+``make function-cal`` on the sources of ``be8e62c`` (``build/check/cal-function``) passes its mutants check with
+30 of 30 in the whole draw and 18 of 20 in the control draw, one of them proved equivalent (91). The new register
+divided_open shifts the draw's numbering by one, and two control mutants survive:
+
+.. code-block:: text
+
+   survivor 107 (control): rtl/elorn_clocks.sv:218: u_clocks.divided_open is never reset
+   survivor 110 (control): rtl/elorn_lane.sv:85: g_lane[0].u_lane.rst_smp_n stuck at 1 as the condition of 'if (!rst_smp_n) begin', in the logic of g_lane[0].u_lane.stage_first
+
+Survivor 110 is the one listed as 109 before divided_open was added. While rst_smp_n is low, group_start is low
+too, so the group-phase pipeline fills with zeros during any reset of two or more cycles, and the stale bits that a
+short reset leaves can only raise handoff_load while group_valid and handoff_valid are still held at 0, so no bank
+takes a sum from them.
+
+Survivor 107 removes divided_open's clear by scan_mode and keeps its synchronous clear from smp_run_n. scan_mode
+also clears smp_run_n, so the copy's divided_open falls on the first tclk edge of shift mode instead of at the rise
+of scan_mode, and it can differ only on that one edge. The clocks are stopped when scan_mode rises (*Elorn-CAL
+interface*, Into and out of shift mode), every register shifts on that edge, and shift mode may change any memory
+word, so a memory written on that edge is within the specification. When scan_mode falls, the copy's divided_open
+is cleared on the first clk_smp edge, four edges before edge 0, as the original's is. We found no test that can ask
+for the difference, and both stay listed (``signoff/pending`` function_1_1).

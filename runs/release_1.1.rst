@@ -20,8 +20,8 @@ File                            Change
                                 registers. A third (smp_run_prev_n) marks the first edge of a stop, on which the
                                 counter runs once more if both clocks have just risen, so clk_qtr finishes its
                                 pulse. The top's rst_half_n and rst_qtr_n are the registered resets ANDed with
-                                slow_n, so they are low through the stop and act on edge 0; the lanes keep the
-                                registered clk_qtr reset (lane_rst_qtr_n).
+                                divided_open, a copy of port_open, so they are low through the stop and act on
+                                edge 0; the lanes keep the registered clk_qtr reset (lane_rst_qtr_n).
 ``rtl/elorn_solver.sv``         Every memory enable (five P macros, gain, work read and write) is gated by
                                 rst_half_n, since a memory samples its inputs on edge 0 before any register resets.
 ``rtl/elorn_coef_port.sv``      coef_last is a register of its own, loaded with the output registers; an assertion
@@ -29,6 +29,8 @@ File                            Change
 ``rtl/elorn_cal.sv``            The lanes take lane_rst_qtr_n.
 ``tb/elorn_cal_tb.sv``          New run reset_write; ports judged from the new stop edges; edge 0 on the fifth
                                 clk_smp edge after the release
+``elorn_cal_func.sdc``          divided_open has two clk_smp cycles of setup into clk_half and clk_qtr, with hold
+                                at the coincident edge (constraints of the functional mode)
 ``tb/elorn_cal_mode_tb.sv``     New stop edges; the RTL preload forces the registered resets
 ``tb/elorn_cal_reset_tb.sv``    Last-pulse table of the new stop; no memory enable and both divided resets low on
                                 edge 0

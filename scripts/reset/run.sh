@@ -208,13 +208,14 @@ echo "reset $target: build $(seconds_since "$start") s"
 run_part() {
   local name=$1 groups=$2
   local log=$out/$name.log
-  local start status fault planned cases passed
+  local start status fault planned cases passed ignored
   start=$(date +%s.%N)
   (cd "$out" && timeout "$timeout_s" vvp -n sim.vvp "+groups=$groups" "${plusargs[@]}") > "$log" 2>&1
   status=$?
   planned=$(sed -n 's/^RESET PLAN \([0-9]*\) cases.*/\1/p' "$log" | head -n 1)
   cases=$(grep -c "^RESET \(PASS\|FAIL\) .*case " "$log")
   passed=$(grep -c "^RESET PASS .*case " "$log")
+  ignored=$(grep -c "^RESET PASS .*case .*: ignored," "$log")
   fault=""
   if [ $status -eq 124 ]; then
     fault="timeout after $timeout_s s"
@@ -230,7 +231,7 @@ run_part() {
   [ -n "$planned" ] && [ "$planned" -gt "$cases" ] && cases=$planned
   echo "$passed $cases" > "$out/$name.verdict"
   if [ -z "$fault" ]; then
-    echo "reset $target $name: $passed of $cases cases pass PASS ($(seconds_since "$start") s)"
+    echo "reset $target $name: $passed of $cases cases pass, $ignored short pulses ignored, PASS ($(seconds_since "$start") s)"
   else
     echo "reset $target $name: FAIL, $fault ($(seconds_since "$start") s, ${log#"$root"/})"
     grep "^RESET FAIL" "$log" | head -n 5 | sed 's/^/  /'
