@@ -147,7 +147,10 @@ same time step.
 The first clk_half_out rising edge (edge 0) comes on the fifth clk_smp rising
 edge after rst_n rises. Since rst_n is asynchronous, it must rise at least a
 setup time before the first of those five edges, or the count starts one edge
-later. From then on clk_half_out rises on every second clk_smp edge.
+later. At the pins the synchronizer's clock lags the clk_smp pin, so a rise
+less than 0.3 ns after a clk_smp rising edge may also count that edge as the
+first, and edge 0 then comes on the fourth edge after the rise. From then on
+clk_half_out rises on every second clk_smp edge.
 
 Stop at reset
 ~~~~~~~~~~~~~

@@ -290,13 +290,50 @@ Still to do
 - The reset sweep with SDF at SS and FF, the mode cases with SDF and ``--release`` at both levels on that build.
 - A minimum rst_n pulse width for the interface specification, measured on the routed 1.1 top.
 
-Gaps found by the sweep:
+rst_n pulse width and release
+-----------------------------
 
-- With SS delays on the 1.0 top every 30 ps rst_n pulse was swallowed by the input path and the clocks ran on,
-  while 100 ps and longer pulses were caught. *Elorn-CAL interface* promises that a pulse of any width is caught,
-  relying on the synchronizer's minimum pulse width without a figure; it needs one, measured on the routed top.
-- With SDF a rise less than 0.3 ns after an edge can start the count one edge early as well as late; the
-  specification only allows later. The bench accepts both there.
+The reset sweep with SDF on the 1.0 top found two gaps in *Elorn-CAL interface*. With SS delays every 30 ps rst_n
+pulse was lost in the input path and the clocks ran on, while 100 ps and longer pulses were caught, and the
+specification promised that a pulse of any width is caught. A rise less than 0.3 ns after an edge could also start
+the count one edge early, where the specification allowed only later.
+
+The specification now asks for 0.3 ns of low at the pin (Stop at reset). Such a pulse is always caught, and a
+shorter one is either caught, and then judged as any other, or ignored, and then clk_half, clk_qtr and
+clk_half_out must keep every regular edge. The Liberty view of the synchronizer's flop asks for 35 to 80 ps of low
+on its clear at SS, depending on the slew, and the input path and the AND with scan_mode narrow the pulse on the way.
+The release paragraph (Clocks and reset release) now allows the earlier start for a rise less than 0.3 ns after an
+edge, as the fall paragraph already did for the stop.
+
+The reset bench (``tb/elorn_cal_reset_tb.sv`` in the patch) passes a short pulse as ignored only if every edge of
+the three divided clocks is the regular one over the whole window, and restarts the block before a burst case that
+follows an ignored or failed one, since no new zero-set burst would come for a whole pass. It was tried on copies
+of the RTL outside the repository:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - RTL copy
+     - Clocks part (241 cases)
+     - Pulses of 30 / 100 / 300 / 700 ps
+   * - 1.1 sources
+     - 241 pass, 0 ignored
+     - caught / caught / caught / caught
+   * - rst_n through a 0.2 ns inertial delay, with the synchronizer's clock
+       lagged as much
+     - 241 pass, 40 ignored
+     - ignored / ignored / caught / caught
+   * - The same with 0.5 ns
+     - 221 pass, 20 fail
+     - ignored / ignored / fail / caught
+   * - 0.2 ns, and a lost pulse also drops a clk_half pulse, holds the
+       counter for one edge, or inverts clk_half for 0.3 ns (three copies)
+     - 201 pass, 40 fail
+     - fail / fail / caught / caught
+
+The burst part (9 cases) passes on the first two copies (2 short pulses ignored on the second) and fails on the
+others. The first copy's case lines are the same as before the change.
 
 The 626 hold buffers are the price of taking the detour's delay out of the data path. Taking clk_half_out from an
 earlier point of the clk_half tree would buy the same hold without them, but the forwarded clock's buffer sits at

@@ -66,9 +66,14 @@ The top's flow, `signoff/elorn_cal.toml` and `make test` read that copy. `runs/r
   the second reaches the divider and the control registers, so the first has a whole cycle to settle, and a third
   marks the first edge of a stop so that clk_qtr finishes its pulse. No divided rising edge comes from C + 2, and
   edge 0 is the fifth clk_smp edge after rst_n rises (*Elorn-CAL interface*, Stop at reset).
-- Restart (F15). The top's rst_half_n and rst_qtr_n are held low through the stop by slow_n, and every memory enable
-  is gated by rst_half_n, so no divided register or memory acts on edge 0 from its state before the reset. The new
-  bench run reset_write failed 28 of 280 cases before the mend and passes all after it.
+- Restart (F15). The top's rst_half_n and rst_qtr_n are held low through the stop by divided_open, a clk_smp copy
+  of port_open, and every memory enable is gated by rst_half_n, so no divided register or memory acts on edge 0
+  from its state before the reset. divided_open changes only on a clk_half edge or while the divided clocks are
+  stopped, so its paths into them are timed over two clk_smp cycles, each edge held by an assertion. The new bench
+  run reset_write failed 28 of 280 cases before the mend and passes all after it.
+- rst_n pulse width. The interface specification now asks for 0.3 ns at the pin: such a pulse is always caught,
+  and a shorter one is either caught or ignored with every divided clock edge in place, which the reset sweep
+  checks.
 - Coefficient port (F13). Block control reads a last-word register of its own, and the placement hook moves the
   port's output gates beside their registers, so the 1.0 detour north of the lane row is gone.
 - Path report (F14) and skew within clk_half, pclk and tclk (F17) are measured one corner per session.
