@@ -24,3 +24,39 @@ foreach net [$block getNets] {
   }
 }
 puts "final: [llength $renamed] nets renamed: $renamed"
+
+# Tie cells without a load
+# The placement hook gives port_open's set pin a tie cell beside it, which leaves the tie cell that the floorplan
+# made for that pin without a load. Its output net then carries no wire, so the extracted parasitics miss a driver
+# and the flat timing sessions refuse the netlist. Such cells go here, and filler takes their sites.
+set removed {}
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} { continue }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    set net [$iterm getNet]
+    incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+  }
+  if {$loads == 0} { lappend removed $inst }
+}
+foreach inst $removed {
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $nets { odb::dbNet_destroy $net }
+  puts "final: tie cell $name removed, it had no load"
+}
+
+# The finish does not see the flow's FILL_CELLS, so the filler is the kind the route stage placed.
+if {[llength $removed]} {
+  set fillers {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER" && $master ni $fillers} { lappend fillers $master }
+  }
+  filler_placement $fillers
+}
