@@ -92,9 +92,18 @@ set port_open [get_cells u_clocks.port_open*]
 set_multicycle_path -setup 2 -start -from $port_open -to [get_clocks clk_half_out]
 set_multicycle_path -hold 1 -start -from $port_open -to [get_clocks clk_half_out]
 
+# divided domain enable
+# divided_open gates the reset of every clk_half and clk_qtr register of the top. It is a copy of port_open, so it
+# too rises only on a clk_half edge, which every clk_qtr edge also is, and falls only while reset holds both divided
+# clocks low. Its paths into those domains therefore have two clk_smp cycles. The divided_open_phase and
+# divided_open_stop assertions in elorn_clocks check both edges. Hold stays at the coincident edge.
+set divided_open [get_cells u_clocks.divided_open*]
+set_multicycle_path -setup 2 -start -from $divided_open -to [get_clocks {clk_half clk_qtr}]
+set_multicycle_path -hold 1 -start -from $divided_open -to [get_clocks {clk_half clk_qtr}]
+
 # APB, pclk
 # The pclk register nearest the mean clock arrival of this layout
-set pclk_outside [list -clock pclk -reference_pin [get_pins {u_apb.win_rdata_lo[14]$_SDFFE_PN0P_/CLK}]]
+set pclk_outside [list -clock pclk -reference_pin [get_pins {u_apb.p_init[29]$_SDFFE_PN1P_/CLK}]]
 set_input_delay {*}$pclk_outside -max 4000 [get_ports {paddr* psel penable pwrite pwdata*}]
 set_input_delay {*}$pclk_outside -min 0 [get_ports {paddr* psel penable pwrite pwdata*}]
 set_output_delay {*}$pclk_outside -max 4000 [get_ports {prdata* pready pslverr}]
