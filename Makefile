@@ -105,6 +105,7 @@ own-xcheck-cal:
 	scripts/xcheck/run.sh elorn_cal $(CAL_FINAL).odb $(LANE_FINAL).odb
 own-flat-timing:
 	scripts/timing/run_flat.sh
+own-path-report-lane own-path-report-cal: eco-tree
 own-path-report-lane:
 	ELORN_LEVEL=elorn_lane ELORN_ODB=$(LANE_FINAL).odb ELORN_SPEF=$(LANE_FINAL).spef \
 	  openroad -exit -no_init -threads 2 scripts/timing/path_report.tcl

@@ -12,6 +12,8 @@ set ideal [expr {[info exists ::env(ELORN_IDEAL_CLOCKS)] && $::env(ELORN_IDEAL_C
 set lane_views [expr {[info exists ::env(ELORN_LANE_VIEWS)] ? $::env(ELORN_LANE_VIEWS) : "build/elorn_lane"}]
 set report_file [expr {[info exists ::env(ELORN_REPORT)] ? $::env(ELORN_REPORT) : "build/timing/${level}_path_report.txt"}]
 set timing_dir [expr {[info exists ::env(ELORN_TIMING_DIR)] ? $::env(ELORN_TIMING_DIR) : "build/timing"}]
+# release sources, which eco/tree.sh writes from the frozen ones and the release patch
+set release_sources [expr {[info exists ::env(ELORN_RTL)] ? $::env(ELORN_RTL) : "build/eco/tree/rtl"}]
 set started [clock seconds]
 
 set failures {}
@@ -38,6 +40,10 @@ foreach file $inputs {
     puts "PATH REPORT FAIL: no file $file"
     exit 1
   }
+}
+if {![llength [glob -nocomplain $release_sources/*.sv]]} {
+  puts "PATH REPORT FAIL: no release sources in $release_sources (make eco-tree)"
+  exit 1
 }
 
 # one corner per session
@@ -358,32 +364,40 @@ foreach exception $exceptions {
     set table [merge_corners $table $corner [collect $selection $check]]
   }
 
-  # The reason must name the assertion that checks the enable by its label, as in "the handoff_phase assertion".
+  # The reason must name each assertion that checks the enable by its label, as in "the handoff_phase assertion" or
+  # "the a_phase and b_stop assertions", and every label named must be an assertion of the release sources.
   set proof ""
   set labels {}
-  foreach {-> label} [regexp -all -inline {([A-Za-z_][A-Za-z0-9_]*) assertion} $reason] {
-    if {[string tolower $label] ni {a an the this that its each one}} {
-      lappend labels $label
+  set missing {}
+  foreach {-> names} [regexp -all -inline {((?:[A-Za-z_][A-Za-z0-9_]*(?:, | and ))*[A-Za-z_][A-Za-z0-9_]*) assertions?} \
+      $reason] {
+    foreach label [split [string map {", " " " " and " " "} $names] " "] {
+      if {$label ne "" && [string tolower $label] ni {a an the this that its each one and}} {
+        lappend labels $label
+      }
     }
   }
   foreach label $labels {
-    foreach source [lsort [glob -nocomplain rtl/*.sv]] {
+    set found_in ""
+    foreach source [lsort [glob -nocomplain $release_sources/*.sv]] {
       set stream [open $source]
       set lines [split [read $stream] "\n"]
       close $stream
       set found [lsearch -regexp $lines "^\\s*$label\\s*:\\s*assert\\s+property"]
       if {$found >= 0} {
-        lappend proof "$label, $source:[expr {$found + 1}]"
+        set found_in "$source:[expr {$found + 1}]"
+        lappend proof "$label, $found_in"
       }
     }
+    if {$found_in eq ""} { lappend missing $label }
   }
   if {[string trim $reason] eq ""} {
     fail "multicycle $number at $file:$first has no written reason"
   }
   if {![llength $labels]} {
     fail "multicycle $number at $file:$first names no assertion by its label"
-  } elseif {![llength $proof]} {
-    fail "multicycle $number at $file:$first names [join $labels {, }], which is no labelled assertion in rtl/"
+  } elseif {[llength $missing]} {
+    fail "multicycle $number at $file:$first names [join $missing {, }], which is no labelled assertion in $release_sources"
   }
   lappend multicycles [list number $number file $file line $first text $text multipliers $multipliers \
     reason $reason proof $proof table $table]
