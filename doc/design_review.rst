@@ -465,10 +465,13 @@ top, and each changed the plan's clock, floorplan or flow sections.
      - ``scripts/reset/run.sh`` on the RTL and on the routed 1.1 netlist
        with SDF at SS and FF; ``scripts/mode/run.sh`` with SDF;
        ``scripts/timing/reset_lead.tcl`` for the window
-     - Open. The reset sweep passes 250 of 250 cases on the 1.1 RTL and
-       fails all 250 on the 1.0 RTL. The top is now built from the 1.1
-       sources; the sweep with SDF on it did not finish in this revision's
-       run, and the window misses by 1.0 ps at SS.
+     - Open for the mode cases only. The reset sweep passes 250 of 250
+       cases on the 1.1 RTL and fails all 250 on the 1.0 RTL. On the
+       release 1.1 top (``810b956``) with SDF it passes 246 of 246 at SS and
+       at FF (at SS the 30 ps pulses are ignored, as the 0.3 ns minimum
+       allows, and 100 ps and longer are caught), and the window is 0.3 to
+       190.0 ps at SS. The mode cases with SDF have not run on a 1.1 top
+       (``signoff/pending`` mode_change).
    * - F13
      - The coefficient port's own address and valid registers also drove
        block control's last-word compare north of the lane row, and the
@@ -486,10 +489,12 @@ top, and each changed the plan's clock, floorplan or flow sections.
      - ``scripts/handoff/coef_nets.tcl`` on the finished top (every net from
        register to pin stays in the south strip), sign-off ``slack`` at SS
        and FF
-     - Open. The top built from the 1.1 sources places the output gates
-       with their registers: 70 of 71 nets stay in the south strip, and
-       coef_addr[4] rises 1.1 um above it in the east margin. Port margins
-       in the path report: setup +553.3 ps at SS, hold +96.6 ps at FF.
+     - Open. On the release 1.1 top (``810b956``) every cell between a
+       port register and its pin lies in the south strip, and 71 of 73
+       nets stay there, while the second ECO round's route took coef_data[16]
+       and coef_data[36] up to 53.2 um in the east margin beside lane 7.
+       Port margins in the path report: setup +470.5 ps at SS, hold +85.5 ps
+       at FF.
    * - F14
      - ``scripts/timing/path_report.tcl`` timed the slow and fast corners in
        one session, where clk_half_out takes its latency at one corner for
@@ -504,8 +509,9 @@ top, and each changed the plan's clock, floorplan or flow sections.
      - Done on the rebuild's finished 1.0 top: coefficient port +156.3 ps
        setup at SS and +26.3 ps hold at FF, as sign-off reads them, and
        clk_half to clk_qtr hold +75.7 ps at FF (report -3.9 ps before); it
-       fails on a tightened budget. On the release 1.1 top it fails on the
-       slow_n setup miss (-149.6 ps at SS), as sign-off and flat timing do.
+       fails on a tightened budget. On the release 1.1 top (``810b956``)
+       it passes with the multicycles' assertions looked up in the release
+       sources: coefficient port +470.5 ps setup at SS, +85.5 ps hold at FF.
    * - F15
      - A window write cut by rst_n was replayed at the restart to another
        word: with WIN_ADDR and WIN_WDATA set up again during the reset, the
@@ -527,11 +533,13 @@ top, and each changed the plan's clock, floorplan or flow sections.
      - Bench ``+test=reset_write`` (seven memories, rst_n fall swept over two
        pclk cycles in 0.5 ns steps); ``scripts/reset/run.sh`` checks that no
        memory is enabled on edge 0
-     - Open. The bench run fails 28 of 280 cases on the sources before
-       the mend and passes all 280 after it, and the sweep's edge-0 check
-       passes 250 of 250 on the RTL. The top built from these sources
-       misses setup at SS by 149.6 ps on the new slow_n gate to the memory
-       enables (``signoff/pending``).
+     - Done in the sources and the layout. The bench run fails 28 of 280
+       cases on the sources before the mend and passes all 280 after it,
+       and the sweep's edge-0 check passes 250 of 250 on the RTL. On the
+       release 1.1 top (``810b956``) the divided_open paths meet setup by
+       660.1 ps at SS over their two cycles and hold by 20.9 ps at FF, and
+       sign-off timing passes; the top is not signed off for slew at three
+       other pins (``signoff/pending``).
    * - F16
      - The divider took its stop from the first reset retiming register,
        which samples the synchronizer's asynchronous fall. The divider
@@ -547,10 +555,11 @@ top, and each changed the plan's clock, floorplan or flow sections.
      - ``scripts/timing/reset_lead.tcl`` (readers of the first register and
        its settle time at SS and FF); ``scripts/reset/run.sh`` on the RTL and
        with SDF
-     - Open. On the release 1.1 top only smp_run_n reads the first
-       register, which has 658.1 ps to settle at SS; the same run puts the
-       latest fall that an edge surely takes 1.0 ps before it, against the
-       specified 0 ns (``signoff/pending``).
+     - Done. On the release 1.1 top (``810b956``) only smp_run_n reads
+       the first register, which has 639.9 ps to settle at SS and 803.0 ps
+       at FF, and the window is 0.3 to 190.0 ps at SS and 25.5 to 145.9 ps
+       at FF, within the specified 0 to 0.3 ns. A copy with an extra reader
+       on the first register's output fails the readers check.
    * - F17
      - Skew within clk_half, pclk and tclk was never measured, although the
        requirements limit skew within every domain to 100 ps: the own script
@@ -561,6 +570,6 @@ top, and each changed the plan's clock, floorplan or flow sections.
        pclk in the functional mode and within tclk in shift mode, at SS and
        FF with 5% OCV, by the method of ``lane_clocks.tcl``.
      - ``scripts/timing/run_flat.sh`` in ``make signoff``
-     - Open. On the release 1.1 top: pclk 44.3 ps at SS and 43.1 ps
-       at FF; clk_half 184.2 and 160.6 ps; tclk 342.7 and 251.9 ps
-       (``signoff/pending``).
+     - Open. On the release 1.1 top (``810b956``): pclk 34.3 ps at SS and
+       30.2 ps at FF; clk_half 122.5 and 98.5 ps; tclk 299.3 and 197.2 ps,
+       with the SRAM clock pins latest in both (``signoff/pending``).

@@ -354,8 +354,8 @@ and a shorter one is either caught or ignored with no effect (*Elorn-CAL interfa
 ``scripts/timing/reset_lead.tcl`` (run by ``scripts/timing/run_flat.sh``) on the finished top. The same script
 checks that only the second retiming register reads the first and gives the first one's settle time, the setup
 slack of that single path beyond the register's normal clock-to-output. On the release 1.1 top built at
-``3630525`` (routed, before its ECO round) it is 658.1 ps of the 1,000 ps cycle at SS, and the window is -1.0 to
-186.9 ps, so a fall exactly on an edge at the pins may still wait one edge, 1.0 ps short of the specification.
+``810b956`` it is 639.9 ps of the 1,000 ps cycle at SS and 803.0 ps at FF, and the window is 0.3 to 190.0 ps at SS
+and 25.5 to 145.9 ps at FF, within the specified 0 to 0.3 ns.
 
 Scan chains
 ~~~~~~~~~~~
@@ -466,14 +466,14 @@ Mode change with SDF            reset_after and zeros_reset_after   The fall rea
                                 gives one more clock pulse          from the next edge (design review F12)
 Cell counts                     31,128 per lane and 49,474 in the   Above the first plan's estimate, and within
                                 top after routing                   the locked ceilings.
-Release 1.1                     Built at ``3630525``, not signed    slow_n gates the memory enables over one
-                                off: setup -149.6 ps at SS, shift   clk_smp cycle (F15); see the README's open
-                                hold -9.2 ps at FF, 3 slew pins     items and the run record *Release 1.1*
+Release 1.1                     Built at ``810b956``, not signed    Timing meets; the scan_mode select net of
+                                off: 3 pins over the slew limit     the pclk mux and two crossings over lane 7
+                                                                    need repeaters (README, open items)
 ==============================  ==================================  ============================================
 
 The figures of this document are release 1.0's unless they name release 1.1. Release 1.1 changes the reset
 sequence as the table under Resets, scan and mode changes gives, and places the coefficient port's output gates
-beside their registers. On its first build the port reads setup +553.3 ps at SS and hold +96.6 ps at FF
+beside their registers. On its build at ``810b956`` the port reads setup +470.5 ps at SS and hold +85.5 ps at FF
 (``scripts/timing/path_report.tcl``); the other figures are given here once the 1.1 top is signed off.
 
 Timing is met in B, C8 and R2 at SS, TT and FF in both modes: setup +76.5 ps (func) and +133.1 ps (shift) at SS,

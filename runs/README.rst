@@ -70,6 +70,11 @@ elorn_cal    3630525     4_cts        +12.9 (clk_smp)    0         +19.7       n
 elorn_cal    3630525     5_1_grt      +21.7 (clk_smp) ^  0         +41.5 ^     0          n/a     73,032.8 \*\*\*
 elorn_cal    3630525     5_route      +17.7 (clk_smp)    0         +10.8       0          0       73,038.4 \*\*\*
 elorn_cal    3630525     sign-off     -149.6 (clk_half)  -894.8    -9.2        0          n/a     n/a
+elorn_lane   be8e62c     sign-off     +54.4 (clk_smp)    0         +15.9       0          0       4,416.1
+elorn_cal    810b956     4_cts        +14.0 (clk_half)   0         +20.0       n/a        n/a     72,817.5 \*\*\*
+elorn_cal    810b956     5_1_grt      +9.9 (clk_smp) ^   0         +25.0 ^     0          n/a     73,059.3 \*\*\*
+elorn_cal    810b956     5_route      n/a                n/a       n/a         0          0       73,059.3 \*\*\*
+elorn_cal    810b956     sign-off     +45.3 (tclk)       0         +7.0        0          0       6,684.4
 ===========  ==========  ===========  =================  ========  ==========  =========  ======  ==========
 
 ``*`` lane RTL of that commit with the working tree's flow files of the time (``placement.rst``). ``**`` with fill
@@ -113,6 +118,12 @@ and the top built from the 1.1 sources with the flow of ``3630525``, judged afte
 is ``build/signoff/elorn_cal``, whose ``drc`` and later checks had not ended when the figures were taken. ``^^^`` clk_qtr in the flow's two-corner report; sign-off, one corner
 at a time, read the functional hold at FF at +13.3 ps and the shift mode's at -2.6 ps (pwdata[0]) after the first
 round, and +13.6 ps and +4.5 ps (pwdata[23]) after the second, which are the sign-off rows' figures.
+The ``be8e62c`` and ``810b956`` rows are the second build of release 1.1: the lane's sign-off run again on the
+unchanged lane, and the top built with the flow of ``810b956`` and both ECO rounds (``release_1.1.rst``, Second
+build). Its 4_cts figures are the flow's stage report, its 5_1_grt figures ``cal-slack`` at SS, and its 5_route row
+gives only the route's counts, since the flow's two-corner report mixes the corners there. The sign-off row is
+``build/signoff/elorn_cal``, with the slack figures of ``--only slack`` after the old rows left
+``signoff/pending``.
 
 Records
 -------

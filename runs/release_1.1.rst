@@ -62,24 +62,23 @@ sources, and ``make signoff`` no longer runs the ECO. Its scripts stay in the tr
 Function of the 1.1 sources
 ---------------------------
 
-``signoff run signoff/elorn_cal.toml --only lock,design,bench,mutants,coverage -j 4`` on ``e39d6a1``'s sources:
+``signoff run signoff/elorn_cal.toml --only lock,design,bench,mutants,coverage -j 4`` (``make function-cal``), on
+the first 1.1 sources (``e39d6a1``) and on those with divided_open (``be8e62c``):
 
-================  ==================  =======================  ==========
-Figure            1.0 RTL             1.1 sources (e39d6a1)    Bar
-================  ==================  =======================  ==========
-Bench runs        11 of 11            12 of 12                 all
-Lines             97.47% (1846/1894)  97.43%                   90%
-Branches          94.00% (721/767)    94.03%                   90%
-Mutants, all      30 of 30            30 of 30                 26 of 30
-Mutants, control  20 of 20            19 of 20, 1 proved       14 of 20
-                                      equivalent
-================  ==================  =======================  ==========
+================  ==================  ==================  ==================  ==========
+Figure            1.0 RTL             e39d6a1             be8e62c             Bar
+================  ==================  ==================  ==================  ==========
+Bench runs        11 of 11            12 of 12            12 of 12            all
+Lines             97.47% (1846/1894)  97.43%              97.44% (1867/1916)  90%
+Branches          94.00% (721/767)    94.03%              94.06% (728/774)    90%
+Mutants, all      30 of 30            30 of 30            30 of 30            26 of 30
+Mutants, control  20 of 20            19 of 20, 1 proved  18 of 20, 1 proved  14 of 20
+                                      equivalent          equivalent
+================  ==================  ==================  ==================  ==========
 
-The control survivor is 109: ``g_lane[0].u_lane.rst_smp_n`` stuck at 1 in the reset of the lane's group-phase
-pipeline (stage_first). While rst_smp_n is low, group_start is low too, so the pipeline fills with zeros during any
-reset of two or more cycles; the stale bits that a short reset leaves can only raise handoff_load while group_valid
-and handoff_valid are still held at 0 by the reset, so no bank takes a sum from them. We found no input that shows it
-at the ports, and list it (``signoff/pending`` function_1_1).
+The control survivors, 109 on ``e39d6a1`` and 107 and 110 on ``be8e62c`` (110 is the old 109, renumbered by the new
+register), are explained in ``runs/mutants.rst``, Release 1.1 sources: we found no input that shows them at the
+ports, and they are listed (``signoff/pending`` function_1_1).
 
 ``+test=reset_write`` sweeps the fall of rst_n over two pclk cycles from the setup edge of a WIN_CMD write, in 0.5 ns
 steps, for each of the seven memories (280 cases), and reads back both words after READY rises. On the sources before
@@ -98,8 +97,13 @@ reset_functional, review) and the sweep's stop check, and a copy with the gain m
 edge-0 check in every case. The mode bench did not see the late stop: none of its cases drops rst_n while the divided
 clocks run.
 
-Build of the 1.1 top
---------------------
+On ``be8e62c``, where divided_open takes over the gate from slow_n, the reset sweep (250 of 250), the eleven mode
+cases and the four-state check pass again on the RTL. Two copies with a faulty divided_open fail its assertions in
+the top bench (``runs/assertions.rst``), while the sweep passes on both, since the registered resets hide the
+fault in zero-delay simulation.
+
+First build of the 1.1 top (3630525)
+------------------------------------
 
 The lane was rebuilt from its committed files (``make lane-final``, 8 threads, 44 minutes) and repeated the 1.0 lane
 exactly: its hand-off views equal the committed ones byte for byte, and ``signoff run signoff/elorn_lane.toml -j 4``
@@ -135,8 +139,8 @@ Stage (3630525)                 Result
 6_final (after ECO round 1)     50,323 cells, 5.1% SLVT, utilization 60.1%
 ==============================  ================================================================================
 
-Sign-off and own checks
------------------------
+Sign-off of the first build
+---------------------------
 
 ``signoff run signoff/elorn_cal.toml -j 6 --record --out build/signoff/elorn_cal`` on that finish ended SIGNOFF FAIL.
 ``rebuilt`` failed only because the views were copied in after the run had started; ``--only rebuilt`` on the
@@ -185,9 +189,107 @@ Own check (same finish)              Result
 ===================================  ==============================================================================
 
 The reset sweep with SDF at SS and FF (``make own-reset-slow own-reset-fast``, about 75 minutes each) was started on
-this finish and had not ended when the session stopped; it has no result. The readers part of ``reset_lead.tcl``
-has not yet been seen to fail on a bad input: a netlist with another load on the first register's output was
-refused earlier by the parasitics check, since its SPEF no longer matched.
+this finish and had not ended when the session stopped; it has no result.
+
+Second build of the 1.1 top (810b956)
+-------------------------------------
+
+The second build carries the mend of the setup miss and of the two slew misses:
+
+- divided_open, a clk_smp copy of port_open in its own always block, gates rst_half_n, rst_qtr_n and so every
+  memory enable, in place of slow_n. It rises only with a clk_half edge and falls only once the divided clocks are
+  stopped (assertions divided_open_phase and divided_open_stop), and the constraints give its paths into clk_half
+  and clk_qtr two clk_smp cycles of setup with hold at the coincident edge. The tree stage's two-corner hold cut
+  moves from slow_n to divided_open. The placer put it beside the reset synchronizer north of the lane row, on the
+  same far clock leaf.
+- coef_last stays on the builder's clk_half tree beside block control instead of the coefficient trunk
+  (``elorn_cal_cts.tcl``), and port_open's unused set pin gets a tie cell beside it (``elorn_cal_resize.tcl``).
+
+``make cal-final NUM_CORES=8``, lane views from ``e83c83b``'s lane (unchanged):
+
+==============================  ================================================================================
+Stage (810b956)                 Result
+==============================  ================================================================================
+4_cts                           47,578 cells, 5.2% SLVT, utilization 59.9%
+5_1_grt                         no overflow, 50,428 cells; ``cal-slack`` at SS: clk_smp +9.9 ps, clk_half
+                                +134.3 ps, clk_qtr +153.1 ps, clk_half_out +429.8 ps
+5_route                         0 violations after the 43rd iteration, 73 minutes
+ECO round 1                     186 hold chains (330 buffers), 34 slew nets, 2 clock nets; 0 violations
+ECO round 2                     54 hold chains (54 buffers), 4 slew nets; 0 violations
+6_final                         50,851 cells, 4.9% SLVT, utilization 60.2%
+==============================  ================================================================================
+
+Two things went wrong on the way. The detailed route stayed at two shorts from the 7th to the 42nd iteration,
+both on net7591, a repeater's net from north of the lane row down the channel between lanes 6 and 7 into the
+south strip. Its M3 at y = 12.24 um lay inside the channel's M3 obstruction, which starts at the lanes' lower edge
+(y = 11.88 um), once at x = 494.8 um and once at 501.2 um. The 43rd iteration found another way. Ending the
+obstruction a row or two above the lanes' edge would leave the via stacks at the channel mouths room; it was not
+changed in this build.
+
+The first ECO round then stopped in its flat find sessions: ``ECO FLAT FIND FAIL: 1 unannotated and 0 partially
+annotated drivers``. The placement hook had given port_open's set pin a new tie cell and left the floorplan's tie
+cell for that pin (u_clocks.port_open$_DFF_PP0__21) without a load, so its net had no wire and the SPEF no entry.
+The finish now removes tie cells without a load and fills their sites (``elorn_cal_final.tcl``, 810b956), and the
+build went on from the routed database: ``final: tie cell u_clocks.port_open$_DFF_PP0__21 removed, it had no
+load``. Moving the floorplan's own tie cell in the hook would avoid the orphan altogether, but it changes the
+placement stage, so it waits for the next layout.
+
+The readers part of ``reset_lead.tcl`` was seen to fail on a bad input: a copy of this top's netlist and SPEF (after
+ECO round 1), outside the repository, with one extra flop whose D sits on the first retiming register's output net,
+both touched nets annotated in the SPEF, gives ``RESET WINDOW FAIL: the first retiming register reaches 2
+endpoints: {u_clocks.smp_run_n$_DFF_PP0_/D} extra_reader/D`` and exit status 1, while the unmodified copy passes
+that part.
+
+Sign-off of the second build
+----------------------------
+
+``signoff run signoff/elorn_cal.toml -j 6 --record --out build/signoff/elorn_cal`` on the finish after both ECO
+rounds, with the views of that finish committed (``1a50793``): SIGNOFF FAIL, 28 checks passed, ``slack`` failed and
+``electrical`` open. Timing meets at SS, TT and FF in
+both modes. In that run ``slack`` failed only because the rows of the first build's setup and hold misses were still
+in ``signoff/pending`` (``nothing fails under the pending row ...: remove the row``); with the rows removed,
+``signoff run --only slack -j 2 --out build/signoff/elorn_cal_slack`` passes, setup +45.3 ps and hold +7.0 ps over
+both modes. The one miss of the design is slew::
+
+    fail slew/func/SS: 3 pins over; worst u_mux_pclk_select_buffer8843/A 0.6347 ns (at most 0.32),
+         eco2_repeater_315688/A 0.3967 ns (at most 0.32)
+
+u_mux_pclk_select_buffer8843 feeds the pclk clock mux's select at the north-west corner (3.5, 206.7 um). Its net,
+net8659, is the scan_mode select net, which both ECO rounds found over the limit (496.2 and 513.7 ps); each time the
+slew step put one repeater near its farthest load, and the second left a BUFx12f at (287.6, 163.5) um driving both
+the clock-entry muxes in the south strip and the pclk mux 285 um west. eco2_repeater_3 and eco1_repeater_21 are
+repeaters that the rounds put at the south end of two nets that come down over lane 7 on M7 from BUFx16f drivers
+just north of the lane row (x = 534.7 and 540.6 um), so the 130 um crossing still reaches them with 371 to 397 ps of
+slew. The next layout needs the pclk branch on a repeater of its own and those crossings taken down the east margin
+with a repeater there.
+
+===================================  ==============================================================================
+Own check (second build)             Result
+===================================  ==============================================================================
+``scripts/timing/run_flat.sh``       flat timing PASS in both modes at SS and FF: func at SS +88.5 ps setup
+                                     (clk_smp), at FF +13.4 ps hold (clk_qtr)
+``lane_clocks.tcl``                  PASS: clk_smp 99.9 ps at SS and 93.7 ps at FF, clk_qtr 68.9 and 67.4 ps
+``domain_skew.tcl``                  FAIL: clk_half 122.5 ps at SS (98.5 ps at FF), tclk 299.3 and 197.2 ps; pclk
+                                     34.3 and 30.2 ps pass. The SRAM clock pins arrive latest in both.
+``reset_lead.tcl``                   PASS: window 0.3 to 190.0 ps at SS and 25.5 to 145.9 ps at FF; only smp_run_n
+                                     reads the first retiming register, 639.9 ps to settle at SS, 803.0 ps at FF
+``scripts/timing/path_report.tcl``   PASS, 5 multicycles; divided_open into clk_half +660.1 ps setup at SS over two
+                                     cycles and +20.9 ps hold at FF; coefficient port +470.5 ps setup at SS and
+                                     +85.5 ps hold at FF
+``scripts/reset/run.sh --sdf``       PASS, 246 of 246 at SS (20 pulses of 30 ps ignored, 100 ps and longer caught)
+                                     and 246 of 246 at FF (every pulse caught)
+``scripts/scan/run.sh``              PASS, 18 chains, 4,948 tclk cycles
+``scripts/xcheck/run.sh``            PASS on the routed top netlist
+``scripts/handoff/coef_nets.tcl``    FAIL: 71 of 73 in the strip; coef_data[16] and [36] keep every cell in the
+                                     strip, but their wires rise to y = 41.0 and 53.2 um in the east margin
+``scripts/check_floorplan.tcl``      PASS, utilization 60.2%
+``scripts/check_targets.tcl``        PASS, 8.0% SLVT over the design, 4.9% in the top
+===================================  ==============================================================================
+
+The path report first failed on this top (``PATH REPORT FAIL: 2``): it looked for the assertions of a multicycle's
+reason in ``rtl/``, the frozen sources, where divided_open_stop does not exist, and it took one label per reason. It
+now reads the release sources and checks every label (``91fe9f2``); a copy of the constraints that names
+divided_open_halt fails.
 
 ECO stage trials on the 1.0 rebuild (first 1.1 sources)
 -------------------------------------------------------
@@ -284,11 +386,15 @@ both.
 Still to do
 -----------
 
-- Take the edge-0 gate of the divided resets and memory enables from port_open with a two-cycle timing and its
-  proof, take coef_last off the coefficient trunk, and build the top again with both ECO rounds (``make signoff``
-  from a clean clone).
-- The reset sweep with SDF at SS and FF, the mode cases with SDF and ``--release`` at both levels on that build.
-- A minimum rst_n pulse width for the interface specification, measured on the routed 1.1 top.
+- Slew at three pins of the second build (Sign-off of the second build): a repeater of its own for the pclk mux
+  branch of the scan_mode select net, and the two crossings over lane 7 brought down the east margin with a
+  repeater there. The ECO's slew step puts one repeater at a net's far load, which fixes neither.
+- Skew within clk_half at SS and within tclk in shift mode, where the SRAM clock pins arrive latest.
+- The coefficient nets that the second ECO round routed up the east margin, and the channel mouths' M3 obstruction
+  that held the detailed route at two shorts for 36 iterations.
+- The hold buffer between the reset synchronizer and the first retiming register, which the tree's repair adds
+  (32.1 ps at SS on the finished top), is most of what leaves the reset window only 0.3 ps inside its bound at SS.
+- The mode cases with SDF, ``make signoff`` from a clean clone and ``--release`` at both levels.
 
 rst_n pulse width and release
 -----------------------------

@@ -11,50 +11,52 @@ built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) with OpenROAD-
 (orange) and the 64x64 register file (green) in pairs along the north edge with their shared channels (tinted), top
 logic as grey density, pins in red](runs/elorn_cal_final.png)
 
-The picture shows the release 1.1 top built from its sources at `3630525` (finish after one ECO round), drawn by
+The picture shows the release 1.1 top built from its sources at `810b956` (finish after both ECO rounds), drawn by
 `scripts/layout_picture.sh` from its finished database. The routed lane is in `runs/elorn_lane_final.png`.
 
 ## Status
 
 Release 1.0 (`3545541`) is signed off at both levels (Release 1.0 below). Release 1.1 is not signed off. Its top is
-now built by the flow from the 1.1 sources, and the figures of this section and of the table are those of that
-build, unless a row says otherwise: the lane rebuilt from `e83c83b`'s files (identical to the 1.0 lane) and the top
-built from the files of `3630525`, finished after its first ECO round because the second was stopped for time
-(`runs/release_1.1.rst`).
+built by the flow from the 1.1 sources, and the figures of this section and of the table are those of the build of
+`810b956` (`runs/release_1.1.rst`, Second build): the lane of `e83c83b` (the 1.0 lane, rebuilt identically) and the
+top with both ECO rounds, as `make signoff` builds it.
 
-- Lane: `signoff run signoff/elorn_lane.toml` ends **SIGNOFF PASS** (29 checks), and its views equal the committed
-  ones byte for byte.
-- Top: `signoff run signoff/elorn_cal.toml -j 6 --record` (`build/signoff/elorn_cal`) ends SIGNOFF FAIL. It misses
-  setup at SS by 149.6 ps on the new gate from slow_n to the memory enables (36 endpoints), shift-mode hold at FF by
-  9.2 ps (3 endpoints, which the second ECO round would buffer) and slew at two pins. `rebuilt` failed there only
-  because the new views were copied in after the run had started, and `--only rebuilt` on the committed views
-  passes; every other check that finished before the session stopped passes. The setup miss needs a change of the 1.1 sources and a new layout (Open items).
-- The own checks on that top pass except where the table and `signoff/pending` say otherwise. The reset sweep with
-  SDF did not finish in the session, so it has no result.
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on `460f9da` in 1,319 s and on `de3ea57` in 1,267 s;
-  later commits change only the README.
+- Lane: `signoff run signoff/elorn_lane.toml -j 4` ends **SIGNOFF PASS** (29 checks) at `be8e62c`, whose lane files are
+  those of every later commit.
+- Top: `signoff run signoff/elorn_cal.toml -j 6 --record` (`build/signoff/elorn_cal`) ends SIGNOFF FAIL. Timing now
+  meets at every corner and mode, and the one sign-off miss of the design is slew at three pins (`electrical`): the
+  scan_mode select net of the pclk clock mux and two 130 um crossings over lane 7 whose ECO repeaters stand at the
+  far end. In that run `slack` also failed because the first build's setup and hold rows were still in
+  `signoff/pending`; with them removed, `--only slack,electrical` passes `slack` (setup +45.3 ps, hold +7.0 ps) and
+  leaves `electrical` open. Every other check passes, among them `drc`, `lvs`, `gatesim` (24 of 24), `rtl`,
+  `equiv`, `mutants`, `ir`, `power`, `routing`, `crossings` and `rebuilt`.
+- Own checks on that top: flat timing, the path report, skew and insertion at the lane registers, the scan shift
+  (18 chains), the four-state check, the floorplan and the targets pass. The reset window passes at SS by 0.3 ps.
+  Skew within clk_half (122.5 ps at SS) and within tclk in shift mode (299.3 ps) and the coefficient net trace miss
+  (`signoff/pending`).
+  The reset sweep with SDF passes 246 of 246 cases at SS and at FF.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on `46b325b` in 1,340 s.
 
-| Target | Limit | Measured (release 1.1 top, 3630525) | Run | State |
+| Target | Limit | Measured (release 1.1 top, 810b956) | Run | State |
 |---|---|---|---|---|
 | Setup at SS with 5% OCV, lane | WNS >= 0 | +54.4 ps (clk_smp), TNS 0 | lane sign-off `slack` | met |
 | Hold at FF, lane | WNS >= 0 | +15.9 ps | lane sign-off `slack` | met |
-| Setup at SS with 5% OCV, top | WNS >= 0 | func -149.6 ps (u_clocks.slow_n to u_solver.u_gain.u_macro/ce_in, 36 endpoints), clk_smp +47.6 ps in the flow's report; flat with the routed lanes reads the same | top sign-off `slack`, `run_flat.sh` | missed |
-| Hold at SS and FF, top | WNS >= 0 | func met at both corners; shift -9.2 ps at FF (pwdata into u_apb.win_wdata_lo[16] to P macro 4, 3 endpoints) | top sign-off `slack`, `run_flat.sh` | missed |
-| Coefficient port | 0.9 ns / 80 ps | setup +553.3 ps at SS (coef_data[11]), hold +96.6 ps at FF (coef_data[50]); coef_valid +626.7 / +81.4 ps | `path_report.tcl` | met |
-| Skew within a domain | 100 ps | clk_smp 100.2 ps at SS and 85.4 ps at FF, clk_qtr 69.6 and 63.8 ps (`lane_clocks.tcl`); clk_half 184.2 and 160.6 ps, pclk 44.3 and 43.1 ps (func), tclk 342.7 and 251.9 ps (shift) (`domain_skew.tcl`); all with the routed lanes and 5% OCV | `run_flat.sh` | missed (clk_smp at SS, clk_half, tclk) |
-| SLVT share | at most 28% of cells | 8.0% over the whole design, 5.1% of the top's cells | `scripts/check_targets.tcl` | met |
-| Top outline and lane channels | rectangle, long side south, channels at most 12 um | die 594.0 x 207.9 um, channels 8.62 to 8.66 um | `scripts/check_floorplan.tcl` | met |
-| Slew, capacitance | Liberty and 320 ps data, 60 ps clock | 3 pins over at SS: u_clocks.port_open SETN 474.1 ps, u_coef_port.coef_last CLK 412.9 ps | top sign-off `electrical` | missed |
-| Reset window and settle | fall on an edge taken on it; first retiming register read only by the second | window -1.0 to 186.9 ps at SS against 0 to 300 ps; only smp_run_n reads it, 658.1 ps to settle at SS (routed database before the ECO round) | `reset_lead.tcl` | window missed by 1.0 ps |
-| Coefficient nets | register to pin in the south strip | 70 of 71; coef_addr[4] rises 1.1 um above the strip, in the east margin | `scripts/handoff/coef_nets.tcl` | missed |
-| Bench, RTL | every run passes | top 12 of 12 (new run reset_write: 280 cases, 28 fail on the sources before the mend), lane 5 of 5 | sign-off `bench` | met |
-| Mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 (survivor 109 in `signoff/pending`) | `signoff run --only mutants` | met |
-| Coverage | 90% of lines and branches | top 97.43% and 94.03% | `signoff run --only coverage` | met |
+| Setup at SS with 5% OCV, top | WNS >= 0 | func +88.5 ps (clk_smp, smp_run_n into qtr_divided), shift +45.3 ps (scan_in[17]), TNS 0; the divided_open gate +660.1 ps over its two cycles; flat with the routed lanes the same | top sign-off `slack`, `run_flat.sh`, `path_report.tcl` | met |
+| Hold at SS and FF, top | WNS >= 0 | func +13.4 ps at FF (divided_open into bank_sel[3]), shift +7.0 ps at FF (win_wdata_hi[2] into P macro 2) | top sign-off `slack`, `run_flat.sh` | met |
+| Coefficient port | 0.9 ns / 80 ps | setup +470.5 ps at SS (coef_valid), hold +85.5 ps at FF (coef_data[3]) | `path_report.tcl` | met |
+| Skew within a domain | 100 ps | clk_smp 99.9 ps at SS and 93.7 ps at FF, clk_qtr 68.9 and 67.4 ps (`lane_clocks.tcl`); clk_half 122.5 and 98.5 ps, pclk 34.3 and 30.2 ps (func), tclk 299.3 and 197.2 ps (shift) (`domain_skew.tcl`); all with the routed lanes and 5% OCV | `run_flat.sh` | missed (clk_half at SS, tclk) |
+| SLVT share | at most 28% of cells | 8.0% over the whole design, 4.9% of the top's cells | `scripts/check_targets.tcl` | met |
+| Top outline and lane channels | rectangle, long side south, channels at most 12 um | die 594.0 x 207.9 um, channels 8.62 to 8.66 um, utilization 60.2% | `scripts/check_floorplan.tcl` | met |
+| Slew, capacitance | Liberty and 320 ps data, 60 ps clock | 3 pins over at SS: u_mux_pclk_select_buffer8843/A 634.7 ps, eco2_repeater_3 A 396.7 ps, eco1_repeater_21 A 371.3 ps | top sign-off `electrical` | missed |
+| Reset window and settle | fall on an edge taken on it; first retiming register read only by the second | window 0.3 to 190.0 ps at SS and 25.5 to 145.9 ps at FF against 0 to 300 ps; only smp_run_n reads the first register, 639.9 ps to settle at SS | `reset_lead.tcl` | met |
+| Coefficient nets | register to pin in the south strip | 71 of 73; coef_data[16] and [36] have all cells in the strip, but their wires rise to 41.0 and 53.2 um in the east margin | `scripts/handoff/coef_nets.tcl` | missed |
+| Bench, RTL | every run passes | top 12 of 12 (reset_write: 280 cases, 28 fail on the sources before the mend), lane 5 of 5 | sign-off `bench` | met |
+| Mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 18 of 20 (survivors 107 and 110 in `signoff/pending`) | `signoff run --only mutants` | met |
+| Coverage | 90% of lines and branches | top 97.44% and 94.06% | `signoff run --only coverage` | met |
 
 The other targets of release 1.0 (lane utilization, die area, routing layers, IR drop, DRC and LVS, cell counts,
-pass length) are in Release 1.0 below; on the 1.1 top the sign-off checks that finished before the session stopped
-(among them `gatesim`, `lvs`, `ir`, `routing`, `grid`, `power`, `crossings`, `equiv`, `placement`, `sdc`, `size`)
-pass.
+pass length) are in Release 1.0 below. On the 1.1 top every sign-off check other than `electrical` passes, with
+the die at 594.0 x 207.9 um, 150.76 mW on the workload at TT and the 7 SRAMs in place.
 
 ## Release 1.1 (in progress)
 
@@ -63,7 +65,8 @@ changes are `eco/elorn_cal_1.1.patch`, which `eco/tree.sh` (`make eco-tree`) app
 The top's flow, `signoff/elorn_cal.toml` and `make test` read that copy. `runs/release_1.1.rst` has the runs.
 
 - Divider stop at reset (design review F12, F16). Two clk_smp registers retime the reset synchronizer's output; only
-  the second reaches the divider and the control registers, so the first has a whole cycle to settle, and a third
+  the second reaches the divider and the control registers, so the first has a whole cycle to settle (639.9 ps
+  left at SS on the `810b956` top, `reset_lead.tcl`), and a third
   marks the first edge of a stop so that clk_qtr finishes its pulse. No divided rising edge comes from C + 2, and
   edge 0 is the fifth clk_smp edge after rst_n rises (*Elorn-CAL interface*, Stop at reset).
 - Restart (F15). The top's rst_half_n and rst_qtr_n are held low through the stop by divided_open, a clk_smp copy
@@ -104,21 +107,21 @@ the two release runs, `runs/release_1.0.rst`), unless a row names another run.
 
 | Script | Checks | Last result |
 |---|---|---|
-| `scripts/scan/run.sh` | traces every chain in the netlist and shifts a pattern through it, with 100 ps of output delay on every flop in the simulation models | 1.1 top PASS (18 chains, 4,948 tclk cycles, 658 s of shift); lane PASS (2 chains) |
+| `scripts/scan/run.sh` | traces every chain in the netlist and shifts a pattern through it, with 100 ps of output delay on every flop in the simulation models | 1.1 top PASS (18 chains, 4,948 tclk cycles, 653 s of shift); lane PASS (2 chains) |
 | `scripts/xcheck/run.sh` | four-state simulation in Icarus, no unknown control output after reset and after shift | RTL PASS both (1.1 sources too); 1.1 top routed netlist PASS; lane routed FAIL (pessimism, `signoff/pending`) |
-| `scripts/timing/run_flat.sh` | flat timing in sta with both netlists and each lane's SPEF, both modes, SS and FF; clock insertion and skew at lane registers (`lane_clocks.tcl`), skew within clk_half, pclk and tclk (`domain_skew.tcl`) and the reset window (`reset_lead.tcl`), one corner per session | 1.1 top: flat func/slow FAIL (-149.6 ps) and shift/fast FAIL (-9.2 ps), func/fast and shift/slow PASS; `lane_clocks.tcl` FAIL at SS (clk_smp 100.2 ps), PASS at FF; `domain_skew.tcl` FAIL (clk_half, tclk) |
-| `scripts/timing/path_report.tcl` | every path group between clk_smp, clk_half and clk_qtr with launch and capture edges, each multicycle with its reason and proof, no false path between them; each corner in a session of its own, failing on a negative slack | 1.1 top FAIL: 1 (the slow_n setup miss); coefficient port +553.3 ps setup at SS and +96.6 ps hold at FF |
+| `scripts/timing/run_flat.sh` | flat timing in sta with both netlists and each lane's SPEF, both modes, SS and FF; clock insertion and skew at lane registers (`lane_clocks.tcl`), skew within clk_half, pclk and tclk (`domain_skew.tcl`) and the reset window (`reset_lead.tcl`), one corner per session | 1.1 top: flat timing PASS in both modes at SS and FF; `lane_clocks.tcl` PASS (clk_smp 99.9 ps at SS); `domain_skew.tcl` FAIL (clk_half 122.5 ps at SS, tclk 299.3 ps); `reset_lead.tcl` PASS |
+| `scripts/timing/path_report.tcl` | every path group between clk_smp, clk_half and clk_qtr with launch and capture edges, each multicycle with its reason and proof, no false path between them; each corner in a session of its own, failing on a negative slack | 1.1 top PASS, 5 multicycles, each with its assertions found in the release sources; coefficient port +470.5 ps setup at SS and +85.5 ps hold at FF (`runs/elorn_cal_path_report.txt`) |
 | `scripts/check_floorplan.tcl` | utilization, outline, pin sides and order, channels, macro orientation, chains, layers in the settings | 1.1 top PASS; lane PASS |
-| `scripts/check_targets.tcl` | SLVT share of the block | 1.1 top PASS (8.0% of the design, 5.1% of the top's cells) |
+| `scripts/check_targets.tcl` | SLVT share of the block | 1.1 top PASS (8.0% of the design, 4.9% of the top's cells) |
 | `scripts/handoff/crossings.sh` | setup and hold of the lane hand-off and read-out in every lane at SS and FF, at the edges each multicycle selects and at the coincident edges, with each multicycle's reason and assertion | PASS (`runs/crossings.rst`): worst hold at FF at the selected edges +991.4 ps (hand-off) and +2082.9 ps (read-out); at the coincident edges the hand-off would miss hold by up to 8.6 ps at FF, which its multicycle and the handoff_phase assertion cover |
 | `scripts/mode/run.sh` | directed bench of func, shift, func at the top, with rst_n around the fall of scan_mode, on the RTL or a routed netlist, with or without SDF | RTL PASS, 11 of 11 cases; finished top's routed netlist, zero delay: 11 of 11 PASS; with SDF: SS 8 of 10 and FF 6 of 8 cases run pass, reset_after and zeros_reset_after FAIL at both (`runs/release_1.0.rst`) |
-| `scripts/timing/reset_lead.tcl` | the window after a clk_smp edge at the pins in which an rst_n fall may be taken on either of two edges, against the specified 0 to 0.3 ns, that only the second retiming register reads the first, and the first one's settle time, at SS and FF (run by `run_flat.sh`) | 1.1 routed top before its ECO round, SS: FAIL, window -1.0 to 186.9 ps; settle 658.1 ps; the readers part not yet seen to fail on a bad input |
-| `scripts/reset/run.sh` | reset sweep at the top: rst_n falls over one clk_smp period, short pulses and resets in a burst, checking the stop edge, last pulses, coef_valid, edge 0 and, on the RTL, that no memory is enabled on edge 0, on the RTL or a routed netlist with SDF | 1.1 RTL PASS (250 of 250), sources before the F15 mend FAIL (0 of 250); SDF on the 1.1 top started, no result |
-| `scripts/handoff/coef_nets.tcl` | every coefficient pin traced back to its registers, with cells, routed length and whether the route leaves the south strip | 1.1 top FAIL: 70 of 71 in the strip, coef_addr[4] 1.1 um above it in the east margin; 1.0 rebuild's first route FAIL (71 pins) |
+| `scripts/timing/reset_lead.tcl` | the window after a clk_smp edge at the pins in which an rst_n fall may be taken on either of two edges, against the specified 0 to 0.3 ns, that only the second retiming register reads the first, and the first one's settle time, at SS and FF (run by `run_flat.sh`) | 1.1 top PASS: window 0.3 to 190.0 ps at SS and 25.5 to 145.9 ps at FF; only smp_run_n reads the first register, which has 639.9 ps to settle at SS (803.0 ps at FF); the readers part fails on a copy with an extra reader |
+| `scripts/reset/run.sh` | reset sweep at the top: rst_n falls over one clk_smp period, short pulses and resets in a burst, checking the stop edge, last pulses, coef_valid, edge 0 and, on the RTL, that no memory is enabled on edge 0; a pulse under 0.3 ns may instead be ignored with every divided clock edge in place; on the RTL or a routed netlist with SDF | 1.1 RTL PASS (250 of 250), sources before the F15 mend FAIL (0 of 250); 1.1 top with SDF PASS at SS and FF (246 of 246 each; at SS the 20 pulses of 30 ps are ignored) |
+| `scripts/handoff/coef_nets.tcl` | every coefficient pin traced back to its registers, with cells, routed length and whether the route leaves the south strip | 1.1 top FAIL: 71 of 73 in the strip, coef_data[16] and [36] routed up to 53.2 um in the east margin; 1.0 rebuild's first route FAIL (71 pins) |
 | `scripts/mode/lane_sdf.sh` | SDF of the routed lane annotated in Icarus the way `run.sh --sdf` does it, a flop's clock-to-output against its SDF entry | lane routed PASS at SS (80 and 82 ps) and FF (37 and 36 ps), every cell and path placed (`runs/mode_sdf.rst`) |
 
-Rows that name the 1.1 top are from its build at `3630525` (finish after one ECO round, `runs/release_1.1.rst`); the
-others are from the own checks in `make signoff` on a clean clone of `3545541` and the mode runs in
+Rows that name the 1.1 top are from its build at `810b956` (finish after both ECO rounds, `runs/release_1.1.rst`);
+the others are from the own checks in `make signoff` on a clean clone of `3545541` and the mode runs in
 `runs/release_1.0.rst`.
 
 ## Layout of the repository
@@ -171,15 +174,14 @@ check.
 - The routed lane netlist's four-state run shows bank_data unknown after reset from the gate models' pessimism
   where a register's output reconverges on its own next state (`signoff/pending`). The RTL run passes, and no
   design change is made to suit a simulator.
-- Release 1.1 is not signed off. On its top (`3630525`, finish after one ECO round) sign-off misses setup at SS by
-  149.6 ps: slow_n, which now holds the divided resets and the memory enables off on edge 0, is timed over one
-  clk_smp cycle to clk_half and reaches the gain memory's enable late. The mend is to take that gate from port_open,
-  which rises only with a clk_half edge (proved by its port_open_phase assertion) and falls only while the divided
-  clocks are stopped, and time it over two cycles; that changes the 1.1 sources and needs a new layout. The same
-  build misses shift hold at FF by 9.2 ps (the second ECO round, stopped for time, would buffer it), slew at
-  port_open's clear and coef_last's clock pin, skew within clk_half (184.2 ps at SS), tclk (342.7 ps) and clk_smp
-  (100.2 ps at SS), the reset window by 1.0 ps, and the coefficient net trace by 1.1 um in the east margin. The reset
-  sweep with SDF has no result yet. Each stands in `signoff/pending`.
+- Release 1.1 is not signed off. On its top (`810b956`, both ECO rounds) timing meets at every corner and mode, and
+  sign-off misses slew at three pins: the scan_mode select net of the pclk clock mux, where one ECO repeater north of
+  the lane row drives both the clock-entry muxes in the south strip and the pclk mux 285 um west, and two crossings
+  over lane 7 whose ECO repeaters stand at the south end of the 130 um wire. The next layout needs a repeater of its
+  own for the pclk mux branch, and those crossings brought down the east margin with a repeater there, which the
+  ECO's slew step does not yet do. The same top misses skew within clk_half at SS (122.5 ps) and within tclk in shift
+  mode (299.3 ps), where the SRAM clock pins arrive latest, and the coefficient net trace, where the second ECO
+  round's route took two coefficient nets up the east margin. Each stands in `signoff/pending`.
 - In shift mode OpenSTA passes no rising tclk edge through a lane clock gate while scan_en is held at 1, so the flat
   shift-mode timing does not check the 32,056 registers behind those gates (`signoff/pending` shift-gated-timing).
 - Release 1.0: mode-change cases reset_after and zeros_reset_after with SDF fail at SS and FF on the finished top of the release
