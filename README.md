@@ -35,7 +35,8 @@ top with both ECO rounds, as `make signoff` builds it.
   Skew within clk_half (122.5 ps at SS) and within tclk in shift mode (299.3 ps) and the coefficient net trace miss
   (`signoff/pending`).
   The reset sweep with SDF passes 246 of 246 cases at SS and at FF.
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on `46b325b` in 1,340 s.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on `46b325b` in 1,340 s and on `3b70cbe` in 1,419 s;
+  later commits change only the README.
 
 | Target | Limit | Measured (release 1.1 top, 810b956) | Run | State |
 |---|---|---|---|---|
