@@ -199,7 +199,9 @@ tap inputs are ignored until the end of the reset.
 
 On edge 0 every clk_half and clk_qtr register of the top takes its reset
 value, and no memory is enabled, so nothing that was under way when rst_n fell
-acts again after the restart.
+acts again after the restart. The answers on their way to the APB side are
+the exception. They keep their values until READY is low at pclk (see
+`Resets`_).
 
 A pulse that holds rst_n low for at least 0.3 ns at the pin is caught, even
 one that no clk_smp edge samples low, and gives exactly one restart. Its fall
@@ -642,7 +644,11 @@ that neither reset makes or replays a transfer.
        whole configuration again, so with RUN set the block initializes,
        sends the zero set and starts block 1. The counters restart from zero.
      - Registers keep their values. READY is low from 2 to 3 pclk cycles
-       after rst_n falls until the time given above.
+       after rst_n falls until the time given above. Until READY falls the
+       APB side still takes an answer sent before the reset, with its data,
+       so a window read that ends without PSLVERR has loaded WIN_RDATA, and
+       STATUS and the counters keep the last snapshot from before the
+       reset.
    * - presetn
      - Runs on with the configuration it has. Nothing is sent when presetn
        ends, and the next configuration write sends all six registers as they

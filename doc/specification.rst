@@ -586,6 +586,19 @@ when the reset ends, so a reset of one domain alone never makes or replays a
 transfer. No port accepts a transfer while the logic behind it is in
 reset.
 
+The functional reset leaves alone the answers that go back to pclk (the
+configuration acknowledge, the window answer and the snapshot, each with its
+data), because the APB side takes them until READY has fallen there, 2 to 3
+pclk cycles after func_alive. The APB side returns READY through another
+synchronizer, and the answers take their reset values only while that copy is
+low, in a window from 40 to 47 clk_smp cycles into the restart
+(handshake_clear). The window opens when a READY rise still in flight at the
+reset has long fallen again at pclk, and it shuts 15 cycles before func_alive
+rises, so the APB side has followed the cleared toggles before it listens
+again. A configuration word that the reset drops is not acknowledged. The APB
+side gives it up when READY falls and sends the whole configuration when
+READY rises.
+
 .. list-table:: A reset of one domain alone
    :header-rows: 1
    :widths: 14 46 40
@@ -605,8 +618,8 @@ reset.
        top are held low through the stop by a clk_smp register
        (divided_open, a copy of port_open), and the memory enables are
        gated by them, so on the first divided
-       edge after release every divided-clock register takes its reset and
-       no memory is enabled. After release the divider starts on the fifth
+       edge after release every divided-clock register but the answers to
+       pclk takes its reset and no memory is enabled. After release the divider starts on the fifth
        clk_smp edge, and those resets are held for at least two clk_qtr
        edges after that. Lanes, block control, solver and port
        restart, the configuration copy returns to its reset values and the
@@ -671,6 +684,7 @@ Crossings
      - Two clk_smp cycles of setup, hold at the coincident edge.
    * - pclk and the functional clocks
      - Two-flop synchronizers, toggle handshake, held data qualified by it.
+       The APB side's READY returns through a synchronizer as well.
      - set_max_delay 2.0 ns with -ignore_clock_latency, hold cut.
    * - rst_n, presetn
      - Reset synchronizers.

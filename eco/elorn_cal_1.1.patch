@@ -11,10 +11,145 @@ diff -ruN a/design.json b/design.json
      ]
    },
    "spec": "doc/specification.rst",
+diff -ruN a/rtl/elorn_apb.sv b/rtl/elorn_apb.sv
+--- a/rtl/elorn_apb.sv	2026-12-24 18:24:03.120923975 +0000
++++ b/rtl/elorn_apb.sv	2026-12-25 07:20:13.220571684 +0000
+@@ -20,6 +20,7 @@
+ 
+   input  logic         func_alive,
+   output logic         apb_alive,
++  output logic         ready_seen,
+ 
+   output logic         cfg_toggle,
+   output logic [125:0] cfg_word,
+@@ -119,6 +120,8 @@
+     .q(func_alive_sync)
+   );
+ 
++  assign ready_seen = func_alive_sync;
++
+   elorn_sync2 u_sync_cfg_ack (
+     .clk(pclk),
+     .d(cfg_ack),
+diff -ruN a/rtl/elorn_apb_bridge.sv b/rtl/elorn_apb_bridge.sv
+--- a/rtl/elorn_apb_bridge.sv	2026-12-24 18:24:03.121177942 +0000
++++ b/rtl/elorn_apb_bridge.sv	2026-12-25 07:20:04.699010190 +0000
+@@ -1,13 +1,18 @@
+ // Functional side of the APB handshakes.
+-// Toggles from pclk are taken only while both sides are out of reset. During
+-// either reset the last seen toggle follows the synchronizer, so the edge a
+-// reset leaves behind is never read as a transfer.
++// Toggles from pclk are taken only while both sides are out of reset, and
++// during either reset the last seen toggle follows the synchronizer, so the
++// edge a reset leaves behind is never read as a transfer. The answers sent
++// back to pclk change only with a transfer or inside handshake_clear while
++// READY is low on the APB side, because the APB side takes them for 2 to 3
++// pclk cycles after a functional reset begins.
+ module elorn_apb_bridge (
+   input  logic         clk_half,
+   input  logic         rst_half_n,
+ 
+   input  logic         apb_alive,
+   input  logic         func_alive,
++  input  logic         handshake_clear,
++  input  logic         ready_seen,
+ 
+   input  logic         cfg_toggle,
+   input  logic [125:0] cfg_word,
+@@ -39,6 +44,9 @@
+   logic cfg_toggle_sync;
+   logic win_toggle_sync;
+   logic snap_ack_sync;
++  logic ready_seen_sync;
++  logic answer_clear;
++  logic cfg_seen;
+   logic win_seen;
+   logic snap_busy;
+   logic taking;
+@@ -67,12 +75,20 @@
+     .q(snap_ack_sync)
+   );
+ 
++  elorn_sync2 u_sync_ready (
++    .clk(clk_half),
++    .d(ready_seen),
++    .q(ready_seen_sync)
++  );
++
++  assign answer_clear = handshake_clear && !ready_seen_sync;
++
+   assign taking = rst_half_n && apb_alive_sync;
+ 
+   // configuration copy
+   always_ff @(posedge clk_half) begin
+     if (!rst_half_n) begin
+-      cfg_ack <= cfg_toggle_sync;
++      cfg_seen <= cfg_toggle_sync;
+       cfg_run <= 1'b0;
+       cfg_enable <= 1'b0;
+       cfg_block_len <= 20'd4096;
+@@ -81,10 +97,22 @@
+       cfg_leak <= 32'd0;
+       cfg_coef_latency <= 8'd4;
+     end else if (!apb_alive_sync) begin
++      cfg_seen <= cfg_toggle_sync;
++    end else if (cfg_toggle_sync != cfg_seen) begin
++      cfg_seen <= cfg_toggle_sync;
++      {cfg_run, cfg_enable, cfg_block_len, cfg_forget_inv, cfg_p_init, cfg_leak, cfg_coef_latency} <= cfg_word;
++    end
++  end
++
++  // configuration acknowledge
++  // A word dropped by the functional reset is never acknowledged. The APB
++  // side then gives up when READY falls and sends the whole configuration
++  // again when it rises.
++  always_ff @(posedge clk_half) begin
++    if (answer_clear || !apb_alive_sync) begin
+       cfg_ack <= cfg_toggle_sync;
+-    end else if (cfg_toggle_sync != cfg_ack) begin
++    end else if (rst_half_n && (cfg_toggle_sync != cfg_seen)) begin
+       cfg_ack <= cfg_toggle_sync;
+-      {cfg_run, cfg_enable, cfg_block_len, cfg_forget_inv, cfg_p_init, cfg_leak, cfg_coef_latency} <= cfg_word;
+     end
+   end
+ 
+@@ -96,11 +124,11 @@
+   end
+ 
+   always_ff @(posedge clk_half) begin
+-    if (!rst_half_n) begin
++    if (answer_clear) begin
+       win_response <= 1'b0;
+       win_response_error <= 1'b0;
+       win_response_rdata <= 64'd0;
+-    end else if (win_done) begin
++    end else if (rst_half_n && win_done) begin
+       win_response <= ~win_response;
+       win_response_error <= win_error;
+       win_response_rdata <= win_rdata;
+@@ -108,13 +136,15 @@
+   end
+ 
+   // status and counter snapshots
+-  // The first snapshot waits for func_alive. Until then the pclk side may not
+-  // yet have seen snap_toggle's reset value, so its acknowledge means nothing.
++  // The first snapshot after a reset waits for func_alive, so that the APB
++  // side has followed the cleared toggle before it acknowledges again.
+   always_ff @(posedge clk_half) begin
+-    if (!rst_half_n || !func_alive) begin
++    if (answer_clear) begin
+       snap_toggle <= 1'b0;
+       snap_word <= '0;
+       snap_busy <= 1'b0;
++    end else if (!rst_half_n || !func_alive) begin
++      snap_busy <= 1'b0;
+     end else if (!snap_busy) begin
+       snap_toggle <= ~snap_toggle;
+       snap_word <= snap_source;
 diff -ruN a/rtl/elorn_cal.sv b/rtl/elorn_cal.sv
 --- a/rtl/elorn_cal.sv	2026-12-24 18:24:03.121411299 +0000
-+++ b/rtl/elorn_cal.sv	2026-12-24 18:24:31.283096934 +0000
-@@ -40,6 +40,7 @@
++++ b/rtl/elorn_cal.sv	2026-12-25 07:20:18.073008605 +0000
+@@ -40,10 +40,12 @@
    logic rst_smp_n;
    logic rst_half_n;
    logic rst_qtr_n;
@@ -22,7 +157,20 @@ diff -ruN a/rtl/elorn_cal.sv b/rtl/elorn_cal.sv
    logic rst_pclk_n;
    logic half_mid;
    logic port_open;
-@@ -128,6 +129,7 @@
+   logic func_alive;
++  logic handshake_clear;
+ 
+   logic [LANES-1:0]                lane_rst_smp_n;
+   logic [LANES-1:0]                lane_group_start;
+@@ -95,6 +97,7 @@
+   logic [63:0] win_response_rdata;
+ 
+   logic         apb_alive;
++  logic         ready_seen;
+   logic         cfg_toggle;
+   logic [125:0] cfg_word;
+   logic         cfg_ack;
+@@ -128,12 +131,14 @@
      .rst_smp_n(rst_smp_n),
      .rst_half_n(rst_half_n),
      .rst_qtr_n(rst_qtr_n),
@@ -30,7 +178,15 @@ diff -ruN a/rtl/elorn_cal.sv b/rtl/elorn_cal.sv
      .rst_pclk_n(rst_pclk_n),
      .lane_rst_smp_n(lane_rst_smp_n),
      .lane_group_start(lane_group_start),
-@@ -166,7 +168,7 @@
+     .half_mid(half_mid),
+     .port_open(port_open),
+-    .func_alive(func_alive)
++    .func_alive(func_alive),
++    .handshake_clear(handshake_clear)
+   );
+ 
+   elorn_taps u_taps (
+@@ -166,7 +171,7 @@
        .sample_next(sample_next[lane]),
        .wrap_prev(WRAP_PREV),
        .wrap_next(WRAP_NEXT),
@@ -39,9 +195,26 @@ diff -ruN a/rtl/elorn_cal.sv b/rtl/elorn_cal.sv
        .bank_swap(bank_swap),
        .bank_sel(bank_sel),
        .bank_data(bank_data[BANK_W*lane +: BANK_W]),
+@@ -264,6 +269,7 @@
+     .pslverr(pslverr),
+     .func_alive(func_alive),
+     .apb_alive(apb_alive),
++    .ready_seen(ready_seen),
+     .cfg_toggle(cfg_toggle),
+     .cfg_word(cfg_word),
+     .cfg_ack(cfg_ack),
+@@ -285,6 +291,8 @@
+     .rst_half_n(rst_half_n),
+     .apb_alive(apb_alive),
+     .func_alive(func_alive),
++    .handshake_clear(handshake_clear),
++    .ready_seen(ready_seen),
+     .cfg_toggle(cfg_toggle),
+     .cfg_word(cfg_word),
+     .cfg_ack(cfg_ack),
 diff -ruN a/rtl/elorn_clocks.sv b/rtl/elorn_clocks.sv
 --- a/rtl/elorn_clocks.sv	2026-12-24 18:24:03.121730888 +0000
-+++ b/rtl/elorn_clocks.sv	2026-12-25 00:28:50.091489097 +0000
++++ b/rtl/elorn_clocks.sv	2026-12-25 07:19:55.588617238 +0000
 @@ -1,10 +1,13 @@
  // Clocks and resets of the top.
  // A two-bit counter on clk_smp sets the phase, and two divider registers
@@ -69,9 +242,28 @@ diff -ruN a/rtl/elorn_clocks.sv b/rtl/elorn_clocks.sv
    output logic             rst_pclk_n,
  
    output logic [LANES-1:0] lane_rst_smp_n,
-@@ -45,12 +49,19 @@
+@@ -30,7 +34,8 @@
+ 
+   output logic             half_mid,
+   output logic             port_open,
+-  output logic             func_alive
++  output logic             func_alive,
++  output logic             handshake_clear
+ );
+ 
+   // group_start travels with the first sample of a group, timed so that the
+@@ -44,13 +49,28 @@
+   localparam logic [5:0] SLOW_RELEASE = 6'd9;
    localparam logic [5:0] ALIVE_RELEASE = 6'd63;
  
++  // Window in which the functional side may clear its answers to the APB
++  // side. It opens 40 clk_smp cycles into the restart, when a READY rise
++  // that was still in pclk's synchronizer at the reset has long fallen again,
++  // and it shuts 15 cycles before func_alive rises, so that a cleared toggle
++  // reaches pclk ahead of READY.
++  localparam logic [5:0] CLEAR_OPEN = 6'd40;
++  localparam logic [5:0] CLEAR_SHUT = 6'd48;
++
    logic       smp_sync_n;
 +  logic       retime_first_n;
 +  logic       smp_run_n;
@@ -89,7 +281,7 @@ diff -ruN a/rtl/elorn_clocks.sv b/rtl/elorn_clocks.sv
    logic       test_clear_n;
  
    assign test_clear_n = !scan_mode;
-@@ -97,10 +108,43 @@
+@@ -97,10 +117,43 @@
      .rst_n(pclk_sync_n)
    );
  
@@ -134,7 +326,7 @@ diff -ruN a/rtl/elorn_clocks.sv b/rtl/elorn_clocks.sv
        phase <= 2'd0;
      end else begin
        phase <= phase + 2'd1;
-@@ -119,7 +163,7 @@
+@@ -119,7 +172,7 @@
      if (!test_clear_n) begin
        half_divided <= 1'b0;
        qtr_divided <= 1'b0;
@@ -143,7 +335,7 @@ diff -ruN a/rtl/elorn_clocks.sv b/rtl/elorn_clocks.sv
        half_divided <= 1'b0;
        qtr_divided <= 1'b0;
      end else begin
-@@ -132,7 +176,7 @@
+@@ -132,12 +185,14 @@
    // rst_smp_n is kept so that it does not merge into a lane's reset copy.
    (* keep *)
    always_ff @(posedge clk_smp_tree) begin
@@ -152,7 +344,14 @@ diff -ruN a/rtl/elorn_clocks.sv b/rtl/elorn_clocks.sv
        rst_smp_n <= 1'b0;
        start_count <= 6'd0;
        slow_n <= 1'b0;
-@@ -154,16 +198,33 @@
+       func_alive <= 1'b0;
++      handshake_clear <= 1'b0;
+     end else begin
++      handshake_clear <= (start_count >= CLEAR_OPEN) && (start_count < CLEAR_SHUT);
+       rst_smp_n <= 1'b1;
+       if (start_count != ALIVE_RELEASE) begin
+         start_count <= start_count + 6'd1;
+@@ -154,16 +209,33 @@
    // coefficient port enable
    // Cleared by scan_mode like the dividers, so that coef_valid is low from
    // the rise of scan_mode until the port opens again after the restart.
@@ -187,7 +386,7 @@ diff -ruN a/rtl/elorn_clocks.sv b/rtl/elorn_clocks.sv
    // lane reset and group_start, one register per lane
    // Each copy is placed beside its lane's pins. Synthesis merges equal
    // registers, loses keep on a variable and merges equal bits of one register
-@@ -171,7 +232,7 @@
+@@ -171,7 +243,7 @@
    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
      (* keep *)
      always_ff @(posedge clk_smp_tree) begin
@@ -196,7 +395,7 @@ diff -ruN a/rtl/elorn_clocks.sv b/rtl/elorn_clocks.sv
          lane_rst_smp_n[lane] <= 1'b0;
          lane_group_start[lane] <= 1'b0;
        end else begin
-@@ -182,14 +243,22 @@
+@@ -182,14 +254,22 @@
    end
  
    // divided domain resets
@@ -221,7 +420,7 @@ diff -ruN a/rtl/elorn_clocks.sv b/rtl/elorn_clocks.sv
    // read-out phase flag
    always_ff @(posedge clk_half) begin
      if (!rst_half_n) begin
-@@ -213,11 +282,23 @@
+@@ -213,11 +293,23 @@
  
    // port_open rises only with the clk_half register, which the coefficient
    // port's two-cycle multicycle to clk_half_out relies on

@@ -83,8 +83,8 @@ reason = "scan_en is low in this mode, so no register takes the scan inputs"
 # toggles and alive flags, two-flop synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.cfg_toggle", "u_apb.win_toggle", "u_apb.snap_ack", "u_clocks.rst_pclk_n"]
-reason = "pclk toggles and the APB side's reset state, into clk_half"
+from = ["u_apb.cfg_toggle", "u_apb.win_toggle", "u_apb.snap_ack", "u_clocks.rst_pclk_n", "u_apb.u_sync_alive.q"]
+reason = "pclk toggles, the APB side's reset state and READY as the APB side sees it, into clk_half"
 
 [[crossing]]
 scheme = "synchroniser"
