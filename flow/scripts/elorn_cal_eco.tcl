@@ -131,12 +131,14 @@ dict for {pin count} $lane_trims {
 # slew
 # A net behind a weaker driver gets the slew cell next to its driver. A buffer there behind a driver as strong only
 # adds a stage (on the first ECO three such nets went from 0.29 ns to 0.35 to 0.40 ns), so a buffer driver of many
-# loads is made larger instead, and any other net gets a repeater halfway along its path to its farthest load. On
-# the fifth rebuild that left 44 pins over the limit: a BUFx6f before 108 loads in the solver (net6870, 0.34 ns),
-# and 130 to 170 um of M3 and M4 between BUFx16f repeaters of the coefficient port's nets, up the east margin and
-# along the north band (net8234, 0.38 ns). The repeater goes where the path leaves the lane row and its channels
-# free, walking the vertical leg first or the horizontal one first. A net whose midpoint is blocked both ways, as
-# a crossing of the row is, gets it at a corner of its path just outside the row, where the crossing ends.
+# loads is made larger instead. Any other net gets a repeater on its path to its farthest load, and the repeater
+# takes only the loads nearer to that load than to the driver. On the second release 1.1 build one repeater took
+# every load of the scan_mode select net, so the clock-entry muxes in the south strip and the pclk mux 285 um to
+# the west stayed on one long net (0.63 ns at sign-off). The repeater goes to the free point that splits the path
+# most evenly: halfway along it where that is outside the lane row and its channels, or else in the band, strip or
+# margin around the row. The row's end margins count, since the router takes crossings near lane 7 down the east
+# margin on M3: on that build two such crossings of 130 um kept 0.37 and 0.40 ns at sign-off, with their repeaters
+# put just outside the row at the south end of the crossing.
 set slew_cell $::env(ELORN_ECO_SLEW_CELL)
 set repeater_cell $::env(ELORN_ECO_REPEATER_CELL)
 
@@ -159,6 +161,8 @@ foreach inst [$block getInsts] {
       [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
   }
 }
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 proc free_point {point} {
   upvar #0 row_box row_box
   lassign $row_box x0 y0 x1 y1
@@ -167,15 +171,9 @@ proc free_point {point} {
   return [expr {$x < $x0 - $margin || $x > $x1 + $margin || $y < $y0 - $margin || $y > $y1 + $margin}]
 }
 
-# A corner at a pin on the row's edge moves just outside it, north or south.
-proc outside_row {point} {
-  upvar #0 row_box row_box
-  lassign $row_box x0 y0 x1 y1
-  lassign $point x y
-  if {[free_point $point] || $x < $x0 || $x > $x1} { return $point }
-  set step [expr {round(3.0 * $::dbu)}]
-  if {abs($y - $y0) < abs($y - $y1)} { return [list $x [expr {$y0 - $step}]] }
-  return [list $x [expr {$y1 + $step}]]
+# Manhattan distance in database units
+proc distance {from to} {
+  return [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
 }
 
 # Point halfway along an L-shaped path, vertical leg first or horizontal first
@@ -193,6 +191,34 @@ proc path_middle {from to vertical_first} {
   }
   if {$half <= $dx} { return [list [expr {$x0 + $sx * $half}] $y0] }
   return [list $x1 [expr {$y0 + $sy * ($half - $dx)}]]
+}
+
+# Repeater site for a path: the free candidate with the shorter longer leg, then the shorter total
+proc repeater_point {from to} {
+  upvar #0 row_box row_box core_box core_box
+  lassign $row_box x0 y0 x1 y1
+  lassign $core_box cx0 cy0 cx1 cy1
+  set step [expr {round(3.0 * $::dbu)}]
+  set xs [list [lindex $from 0] [lindex $to 0] [expr {([lindex $from 0] + [lindex $to 0]) / 2}]]
+  set ys [list [lindex $from 1] [lindex $to 1] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
+  set candidates [list [path_middle $from $to 1] [path_middle $from $to 0]]
+  foreach x $xs {
+    lappend candidates [list $x [expr {$y1 + $step}]] [list $x [expr {$y0 - $step}]]
+  }
+  foreach y $ys {
+    lappend candidates [list [expr {$x1 + $step}] $y] [list [expr {$x0 - $step}] $y]
+  }
+  set best ""
+  foreach point $candidates {
+    lassign $point x y
+    if {![free_point $point] || $x < $cx0 || $x > $cx1 || $y < $cy0 || $y > $cy1} { continue }
+    set longer [expr {max([distance $from $point], [distance $point $to])}]
+    set total [expr {[distance $from $point] + [distance $point $to]}]
+    if {$best eq "" || $longer < [lindex $best 1] || ($longer == [lindex $best 1] && $total < [lindex $best 2])} {
+      set best [list $point $longer $total]
+    }
+  }
+  return [lindex $best 0]
 }
 
 set slew_strength [drive_strength $slew_cell]
@@ -232,35 +258,40 @@ dict for {name slew} $slew_nets {
   lassign [$driver getAvgXY] found driver_x driver_y
   set from [list $driver_x $driver_y]
   set farthest ""
-  set distance -1
   foreach load $loads {
     lassign [$load getAvgXY] found x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $distance} {
-      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      set farthest [list $x $y]
+    if {$farthest eq "" || [distance $from [list $x $y]] > [distance $from $farthest]} { set farthest [list $x $y] }
+  }
+  # A repeater is of use only where it takes a quarter of the path off the longer leg. Across the middle of the
+  # row there is no such point, and a buffer driver is made as large as the kit has.
+  set location [repeater_point $from $farthest]
+  if {$location eq "" ||
+      max([distance $from $location], [distance $location $farthest]) > 0.75 * [distance $from $farthest]} {
+    if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(.+)$} $driver_master -> size flavour] && $size < 16} {
+      set larger [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$flavour]
+      [$driver getInst] swapMaster $larger
+      puts [format "eco: slew net %s (%.1f ps), no repeater point, %s from %s to %s" $name $slew \
+        [[$driver getInst] getName] $driver_master [$larger getName]]
+      continue
     }
-  }
-  set location ""
-  foreach vertical_first {1 0} {
-    set point [path_middle $from $farthest $vertical_first]
-    if {$location eq "" && [free_point $point]} { set location $point }
-  }
-  if {$location eq ""} {
-    foreach point [list [list [lindex $from 0] [lindex $farthest 1]] [list [lindex $farthest 0] [lindex $from 1]]] {
-      set point [outside_row $point]
-      if {$location eq "" && [free_point $point]} { set location $point }
-    }
-  }
-  if {$location eq ""} {
-    utl::warn FLW 962 [format "slew net %s (%.1f ps) has no free point on its path for a repeater and is left" \
+    utl::warn FLW 962 [format "slew net %s (%.1f ps) has no point on its path where a repeater helps and is left" \
       $name $slew]
     continue
   }
+
+  # The far group, by the timer's pins of the net
+  set far_pins {}
+  foreach pin [get_pins -of_objects [get_nets $name]] {
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || ![$iterm isInputSignal]} { continue }
+    lassign [$iterm getAvgXY] found x y
+    if {[distance [list $x $y] $farthest] < [distance [list $x $y] $from]} { lappend far_pins $pin }
+  }
   set buffer eco${round}_repeater_[incr slew_buffers]
-  insert_buffer -buffer_cell $repeater_cell -net [get_nets $name] -location [microns $location] -buffer_name $buffer \
+  insert_buffer -buffer_cell $repeater_cell -load_pins $far_pins -location [microns $location] -buffer_name $buffer \
     -net_name ${buffer}_net
-  puts [format "eco: slew net %s (%.1f ps, %.1f um to its farthest load), %s at %.1f %.1f um" $name $slew \
-    [expr {double($distance) / $dbu}] $buffer {*}[microns $location]]
+  puts [format "eco: slew net %s (%.1f ps, %.1f um to its farthest load), %s at %.1f %.1f um for %d of %d loads" \
+    $name $slew [expr {double([distance $from $farthest]) / $dbu}] $buffer {*}[microns $location] \
+    [llength $far_pins] [llength $loads]]
 }
 
 # hold
