@@ -530,8 +530,8 @@ top, and each changed the plan's clock, floorplan or flow sections.
        clk_smp cycles (multicycle with the divided_open_phase and
        divided_open_stop assertions). The lanes keep the registered clk_qtr
        reset, since their state is rebuilt on the next clk_qtr edge.
-     - Bench ``+test=reset_write`` (seven memories, rst_n fall swept over two
-       pclk cycles in 0.5 ns steps); ``scripts/reset/run.sh`` checks that no
+     - Bench ``+test=reset_window``, window writes (seven memories, rst_n
+       fall swept over two pclk cycles in 0.5 ns steps); ``scripts/reset/run.sh`` checks that no
        memory is enabled on edge 0
      - Done in the sources and the layout. The bench run fails 28 of 280
        cases on the sources before the mend and passes all 280 after it,

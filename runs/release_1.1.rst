@@ -1,10 +1,11 @@
 Release 1.1 (in progress)
 =========================
 
-Release 1.1 changes the top of release 1.0 (``3545541``) and keeps the lane. It mends five faults: the divider stop
+Release 1.1 changes the top of release 1.0 (``3545541``) and keeps the lane. It mends six faults: the divider stop
 at reset (design review F12), the coefficient port's detour north of the lane row (F13), the path report that timed
-two corners in one session (F14), a window write cut by rst_n and replayed on clk_half edge 0 (F15), and the first
-reset retiming register that fed the divider with under half a cycle to settle (F16). It also adds the measurement of
+two corners in one session (F14), a window write cut by rst_n and replayed on clk_half edge 0 (F15), the first
+reset retiming register that fed the divider with under half a cycle to settle (F16), and answers to pclk cleared by
+a short rst_n pulse while the APB side still took them (F18). It also adds the measurement of
 skew within clk_half, pclk and tclk (F17). The frozen 1.0 sources stay as released; the 1.1 changes are
 ``eco/elorn_cal_1.1.patch``, which ``eco/tree.sh`` applies to a copy in ``build/eco/tree``. Nothing here is signed
 off yet.
@@ -22,19 +23,25 @@ File                            Change
                                 pulse. The top's rst_half_n and rst_qtr_n are the registered resets ANDed with
                                 divided_open, a copy of port_open, so they are low through the stop and act on
                                 edge 0; the lanes keep the registered clk_qtr reset (lane_rst_qtr_n).
+                                handshake_clear is high from 40 to 47 clk_smp cycles into the restart.
 ``rtl/elorn_solver.sv``         Every memory enable (five P macros, gain, work read and write) is gated by
                                 rst_half_n, since a memory samples its inputs on edge 0 before any register resets.
 ``rtl/elorn_coef_port.sv``      coef_last is a register of its own, loaded with the output registers; an assertion
                                 holds it equal to the old compare of valid_q and addr_q.
 ``rtl/elorn_cal.sv``            The lanes take lane_rst_qtr_n.
-``tb/elorn_cal_tb.sv``          New run reset_write; ports judged from the new stop edges; edge 0 on the fifth
+``rtl/elorn_apb_bridge.sv``     The answers to pclk (cfg_ack, win_response and snap_toggle with their data)
+                                change only with a transfer, or in handshake_clear while READY is low at pclk;
+                                cfg_seen follows the configuration toggle during the functional reset.
+``rtl/elorn_apb.sv``            READY (func_alive_sync) goes back to the functional side as ready_seen.
+``tb/elorn_cal_tb.sv``          New run reset_window (window writes and window reads cut by rst_n, snapshots
+                                while READY is low); ports judged from the new stop edges; edge 0 on the fifth
                                 clk_smp edge after the release
 ``elorn_cal_func.sdc``          divided_open has two clk_smp cycles of setup into clk_half and clk_qtr, with hold
                                 at the coincident edge (constraints of the functional mode)
 ``tb/elorn_cal_mode_tb.sv``     New stop edges; the RTL preload forces the registered resets
 ``tb/elorn_cal_reset_tb.sv``    Last-pulse table of the new stop; no memory enable and both divided resets low on
                                 edge 0
-``design.json``                 Bench run ``+test=reset_write +seed=12``
+``design.json``                 Bench run ``+test=reset_window +seed=12``
 ==============================  ==============================================================================
 
 The stop now comes one clk_smp edge later than in the first 1.1 sources: no divided rising edge from C + 2, both
