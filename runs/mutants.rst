@@ -289,3 +289,24 @@ interface*, Into and out of shift mode), every register shifts on that edge, and
 word, so a memory written on that edge is within the specification. When scan_mode falls, the copy's divided_open
 is cleared on the first clk_smp edge, four edges before edge 0, as the original's is. We found no test that can ask
 for the difference, and both stay listed (``signoff/pending`` function_1_1).
+
+``make function-cal`` on the sources of ``24d5ada`` (answers to pclk kept through the functional reset, design
+review F18) passes its mutants check with 29 of 30 in the whole draw and 18 of 20 in the control draw (one proved
+equivalent), with lines at 97.97% and branches at 95.37%. Survivors 107 and 110 are those above, and one new mutant
+survives the bench:
+
+.. code-block:: text
+
+   survivor 21 (all): rtl/elorn_sync2.sv:12: u_apb_bridge.u_sync_ready.q stuck at 1
+
+With READY held high on the functional side, handshake_clear never clears the answers to pclk, so they keep their
+values through every reset. That is the behaviour while the APB side may still take them, and it cannot be told
+apart at the ports in a two-state simulation, where the answers start at a defined value. The clear exists so that
+the answers are defined after power-up. The four-state check therefore now writes and reads a window word once READY
+is up after reset and after shift mode: ``scripts/xcheck/run.sh --rtl`` passes on the sources and fails on a copy
+with the mutation, whose window write never ends because win_response stays unknown::
+
+   xcheck elorn_cal rtl /tmp/mut21: ... (reset_shift: window command 2 after reset: pready 0, pslverr 0, ...) FAIL
+
+signoff's mutants check runs only the bench, so survivor 21 stays in its list and in ``signoff/pending``
+function_1_1.

@@ -10,6 +10,14 @@ module elorn_cal_xcheck_tb;
 
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CTRL = 12'h004;
+  localparam logic [11:0] STATUS = 12'h01C;
+  localparam logic [11:0] WIN_ADDR = 12'h030;
+  localparam logic [11:0] WIN_WDATA_LO = 12'h034;
+  localparam logic [11:0] WIN_WDATA_HI = 12'h038;
+  localparam logic [11:0] WIN_CMD = 12'h03C;
+  localparam logic [11:0] WIN_RDATA_LO = 12'h040;
+  localparam logic [11:0] WIN_RDATA_HI = 12'h044;
+  localparam logic [63:0] WINDOW_WORD = 64'h1234_5678_9ABC_DEF0;
   localparam logic [11:0] LAST_ADDRESS = 12'h048;
 
   // clocks
@@ -232,6 +240,48 @@ module elorn_cal_xcheck_tb;
     end
   endtask
 
+  // window write and read once READY is up
+  // The answers that the functional side returns to pclk have no reset of
+  // their own, so a window command that ends at all shows them defined.
+  task automatic window_access(input logic [31:0] command, output logic error);
+    logic [31:0] read_data;
+    apb_access(1'b1, WIN_CMD, command, read_data, error);
+    if (pready !== 1'b1 || error !== 1'b0) begin
+      errors++;
+      $display("XCHECK FAIL window command %0d after %s: pready %b, pslverr %b", command, phase_name, pready, error);
+    end
+  endtask
+
+  task automatic window_check();
+    logic [31:0] read_data;
+    logic [63:0] word;
+    logic error;
+    int tries = 0;
+    read_data = '0;
+    while (read_data[3] !== 1'b1 && tries < 100) begin
+      apb_access(1'b0, STATUS, '0, read_data, error);
+      tries++;
+    end
+    if (read_data[3] !== 1'b1) begin
+      errors++;
+      $display("XCHECK FAIL READY not up after %s: STATUS %s", phase_name, bit_text(read_data, 32));
+      return;
+    end
+    apb_access(1'b1, WIN_ADDR, 32'h0000_0601, read_data, error);
+    apb_access(1'b1, WIN_WDATA_LO, WINDOW_WORD[31:0], read_data, error);
+    apb_access(1'b1, WIN_WDATA_HI, WINDOW_WORD[63:32], read_data, error);
+    window_access(32'd2, error);
+    window_access(32'd1, error);
+    apb_access(1'b0, WIN_RDATA_LO, '0, word[31:0], error);
+    apb_access(1'b0, WIN_RDATA_HI, '0, word[63:32], error);
+    if (word !== WINDOW_WORD) begin
+      errors++;
+      $display("XCHECK FAIL window read after %s: %s", phase_name, bit_text(word, 64));
+    end else begin
+      $display("XCHECK window word written and read back after %s", phase_name);
+    end
+  endtask
+
   task automatic open_window(input string name);
     phase_name = name;
     cycle = 0;
@@ -284,6 +334,7 @@ module elorn_cal_xcheck_tb;
       fork
         begin
           write_ctrl(32'h2);
+          window_check();
           register_reads();
         end
         begin
@@ -297,6 +348,7 @@ module elorn_cal_xcheck_tb;
       fork
         begin
           write_ctrl(32'h2);
+          window_check();
           register_reads();
         end
         begin
