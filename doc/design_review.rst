@@ -573,3 +573,24 @@ top, and each changed the plan's clock, floorplan or flow sections.
      - Open. On the release 1.1 top (``810b956``): pclk 34.3 ps at SS and
        30.2 ps at FF; clk_half 122.5 and 98.5 ps; tclk 299.3 and 197.2 ps,
        with the SRAM clock pins latest in both (``signoff/pending``).
+   * - F18
+     - A short rst_n pulse cleared the answers to pclk while the APB side
+       still took them. The window answer, the snapshot and the
+       configuration acknowledge took their reset values on edge 0, while
+       READY falls at pclk 2 to 3 pclk cycles after func_alive, so after a
+       pulse of a few ns a window read could end without PSLVERR with
+       WIN_RDATA cleared, and STATUS and the counters read zero while READY
+       was low.
+     - serious
+     - The answers change only with a transfer, or in handshake_clear (40
+       to 47 clk_smp cycles into the restart) while READY, returned from
+       pclk through a synchronizer, is low. A configuration word that the
+       reset drops is not acknowledged, and the APB side sends the whole
+       configuration again when READY rises.
+     - Bench ``+test=reset_window``, window reads (rst_n fall 20 to 60 ns
+       after the setup edge in 0.5 ns steps, pulses of 0.3 to 20 ns, every
+       memory) and snapshots while READY is low; the four-state check's
+       window access after reset and after shift
+     - Done in the sources. The bench run fails 170 of 567 reads and 14
+       snapshot reads on the sources before the mend and passes all after
+       it.

@@ -262,11 +262,14 @@ dict for {name slew} $slew_nets {
     lassign [$load getAvgXY] found x y
     if {$farthest eq "" || [distance $from [list $x $y]] > [distance $from $farthest]} { set farthest [list $x $y] }
   }
-  # A repeater is of use only where it takes a quarter of the path off the longer leg. Across the middle of the
-  # row there is no such point, and a buffer driver is made as large as the kit has.
+  # A repeater is of use only where it takes 20 um or more off the longer leg. A crossing with a horizontal leg
+  # gets it at the end of the crossing, so that the router's M2 along the band or strip is driven apart from the
+  # crossing's M7 (on this build's first ECO round a rule of a quarter of the path left seven such nets, up to
+  # 0.42 ns with 137 um of M7 and 72 um of M2). A straight crossing of the row has no such point, and a buffer
+  # driver is made as large as the kit has.
   set location [repeater_point $from $farthest]
   if {$location eq "" ||
-      max([distance $from $location], [distance $location $farthest]) > 0.75 * [distance $from $farthest]} {
+      max([distance $from $location], [distance $location $farthest]) > [distance $from $farthest] - 20 * $dbu} {
     if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(.+)$} $driver_master -> size flavour] && $size < 16} {
       set larger [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$flavour]
       [$driver getInst] swapMaster $larger
