@@ -136,6 +136,9 @@ export ELORN_ECO_CLOCK_SLEW = 60
 export ELORN_ECO_CLOCK_CELL = BUFx16f_ASAP7_75t_SL
 # A repeater halfway along a slew net drives 80 to 130 um of wire and one or a few loads.
 export ELORN_ECO_REPEATER_CELL = BUFx12f_ASAP7_75t_L
+# A register clock pin farther than this (um) from its leaf buffer, on a leaf over the clock slew limit, goes to a
+# nearer leaf or behind a clock buffer of its own.
+export ELORN_ECO_SINK_DISTANCE = 25
 # Lane clock trim: a lane whose clk_qtr leads its clk_smp by more than this (ps, SS) gets SLVT buffers at its pin.
 export ELORN_ECO_TRIM_CELL = BUFx4_ASAP7_75t_SL
 export ELORN_ECO_TRIM_LIMIT = 12
