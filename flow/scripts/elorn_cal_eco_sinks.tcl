@@ -6,8 +6,7 @@
 # other pclk leaf near them), clknet_leaf_27_clk_half at 80.8 ps and clknet_leaf_7_clk_half at 60.2 ps. On each leaf
 # that the last round's typical-corner findings name, a register clock pin farther than ELORN_ECO_SINK_DISTANCE from
 # the leaf buffer goes to the nearest leaf of the same clock whose buffer is within half that distance, or else
-# behind a clock buffer of its own beside it. Only the touched clock nets are routed again, around the wires that
-# stand.
+# behind a clock buffer of its own beside it. The data nets and the touched clock nets are then routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
@@ -139,14 +138,58 @@ dict for {name flag} $touched {
 global_connect
 global_route -end_incremental -allow_congestion
 
+# Route the data nets again
+# As in the ECO rounds (elorn_cal_eco.tcl), every data wire is destroyed and routed again from the guides, and the
+# clock nets keep theirs but for the touched ones. A detailed route around the standing wires did not converge on
+# this build: 3,401 violations after its first pass and 3,321 after its second.
+set trunk_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend trunk_nets [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+pin_access
+if {[catch {global_route {*}$::env(GLOBAL_ROUTE_ARGS)} message]} {
+  utl::warn FLW 968 "the global route after the incremental one stopped ($message), its guides stand"
+}
+foreach item $trunk_nets {
+  lassign $item net rule
+  $net setNonDefaultRule $rule
+}
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} { continue }
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+puts "eco sinks: wires of $destroyed nets destroyed"
+
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+set arguments [concat -output_drc $::env(REPORTS_DIR)/eco_sinks_drc.rpt -verbose 1 $arguments]
 set start [clock seconds]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_sinks_drc.rpt -verbose 1 {*}$arguments
+if {[catch {detailed_route {*}$arguments} message]} {
+  if {![string match *DRT-1231* $message]} { error $message }
+  set stream [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+  set text [read $stream]
+  close $stream
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "eco sinks: wires of [[$iterm getNet] getName] destroyed after DRT-1231 at $pin"
+  }
+  detailed_route {*}$arguments
+}
 set violations [drt::detailed_route_num_drvs]
-puts "eco sinks: [llength $moves] pins moved, $count clock buffers, [dict size $touched] clock nets routed,\
+puts "eco sinks: [llength $moves] pins moved, $count clock buffers, [dict size $touched] clock nets routed again,\
   detailed route [expr {[clock seconds] - $start}] s, $violations violations"
 if {$violations > 0} { utl::error FLW 971 "the clock sink ECO left $violations routing violations" }
 if {![design_is_routed]} { utl::error FLW 972 "the clock sink ECO left unrouted nets" }
