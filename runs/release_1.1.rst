@@ -298,6 +298,59 @@ reason in ``rtl/``, the frozen sources, where divided_open_stop does not exist, 
 now reads the release sources and checks every label (``91fe9f2``); a copy of the constraints that names
 divided_open_halt fails.
 
+Third build of the 1.1 top (d58823c)
+------------------------------------
+
+The third build carries the mend of design review F18 (answers to pclk kept through the functional reset, ``be7f52a``)
+and three changes of the ECO on the routed top:
+
+- A slew repeater takes only the loads nearer to the farthest load than to the driver, and goes to the free point
+  (path middle, north band, south strip or an end margin of the lane row) with the shortest longer leg, where that
+  takes 20 um or more off the path (``83c3b61``, ``e322153``).
+- A last step moves register clock pins that lie more than 25 um from their leaf buffer, on the leaves that the last
+  round found over the clock slew limit, to a nearer leaf or behind a clock buffer of their own
+  (``elorn_cal_eco_sinks.tcl``, ``c2531dd``, routed as the rounds are since ``d58823c``).
+
+``make cal-final NUM_CORES=8``, lane views from ``e83c83b``'s lane (unchanged). Synthesis to the detailed route ran
+once; the ECO rounds ran twice from the routed database, as told below.
+
+==============================  ================================================================================
+Stage (d58823c)                 Result
+==============================  ================================================================================
+4_cts                           45,466 cells, 4.9% SLVT, utilization 59.8%; flow report clk_smp +7.6 ps setup
+5_1_grt                         no overflow, 49,392 cells; flow report clk_half +6.3 ps, clk_smp +35.2 ps setup
+5_route                         49,751 cells, 0 violations after the fifth pass, 41 minutes
+ECO round 1                     54 hold chains, 43 slew nets, 5 clock nets, 4 lane clock pins trimmed; 0
+                                violations, 34 minutes
+ECO round 2                     151 hold chains, 2 slew nets, 3 clock nets; 0 violations, 41 minutes
+Clock sinks                     2 clock pins to nearer leaves, 1 clock buffer for 2 pins; data nets routed
+                                again, 0 violations, 40 minutes
+6_final                         50,429 cells, 4.5% SLVT, utilization 60.1%
+==============================  ================================================================================
+
+The first ECO round, with the rule of ``83c3b61`` (a repeater only where it takes a quarter off the path), left
+eight slew nets with no point: seven crossings from BUFx16f drivers in the south strip to loads in the north band
+35 to 41 um to the side, routed with about 130 um of M7 and up to 78 um of M2 (net8821 at 415.2 ps), and one 130 um
+M3 crossing down the east margin (net12181, 388.7 ps) whose margin point cut the longer leg to 102.5 of 135.5 um,
+just short of a quarter. The rule now takes any point that saves 20 um, which puts the repeater at the end of such a
+crossing so that the band or strip leg is driven apart. That round's database was set aside, and both rounds ran
+again from the routed database with the new rule (``e322153``). Every slew net of the first round then got a
+repeater or a larger driver, and the second round found two nets over 90% of the limit: one got a slew cell, and
+the other is the memory clock net that the first round's clock step made, which the slew step leaves to the clock
+checks.
+
+Both rounds also found three register clock leaves over the kit's 60 ps of clock slew at TT, which the clock step
+leaves alone because they hold no memory pin: clknet_leaf_15_pclk_tree at 142.1 ps, whose u_apb.win_wdata_lo[14]
+and [28] stood 48 um east of the leaf buffer with no other pclk leaf near, and two clk_half leaves at 80.8 and
+60.2 ps with one register each 55 to 60 um away. Repair after the tree had moved those registers. The clock sink
+step was added for them and ran after the second round, as ``cal-eco`` now runs it. Its first run routed only
+around the standing wires, which did not converge (3,401 violations after the first pass, 3,321 after the second)
+and was stopped; the step now routes every data net again from new guides, as the rounds do::
+
+    eco sinks: u_solver.p_init\[11\]$_DFFE_PP_/CLK from clknet_leaf_27_clk_half (60.1 um) to clknet_leaf_8_clk_half (5.2 um)
+    eco sinks: u_solver.u_exec.back_data\[0\]\[259\]$_DFF_P_/CLK from clknet_leaf_7_clk_half (54.9 um) to clknet_leaf_190_clk_half (8.9 um)
+    eco sinks: 2 pins of clknet_leaf_15_pclk_tree behind eco_sinks_clock_115468 at 363.3 182.7 um
+
 ECO stage trials on the 1.0 rebuild (first 1.1 sources)
 -------------------------------------------------------
 
