@@ -489,12 +489,12 @@ top, and each changed the plan's clock, floorplan or flow sections.
      - ``scripts/handoff/coef_nets.tcl`` on the finished top (every net from
        register to pin stays in the south strip), sign-off ``slack`` at SS
        and FF
-     - Open. On the release 1.1 top (``810b956``) every cell between a
+     - Open. On the release 1.1 top (``d58823c``) every cell between a
        port register and its pin lies in the south strip, and 71 of 73
-       nets stay there, while the second ECO round's route took coef_data[16]
-       and coef_data[36] up to 53.2 um in the east margin beside lane 7.
-       Port margins in the path report: setup +470.5 ps at SS, hold +85.5 ps
-       at FF.
+       nets stay there, while the ECO's full routes took coef_data[6] and
+       coef_data[45] up to 50.2 um in the east margin beside lane 7. Port
+       margins in the path report: setup +554.5 ps at SS, hold +93.7 ps at
+       FF.
    * - F14
      - ``scripts/timing/path_report.tcl`` timed the slow and fast corners in
        one session, where clk_half_out takes its latency at one corner for
@@ -537,9 +537,10 @@ top, and each changed the plan's clock, floorplan or flow sections.
        cases on the sources before the mend and passes all 280 after it,
        and the sweep's edge-0 check passes 250 of 250 on the RTL. On the
        release 1.1 top (``810b956``) the divided_open paths meet setup by
-       660.1 ps at SS over their two cycles and hold by 20.9 ps at FF, and
-       sign-off timing passes; the top is not signed off for slew at three
-       other pins (``signoff/pending``).
+       660.1 ps at SS over their two cycles and hold by 20.9 ps at FF. On
+       the third build (``d58823c``) divided_open misses hold at FF by
+       21.3 ps into P macro 3's enable, behind a slow ECO clock net at that
+       macro (``signoff/pending`` elorn_cal:slack:hold/func/FF).
    * - F16
      - The divider took its stop from the first reset retiming register,
        which samples the synchronizer's asynchronous fall. The divider
@@ -570,9 +571,10 @@ top, and each changed the plan's clock, floorplan or flow sections.
        pclk in the functional mode and within tclk in shift mode, at SS and
        FF with 5% OCV, by the method of ``lane_clocks.tcl``.
      - ``scripts/timing/run_flat.sh`` in ``make signoff``
-     - Open. On the release 1.1 top (``810b956``): pclk 34.3 ps at SS and
-       30.2 ps at FF; clk_half 122.5 and 98.5 ps; tclk 299.3 and 197.2 ps,
-       with the SRAM clock pins latest in both (``signoff/pending``).
+     - Open. On the release 1.1 top (``d58823c``): pclk 57.2 ps at SS and
+       47.4 ps at FF; clk_half 242.4 and 208.9 ps; tclk 353.4 ps at SS,
+       with the P macro 3 clock pin latest behind an ECO clock buffer
+       (``signoff/pending``).
    * - F18
      - A short rst_n pulse cleared the answers to pclk while the APB side
        still took them. The window answer, the snapshot and the
@@ -591,6 +593,9 @@ top, and each changed the plan's clock, floorplan or flow sections.
        after the setup edge in 0.5 ns steps, pulses of 0.3 to 20 ns, every
        memory) and snapshots while READY is low; the four-state check's
        window access after reset and after shift
-     - Done in the sources. The bench run fails 170 of 567 reads and 14
-       snapshot reads on the sources before the mend and passes all after
-       it.
+     - Done in the sources and laid out in the release 1.1 top
+       (``d58823c``), whose sign-off ``crossings`` and ``gatesim`` pass. The
+       bench run fails 170 of 567 reads and 14 snapshot reads on the sources
+       before the mend and passes all after it. The four-state check of that
+       top's routed netlist fails (STATUS bits and the APB handshake
+       unknown, ``signoff/pending``).
