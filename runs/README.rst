@@ -75,6 +75,10 @@ elorn_cal    810b956     4_cts        +14.0 (clk_half)   0         +20.0       n
 elorn_cal    810b956     5_1_grt      +9.9 (clk_smp) ^   0         +25.0 ^     0          n/a     73,059.3 \*\*\*
 elorn_cal    810b956     5_route      n/a                n/a       n/a         0          0       73,059.3 \*\*\*
 elorn_cal    810b956     sign-off     +45.3 (tclk)       0         +7.0        0          0       6,684.4
+elorn_cal    d58823c     4_cts        +7.6 (clk_smp)     0         +20.0       n/a        n/a     72,639.9 \*\*\*
+elorn_cal    d58823c     5_1_grt      +6.3 (clk_half)    0         +24.6       0          n/a     72,966.6 \*\*\*
+elorn_cal    d58823c     5_route      n/a                n/a       n/a         0          0       72,992.8 \*\*\*
+elorn_cal    d58823c     sign-off     +52.7 (clk_half)   0         -47.7       0          0       6,637.6
 ===========  ==========  ===========  =================  ========  ==========  =========  ======  ==========
 
 ``*`` lane RTL of that commit with the working tree's flow files of the time (``placement.rst``). ``**`` with fill
@@ -124,6 +128,11 @@ build). Its 4_cts figures are the flow's stage report, its 5_1_grt figures ``cal
 gives only the route's counts, since the flow's two-corner report mixes the corners there. The sign-off row is
 ``build/signoff/elorn_cal``, with the slack figures of ``--only slack`` after the old rows left
 ``signoff/pending``.
+The ``d58823c`` rows are the third build of release 1.1 (``release_1.1.rst``, Third build): synthesis to the
+detailed route ran once with the files of ``be7f52a``, which ``d58823c`` leaves unchanged up to the route, and both
+ECO rounds and the clock sink step ran from the routed database with the scripts of ``d58823c``. Its 4_cts and 5_1_grt
+figures are the flow's two-corner stage reports, and its 5_route row gives only the route's counts. The sign-off row
+is ``build/signoff/elorn_cal``.
 
 Records
 -------

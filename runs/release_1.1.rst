@@ -351,6 +351,65 @@ and was stopped; the step now routes every data net again from new guides, as th
     eco sinks: u_solver.u_exec.back_data\[0\]\[259\]$_DFF_P_/CLK from clknet_leaf_7_clk_half (54.9 um) to clknet_leaf_190_clk_half (8.9 um)
     eco sinks: 2 pins of clknet_leaf_15_pclk_tree behind eco_sinks_clock_115468 at 363.3 182.7 um
 
+Sign-off of the third build
+---------------------------
+
+``signoff run signoff/elorn_cal.toml -j 8 --record --out build/signoff/elorn_cal`` on the finish of ``d58823c``, with
+its views committed (``00c74f9``): SIGNOFF FAIL, 28 checks pass, ``slack`` and ``electrical`` fail, among the passes ``drc``,
+``lvs``, ``gatesim`` (24 of 24), ``rtl``, ``equiv``, ``mutants``, ``crossings``, ``clocks``, ``ir`` and ``rebuilt``. The slew misses of the second build are gone, and ``electrical`` failed
+only on the pending row that named them (``nothing fails under the pending row elorn_cal:electrical:slew/*: remove
+the row``), which is now removed. ``clocks`` passes with every register clock pin within 60 ps at TT. The one miss
+of the design is hold at FF::
+
+    fail hold/func/FF: -0.021335 ns (at least 0), u_clocks.divided_open$_DFF_PP0_/QN to
+         u_solver.g_p[3].u_p.u_macro/ce_in; 32 of 12484 endpoints miss, by 0.201 ns in all
+    fail hold/shift/FF: -0.047681 ns (at least 0), u_apb.win_mem[2]$_SDFFE_PN0P_/QN to
+         u_solver.g_p[2].u_p.u_macro/ce_in; 72 of 12513 endpoints miss, by 0.8292 ns in all
+
+Every missing endpoint is a P macro input. Their clock pins hang on the net that the first ECO round's clock step
+made for four P-macro clock pins of one leaf: one BUFx16f (eco1_clock_114790) beside the west-most pin, whose 115 fF
+net reaches the far pins with 130 ps of wire delay and 0.29 to 0.30 ns of slew::
+
+     4  114.9616    0.0172    0.0321    0.3734 ^ eco1_clock_114790/Y (BUFx16f_ASAP7_75t_SL)
+                    0.3015    0.1339    0.5074 ^ u_solver.g_p[3].u_p.u_macro/clk (fakeram_256x64)
+
+The second round found that net over 90% of the slew limit and left it, since its slew step does not take clock
+nets, and it put hold buffers on these paths against the first round's wires (four on the worst, eco2_hold_1 to 4).
+The second round's route and the clock sink step's route of every data net followed with no hold check after them.
+The mend is a clock buffer per macro pair beside its pins in the clock step, and a last find-and-repair round after
+the last route; neither fitted this session, which would have needed another two hours of ECO, finish and sign-off.
+
+=========================================  ========================================================================
+Own check (third build)                    Result
+=========================================  ========================================================================
+``scripts/timing/run_flat.sh``             flat timing FAIL: hold at FF -21.3 ps (func) and -47.7 ps (shift) at the P
+                                           macro inputs; setup at SS +52.7 ps (func) and +90.4 ps (shift)
+``lane_clocks.tcl``                        FAIL: clk_smp 106.4 ps at SS (93.4 ps at FF), clk_qtr 74.0 and 71.8 ps;
+                                           insertion at the lane registers at most 488.4 ps at SS
+``domain_skew.tcl``                        FAIL: clk_half 242.4 ps at SS (208.9 ps at FF) and tclk 353.4 ps at SS, with
+                                           the P macro 3 clock pin latest; pclk 57.2 and 47.4 ps pass
+``reset_lead.tcl``                         PASS: window 0.3 to 190.0 ps at SS and 16.9 to 137.0 ps at FF; the first
+                                           retiming register has 639.9 ps to settle at SS
+``scripts/timing/path_report.tcl``         FAIL on the same hold misses (PATH REPORT FAIL: 2); coefficient port
+                                           +554.5 ps setup at SS, +93.7 ps hold at FF
+``scripts/reset/run.sh --sdf``             PASS, 246 of 246 at SS and 246 of 246 at FF; the 20 pulses
+                                           of 30 ps are ignored at both corners
+``scripts/scan/run.sh``                    PASS, 18 chains, 4,951 tclk cycles
+``scripts/xcheck/run.sh``                  FAIL on the routed netlist: STATUS bits 2 to 0 unknown at the first read
+                                           with READY high after reset, and pready and pslverr unknown during the
+                                           window access after shift mode; the RTL run passes both
+``scripts/handoff/coef_nets.tcl``          FAIL: 71 of 73 in the strip; coef_data[6] and [45] keep every cell in the
+                                           strip, but their wires rise to y = 45.6 and 50.2 um in the east margin
+``scripts/check_floorplan.tcl``            PASS, utilization 60.1%
+``scripts/check_targets.tcl``              PASS, 4.5% SLVT in the top
+=========================================  ========================================================================
+
+The four-state failures of the routed netlist are new with the F18 mend. The answers to pclk have no reset of their
+own and take defined values only inside handshake_clear, so an unknown that reaches them in the gate models (through
+the chains in shift mode, or through an enable) lasts until the next clear. The RTL run, with the same window
+access after reset and after shift, passes. The cause in the netlist was not traced in this session
+(``signoff/pending`` xcheck-elorn_cal-netlist).
+
 ECO stage trials on the 1.0 rebuild (first 1.1 sources)
 -------------------------------------------------------
 
@@ -446,14 +505,16 @@ both.
 Still to do
 -----------
 
-- Slew at three pins of the second build (Sign-off of the second build): a repeater of its own for the pclk mux
-  branch of the scan_mode select net, and the two crossings over lane 7 brought down the east margin with a
-  repeater there. The ECO's slew step puts one repeater at a net's far load, which fixes neither.
-- Skew within clk_half at SS and within tclk in shift mode, where the SRAM clock pins arrive latest.
-- The coefficient nets that the second ECO round routed up the east margin, and the channel mouths' M3 obstruction
-  that held the detailed route at two shorts for 36 iterations.
-- The hold buffer between the reset synchronizer and the first retiming register, which the tree's repair adds
-  (32.1 ps at SS on the finished top), is most of what leaves the reset window only 0.3 ps inside its bound at SS.
+- Hold at FF at the P macro inputs of the third build: a clock buffer per macro pair beside its pins in the ECO's
+  clock step, and a last find-and-repair round after the last route of the data nets.
+- The four-state check of the routed top netlist, which shows STATUS bits and the APB handshake unknown where the
+  RTL run does not.
+- Skew within clk_half, tclk and, on the third build, clk_smp at SS (106.4 ps), with the SRAM clock pins latest.
+- The coefficient nets that the ECO rounds' routes take up the east margin, and the channel mouths' M3 obstruction.
+- The hold buffer between the reset synchronizer and the first retiming register, which the tree's repair adds, is
+  most of what leaves the reset window only 0.3 ps inside its bound at SS.
+- A weakness found by reasoning: with pclk stopped through a whole rst_n pulse and the 68 clk_smp cycles after it,
+  the APB side never sees READY low and does not send the configuration again.
 - The mode cases with SDF, ``make signoff`` from a clean clone and ``--release`` at both levels.
 
 rst_n pulse width and release
