@@ -31,8 +31,8 @@ lane, rebuilt identically) and the top built from the 1.1 sources with both ECO 
   passes, among them `drc`, `lvs`, `gatesim` (24 of 24), `rtl`, `equiv`, `mutants`, `crossings`, `clocks`, `ir`,
   `power`, `routing`, `levels` and `rebuilt`.
 - Own checks on that top: the path report and flat timing fail on the same hold misses; skew fails within clk_half (242.4 ps at SS), within tclk (353.4 ps) and within clk_smp at SS (106.4 ps), with the P macro 3 clock pin latest; the coefficient net trace fails on two nets; the four-state check of the routed netlist fails (Open items); the scan shift (18 chains), the floorplan, the targets and the reset window pass. The reset sweep with SDF passes 246 of 246 cases at SS and at FF.
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on `644c4c9` in 1,171 s; the later commits change the
-  ECO's scripts, records and documents, which CI does not run.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on `644c4c9` in 1,171 s and on `3284caf` in 1,278 s;
+  the later commits change only records and documents.
 
 | Target | Limit | Measured (release 1.1, d58823c) | Run | State |
 |---|---|---|---|---|
