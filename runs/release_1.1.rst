@@ -404,11 +404,26 @@ Own check (third build)                    Result
 ``scripts/check_targets.tcl``              PASS, 4.5% SLVT in the top
 =========================================  ========================================================================
 
-The four-state failures of the routed netlist are new with the F18 mend. The answers to pclk have no reset of their
-own and take defined values only inside handshake_clear, so an unknown that reaches them in the gate models (through
-the chains in shift mode, or through an enable) lasts until the next clear. The RTL run, with the same window
-access after reset and after shift, passes. The cause in the netlist was not traced in this session
-(``signoff/pending`` xcheck-elorn_cal-netlist).
+The four-state failures of the routed netlist are new with the F18 mend. The reset case was traced with probes on
+the snapshot handshake in a copy of the check's bench, outside the repository. Each value is a flop's QN, so 0 means
+the signal is high; times are in ps, with rst_n released at 40 ns. The columns are handshake_clear, the READY
+synchronizer's output, snap_toggle, snap_busy and snap_word[96] on clk_half, then snap_ack, the snapshot toggle's
+synchronizer and snapshot[96] on pclk::
+
+    PROBE 86000 clear 0 ready_q 1 toggle x busy 1 word96 x | ack x tsync x snap96 1
+    PROBE 90000 clear 0 ready_q 1 toggle 1 busy 1 word96 1 | ack x tsync x snap96 1
+    PROBE 110000 clear 1 ready_q 1 toggle 0 busy 0 word96 1 | ack x tsync 1 snap96 1
+    PROBE 114000 clear 1 ready_q 1 toggle x busy x word96 x | ack x tsync 1 snap96 1
+    PROBE 118000 clear 1 ready_q 1 toggle x busy x word96 x | ack 1 tsync 1 snap96 1
+
+handshake_clear shuts 16 clk_smp cycles before func_alive rises, which is time for the cleared toggle to reach pclk
+but not for the APB side's acknowledge to follow it and come back. The first snapshot therefore compares its toggle
+with an acknowledge that does not answer it. In the gate models that makes snap_busy, snap_toggle and snap_word
+unknown; in silicon a stale acknowledge equal to the new toggle ends the first handshake at once, and the next
+snapshot changes snap_word while the APB side may be taking the first. This is a fault of the mend: the first
+snapshot must wait for the acknowledge of the cleared toggle, or the clear must come early enough for the round trip.
+The RTL bench, two-state, and the RTL four-state run, whose unknown comparison keeps snap_busy, do not show it. The
+shift-mode unknowns of the same check were not traced (``signoff/pending`` xcheck-elorn_cal-netlist).
 
 ECO stage trials on the 1.0 rebuild (first 1.1 sources)
 -------------------------------------------------------
@@ -507,8 +522,8 @@ Still to do
 
 - Hold at FF at the P macro inputs of the third build: a clock buffer per macro pair beside its pins in the ECO's
   clock step, and a last find-and-repair round after the last route of the data nets.
-- The four-state check of the routed top netlist, which shows STATUS bits and the APB handshake unknown where the
-  RTL run does not.
+- The first snapshot after a restart, which must wait for the acknowledge of the cleared snapshot toggle (a fault of
+  the F18 mend that the four-state check of the routed netlist found), and the shift-mode unknowns of that check.
 - Skew within clk_half, tclk and, on the third build, clk_smp at SS (106.4 ps), with the SRAM clock pins latest.
 - The coefficient nets that the ECO rounds' routes take up the east margin, and the channel mouths' M3 obstruction.
 - The hold buffer between the reset synchronizer and the first retiming register, which the tree's repair adds, is

@@ -30,7 +30,7 @@ lane, rebuilt identically) and the top built from the 1.1 sources with both ECO 
   the pending row of the old slew misses, under which nothing fails now, and the row is removed. Every other check
   passes, among them `drc`, `lvs`, `gatesim` (24 of 24), `rtl`, `equiv`, `mutants`, `crossings`, `clocks`, `ir`,
   `power`, `routing`, `levels` and `rebuilt`.
-- Own checks on that top: the path report and flat timing fail on the same hold misses; skew fails within clk_half (242.4 ps at SS), within tclk (353.4 ps) and within clk_smp at SS (106.4 ps), with the P macro 3 clock pin latest; the coefficient net trace fails on two nets; the four-state check of the routed netlist fails (Open items); the scan shift (18 chains), the floorplan, the targets and the reset window pass. The reset sweep with SDF passes 246 of 246 cases at SS and at FF.
+- Own checks on that top: the path report and flat timing fail on the same hold misses; skew fails within clk_half (242.4 ps at SS), within tclk (353.4 ps) and within clk_smp at SS (106.4 ps), with the P macro 3 clock pin latest; the coefficient net trace fails on two nets; the four-state check of the routed netlist fails on a fault of the F18 mend in the first snapshot after a restart (Open items); the scan shift (18 chains), the floorplan, the targets and the reset window pass. The reset sweep with SDF passes 246 of 246 cases at SS and at FF.
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on `644c4c9` in 1,171 s and on `3284caf` in 1,278 s;
   the later commits change only records and documents.
 
@@ -190,6 +190,13 @@ check.
   clock wire, and no hold check follows the last reroute of the data nets. The next layout needs a clock buffer per
   macro pair beside its pins and a last find-and-repair round after the last route (`signoff/pending`). The slew
   misses of the `810b956` top and the register clock leaves over 60 ps are gone.
+- A fault of the F18 mend, found by the four-state check of the routed netlist and traced with probes: handshake_clear
+  clears the snapshot toggle only 16 clk_smp cycles before func_alive rises, and the first snapshot then starts
+  before the APB side's acknowledge has followed the cleared toggle. The functional side can take a stale
+  acknowledge as the answer to its first snapshot and change snap_word while the APB side takes it, and in the gate
+  models snap_busy, snap_toggle and snap_word go unknown. The first snapshot must wait for the acknowledge of the
+  cleared toggle, or the clear must come early enough for that round trip. The RTL bench, two-state, does not show
+  it (`signoff/pending` xcheck-elorn_cal-netlist). The shift-mode unknowns of the same check were not traced.
 - A weakness found by reasoning and not mended: the interface lets pclk stop between transfers. If it stays stopped
   through a whole rst_n pulse and the following 68 clk_smp cycles, the APB side never sees READY low, so it does not
   send the configuration again, and the functional side runs on its reset values while the APB registers show the
