@@ -88,8 +88,8 @@ reason = "pclk toggles, the APB side's reset state and READY as the APB side see
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.cfg_ack", "u_apb_bridge.win_response", "u_apb_bridge.snap_toggle", "u_clocks.func_alive"]
-reason = "clk_half toggles and the functional side's reset state, into pclk"
+from = ["u_apb_bridge.cfg_ack", "u_apb_bridge.cfg_wanted", "u_apb_bridge.win_response", "u_apb_bridge.snap_toggle", "u_clocks.func_alive"]
+reason = "clk_half toggles, the configuration request and the functional side's reset state, into pclk"
 
 # data held across the handshakes
 [[crossing]]
