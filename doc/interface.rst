@@ -643,6 +643,10 @@ that neither reset makes or replays a transfer.
        memories keep their contents. When READY rises the APB side sends the
        whole configuration again, so with RUN set the block initializes,
        sends the zero set and starts block 1. The counters restart from zero.
+       If pclk is stopped from before READY falls at pclk until after it
+       would rise, READY never reads low, and the whole configuration is sent
+       on the fourth pclk rising edge after pclk starts again, with
+       the same outcome.
      - Registers keep their values. READY is low from 2 to 3 pclk cycles
        after rst_n falls until the time given above. Until READY falls the
        APB side still takes an answer sent before the reset, with its data,

@@ -592,12 +592,23 @@ data), because the APB side takes them until READY has fallen there, 2 to 3
 pclk cycles after func_alive. The APB side returns READY through another
 synchronizer, and the answers take their reset values only while that copy is
 low, in a window from 40 to 47 clk_smp cycles into the restart
-(handshake_clear). The window opens when a READY rise still in flight at the
-reset has long fallen again at pclk, and it shuts 15 cycles before func_alive
-rises, so the APB side has followed the cleared toggles before it listens
-again. A configuration word that the reset drops is not acknowledged. The APB
-side gives it up when READY falls and sends the whole configuration when
-READY rises.
+(handshake_clear), or while the APB side is in reset. The window opens when a
+READY rise still in flight at the reset has long fallen again at pclk, and it
+shuts 15 cycles before func_alive rises, so a cleared window answer reaches
+pclk before READY lets a window access start. A snapshot starts only when the
+last one has been acknowledged and the returned READY is high, so after a
+clear the APB side has followed the cleared toggle first.
+
+If pclk is stopped through the reset, the APB side never sees READY low, and
+nothing is cleared. For that case the functional side sets a request flag
+(cfg_wanted) at every reset and clears it when it takes a configuration word.
+The flag reaches pclk through a synchronizer, and the APB side sends the whole
+configuration on its rise, so the configuration arrives within a few pclk
+cycles once pclk runs again. A configuration word that arrives during the
+reset is taken when the reset ends, unless the returned READY is already low.
+In that case the word is dropped, acknowledged in handshake_clear, and the
+APB side, which gave it up when READY fell, sends the whole configuration
+again when READY rises.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -629,7 +640,8 @@ READY rises.
        cycles after rst_n rises, so any pulse that is caught reaches pclk through
        a plain two-flop synchronizer as STATUS.READY low. A window access
        ends with PSLVERR while READY is low, and a pending one ends within 5
-       pclk cycles. When READY rises the whole configuration is sent again,
+       pclk cycles. When READY rises, or when cfg_wanted rises at pclk after
+       a reset that pclk did not see, the whole configuration is sent again,
        so with RUN set the block initializes, sends the zero set and starts
        block 1.
    * - presetn alone

@@ -101,8 +101,8 @@ lane-route cal-route: %-route:
 # Each round routes every data net of the top again (about 33 minutes). The second takes what the first one's
 # route moved, such as the sixth rebuild's shift-mode hold miss of 2.6 ps at FF and a repeater's 180 um of M2. A
 # detailed route that kept the other wires stayed at about 3,100 violations (mostly M2 spacing) over three passes.
-# ELORN_ECO_ROUNDS sets the count. A last step moves register clock pins that lie far from their leaf buffer on
-# the leaves that the last round found over the clock slew limit (elorn_cal_eco_sinks.tcl). The stamp follows it.
+# ELORN_ECO_ROUNDS sets the count. Each round also moves register clock pins that lie far from their leaf buffer
+# on the leaves found over the clock slew limit, so that the last route of the top is a round's, after a find.
 ELORN_ECO_DONE = $(call elorn_results,elorn_cal)/5_4_eco.done
 ELORN_ECO_ROUNDS ?= 2
 # The fast corner's sessions run side by side, flat ones (stand-alone sta, with the routed lanes) among them, and
@@ -131,8 +131,6 @@ cal-eco: cal-route
 	    $(call elorn_orfs,elorn_cal) run RUN_SCRIPT=$(ELORN_ROOT)/flow/scripts/elorn_cal_eco.tcl \
 	      RUN_LOG_NAME_STEM=elorn_eco_$$round CORNERS=slow ELORN_ECO_ROUND=$$round || exit 1; \
 	  done; \
-	  $(call elorn_orfs,elorn_cal) run RUN_SCRIPT=$(ELORN_ROOT)/flow/scripts/elorn_cal_eco_sinks.tcl \
-	    RUN_LOG_NAME_STEM=elorn_eco_sinks CORNERS=slow ELORN_ECO_ROUNDS=$(ELORN_ECO_ROUNDS) || exit 1; \
 	  touch $(ELORN_ECO_DONE); \
 	fi
 	$(call elorn_record,elorn_cal)

@@ -59,33 +59,128 @@ set rerouted {}
 
 # clock slew
 # A leaf net that carries memory clock pins as well as registers is slowed by the macros' pin load and the wire
-# out to their pins. The memory pins get a buffer of their own beside them, which leaves the leaf to its registers.
+# out to their pins. The memory pins get buffers of their own, one for each pair of memories whose pins face one
+# channel, which leaves the leaf to its registers. The channel has no rows, so the buffer is legalized into the
+# gap beside the pair, 15 to 30 um from its pins. On the release 1.1 build from d58823c one buffer took the clock
+# pins of P macros 0 to 3 and reached the second pair with 130 ps of wire delay and 0.30 ns of slew, which cost
+# 21 ps of hold at FF at their inputs.
 set clock_cell $::env(ELORN_ECO_CLOCK_CELL)
 set clock_buffers 0
 dict for {name slew} $clock_nets {
   set net [db_net $name]
   set macro_pins {}
-  set points {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-      lappend macro_pins [get_pins [$iterm getName]]
-      lappend points [center $iterm]
-    }
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![[$inst getMaster] isBlock]} { continue }
+    # 3 um out from the macro edge that holds the pin
+    lassign [center $iterm] x y
+    set box [$inst getBBox]
+    set outward [expr {[$box xMax] - $x < $x - [$box xMin] ? 3.0 : -3.0}]
+    lappend macro_pins [list [expr {$x + round($outward * $dbu)}] $y [get_pins [$iterm getName]]]
   }
   if {[llength $macro_pins] == 0} {
     utl::warn FLW 956 "clock net $name ([format %.1f $slew] ps) has no macro pins to move"
     continue
   }
-  set x [tcl::mathfunc::min {*}[lmap point $points { lindex $point 0 }]]
-  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
-  set location [microns [list [expr {$x - round(3.0 * $dbu)}] $y]]
-  set buffer eco${round}_clock_[incr clock_buffers]
-  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_cell -load_pins $macro_pins -location $location \
-    -buffer_name $buffer -net_name ${buffer}_net]]
-  set buffer [$inst getName]
-  [[$inst findITerm Y] getNet] setSigType CLOCK
-  puts "eco: clock net $name, [llength $macro_pins] macro pins moved to $buffer at $location"
+  # Pins of one pair stand about 10 um apart across their channel, and pairs about 50 um apart.
+  set groups {}
+  set group {}
+  foreach pin [lsort -integer -index 0 $macro_pins] {
+    if {[llength $group] && [lindex $pin 0] - [lindex $group end 0] > round(15.0 * $dbu)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $pin
+  }
+  lappend groups $group
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap pin $group { lindex $pin 0 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]] / [llength $group]}]
+    set location [microns [list $x $y]]
+    set buffer eco${round}_clock_[incr clock_buffers]
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_cell -load_pins [lmap pin $group { lindex $pin 2 }] \
+      -location $location -buffer_name $buffer -net_name ${buffer}_net]]
+    set buffer [$inst getName]
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+    puts "eco: clock net $name, [llength $group] macro pins moved to $buffer at $location"
+  }
 }
+
+# far register clock pins
+# Repair after the tree can leave a register 50 um from its leaf buffer (on the release 1.1 build from 83c3b61,
+# u_apb.win_wdata_lo[14] and [28] 48 um east of theirs, with 142 ps of clock slew at TT). On the leaves that the
+# findings name, a register clock pin farther than ELORN_ECO_SINK_DISTANCE from the leaf buffer goes to the nearest
+# leaf of the same clock whose buffer is within half that distance, or else behind a clock buffer of its own beside
+# it. Both leaves are routed again.
+proc distance {from to} {
+  return [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+}
+
+proc driver_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      return [list $x $y]
+    }
+  }
+  return ""
+}
+
+set sink_limit [expr {round($::env(ELORN_ECO_SINK_DISTANCE) * $dbu)}]
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree]} { continue }
+  set point [driver_point $net]
+  if {$point ne ""} { dict lappend leaves $tree [list $net $point] }
+}
+set sink_moves 0
+set sink_buffers 0
+dict for {name slew} $clock_nets {
+  set net [db_net $name]
+  if {$net eq "NULL" || ![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree]} { continue }
+  set driver [driver_point $net]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} { continue }
+    if {[[[$iterm getInst] getMaster] isBlock]} { continue }
+    lassign [$iterm getAvgXY] found x y
+    set pin [list $x $y]
+    if {[distance $pin $driver] <= $sink_limit} { continue }
+    set best ""
+    foreach other [dict get $leaves $tree] {
+      lassign $other other_net other_driver
+      if {$other_net eq $net || [distance $pin $other_driver] > $sink_limit / 2} { continue }
+      if {$best eq "" || [distance $pin $other_driver] < [distance $pin [lindex $best 1]]} { set best $other }
+    }
+    if {$best eq ""} {
+      lappend far [list $iterm $pin]
+      continue
+    }
+    set to [lindex $best 0]
+    $iterm disconnect
+    $iterm connect $to
+    dict set rerouted [$net getName] 1
+    dict set rerouted [$to getName] 1
+    incr sink_moves
+    puts [format "eco: %s from %s (%.1f um) to %s (%.1f um)" [$iterm getName] [$net getName] \
+      [expr {double([distance $pin $driver]) / $dbu}] [$to getName] [expr {double([distance $pin [lindex $best 1]]) / $dbu}]]
+  }
+  if {[llength $far] == 0} { continue }
+  set x [expr {[tcl::mathop::+ {*}[lmap item $far { lindex $item 1 0 }]] / [llength $far]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $far { lindex $item 1 1 }]] / [llength $far]}]
+  set buffer eco${round}_sink_[incr sink_buffers]
+  set iterms [lmap item $far { lindex $item 0 }]
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets $name]] {
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} { continue }
+    if {$iterm in $iterms} { lappend pins $pin }
+  }
+  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_cell -load_pins $pins \
+    -location [microns [list $x $y]] -buffer_name $buffer -net_name ${buffer}_net]]
+  [[$inst findITerm Y] getNet] setSigType CLOCK
+  puts "eco: [llength $far] far pins of $name behind [$inst getName] at [microns [list $x $y]]"
+}
+puts "eco: $clock_buffers memory clock buffers, $sink_moves register clock pins to nearer leaves, $sink_buffers far-pin buffers"
 
 # violations left by the flow's detailed route
 # The trunk rule's five-times spacing on M2 and M3 can leave a net too close to the rails beside a register's pins
