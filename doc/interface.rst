@@ -73,7 +73,8 @@ sub-ADC 0 to 7 and then the coefficient group.
      - 1
      - clock
      - 100 MHz, asynchronous to clk_smp. pclk may stop low between
-       transfers and start again. The functional side runs on
+       transfers and start again. The functional side runs on with its
+       configuration while pclk is stopped (see `Resets`_)
    * - presetn
      - in
      - 1
