@@ -142,6 +142,9 @@ export ELORN_ECO_SINK_DISTANCE = 25
 # Lane clock trim: a lane whose clk_qtr leads its clk_smp by more than this (ps, SS) gets SLVT buffers at its pin.
 export ELORN_ECO_TRIM_CELL = BUFx4_ASAP7_75t_SL
 export ELORN_ECO_TRIM_LIMIT = 12
+# clk_smp branch trim: the top's clk_smp registers are held within this (ps, SS, before the credit of the tree's
+# common part, 6.5 ps on the build from d58823c) of the lanes' latest register, about 10 ps under the 100 ps limit.
+export ELORN_ECO_SMP_SKEW = 95
 # Flat findings (elorn_cal_eco_flat.tcl), and memory pins where a trial buffer shows no gain, estimate a chain from
 # the shortfall at this much hold per buffer, below the 9.9 to 12 ps (median 10.9) that one BUFx2 added at FF in the
 # first ECO's own findings.

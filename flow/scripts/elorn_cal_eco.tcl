@@ -204,7 +204,7 @@ if {$round == 1 && [file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
   }
 }
 
-# lane clock bands
+# clock trims at the lanes' clk_qtr pins and at the roots of the top's clk_smp branches
 set trim_cell $::env(ELORN_ECO_TRIM_CELL)
 set trim_buffers 0
 dict for {pin count} $lane_trims {

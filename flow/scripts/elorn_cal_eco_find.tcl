@@ -179,6 +179,47 @@ if {$corner eq "slow" && $mode eq "func"} {
     }
     puts [format "eco find: lane band %s %.1f ps, %d buffers at clk_qtr, %.1f ps" $lane $before $count $band]
   }
+
+  # Top clk_smp branches
+  # The strip and far branches of clk_smp are balanced to the strip registers, which on the release 1.1 build from
+  # d58823c left the top's registers 30 to 40 ps ahead of the lanes' and the skew within clk_smp at 106.4 ps at SS
+  # (u_clocks.u_sync_rst on the far branch earliest, lane 7 latest). Each branch gets trim buffers at its root
+  # until its earliest rising-edge register is within ELORN_ECO_SMP_SKEW of the lanes' latest register, taken as
+  # the latest lane pin plus the lane's own insertion from its Liberty view with the SDC's 5% late derate. The
+  # branches' falling-edge tap registers move with them.
+  set lanes_late 0.0
+  foreach lane [get_cells g_lane*.u_lane] {
+    set value [expr {[get_property [get_pins [get_full_name $lane]/clk_smp] arrival_max_rise] \
+      + 1.05 * [dict get $late clk_smp]}]
+    set lanes_late [expr {max($lanes_late, $value)}]
+  }
+  set aim [expr {$lanes_late - $::env(ELORN_ECO_SMP_SKEW)}]
+  proc branch_early {prefix} {
+    set early ""
+    foreach pin [all_registers -clock_pins -rise_clock clk_smp] {
+      if {[string match {g_lane*} [get_full_name $pin]]} { continue }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1 || ![string match $prefix [get_full_name [get_cells -of_objects $driver]]]} { continue }
+      set value [get_property $pin arrival_min_rise]
+      if {$early eq "" || $value < $early} { set early $value }
+    }
+    return $early
+  }
+  foreach {root prefix} {strip_far_feed/A strip_far_* strip_trunk/A strip_leaf_*} {
+    set before [branch_early $prefix]
+    if {$before eq ""} { utl::error FLW 957 "no clk_smp register found on the $prefix leaves" }
+    set early $before
+    set count 0
+    while {$early < $aim && $count < 4} {
+      set buffer eco_trim_[incr trial]
+      insert_buffer -buffer_cell $trim_cell -load_pins [get_pins $root] -buffer_name $buffer -net_name ${buffer}_net
+      set early [branch_early $prefix]
+      incr count
+    }
+    if {$count > 0} { dict set trims $root $count }
+    puts [format "eco find: clk_smp branch %s, earliest %.1f ps, lanes' latest %.1f ps, %d buffers at %s, %.1f ps" \
+      $prefix $before $lanes_late $count $root $early]
+  }
   puts $stream "set eco_lane_trim [list $trims]"
 }
 
