@@ -584,11 +584,14 @@ top, and each changed the plan's clock, floorplan or flow sections.
        WIN_RDATA cleared, and STATUS and the counters read zero while READY
        was low.
      - serious
-     - The answers change only with a transfer, or in handshake_clear (40
-       to 47 clk_smp cycles into the restart) while READY, returned from
-       pclk through a synchronizer, is low. A configuration word that the
-       reset drops is not acknowledged, and the APB side sends the whole
-       configuration again when READY rises.
+     - The answers change only with a transfer, during the APB side's
+       reset, or in handshake_clear (40 to 47 clk_smp cycles into the
+       restart) while READY, returned from pclk through a synchronizer, is
+       low. A snapshot starts only when the last one is acknowledged and
+       the returned READY is high, so after a clear the APB side has
+       followed the cleared toggle. A configuration word that the reset
+       drops is acknowledged only in handshake_clear, and the APB side sends
+       the whole configuration again when READY rises.
      - Bench ``+test=reset_window``, window reads (rst_n fall 20 to 60 ns
        after the setup edge in 0.5 ns steps, pulses of 0.3 to 20 ns, every
        memory) and snapshots while READY is low; the four-state check's

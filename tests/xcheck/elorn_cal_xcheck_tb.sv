@@ -323,10 +323,14 @@ module elorn_cal_xcheck_tb;
     init_run = $test$plusargs("init");
 
     // presetn is held with rst_n, because without it the APB registers would
-    // stay unknown by design, and both are released between clk_smp edges
+    // stay unknown by design. presetn is released 60 ns ahead of rst_n, so
+    // that the APB side is out of reset before clk_half runs and only the
+    // functional side's own clear can define the answers to pclk. Both are
+    // released between clk_smp edges.
     #40.25;
-    rst_n = 1'b1;
     presetn = 1'b1;
+    #60;
+    rst_n = 1'b1;
     open_window("reset");
 
     if (!init_run) begin
