@@ -310,3 +310,30 @@ with the mutation, whose window write never ends because win_response stays unkn
 
 signoff's mutants check runs only the bench, so survivor 21 stays in its list and in ``signoff/pending``
 function_1_1.
+
+``make function-cal`` on the sources of ``358c11c`` (the configuration request after a functional reset, the
+snapshot started only once READY is seen high, and the answers also cleared during the APB side's reset) passes its
+mutants check with 29 of 30 in the whole draw and 19 of 20 in the control draw (one proved equivalent), with lines
+at 98.44% and branches at 96.54% (``build/check/cal-function``). The control draw's numbering moved by one again:
+
+.. code-block:: text
+
+   survivor 21 (all): rtl/elorn_sync2.sv:12: u_apb_bridge.u_sync_ready.q stuck at 1
+   survivor 108 (control): rtl/elorn_clocks.sv:229: u_clocks.divided_open is never reset
+
+Survivor 108 is the former 107, divided_open's clear by scan_mode removed, for the reason given above. The former
+survivor 110 (lane 0's rst_smp_n in the group-phase pipeline) is not in this draw's survivors.
+
+Survivor 21 passed the four-state check once the answers were also cleared while the APB side is in reset, since
+that check released presetn and rst_n together, and the APB side's reset then lasted past the first clk_half edges
+and defined the answers without handshake_clear. The check now releases presetn 60 ns ahead of rst_n, so the APB
+side is out of reset before clk_half runs. The sources pass and the mutated copy fails::
+
+   xcheck elorn_cal rtl /tmp/mut21: build 1.7 s, reset_shift 1068 cycles 1.5 s (reset_shift: window command 2 after
+   reset: pready 0, pslverr 0, ...), init 4045 cycles 1.3 s (init: zero-set burst: 0 words in 4045 clk_smp cycles,
+   ID 00010805, ...) FAIL
+
+In a two-state simulation the mutant still cannot be told apart at the ports: without handshake_clear the answers
+keep their values through every reset, a configuration word that arrives during the reset is held over instead of
+being dropped, and the whole configuration is sent again at READY as before. It stays listed in
+``signoff/pending`` function_1_1, caught only by the four-state check.
