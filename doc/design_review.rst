@@ -602,3 +602,23 @@ top, and each changed the plan's clock, floorplan or flow sections.
        before the mend and passes all after it. The four-state check of that
        top's routed netlist fails (STATUS bits and the APB handshake
        unknown, ``signoff/pending``).
+   * - F19
+     - A functional reset while pclk was stopped left the functional side
+       on the register reset values. The APB side sent the configuration
+       again only when it saw READY low, and with pclk stopped from before
+       func_alive fell until after it rose it never did, so after an rst_n
+       pulse with RUN set no zero set or block followed while CTRL read 3.
+     - serious
+     - The functional side sets cfg_wanted at its reset and clears it when
+       it takes a configuration word. The flag crosses to pclk through a
+       synchronizer, and the APB side sends the whole configuration on its
+       rise. A word that arrives during the reset is held over and taken
+       when it ends, unless the returned READY is already low.
+     - Bench ``+test=reset_functional``, pclk stopped from before an rst_n
+       pulse (0.3 ns to 2 us) until 150 to 20,000 clk_smp cycles after its
+       rise, six cases, checking the registers, the zero set and block
+       releases after the restart
+     - Done in the sources (``358c11c``). The six cases fail on the sources
+       before the mend (no zero set within 1,183 clk_smp cycles of the
+       restart) and pass after it, with the zero set 909 to 911 cycles after
+       the restart.
