@@ -210,6 +210,11 @@ set trim_buffers 0
 dict for {pin count} $lane_trims {
   set iterm [sta::sta_to_db_pin [get_pins $pin]]
   lassign [$iterm getAvgXY] found x y
+  # The trunk buffers at the branch roots are dont_touch, which insert_buffer refuses (RSZ-3017), so the mark is
+  # lifted for the insertion.
+  set owner [$iterm getInst]
+  set kept [$owner isDoNotTouch]
+  $owner setDoNotTouch 0
   for {set index 0} {$index < $count} {incr index} {
     set buffer eco${round}_trim_[incr trim_buffers]
     set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $trim_cell -load_pins [get_pins $pin] \
@@ -220,6 +225,7 @@ dict for {pin count} $lane_trims {
     $net setSigType CLOCK
     $net setNonDefaultRule NULL
   }
+  $owner setDoNotTouch $kept
   puts "eco: $count trim buffers at $pin"
 }
 
