@@ -102,7 +102,9 @@ lane-route cal-route: %-route:
 # route moved, such as the sixth rebuild's shift-mode hold miss of 2.6 ps at FF and a repeater's 180 um of M2. A
 # detailed route that kept the other wires stayed at about 3,100 violations (mostly M2 spacing) over three passes.
 # ELORN_ECO_ROUNDS sets the count. Each round also moves register clock pins that lie far from their leaf buffer
-# on the leaves found over the clock slew limit, so that the last route of the top is a round's, after a find.
+# on the leaves found over the clock slew limit. A last step routes again on M7 the slew nets across the lane row
+# that the last round's findings name and its repeater rule left (elorn_cal_eco_crossings.tcl); it changes no cell
+# and does nothing when there are none.
 ELORN_ECO_DONE = $(call elorn_results,elorn_cal)/5_4_eco.done
 ELORN_ECO_ROUNDS ?= 2
 # The fast corner's sessions run side by side, flat ones (stand-alone sta, with the routed lanes) among them, and
@@ -131,6 +133,8 @@ cal-eco: cal-route
 	    $(call elorn_orfs,elorn_cal) run RUN_SCRIPT=$(ELORN_ROOT)/flow/scripts/elorn_cal_eco.tcl \
 	      RUN_LOG_NAME_STEM=elorn_eco_$$round CORNERS=slow ELORN_ECO_ROUND=$$round || exit 1; \
 	  done; \
+	  $(call elorn_orfs,elorn_cal) run RUN_SCRIPT=$(ELORN_ROOT)/flow/scripts/elorn_cal_eco_crossings.tcl \
+	    RUN_LOG_NAME_STEM=elorn_eco_crossings CORNERS=slow ELORN_ECO_ROUNDS=$(ELORN_ECO_ROUNDS) || exit 1; \
 	  touch $(ELORN_ECO_DONE); \
 	fi
 	$(call elorn_record,elorn_cal)
