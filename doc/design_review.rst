@@ -571,9 +571,9 @@ top, and each changed the plan's clock, floorplan or flow sections.
        pclk in the functional mode and within tclk in shift mode, at SS and
        FF with 5% OCV, by the method of ``lane_clocks.tcl``.
      - ``scripts/timing/run_flat.sh`` in ``make signoff``
-     - Open. On the release 1.1 top (``d58823c``): pclk 57.2 ps at SS and
-       47.4 ps at FF; clk_half 242.4 and 208.9 ps; tclk 353.4 ps at SS,
-       with the P macro 3 clock pin latest behind an ECO clock buffer
+     - Open. On the release 1.1 top (fourth build, ``19ed661``): pclk 58.6
+       ps at SS; clk_half 159.4 ps at SS and 133.1 ps at FF, tclk 255.6 ps
+       at SS, with a P macro clock pin latest behind its pair buffer
        (``signoff/pending``).
    * - F18
      - A short rst_n pulse cleared the answers to pclk while the APB side
@@ -596,12 +596,13 @@ top, and each changed the plan's clock, floorplan or flow sections.
        after the setup edge in 0.5 ns steps, pulses of 0.3 to 20 ns, every
        memory) and snapshots while READY is low; the four-state check's
        window access after reset and after shift
-     - Done in the sources and laid out in the release 1.1 top
-       (``d58823c``), whose sign-off ``crossings`` and ``gatesim`` pass. The
-       bench run fails 170 of 567 reads and 14 snapshot reads on the sources
-       before the mend and passes all after it. The four-state check of that
-       top's routed netlist fails (STATUS bits and the APB handshake
-       unknown, ``signoff/pending``).
+     - Done in the sources (``358c11c``) and laid out in the release 1.1
+       top (fourth build, ``19ed661``), whose sign-off ``crossings`` passes.
+       The bench run fails 170 of 567 reads and 14 snapshot reads on the
+       sources before the mend and passes all after it. The four-state
+       check of the fourth build's routed netlist passes after reset and
+       after shift mode, where the third build's first snapshot went
+       unknown.
    * - F19
      - A functional reset while pclk was stopped left the functional side
        on the register reset values. The APB side sent the configuration
@@ -618,7 +619,8 @@ top, and each changed the plan's clock, floorplan or flow sections.
        pulse (0.3 ns to 2 us) until 150 to 20,000 clk_smp cycles after its
        rise, six cases, checking the registers, the zero set and block
        releases after the restart
-     - Done in the sources (``358c11c``). The six cases fail on the sources
-       before the mend (no zero set within 1,183 clk_smp cycles of the
-       restart) and pass after it, with the zero set 909 to 911 cycles after
-       the restart.
+     - Done in the sources (``358c11c``) and laid out in the fourth build
+       (``19ed661``), whose sign-off ``crossings`` passes with the new
+       synchronizer. The six cases fail on the sources before the mend (no
+       zero set within 1,183 clk_smp cycles of the restart) and pass after
+       it, with the zero set 909 to 911 cycles after the restart.

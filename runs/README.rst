@@ -79,6 +79,10 @@ elorn_cal    d58823c     4_cts        +7.6 (clk_smp)     0         +20.0       n
 elorn_cal    d58823c     5_1_grt      +6.3 (clk_half)    0         +24.6       0          n/a     72,966.6 \*\*\*
 elorn_cal    d58823c     5_route      n/a                n/a       n/a         0          0       72,992.8 \*\*\*
 elorn_cal    d58823c     sign-off     +52.7 (clk_half)   0         -47.7       0          0       6,637.6
+elorn_cal    19ed661     4_cts        +4.5 (clk_half)    0         +19.5       n/a        n/a     72,690.6 \*\*\*
+elorn_cal    19ed661     5_1_grt      -0.6 (clk_half)    -0.6      +10.1       0          n/a     73,005.4 \*\*\*
+elorn_cal    19ed661     5_route      n/a                n/a       n/a         0          0       73,005.4 \*\*\*
+elorn_cal    19ed661     sign-off     +45.7 (clk_half)   0         +5.3        0          0       6,610
 ===========  ==========  ===========  =================  ========  ==========  =========  ======  ==========
 
 ``*`` lane RTL of that commit with the working tree's flow files of the time (``placement.rst``). ``**`` with fill
@@ -133,6 +137,10 @@ detailed route ran once with the files of ``be7f52a``, which ``d58823c`` leaves 
 ECO rounds and the clock sink step ran from the routed database with the scripts of ``d58823c``. Its 4_cts and 5_1_grt
 figures are the flow's two-corner stage reports, and its 5_route row gives only the route's counts. The sign-off row
 is ``build/signoff/elorn_cal``.
+The ``19ed661`` rows are the fourth build (``release_1.1.rst``, Fourth build): synthesis to the detailed route with
+the files of ``358c11c``, which ``19ed661`` leaves unchanged up to the route, and both ECO rounds with the scripts
+of ``19ed661``. The sign-off row is that build's finish after the second round, before the crossing step, in
+``build/signoff/elorn_cal`` (SIGNOFF FAIL on gatesim, electrical and two stale pending rows).
 
 Records
 -------
