@@ -30,7 +30,7 @@ ECO rounds included.
   rows of the third build's hold misses, which are removed. `electrical` fails on two nets across the lane row
   (0.41 and 0.36 ns of slew at SS against 0.32 ns), which the crossing step after the ECO rounds now routes on M7.
   `gatesim` fails 11 of 24 final-netlist runs from one random start, where the bench judged coef_valid before the
-  power-up reset had acted; the bench now waits for it. Every other check passes, among them `drc`, `lvs`,
+  power-up reset had acted; the bench now waits for it, and `--only gatesim` with it passes 24 of 24. Every other check passes, among them `drc`, `lvs`,
   `equiv`, `crossings`, `clocks`, `ir`, `mutants`, `coverage`, `bench`, `power`, `routing` and `rebuilt`.
 - Own checks on that top: the four-state check of the routed netlist, the scan shift (18 chains), the path report,
   the floorplan, the targets and the reset sweep with SDF (246 of 246 at SS and FF) pass. Skew within clk_smp is
