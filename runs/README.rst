@@ -83,6 +83,7 @@ elorn_cal    19ed661     4_cts        +4.5 (clk_half)    0         +19.5       n
 elorn_cal    19ed661     5_1_grt      -0.6 (clk_half)    -0.6      +10.1       0          n/a     73,005.4 \*\*\*
 elorn_cal    19ed661     5_route      n/a                n/a       n/a         0          0       73,005.4 \*\*\*
 elorn_cal    19ed661     sign-off     +45.7 (clk_half)   0         +5.3        0          0       6,610
+elorn_cal    c1b25bc     sign-off     +44.6 (clk_half)   0         +5.0        0          0       6,610
 ===========  ==========  ===========  =================  ========  ==========  =========  ======  ==========
 
 ``*`` lane RTL of that commit with the working tree's flow files of the time (``placement.rst``). ``**`` with fill
@@ -140,7 +141,8 @@ is ``build/signoff/elorn_cal``.
 The ``19ed661`` rows are the fourth build (``release_1.1.rst``, Fourth build): synthesis to the detailed route with
 the files of ``358c11c``, which ``19ed661`` leaves unchanged up to the route, and both ECO rounds with the scripts
 of ``19ed661``. The sign-off row is that build's finish after the second round, before the crossing step, in
-``build/signoff/elorn_cal`` (SIGNOFF FAIL on gatesim, electrical and two stale pending rows).
+``build/signoff/elorn_cal`` (SIGNOFF FAIL on gatesim, electrical and two stale pending rows); the ``c1b25bc``
+row is the same build after the crossing step, signed off with the mended bench (SIGNOFF FAIL on one slew pin).
 
 Records
 -------
