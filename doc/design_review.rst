@@ -571,10 +571,10 @@ top, and each changed the plan's clock, floorplan or flow sections.
        pclk in the functional mode and within tclk in shift mode, at SS and
        FF with 5% OCV, by the method of ``lane_clocks.tcl``.
      - ``scripts/timing/run_flat.sh`` in ``make signoff``
-     - Open. On the release 1.1 top (fourth build, ``19ed661``): pclk 58.6
-       ps at SS; clk_half 159.4 ps at SS and 133.1 ps at FF, tclk 255.6 ps
-       at SS, with a P macro clock pin latest behind its pair buffer
-       (``signoff/pending``).
+     - Open. On the release 1.1 top (fourth build, flow of ``c1b25bc``):
+       pclk 58.5 ps at SS; clk_half 159.9 ps at SS and 133.5 ps at FF, tclk
+       256.0 ps at SS, with a P macro clock pin latest behind its pair
+       buffer (``signoff/pending``).
    * - F18
      - A short rst_n pulse cleared the answers to pclk while the APB side
        still took them. The window answer, the snapshot and the
