@@ -34,7 +34,7 @@ from the 1.1 sources of `358c11c` with the flow of `c1b25bc`, both ECO rounds an
   back to 93.3 ps at SS. Skew within clk_half (159.9 ps) and tclk (256.0 ps), the east lanes' clk_qtr (128.9 ps, and
   a flat shift-mode hold miss of 33.2 ps inside lane 7), the reset window and the coefficient net trace fail
   (Open items).
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on `98858f8` in 1,317 s and on `c1b25bc` in 1,214 s;
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on `c1b25bc` in 1,214 s and on `e18e634` in 1,160 s;
   the later commits change only records, documents and views.
 
 | Target | Limit | Measured (release 1.1, fourth build) | Run | State |
