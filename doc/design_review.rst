@@ -612,9 +612,10 @@ top, and each changed the plan's clock, floorplan or flow sections.
      - serious
      - The functional side sets cfg_wanted at its reset and clears it when
        it takes a configuration word. The flag crosses to pclk through a
-       synchronizer, and the APB side sends the whole configuration on its
-       rise. A word that arrives during the reset is held over and taken
-       when it ends, unless the returned READY is already low.
+       synchronizer, and the APB side sends the whole configuration while
+       it is high and no word is in flight (F20). A word that arrives
+       during the reset is held over and taken when it ends, unless the
+       returned READY is already low.
      - Bench ``+test=reset_functional``, pclk stopped from before an rst_n
        pulse (0.3 ns to 2 us) until 150 to 20,000 clk_smp cycles after its
        rise, six cases, checking the registers, the zero set and block
@@ -624,3 +625,39 @@ top, and each changed the plan's clock, floorplan or flow sections.
        synchronizer. The six cases fail on the sources before the mend (no
        zero set within 1,183 clk_smp cycles of the restart) and pass after
        it, with the zero set 909 to 911 cycles after the restart.
+   * - F20
+     - A second rst_n pulse while pclk was stopped on the edge that had
+       sent the configuration left the functional side on the register
+       reset values. The APB side acted only on a rising edge of cfg_wanted
+       at pclk, and the flag was cleared by the take and set again by the
+       second reset while pclk was stopped, so pclk saw it high throughout
+       and never sent the configuration. With RUN set no zero set followed
+       while CTRL read 3.
+     - serious
+     - The APB side sends the whole configuration while cfg_wanted is high
+       at pclk and no word is in flight, so a stop of pclk cannot lose the
+       request. When the acknowledge and the cleared flag resolve one pclk
+       edge apart the same word goes out twice, and the second copy
+       changes nothing.
+     - Bench ``+test=reset_functional``, six cases of a first rst_n pulse
+       with pclk stopped (or with pclk running and READY seen low), pclk
+       stopped on the edge that sends the configuration, a second pulse
+       with pclk stopped (0.3 ns to 2 us), and pclk back 150 to 20,000
+       clk_smp cycles after its rise, checking registers, counters, the
+       zero set and block 2
+     - STATUS_F20
+   * - F21
+     - The first STATUS read with READY high after an rst_n pulse returned
+       the snapshot from before the reset (RUN active and the old counters)
+       for 2 to 3 pclk cycles, until the first snapshot after the reset
+       arrived, although READY high promises a state at most 80 ns old.
+     - minor
+     - From READY's rise at pclk until the first snapshot after it, the
+       APB side reads zeros in place of STATUS bits 0 to 2 and the
+       counters, which is the state that the reset leaves (snap_current).
+       While READY is low the old snapshot is still shown.
+     - Bench ``+test=reset_window``, six rst_n pulses of 0.5 to 40 ns on a
+       running pass, STATUS read every two pclk cycles until READY is low
+       and then high, the first read with READY high and the three
+       counters read right after it
+     - STATUS_F21

@@ -597,14 +597,22 @@ READY rise still in flight at the reset has long fallen again at pclk, and it
 shuts 15 cycles before func_alive rises, so a cleared window answer reaches
 pclk before READY lets a window access start. A snapshot starts only when the
 last one has been acknowledged and the returned READY is high, so after a
-clear the APB side has followed the cleared toggle first.
+clear the APB side has followed the cleared toggle first. That first snapshot
+reaches pclk 2 to 3 pclk cycles after READY, and until it arrives the APB side
+reads zeros in place of STATUS bits 0 to 2 and the counters rather than its
+snapshot from before the reset (snap_current).
 
 If pclk is stopped through the reset, the APB side never sees READY low, and
 nothing is cleared. For that case the functional side sets a request flag
 (cfg_wanted) at every reset and clears it when it takes a configuration word.
 The flag reaches pclk through a synchronizer, and the APB side sends the whole
-configuration on its rise, so the configuration arrives within a few pclk
-cycles once pclk runs again. A configuration word that arrives during the
+configuration whenever the flag is high there and no word is in flight. The
+request is a level, so a stop of pclk cannot lose it, even when a second reset
+comes while pclk is stopped on the edge that sent the first answer, and the
+configuration arrives within a few pclk cycles once pclk runs again. The
+acknowledge and the cleared flag leave on one clk_half edge but cross in
+separate synchronizers, so when they resolve one pclk edge apart the same word
+is sent twice, and the second copy changes nothing. A configuration word that arrives during the
 reset is taken when the reset ends, unless the returned READY is already low.
 In that case the word is dropped, acknowledged in handshake_clear, and the
 APB side, which gave it up when READY fell, sends the whole configuration
@@ -640,10 +648,11 @@ again when READY rises.
        cycles after rst_n rises, so any pulse that is caught reaches pclk through
        a plain two-flop synchronizer as STATUS.READY low. A window access
        ends with PSLVERR while READY is low, and a pending one ends within 5
-       pclk cycles. When READY rises, or when cfg_wanted rises at pclk after
-       a reset that pclk did not see, the whole configuration is sent again,
-       so with RUN set the block initializes, sends the zero set and starts
-       block 1.
+       pclk cycles. When READY rises, or while cfg_wanted is high at pclk
+       after a reset that pclk did not see, the whole configuration is sent
+       again, so with RUN set the block initializes, sends the zero set and
+       starts block 1. From READY's rise until the first snapshot after it,
+       STATUS bits 0 to 2 and the counters read as zero.
    * - presetn alone
      - Runs on with the configuration it has. A handshake toggle that
        changes while the APB side is in reset is not taken as a transfer.

@@ -83,12 +83,17 @@ The top's flow, `signoff/elorn_cal.toml` and `make test` read that copy. `runs/r
   until READY has fallen there. A snapshot starts only once the last one is acknowledged and the returned READY is
   high. The bench run reset_window fails 170 of 567 cut window reads and 14 snapshot reads before the mend and
   passes all after it.
-- Functional reset while pclk is stopped (F19). The functional side raises cfg_wanted at every reset and clears it
-  when it takes a configuration word, and the APB side sends the whole configuration when the synchronized flag
-  rises, so a reset that pclk did not see is followed by the configuration once pclk runs. A word that arrives
-  during the reset is held over. The bench run reset_functional stops pclk through six rst_n pulses (0.3 ns to
-  2 us, pclk back 150 to 20,000 clk_smp cycles after the rise): all six fail before the mend (no zero set) and pass
-  after it.
+- Functional reset while pclk is stopped (F19, F20). The functional side raises cfg_wanted at every reset and
+  clears it when it takes a configuration word, and the APB side sends the whole configuration while the
+  synchronized flag is high and no word is in flight, so no reset that pclk did not see is lost, even a second one
+  while pclk is stopped on the edge that sent the first answer. A word that arrives during the reset is held over.
+  The bench run reset_functional stops pclk through six rst_n pulses (0.3 ns to 2 us, pclk back 150 to 20,000
+  clk_smp cycles after the rise), and through six pairs of pulses with pclk stopped on the sending edge between
+  them. Before the level request the pairs fail 6 of 6 (no zero set after the restart), and after it all pass.
+- First reads after a functional reset (F21). From READY's rise at pclk until the first snapshot after it, STATUS
+  bits 0 to 2 and the counters read as zero instead of the snapshot from before the reset. The bench run
+  reset_window checks the first read with READY high and the counters after six pulses of 0.5 to 40 ns: all six
+  fail before the mend (STATUS 0xB and the old counts) and pass after it.
 - rst_n pulse width. The interface specification now asks for 0.3 ns at the pin: such a pulse is always caught,
   and a shorter one is either caught or ignored with every divided clock edge in place, which the reset sweep
   checks.
