@@ -9,6 +9,11 @@ NUM_CORES ?= 8
 SIGNOFF_CORES ?= 8
 OWN_JOBS ?= 4
 
+# The top's flow runs on 12 threads and the lane's sign-off run beside it on 3. The detailed route repeats exactly
+# only at the same thread count, so both are fixed here.
+CAL_CORES := 12
+LANE_SIGNOFF_CORES := 3
+
 include flow/flow.mk
 
 LANE_GPL_ODB := build/elorn_lane/results/asap7/elorn_lane/base/3_3_place_gp.odb
@@ -73,12 +78,12 @@ signoff:
 	$(MAKE) lane-handoff-views
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/elorn_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/elorn_lane \
+	signoff run signoff/elorn_lane.toml -j $(LANE_SIGNOFF_CORES) --out build/signoff/elorn_lane \
 	  >build/signoff/elorn_lane.log 2>&1 & lane=$$!; \
-	{ $(MAKE) cal-route NUM_CORES=$(NUM_CORES) && $(MAKE) cal-final NUM_CORES=$(NUM_CORES); } || status=1; \
+	{ $(MAKE) cal-route NUM_CORES=$(CAL_CORES) && $(MAKE) cal-final NUM_CORES=$(CAL_CORES); } || status=1; \
 	wait $$lane || status=1; cat build/signoff/elorn_lane.log; \
 	[ $$status = 0 ] || exit 1; \
-	$(MAKE) cal-views NUM_CORES=$(NUM_CORES) ELORN_CAL_VIEW_SOURCE=$(CAL_FINAL) || exit 1; \
+	$(MAKE) cal-views NUM_CORES=$(CAL_CORES) ELORN_CAL_VIEW_SOURCE=$(CAL_FINAL) || exit 1; \
 	$(MAKE) -k -j $(OWN_JOBS) own-checks >build/signoff/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/elorn_cal.toml -j $(SIGNOFF_CORES) --out build/signoff/elorn_cal || status=1; \
 	wait $$own || status=1; cat build/signoff/own_checks.log; \
