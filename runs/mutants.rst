@@ -337,3 +337,22 @@ In a two-state simulation the mutant still cannot be told apart at the ports: wi
 keep their values through every reset, a configuration word that arrives during the reset is held over instead of
 being dropped, and the whole configuration is sent again at READY as before. It stays listed in
 ``signoff/pending`` function_1_1, caught only by the four-state check.
+
+``make function-cal`` on the sources of ``44e8f65`` (the configuration request taken as a level, and zeros in
+STATUS bits 0 to 2 and the counters from READY's rise until the first snapshot after it, design review F20 and F21)
+passes its mutants check with 29 of 30 in the whole draw and 18 of 20 in the control draw (one proved equivalent),
+with lines at 98.45% and branches at 96.56% (``build/check/cal-function``). Survivors 21 and 108 are those above,
+and one new one survives:
+
+.. code-block:: text
+
+   survivor 94 (control): rtl/elorn_apb.sv:282: u_apb.cfg_free stuck at 1 in 'cfg_wanted_sync && cfg_free',
+   in the logic of u_apb.cfg_resend
+
+With cfg_free held at 1 the APB side marks the configuration stale again while the word sent at READY is still in
+flight and cfg_wanted is still high at pclk, so after that word's acknowledge it sends the configuration once more.
+The second word is the same as the first, or carries a write made in between, which would have been sent anyway,
+and the functional side takes it without any change. A write made while it is in flight waits for its acknowledge,
+which the interface specification allows for any write that meets a transfer in flight (at most 70 ns from the end
+of its access). We found no port behaviour that the specification fixes and the mutant changes, so it is listed in
+``signoff/pending`` function_1_1. cfg_free is there so that a resend is one transfer, not for function.

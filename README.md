@@ -57,9 +57,9 @@ from the 1.1 sources of `358c11c` with the flow of `c1b25bc`, both ECO rounds an
 | Coefficient nets | register to pin in the south strip | 71 of 73; 2 ports routed out of the strip | `scripts/handoff/coef_nets.tcl` | every coefficient pin traced back to its registers, with cells, routed length and whether the route leaves the south strip | 1.1 top FAIL: 71 of 73 in the strip |
 | Cell counts | at most 1.5 times the locked plan (48,000 per lane, 36,000 in the top), buffers and ties aside | lane 28,804 of 72,000 (31,170 synthesized, 31,128 placed); top 39,028 of 54,000 (49,882 placed with buffers) | sign-off `size`, `placement` | met |
 | Pass length | 512 K^3 clk_half cycles | 39,880 at K = 5 (319.0 K^3) | bench `workload`, `bench_pass_cycles` | met |
-| Bench, RTL | every run passes | top 12 of 12 (reset_window: 567 cut window reads and 28 snapshot pulses, 170 and 14 fail before the F18 mend; reset_functional: six rst_n pulses with pclk stopped, all fail before the F19 mend), lane 5 of 5 | sign-off `bench` | met |
-| Mutants | 85% of the whole draw and 70% of the control draw | top 29 of 30 and 19 of 20 (survivors 21 and 108 in `signoff/pending`) | `signoff run --only mutants` | met |
-| Coverage | 90% of lines and branches | top 98.44% and 96.54% | `signoff run --only coverage` | met |
+| Bench, RTL | every run passes | top 12 of 12 on `44e8f65` (reset_window: 567 cut window reads, 28 snapshot pulses and the first reads with READY high after six pulses, 170, 14 and 6 fail before the F18 and F21 mends; reset_functional: six rst_n pulses and six pairs of pulses with pclk stopped, which fail 6 of 6 before the F19 and F20 mends), lane 5 of 5 | sign-off `bench` | met |
+| Mutants | 85% of the whole draw and 70% of the control draw | top 29 of 30 and 18 of 20 on `44e8f65` (survivors 21, 94 and 108 in `signoff/pending`) | `signoff run --only mutants` | met |
+| Coverage | 90% of lines and branches | top 98.45% and 96.56% on `44e8f65` | `signoff run --only coverage` | met |
 
 ## Release 1.1 (in progress)
 
