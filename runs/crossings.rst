@@ -24,7 +24,7 @@ Lane netlist      ``build/elorn_lane/results/asap7/elorn_lane/base/6_final.v``
 Lane parasitics   ``build/elorn_lane/results/asap7/elorn_lane/base/6_final.spef``, read in each lane instance
 Top constraints   ``constraints/elorn_cal_func.sdc``
 Lane constraints  ``constraints/elorn_lane_func.sdc``, its multicycle paths given in each lane instance
-Checkout          3545541
+Checkout          1dc96dc
 ================  ===========================================================================================
 
 Edges
@@ -61,14 +61,14 @@ Multicycle paths
      - The hand-off registers and their valid bit load only on the clk_smp edge two cycles before a clk_qtr edge (handoff_load, checked by the RTL's handoff_phase assertion) and then hold for four cycles. So the banks get two clk_smp cycles of setup. Hold is checked against the clk_smp edge one cycle after the clk_qtr edge, which is one cycle before the next load and leaves that cycle as margin, instead of at the coincident edges (Static Timing Analysis for Nanometer Designs, 9.4, fast-to-slow transfer).
      - handoff_phase, ``rtl/elorn_lane.sv`` line 198
    * - Read-out
-     - ``constraints/elorn_cal_func.sdc``, line 120
+     - ``constraints/elorn_cal_func.sdc``, line 129
      - ``set_multicycle_path -hold 1 -end -through [get_pins {g_lane*.u_lane/bank_data*}] -to [get_clocks clk_half]``
      - The bank reader takes bank_data only on the clk_half edge midway between clk_qtr edges (its enable is half_mid, checked by the half_mid_phase assertion in elorn_clocks). Setup keeps that edge, 2 ns after launch. Hold moves back to the midway edge before the launch, because the coincident clk_half edge never captures (Static Timing Analysis for Nanometer Designs, 9.4).
      - half_mid_phase, ``rtl/elorn_clocks.sv`` line 210
 
-The selected sessions left out the copy of the hand-off multicycle in ``scripts/timing/flat_load.tcl`` lines 157, 158, since the lane's own SDC gives it.
+The selected sessions left out the copy of the hand-off multicycle in ``scripts/timing/flat_load.tcl`` lines 158, 159, since the lane's own SDC gives it.
 
-The coincident sessions left out every multicycle path, at ``constraints/elorn_cal_func.sdc`` lines 97, 98, 120; ``scripts/timing/flat_load.tcl`` lines 157, 158.
+The coincident sessions left out every multicycle path, at ``constraints/elorn_cal_func.sdc`` lines 97, 98, 106, 107, 129; ``scripts/timing/flat_load.tcl`` lines 158, 159.
 
 Hand-off, clk_smp to clk_qtr
 ----------------------------
@@ -78,14 +78,14 @@ Slack in ps at the selected edges, judged.
 ====  =========  ========  =======  ========  =======
 Lane  Endpoints  SS setup  SS hold  FF setup  FF hold
 ====  =========  ========  =======  ========  =======
-0     891        +756.0    +1042.7  +1251.6   +1011.9
-1     891        +754.4    +1044.2  +1250.1   +1013.2
-2     891        +771.0    +1026.0  +1258.4   +1004.6
-3     891        +772.2    +1024.8  +1259.5   +1003.5
-4     891        +775.7    +1019.8  +1269.2   +991.4
-5     891        +775.1    +1020.2  +1268.6   +991.8
-6     891        +769.2    +1025.0  +1263.5   +996.1
-7     891        +765.8    +1028.4  +1260.3   +999.3
+0     891        +762.9    +1032.2  +1253.6   +1007.6
+1     891        +763.6    +1031.6  +1254.1   +1007.2
+2     891        +765.2    +1029.9  +1254.6   +1006.5
+3     891        +765.1    +1030.0  +1254.5   +1006.6
+4     891        +758.4    +1037.3  +1255.6   +1005.0
+5     891        +759.6    +1035.9  +1256.5   +1003.9
+6     891        +756.0    +1039.1  +1253.9   +1006.5
+7     891        +751.9    +1043.3  +1250.0   +1010.3
 ====  =========  ========  =======  ========  =======
 
 Slack in ps at the coincident edges, not judged.
@@ -93,14 +93,14 @@ Slack in ps at the coincident edges, not judged.
 ====  =========  ========  =======  ========  =======
 Lane  Endpoints  SS setup  SS hold  FF setup  FF hold
 ====  =========  ========  =======  ========  =======
-0     891        -244.0    +42.7    +251.6    +11.8
-1     891        -245.6    +44.2    +250.1    +13.2
-2     891        -229.0    +26.0    +258.4    +4.6
-3     891        -227.8    +24.8    +259.5    +3.5
-4     891        -224.3    +19.8    +269.2    -8.6
-5     891        -224.9    +20.2    +268.6    -8.2
-6     891        -230.8    +25.0    +263.5    -3.9
-7     891        -234.2    +28.4    +260.3    -0.7
+0     891        -237.1    +32.2    +253.6    +7.7
+1     891        -236.3    +31.6    +254.1    +7.2
+2     891        -234.8    +29.9    +254.6    +6.5
+3     891        -234.9    +30.0    +254.5    +6.6
+4     891        -241.6    +37.3    +255.6    +5.0
+5     891        -240.4    +35.9    +256.5    +3.9
+6     891        -244.0    +39.1    +253.9    +6.5
+7     891        -248.1    +43.3    +250.0    +10.3
 ====  =========  ========  =======  ========  =======
 
 Read-out, clk_qtr to clk_half
@@ -111,14 +111,14 @@ Slack in ps at the selected edges, judged.
 ====  =========  ========  =======  ========  =======
 Lane  Endpoints  SS setup  SS hold  FF setup  FF hold
 ====  =========  ========  =======  ========  =======
-0     48         +1131.7   +2388.7  +1499.1   +2189.5
-1     48         +1161.5   +2348.4  +1511.7   +2164.9
-2     48         +1233.0   +2293.7  +1570.9   +2128.5
-3     48         +1287.7   +2271.2  +1599.5   +2123.1
-4     48         +1304.9   +2183.0  +1615.0   +2082.9
-5     48         +1379.7   +2206.3  +1644.1   +2091.4
-6     48         +1285.7   +2261.9  +1587.5   +2125.3
-7     48         +1225.1   +2372.4  +1540.7   +2174.7
+0     48         +1164.6   +2390.0  +1505.3   +2197.2
+1     48         +1179.6   +2332.8  +1511.1   +2168.7
+2     48         +1305.9   +2279.3  +1594.6   +2129.4
+3     48         +1355.0   +2228.4  +1621.0   +2103.7
+4     48         +1349.1   +2170.2  +1631.5   +2076.2
+5     48         +1379.3   +2184.4  +1643.8   +2081.2
+6     48         +1330.0   +2248.6  +1613.6   +2124.4
+7     48         +1275.7   +2334.0  +1570.2   +2157.7
 ====  =========  ========  =======  ========  =======
 
 Slack in ps at the coincident edges, not judged.
@@ -126,14 +126,14 @@ Slack in ps at the coincident edges, not judged.
 ====  =========  ========  =======  ========  =======
 Lane  Endpoints  SS setup  SS hold  FF setup  FF hold
 ====  =========  ========  =======  ========  =======
-0     48         +1131.7   +388.7   +1499.1   +189.5
-1     48         +1161.5   +348.4   +1511.7   +164.9
-2     48         +1233.0   +293.7   +1570.9   +128.5
-3     48         +1287.7   +271.2   +1599.5   +123.0
-4     48         +1304.9   +183.0   +1615.0   +82.9
-5     48         +1379.7   +206.3   +1644.1   +91.4
-6     48         +1285.7   +261.9   +1587.5   +125.3
-7     48         +1225.1   +372.4   +1540.7   +174.7
+0     48         +1164.6   +390.0   +1505.3   +197.2
+1     48         +1179.6   +332.8   +1511.1   +168.7
+2     48         +1305.9   +279.3   +1594.6   +129.4
+3     48         +1355.0   +228.4   +1621.0   +103.7
+4     48         +1349.1   +170.2   +1631.5   +76.2
+5     48         +1379.3   +184.4   +1643.8   +81.2
+6     48         +1330.0   +248.6   +1613.6   +124.5
+7     48         +1275.7   +334.0   +1570.2   +157.7
 ====  =========  ========  =======  ========  =======
 
 Worst paths
@@ -157,66 +157,66 @@ The worst path of each crossing, edges and check over both corners and all lanes
      - selected
      - setup
      - SS
-     - 1
-     - +754.4
-     - ``g_lane[1].u_lane/u_partial_sums.handoff[88]$_DFF_P_/QN``
-     - ``g_lane[1].u_lane/u_banks.g_bank[3].accumulate[44]$_DFF_P_/D``
+     - 7
+     - +751.9
+     - ``g_lane[7].u_lane/u_partial_sums.handoff[88]$_DFF_P_/QN``
+     - ``g_lane[7].u_lane/u_banks.g_bank[3].accumulate[44]$_DFF_P_/D``
    * - Hand-off
      - selected
      - hold
      - FF
-     - 4
-     - +991.4
-     - ``g_lane[4].u_lane/u_partial_sums.handoff[365]$_DFF_P_/QN``
-     - ``g_lane[4].u_lane/u_banks.g_bank[14].accumulate[1]$_DFF_P_/D``
+     - 5
+     - +1003.9
+     - ``g_lane[5].u_lane/u_partial_sums.handoff[365]$_DFF_P_/QN``
+     - ``g_lane[5].u_lane/u_banks.g_bank[14].accumulate[1]$_DFF_P_/D``
    * - Hand-off
      - coincident
      - setup
      - SS
-     - 1
-     - -245.6
-     - ``g_lane[1].u_lane/u_partial_sums.handoff[88]$_DFF_P_/QN``
-     - ``g_lane[1].u_lane/u_banks.g_bank[3].accumulate[44]$_DFF_P_/D``
+     - 7
+     - -248.1
+     - ``g_lane[7].u_lane/u_partial_sums.handoff[88]$_DFF_P_/QN``
+     - ``g_lane[7].u_lane/u_banks.g_bank[3].accumulate[44]$_DFF_P_/D``
    * - Hand-off
      - coincident
      - hold
      - FF
-     - 4
-     - -8.6
-     - ``g_lane[4].u_lane/u_partial_sums.handoff[365]$_DFF_P_/QN``
-     - ``g_lane[4].u_lane/u_banks.g_bank[14].accumulate[1]$_DFF_P_/D``
+     - 5
+     - +3.9
+     - ``g_lane[5].u_lane/u_partial_sums.handoff[365]$_DFF_P_/QN``
+     - ``g_lane[5].u_lane/u_banks.g_bank[14].accumulate[1]$_DFF_P_/D``
    * - Read-out
      - selected
-     - setup
-     - SS
-     - 0
-     - +1131.7
-     - ``g_lane[0].u_lane/u_banks.bank_data[9]$_SDFF_PN0_/QN``
-     - ``u_solver.u_bank_reader.capture_value[9]$_DFFE_PP_/D``
-   * - Read-out
-     - selected
-     - hold
-     - FF
-     - 4
-     - +2082.9
-     - ``g_lane[4].u_lane/u_banks.bank_data[36]$_SDFF_PN0_/QN``
-     - ``u_solver.u_bank_reader.capture_value[36]$_DFFE_PP_/D``
-   * - Read-out
-     - coincident
      - setup
      - SS
      - 0
-     - +1131.7
-     - ``g_lane[0].u_lane/u_banks.bank_data[9]$_SDFF_PN0_/QN``
-     - ``u_solver.u_bank_reader.capture_value[9]$_DFFE_PP_/D``
+     - +1164.6
+     - ``g_lane[0].u_lane/u_banks.bank_data[14]$_SDFF_PN0_/QN``
+     - ``u_solver.u_bank_reader.capture_value[14]$_DFFE_PP_/D``
+   * - Read-out
+     - selected
+     - hold
+     - FF
+     - 4
+     - +2076.2
+     - ``g_lane[4].u_lane/u_banks.bank_data[20]$_SDFF_PN0_/QN``
+     - ``u_solver.u_bank_reader.capture_value[20]$_DFFE_PP_/D``
+   * - Read-out
+     - coincident
+     - setup
+     - SS
+     - 0
+     - +1164.6
+     - ``g_lane[0].u_lane/u_banks.bank_data[14]$_SDFF_PN0_/QN``
+     - ``u_solver.u_bank_reader.capture_value[14]$_DFFE_PP_/D``
    * - Read-out
      - coincident
      - hold
      - FF
      - 4
-     - +82.9
-     - ``g_lane[4].u_lane/u_banks.bank_data[36]$_SDFF_PN0_/QN``
-     - ``u_solver.u_bank_reader.capture_value[36]$_DFFE_PP_/D``
+     - +76.2
+     - ``g_lane[4].u_lane/u_banks.bank_data[20]$_SDFF_PN0_/QN``
+     - ``u_solver.u_bank_reader.capture_value[20]$_DFFE_PP_/D``
 
 Seen to fail on a bad input
 ---------------------------

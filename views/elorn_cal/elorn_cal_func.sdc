@@ -103,7 +103,7 @@ set_multicycle_path -hold 1 -start -from $divided_open -to [get_clocks {clk_half
 
 # APB, pclk
 # The pclk register nearest the mean clock arrival of this layout
-set pclk_outside [list -clock pclk -reference_pin [get_pins {u_apb.win_rdata_hi[8]$_SDFFE_PN0P_/CLK}]]
+set pclk_outside [list -clock pclk -reference_pin [get_pins {u_apb.win_rdata_lo[20]$_SDFFE_PN0P_/CLK}]]
 set_input_delay {*}$pclk_outside -max 4000 [get_ports {paddr* psel penable pwrite pwdata*}]
 set_input_delay {*}$pclk_outside -min 0 [get_ports {paddr* psel penable pwrite pwdata*}]
 set_output_delay {*}$pclk_outside -max 4000 [get_ports {prdata* pready pslverr}]

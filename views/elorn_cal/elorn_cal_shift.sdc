@@ -36,7 +36,7 @@ set_timing_derate -late -cell_delay 1.10 $memories
 set inputs [get_ports {tap_sample* tap_residual* paddr* psel penable pwrite pwdata* scan_in*}]
 set outputs [get_ports {coef_valid coef_addr* coef_data* prdata* pready pslverr scan_out*}]
 # The tclk register nearest the mean clock arrival of this layout
-set outside [list -clock tclk -reference_pin [get_pins {u_solver.u_exec.u_fma_second.s3_combined[38]$_DFF_P_/CLK}]]
+set outside [list -clock tclk -reference_pin [get_pins {u_clocks.retime_first_n$_DFF_PP0_/CLK}]]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 $outputs
