@@ -571,9 +571,9 @@ top, and each changed the plan's clock, floorplan or flow sections.
        pclk in the functional mode and within tclk in shift mode, at SS and
        FF with 5% OCV, by the method of ``lane_clocks.tcl``.
      - ``scripts/timing/run_flat.sh`` in ``make signoff``
-     - Open. On the release 1.1 top (fourth build, flow of ``c1b25bc``):
-       pclk 58.5 ps at SS; clk_half 159.9 ps at SS and 133.5 ps at FF, tclk
-       256.0 ps at SS, with a P macro clock pin latest behind its pair
+     - Open. On the release 1.1 top (fifth build, flow of ``6252deb``):
+       pclk 54.7 ps at SS; clk_half 164.5 ps at SS and 136.9 ps at FF, tclk
+       257.5 ps at SS, with a P macro clock pin latest behind its pair
        buffer (``signoff/pending``).
    * - F18
      - A short rst_n pulse cleared the answers to pclk while the APB side
@@ -597,10 +597,10 @@ top, and each changed the plan's clock, floorplan or flow sections.
        memory) and snapshots while READY is low; the four-state check's
        window access after reset and after shift
      - Done in the sources (``358c11c``) and laid out in the release 1.1
-       top (fourth build, ``19ed661``), whose sign-off ``crossings`` passes.
+       top (fifth build, ``6252deb``), whose sign-off ``crossings`` passes.
        The bench run fails 170 of 567 reads and 14 snapshot reads on the
        sources before the mend and passes all after it. The four-state
-       check of the fourth build's routed netlist passes after reset and
+       check of the fifth build's routed netlist passes after reset and
        after shift mode, where the third build's first snapshot went
        unknown.
    * - F19
@@ -620,9 +620,9 @@ top, and each changed the plan's clock, floorplan or flow sections.
        pulse (0.3 ns to 2 us) until 150 to 20,000 clk_smp cycles after its
        rise, six cases, checking the registers, the zero set and block
        releases after the restart
-     - Done in the sources (``358c11c``) and laid out in the fourth build
-       (``19ed661``), whose sign-off ``crossings`` passes with the new
-       synchronizer. The six cases fail on the sources before the mend (no
+     - Done in the sources (``358c11c``, level request in ``44e8f65``) and
+       laid out in the fifth build (``6252deb``), whose sign-off
+       ``crossings`` passes with the new synchronizer. The six cases fail on the sources before the mend (no
        zero set within 1,183 clk_smp cycles of the restart) and pass after
        it, with the zero set 909 to 911 cycles after the restart.
    * - F20
@@ -645,7 +645,11 @@ top, and each changed the plan's clock, floorplan or flow sections.
        with pclk stopped (0.3 ns to 2 us), and pclk back 150 to 20,000
        clk_smp cycles after its rise, checking registers, counters, the
        zero set and block 2
-     - STATUS_F20
+     - Done in the sources (``44e8f65``) and laid out in the fifth build
+       (``6252deb``), whose sign-off ``crossings`` and ``gatesim`` pass. The
+       six cases fail on the sources before the mend (no zero set within
+       1,183 clk_smp cycles of the restart, CTRL 3, STATUS 0x8) and pass
+       after it, with the zero set 909 to 912 cycles after the restart.
    * - F21
      - The first STATUS read with READY high after an rst_n pulse returned
        the snapshot from before the reset (RUN active and the old counters)
@@ -660,4 +664,6 @@ top, and each changed the plan's clock, floorplan or flow sections.
        running pass, STATUS read every two pclk cycles until READY is low
        and then high, the first read with READY high and the three
        counters read right after it
-     - STATUS_F21
+     - Done in the sources (``44e8f65``) and laid out in the fifth build
+       (``6252deb``). All six first reads return 0xB and the old counts on
+       the sources before the mend, and 0x8 and zero counts after it.

@@ -353,9 +353,10 @@ rst_n must stay low for at least 0.3 ns at the pin. Such a pulse is always caugh
 and a shorter one is either caught or ignored with no effect (*Elorn-CAL interface*, Stop at reset). The window in which a fall may be taken on either of two edges is measured by
 ``scripts/timing/reset_lead.tcl`` (run by ``scripts/timing/run_flat.sh``) on the finished top. The same script
 checks that only the second retiming register reads the first and gives the first one's settle time, the setup
-slack of that single path beyond the register's normal clock-to-output. On the release 1.1 top built at
-``810b956`` it is 639.9 ps of the 1,000 ps cycle at SS and 803.0 ps at FF, and the window is 0.3 to 190.0 ps at SS
-and 25.5 to 145.9 ps at FF, within the specified 0 to 0.3 ns.
+slack of that single path beyond the register's normal clock-to-output. On the fifth build of the release 1.1 top
+(sources of ``44e8f65``, flow of ``6252deb``) it is 596.9 ps of the 1,000 ps cycle at SS and 763.0 ps at FF. The
+window is 21.0 to 143.7 ps at FF, and -2.0 to 188.3 ps at SS, so at SS a fall less than 2.0 ps before an edge may
+be taken one edge late, outside the specified 0 to 0.3 ns (open).
 
 Scan chains
 ~~~~~~~~~~~
@@ -466,15 +467,17 @@ Mode change with SDF            reset_after and zeros_reset_after   The fall rea
                                 gives one more clock pulse          from the next edge (design review F12)
 Cell counts                     31,128 per lane and 49,474 in the   Above the first plan's estimate, and within
                                 top after routing                   the locked ceilings.
-Release 1.1                     Built at ``810b956``, not signed    Timing meets; the scan_mode select net of
-                                off: 3 pins over the slew limit     the pclk mux and two crossings over lane 7
-                                                                    need repeaters (README, open items)
+Release 1.1                     Fifth build (``6252deb``), not      Skew within clk_half and tclk, the reset
+                                signed off yet: clk_half 164.5 ps,  window at SS and six coefficient nets that
+                                tclk 257.5 ps, reset window -2.0    leave the south strip (README, open items)
+                                ps at SS
 ==============================  ==================================  ============================================
 
 The figures of this document are release 1.0's unless they name release 1.1. Release 1.1 changes the reset
 sequence as the table under Resets, scan and mode changes gives, and places the coefficient port's output gates
-beside their registers. On its build at ``810b956`` the port reads setup +470.5 ps at SS and hold +85.5 ps at FF
-(``scripts/timing/path_report.tcl``); the other figures are given here once the 1.1 top is signed off.
+beside their registers. On its fifth build the port reads setup +531.6 ps at SS and hold +69.8 ps at FF
+(``scripts/timing/path_report.tcl``), the top meets setup by 8.1 ps at SS and hold by 10.9 ps at FF at sign-off,
+and no pin is over its slew limit; the other figures are given here once the 1.1 top is signed off.
 
 Timing is met in B, C8 and R2 at SS, TT and FF in both modes: setup +76.5 ps (func) and +133.1 ps (shift) at SS,
 hold +13.6 ps (func) and +4.5 ps (shift) at FF, and no pin is over its slew limit. The scan exit gives no stray clock

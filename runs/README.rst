@@ -84,6 +84,11 @@ elorn_cal    19ed661     5_1_grt      -0.6 (clk_half)    -0.6      +10.1       0
 elorn_cal    19ed661     5_route      n/a                n/a       n/a         0          0       73,005.4 \*\*\*
 elorn_cal    19ed661     sign-off     +45.7 (clk_half)   0         +5.3        0          0       6,610
 elorn_cal    c1b25bc     sign-off     +44.6 (clk_half)   0         +5.0        0          0       6,610
+elorn_lane   e83c83b     sign-off     +54.4 (clk_smp)    0         +15.9       0          0       4,416.1
+elorn_cal    6252deb +   4_cts        +0.1 (clk_half)    0         +19.6       n/a        n/a     72,659.0 \*\*\*
+elorn_cal    6252deb +   5_1_grt      +0.5 (clk_half)    0         +9.1        0          n/a     72,992.1 \*\*\*
+elorn_cal    6252deb +   5_route      -2.2 (clk_half)    -2.2      +10.0       0          1       72,994.7 \*\*\*
+elorn_cal    6252deb +   sign-off     +8.1 (clk_half)    0         +10.9       0          0       6,594.9
 ===========  ==========  ===========  =================  ========  ==========  =========  ======  ==========
 
 ``*`` lane RTL of that commit with the working tree's flow files of the time (``placement.rst``). ``**`` with fill
@@ -143,6 +148,12 @@ the files of ``358c11c``, which ``19ed661`` leaves unchanged up to the route, an
 of ``19ed661``. The sign-off row is that build's finish after the second round, before the crossing step, in
 ``build/signoff/elorn_cal`` (SIGNOFF FAIL on gatesim, electrical and two stale pending rows); the ``c1b25bc``
 row is the same build after the crossing step, signed off with the mended bench (SIGNOFF FAIL on one slew pin).
+The ``e83c83b`` lane row and the ``6252deb`` rows are the fifth build (``release_1.1.rst``, Fifth build), made on a
+new machine from the committed files: the lane rebuilt identically with ``make lane-final NUM_CORES=8``, and the
+top from the sources of ``44e8f65`` with ``make cal-route`` and ``make cal-final`` on 12 threads. The stage rows are
+the flow's own two-corner reports (the 5_route DRC count is the router's, one M2 spacing marker that the first ECO
+round routed away); the sign-off row is ``build/signoff/elorn_cal`` on the finish after both rounds and the
+crossing step.
 
 Records
 -------
