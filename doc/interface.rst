@@ -515,8 +515,8 @@ acknowledged, so STATUS bits 0 to 2 and the counters lag the functional side
 by at most 80 ns. If pclk stops, they may show the snapshot from before the
 stop until 80 ns after pclk restarts. While READY is low, STATUS bits 0 to 2
 and the counters keep the last snapshot from before the reset. From READY's
-rise until the first snapshot after it arrives, within 8 pclk cycles, they read
-as zero, which is the state that the reset leaves. After presetn
+rise until the first snapshot after it arrives they read as zero, which is the
+state that the reset leaves. After presetn
 they read as zero until the first snapshot arrives, at most 8 pclk cycles
 after presetn rises. READY is taken from the functional side through a
 synchronizer and lags it by 2 to 3 pclk cycles.

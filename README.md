@@ -11,51 +11,63 @@ built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) with OpenROAD-
 (orange) and the 64x64 register file (green) in pairs along the north edge with their shared channels (tinted), top
 logic as grey density, pins in red](runs/elorn_cal_final.png)
 
-The picture shows the release 1.1 top of its fourth build (sources of `358c11c`, flow of `c1b25bc`: both ECO
-rounds and the crossing step), drawn by `scripts/layout_picture.sh` from its finished database. The routed lane is
-in `runs/elorn_lane_final.png`.
+The picture shows the release 1.1 top of its fifth build (sources of `44e8f65`, flow of `6252deb`: both ECO rounds
+and the crossing step), drawn by `scripts/layout_picture.sh` from its finished database. The routed lane is in
+`runs/elorn_lane_final.png`.
 
 ## Status
 
-Release 1.0 (`3545541`) is signed off at both levels. Release 1.1 is not signed off: the lane passes, and the top
-fails sign-off on one slew pin. The figures of this section and of the table are those of the fourth build
-(`runs/release_1.1.rst`, Fourth build): the lane of `e83c83b` (the 1.0 lane, rebuilt identically) and the top built
-from the 1.1 sources of `358c11c` with the flow of `c1b25bc`, both ECO rounds and the crossing step included.
+Release 1.0 (`3545541`) is signed off at both levels. The fifth build of release 1.1 ends **SIGNOFF PASS** at both
+levels, but release 1.1 is not signed off: three own checks miss (skew within clk_half and tclk, the reset window
+at SS and the coefficient nets), the mode cases with SDF have not run on a 1.1 top, and `make signoff` has not
+run whole from a clean clone. The figures of this section
+and of the table are those of the fifth build (`runs/release_1.1.rst`, Fifth build), made on the project machine
+from the committed files: the lane of `e83c83b` (the 1.0 lane, rebuilt identically, its views byte-equal to the
+committed ones) and the top built from the 1.1 sources of `44e8f65` with the flow of `6252deb`, both ECO rounds
+and the crossing step included. No earlier 1.1 layout is kept.
 
-- Lane: `signoff run signoff/elorn_lane.toml -j 4` ends **SIGNOFF PASS** (29 checks) at `be8e62c`, whose lane files are
-  those of every later commit.
+- Lane: `signoff run signoff/elorn_lane.toml -j 3` (`build/signoff/elorn_lane`) ends **SIGNOFF PASS** with 29
+  checks, setup +54.4 ps and hold +15.9 ps.
 - Top: `signoff run signoff/elorn_cal.toml -j 8 --record` (`build/signoff/elorn_cal`) ends SIGNOFF FAIL with 29
-  checks passed and only `electrical` failed: one pin, wire7456/A, reads 0.350 ns of slew at SS against 0.32 ns, at
-  the far end of a net across the lane row that already runs on M7 (Open items). `slack` passes in both modes
-  (setup +44.6 ps at SS, hold +5.0 ps at FF), as do `gatesim` (24 of 24), `drc`, `lvs`, `equiv`, `crossings`,
-  `clocks`, `ir`, `mutants`, `coverage`, `bench`, `power`, `routing` and `rebuilt`.
-- Own checks on that top: the four-state check of the routed netlist, the scan shift (18 chains), the path report,
-  the floorplan, the targets and the reset sweep with SDF (246 of 246 at SS and FF) pass. Skew within clk_smp is
-  back to 93.3 ps at SS. Skew within clk_half (159.9 ps) and tclk (256.0 ps), the east lanes' clk_qtr (128.9 ps, and
-  a flat shift-mode hold miss of 33.2 ps inside lane 7), the reset window and the coefficient net trace fail
-  (Open items).
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on `c1b25bc` in 1,214 s and on `e18e634` in 1,160 s;
-  the later commits change only records, documents and views.
+  checks passed. `electrical` failed only because the slew rows of the fourth build were still in
+  `signoff/pending` ("nothing fails under the pending row"): no pin is over its slew limit, and the worst is
+  u_coef_port.u_clock_out.buffer/A at 0.302 ns against 0.32 ns. `slack` passes in both modes (setup +8.1 ps at SS,
+  handshake_clear into u_apb_bridge.cfg_p_init[24], hold +10.9 ps at FF), as do `gatesim` (24 of 24), `drc`,
+  `lvs`, `equiv`, `rtl`, `crossings`, `clocks`, `ir`, `mutants`, `coverage`, `bench`, `power`, `routing` and
+  `rebuilt`. The rows are removed, and the same run without `--record` (`build/signoff/elorn_cal_pass`, `-j 5`)
+  ends **SIGNOFF PASS** with 31 checks, `record` (19 figures against `runs/signoff.csv`) among them.
+- Own checks on that top: the four-state check of the routed netlist, the scan shift (18 chains), the path
+  report, the floorplan, the targets, the crossing table, flat timing in both modes at SS and FF, the clock
+  targets at the lane registers and the reset sweep with SDF (246 of 246 at SS and FF) pass. Skew within clk_half
+  (164.5 ps at SS) and tclk (257.5 ps), the reset window at SS (a fall less than 2.0 ps before an edge may be taken
+  one edge late) and the coefficient net trace (6 ports) fail (Open items).
+- Against the fourth build, the slew pin, the flat shift-mode hold miss, the clk_qtr band and most of the reset
+  window are gone, and hold is better (+10.9 against +5.0 ps). Setup margin (+8.1 against +44.6 ps), skew within
+  clk_half (164.5 against 159.9 ps) and tclk (257.5 against 256.0 ps), clk_smp skew (96.0 against 93.3 ps, within
+  the limit), coefficient port hold (+69.8 against +84.5 ps) and the coefficient nets (6 against 2 ports out of the
+  strip) are worse.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on `c0fc599` in 1,226 s and on `a790330` in 1,227 s;
+  the later commits change only records and documents.
 
-| Target | Limit | Measured (release 1.1, fourth build) | Run | State |
+| Target | Limit | Measured (release 1.1, fifth build) | Run | State |
 |---|---|---|---|---|
 | Setup at SS with 5% OCV, lane | WNS >= 0 | +54.4 ps (clk_smp), TNS 0 | lane sign-off `slack` | met |
 | Hold at FF, lane | WNS >= 0 | +15.9 ps | lane sign-off `slack` | met |
-| Setup at SS with 5% OCV, top | WNS >= 0 | func +44.6 ps (handshake_clear into u_apb_bridge.snap_word[12]), shift +86.4 ps (scan_in[17] into tap_residual_q[0]), TNS 0; flat with the routed lanes: func and shift at SS pass | top sign-off `slack`, `run_flat.sh` | met |
-| Hold at SS and FF, top | WNS >= 0 | +5.0 ps at FF in both modes (u_solver.fill_address[4] into P macro 3 addr_in[4]), +15.0 ps at SS (shift); flat: shift mode at FF -33.2 ps inside lane 7 (the east lanes' clk_qtr band), func passes | top sign-off `slack`, `run_flat.sh` | met at sign-off, missed flat |
-| Coefficient port | 0.9 ns / 80 ps | setup +440.5 ps at SS (coef_valid), hold +84.5 ps at FF (coef_data[16]) | `path_report.tcl`, sign-off `slack` | met |
-| Insertion delay at lane registers | clk_smp 600 ps, divided 715 ps | at SS at most 516.7 ps (clk_qtr) and 476.3 ps (clk_smp) at any lane register | `lane_clocks.tcl` | met |
-| Skew within a domain | 100 ps | clk_smp 93.3 ps at SS and 78.3 ps at FF, clk_qtr 128.9 and 125.1 ps, clk_smp against clk_qtr up to 125.6 ps in lanes 4 to 7 (`lane_clocks.tcl`); clk_half 159.9 and 133.5 ps, pclk 58.5 ps (func), tclk 256.0 ps at SS (shift) (`domain_skew.tcl`); all with the routed lanes and 5% OCV | `run_flat.sh` | missed (clk_qtr, clk_half, tclk) |
-| SLVT share | at most 28% of cells | 4.9% of the top's cells, 8.0% over the block and its lanes | `scripts/check_targets.tcl` | met |
-| Lane utilization and outline | 58%, short side south | 59.6% placed, 61.56 x 125.82 um (die 7,745.5 um2) | `scripts/check_floorplan.tcl`, lane sign-off `placement` | met |
-| Top outline and lane channels | rectangle, long side south, channels at most 12 um | die 594.0 x 207.9 um, channels 8.62 to 8.66 um, utilization 60.1% | `scripts/check_floorplan.tcl` | utilization, outline, pin sides and order, channels, macro orientation, chains, layers in the settings | 1.1 top PASS (utilization 60.1%); lane PASS (59.6%) |
+| Setup at SS with 5% OCV, top | WNS >= 0 | func +8.1 ps (handshake_clear into u_apb_bridge.cfg_p_init[24]), shift +117.8 ps, TNS 0; flat with the routed lanes: func and shift at SS pass | top sign-off `slack`, `run_flat.sh` | met |
+| Hold at SS and FF, top | WNS >= 0 | +10.9 ps at FF in both modes, +21.5 ps at SS; flat with the routed lanes: func and shift at FF pass | top sign-off `slack`, `run_flat.sh` | met |
+| Coefficient port | 0.9 ns / 80 ps | setup +531.6 ps at SS (coef_valid), hold +69.8 ps at FF (coef_data[2]) | `path_report.tcl`, sign-off `slack` | met |
+| Insertion delay at lane registers | clk_smp 600 ps, divided 715 ps | at SS at most 484.1 ps (clk_qtr) and 480.0 ps (clk_smp) at any lane register | `lane_clocks.tcl` | met |
+| Skew within a domain | 100 ps | clk_smp 96.0 ps at SS and 68.1 ps at FF, clk_qtr 81.7 and 86.3 ps, clk_smp against clk_qtr at most 83.6 ps at a lane register (`lane_clocks.tcl`); clk_half 164.5 and 136.9 ps, pclk 54.7 ps (func), tclk 257.5 ps at SS and 180.3 ps at FF (shift) (`domain_skew.tcl`); all with the routed lanes and 5% OCV | `run_flat.sh` | missed (clk_half, tclk) |
+| SLVT share | at most 28% of cells | 4.4% of the top's cells, 7.9% over the block and its lanes | `scripts/check_targets.tcl` | met | 1.1 top (fifth build) PASS (SLVT 4.4% of the top, 7.9% over the block) 
+| Lane utilization and outline | 58%, short side south | 59.6% placed, 61.56 x 125.82 um (die 7,745.5 um2) | `scripts/check_floorplan.tcl`, lane sign-off `placement` | met | 1.1 top (fifth build) PASS (utilization 60.1%); lane PASS (59.6%) 
+| Top outline and lane channels | rectangle, long side south, channels at most 12 um | die 594.0 x 207.9 um, channels 8.62 to 8.66 um, utilization 60.1% | `scripts/check_floorplan.tcl` | met |
 | Routing layers | lane M1 to M6, top M1 to M7 | lane: no net above M6; top: M1 to M7 | sign-off `routing` | met |
-| Static IR drop | 3% per rail, shared out as 1% lane and 2% top | lane 0.376% (VDD); top 0.89% (VDD) and 1.81% (VSS) against its 2% | sign-off `ir` | met |
+| Static IR drop | 3% per rail, shared out as 1% lane and 2% top | lane 0.376% (VDD); top 1.31% (VDD) and 0.73% (VSS) against its 2% | sign-off `ir` | met |
 | DRC and LVS | no class of error beyond a stock block's | lane 0 violations, LVS clean; top LVS clean (7 of 7 items), DRC 0 violations (3 of 3 items) | sign-off `drc`, `lvs` | met |
-| Slew, capacitance | Liberty and SDC limits (320 ps data), clock pins 60 ps at TT | one pin over, wire7456/A 0.350 ns at SS, 0.338 ns at TT and 0.333 ns at FF; capacitance within limits (`electrical`); every clock pin within 60 ps at TT, worst 46.4 ps (`clocks`) | sign-off `electrical`, `clocks` | missed |
-| Reset window and settle | fall on an edge taken on it; first retiming register read only by the second | window -69.0 to 126.6 ps at SS and -15.6 to 109.3 ps at FF against 0 to 300 ps; the first register has 604.5 ps to settle at SS and only smp_run_n reads it | `reset_lead.tcl` | missed (window) |
-| Coefficient nets | register to pin in the south strip | 71 of 73; 2 ports routed out of the strip | `scripts/handoff/coef_nets.tcl` | every coefficient pin traced back to its registers, with cells, routed length and whether the route leaves the south strip | 1.1 top FAIL: 71 of 73 in the strip |
-| Cell counts | at most 1.5 times the locked plan (48,000 per lane, 36,000 in the top), buffers and ties aside | lane 28,804 of 72,000 (31,170 synthesized, 31,128 placed); top 39,028 of 54,000 (49,882 placed with buffers) | sign-off `size`, `placement` | met |
+| Slew, capacitance | Liberty and SDC limits (320 ps data), clock pins 60 ps at TT | no pin over; worst data pin u_coef_port.u_clock_out.buffer/A 0.302 ns at SS; capacitance within limits (`electrical`); every clock pin within 60 ps at TT, worst 45.4 ps (`clocks`) | sign-off `electrical`, `clocks` | met |
+| Reset window and settle | fall on an edge taken on it; first retiming register read only by the second | window -2.0 to 188.3 ps at SS and 21.0 to 143.7 ps at FF against 0 to 300 ps; the first register has 596.9 ps to settle at SS and only smp_run_n reads it | `reset_lead.tcl` | missed at SS by 2.0 ps |
+| Coefficient nets | register to pin in the south strip | 67 of 73; 6 ports routed out of the strip, up to y = 49.7 um in the east margin | `scripts/handoff/coef_nets.tcl` | missed | 1.1 top (fifth build) FAIL: 67 of 73 in the strip, coef_addr[0], [1] and [5] and coef_data[12], [13] and [40] routed up to y = 49.7 um in the east margin 
+| Cell counts | at most 1.5 times the locked plan (48,000 per lane, 36,000 in the top), buffers and ties aside | lane 28,804 of 72,000 (31,170 synthesized, 31,128 placed); top 38,925 of 54,000 (49,697 placed with buffers) | sign-off `size`, `placement` | met |
 | Pass length | 512 K^3 clk_half cycles | 39,880 at K = 5 (319.0 K^3) | bench `workload`, `bench_pass_cycles` | met |
 | Bench, RTL | every run passes | top 12 of 12 on `44e8f65` (reset_window: 567 cut window reads, 28 snapshot pulses and the first reads with READY high after six pulses, 170, 14 and 6 fail before the F18 and F21 mends; reset_functional: six rst_n pulses and six pairs of pulses with pclk stopped, which fail 6 of 6 before the F19 and F20 mends), lane 5 of 5 | sign-off `bench` | met |
 | Mutants | 85% of the whole draw and 70% of the control draw | top 29 of 30 and 18 of 20 on `44e8f65` (survivors 21, 94 and 108 in `signoff/pending`) | `signoff run --only mutants` | met |
@@ -68,8 +80,8 @@ changes are `eco/elorn_cal_1.1.patch`, which `eco/tree.sh` (`make eco-tree`) app
 The top's flow, `signoff/elorn_cal.toml` and `make test` read that copy. `runs/release_1.1.rst` has the runs.
 
 - Divider stop at reset (design review F12, F16). Two clk_smp registers retime the reset synchronizer's output; only
-  the second reaches the divider and the control registers, so the first has a whole cycle to settle (639.9 ps
-  left at SS on the `810b956` top, `reset_lead.tcl`), and a third
+  the second reaches the divider and the control registers, so the first has a whole cycle to settle (596.9 ps
+  left at SS on the fifth build, `reset_lead.tcl`), and a third
   marks the first edge of a stop so that clk_qtr finishes its pulse. No divided rising edge comes from C + 2, and
   edge 0 is the fifth clk_smp edge after rst_n rises (*Elorn-CAL interface*, Stop at reset).
 - Restart (F15). The top's rst_half_n and rst_qtr_n are held low through the stop by divided_open, a clk_smp copy
@@ -133,21 +145,21 @@ the two release runs, `runs/release_1.0.rst`), unless a row names another run.
 
 | Script | Checks | Last result |
 |---|---|---|
-| `scripts/scan/run.sh` | traces every chain in the netlist and shifts a pattern through it, with 100 ps of output delay on every flop in the simulation models | 1.1 top PASS (18 chains, 4,951 tclk cycles, 620 s of shift); lane PASS (2 chains) |
-| `scripts/xcheck/run.sh` | four-state simulation in Icarus, no unknown control output after reset and after shift, with presetn released 60 ns ahead of rst_n | RTL PASS both (1.1 sources too), with a window write and read after reset and after shift; 1.1 top routed netlist PASS; lane routed FAIL (pessimism, `signoff/pending`) |
-| `scripts/timing/run_flat.sh` | flat timing in sta with both netlists and each lane's SPEF, both modes, SS and FF; clock insertion and skew at lane registers (`lane_clocks.tcl`), skew within clk_half, pclk and tclk (`domain_skew.tcl`) and the reset window (`reset_lead.tcl`), one corner per session | 1.1 top: flat timing FAIL (shift mode at FF -33.2 ps inside lane 7; func passes); `lane_clocks.tcl` FAIL (clk_qtr 128.9 ps at SS, lanes 4 to 7 clk_smp against clk_qtr up to 125.6 ps; clk_smp 93.3 ps passes); `domain_skew.tcl` FAIL (clk_half 159.9 ps at SS, tclk 256.0 ps); `reset_lead.tcl` FAIL (window -69.0 to 126.6 ps at SS) |
-| `scripts/timing/path_report.tcl` | every path group between clk_smp, clk_half and clk_qtr with launch and capture edges, each multicycle with its reason and proof, no false path between them; each corner in a session of its own, failing on a negative slack | 1.1 top PASS; coefficient port +440.5 ps setup at SS and +84.5 ps hold at FF |
+| `scripts/scan/run.sh` | traces every chain in the netlist and shifts a pattern through it, with 100 ps of output delay on every flop in the simulation models | 1.1 top (fifth build) PASS (18 chains, 559 s of shift); lane PASS (2 chains) |
+| `scripts/xcheck/run.sh` | four-state simulation in Icarus, no unknown control output after reset and after shift, with presetn released 60 ns ahead of rst_n | RTL PASS both (1.1 sources too), with a window write and read after reset and after shift; 1.1 top (fifth build) routed netlist PASS; lane routed FAIL (pessimism, `signoff/pending`) |
+| `scripts/timing/run_flat.sh` | flat timing in sta with both netlists and each lane's SPEF, both modes, SS and FF; clock insertion and skew at lane registers (`lane_clocks.tcl`), skew within clk_half, pclk and tclk (`domain_skew.tcl`) and the reset window (`reset_lead.tcl`), one corner per session | 1.1 top (fifth build) FAIL: flat timing PASS in both modes at SS and FF; `lane_clocks.tcl` PASS (clk_smp 96.0 ps, clk_qtr 81.7 ps, clk_smp against clk_qtr at most 83.6 ps at SS); `domain_skew.tcl` FAIL (clk_half 164.5 ps at SS, tclk 257.5 ps); `reset_lead.tcl` FAIL at SS (window -2.0 to 188.3 ps) |
+| `scripts/timing/path_report.tcl` | every path group between clk_smp, clk_half and clk_qtr with launch and capture edges, each multicycle with its reason and proof, no false path between them; each corner in a session of its own, failing on a negative slack | 1.1 top (fifth build) PASS; coefficient port +531.6 ps setup at SS and +69.8 ps hold at FF |
 | `scripts/check_floorplan.tcl` | utilization, outline, pin sides and order, channels, macro orientation, chains, layers in the settings | 1.1 top PASS (utilization 60.1%); lane PASS (59.6%) |
 | `scripts/check_targets.tcl` | SLVT share of the block | 1.1 top PASS |
-| `scripts/handoff/crossings.sh` | setup and hold of the lane hand-off and read-out in every lane at SS and FF, at the edges each multicycle selects and at the coincident edges, with each multicycle's reason and assertion | PASS (`runs/crossings.rst`): worst hold at FF at the selected edges +991.4 ps (hand-off) and +2082.9 ps (read-out); at the coincident edges the hand-off would miss hold by up to 8.6 ps at FF, which its multicycle and the handoff_phase assertion cover |
+| `scripts/handoff/crossings.sh` | setup and hold of the lane hand-off and read-out in every lane at SS and FF, at the edges each multicycle selects and at the coincident edges, with each multicycle's reason and assertion | 1.1 top (fifth build) PASS (`runs/crossings.rst`): worst hold at FF at the selected edges +1003.9 ps (hand-off, lane 5) and +2076.2 ps (read-out, lane 4); at the coincident edges the hand-off would still meet hold at FF by 3.9 ps, and its multicycle and the handoff_phase assertion cover it |
 | `scripts/mode/run.sh` | directed bench of func, shift, func at the top, with rst_n around the fall of scan_mode, on the RTL or a routed netlist, with or without SDF | 1.1 RTL (`358c11c`) PASS, 11 of 11 cases; 1.0: finished top's routed netlist, zero delay: 11 of 11 PASS; with SDF: SS 8 of 10 and FF 6 of 8 cases run pass, reset_after and zeros_reset_after FAIL at both (`runs/release_1.0.rst`) |
-| `scripts/timing/reset_lead.tcl` | the window after a clk_smp edge at the pins in which an rst_n fall may be taken on either of two edges, against the specified 0 to 0.3 ns, that only the second retiming register reads the first, and the first one's settle time, at SS and FF (run by `run_flat.sh`) | 1.1 top FAIL: window -69.0 to 126.6 ps at SS and -15.6 to 109.3 ps at FF; the first register has 604.5 ps to settle at SS and only smp_run_n reads it |
-| `scripts/reset/run.sh` | reset sweep at the top: rst_n falls over one clk_smp period, short pulses and resets in a burst, checking the stop edge, last pulses, coef_valid, edge 0 and, on the RTL, that no memory is enabled on edge 0; a pulse under 0.3 ns may instead be ignored with every divided clock edge in place; on the RTL or a routed netlist with SDF | 1.1 RTL (`358c11c`) PASS (250 of 250); 1.1 top (fourth build) with SDF PASS at SS and FF (246 of 246 each) |
+| `scripts/timing/reset_lead.tcl` | the window after a clk_smp edge at the pins in which an rst_n fall may be taken on either of two edges, against the specified 0 to 0.3 ns, that only the second retiming register reads the first, and the first one's settle time, at SS and FF (run by `run_flat.sh`) | 1.1 top (fifth build) FAIL: window -2.0 to 188.3 ps at SS (21.0 to 143.7 ps at FF passes); the first register has 596.9 ps to settle at SS and only smp_run_n reads it |
+| `scripts/reset/run.sh` | reset sweep at the top: rst_n falls over one clk_smp period, short pulses and resets in a burst, checking the stop edge, last pulses, coef_valid, edge 0 and, on the RTL, that no memory is enabled on edge 0; a pulse under 0.3 ns may instead be ignored with every divided clock edge in place; on the RTL or a routed netlist with SDF | 1.1 RTL (`358c11c`) PASS (250 of 250); 1.1 top (fifth build) with SDF PASS at SS and FF (246 of 246 each) |
 | `scripts/handoff/coef_nets.tcl` | every coefficient pin traced back to its registers, with cells, routed length and whether the route leaves the south strip | 1.1 top FAIL: 71 of 73 in the strip, coef_data[6] and [45] routed up to 50.2 um in the east margin; 1.0 rebuild's first route FAIL (71 pins) |
 | `scripts/mode/lane_sdf.sh` | SDF of the routed lane annotated in Icarus the way `run.sh --sdf` does it, a flop's clock-to-output against its SDF entry | lane routed PASS at SS (80 and 82 ps) and FF (37 and 36 ps), every cell and path placed (`runs/mode_sdf.rst`) |
 
-Rows that name the 1.1 top are from its fourth build (flow of `c1b25bc`, finish after both ECO rounds and the
-crossing step, `runs/release_1.1.rst`);
+Rows that name the 1.1 top are from its fifth build (sources of `44e8f65`, flow of `6252deb`, finish after both ECO
+rounds and the crossing step, `make -k -j 4 own-checks` into `build/signoff/own_checks.log`, `runs/release_1.1.rst`);
 the others are from the own checks in `make signoff` on a clean clone of `3545541` and the mode runs in
 `runs/release_1.0.rst`.
 
@@ -182,10 +194,10 @@ signed off.
 | `make -f flow/flow.mk lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final` | the lane stage by stage into `build/elorn_lane` (likewise `cal-*` for the top) |
 | `make -f flow/flow.mk cal-shift-hold`, `cal-grt-hold` | the top's shift-mode hold steps after the tree and after global routing, each in a session of its own with the shift SDC; later top stages depend on them |
 | `make lane-views ELORN_VIEW_SOURCE=6_final` | the lane's LEF and Liberty for each corner, one corner per session |
-| `make signoff` | every level from a clean checkout to GDS (lane, its views, the top from the 1.1 sources with its two ECO rounds and finish), the hand-off views and `signoff run` on the lane and on the top, with the lane's run beside the top's route and the own checks (four at a time, the reset sweep with SDF at SS and FF among them) beside the top's run; 4 hours 27 minutes on the project machine for 1.0, not yet run whole for 1.1 |
+| `make signoff` | every level from a clean checkout to GDS (lane, its views, the top from the 1.1 sources with its two ECO rounds and finish), the hand-off views and `signoff run` on the lane and on the top, with the lane's run (3 threads) beside the top's route (12 threads, `CAL_CORES`) and the own checks (four at a time, the reset sweep with SDF at SS and FF among them) beside the top's run; 4 hours 27 minutes on the project machine for 1.0, not yet run whole for 1.1 |
 | `make eco-tree` | the 1.1 sources in `build/eco/tree` (the top's flow stages and `function-cal` call it) |
 | `make -f flow/flow.mk eco-synth`, `eco-apply`, `eco-final` | the functional ECO on the finished 1.0 top, outside the build; it runs at `e83c83b` |
-| `make -f flow/flow.mk cal-eco` | the top's ECO rounds on the routed database (`ELORN_ECO_ROUNDS`, 2; about 50 minutes each on 8 threads with their finish and find sessions, most of it a detailed route of the whole top) and the crossing step (about 35 minutes when it has nets to route), a prerequisite of `cal-final` |
+| `make -f flow/flow.mk cal-eco` | the top's ECO rounds on the routed database (`ELORN_ECO_ROUNDS`, 2; about 31 minutes each on 12 threads with their finish and find sessions, most of it a detailed route of the whole top) and the crossing step (about 29 minutes when it has nets to route), a prerequisite of `cal-final` |
 | `make -f flow/flow.mk cal-slack SLACK_STAGE=5_route SLACK_MODE=shift SLACK_CORNER=fast` | worst slack per clock of a top stage, one mode and one corner per session |
 | `make views` | the hand-off views of both levels into `build/views` (the top's Liberty of both modes at SS, TT and FF, one session each, its abstract, SDC, netlist, SPEF and GDS, and the lane's views); the small text views are committed under `views/` |
 | `make handoff-outline` | outline, macros, blockages and pin groups of the finished top for `doc/handoff.rst` |
@@ -201,20 +213,20 @@ check.
 - The routed lane netlist's four-state run shows bank_data unknown after reset from the gate models' pessimism
   where a register's output reconverges on its own next state (`signoff/pending`). The RTL run passes, and no
   design change is made to suit a simulator.
-- Release 1.1 is not signed off. On its fourth build sign-off fails only on one slew pin, wire7456/A at 0.350 ns
-  (limit 0.32 ns): net7456 runs from a BUFx12f north of lane 6 to the south strip with 126 um of M7 and 60 um of M6,
-  where no repeater fits. Three fixes were tried on this build: the rounds' repeater rule found no point, the
-  crossing step that reroutes such nets on M7 took two others under the limit but this one was already there, and
-  an SLVT driver in place took it only to 0.338 ns. The own checks miss skew within clk_qtr, clk_half and tclk,
-  the reset window and the coefficient net trace (`signoff/pending`).
-- The east lanes' clk_qtr comes about 35 ps after the west lanes' and 48 ps after their own clk_smp on the fourth
-  build, which also costs 33.2 ps of shift-mode hold inside lane 7 in flat timing. The band moved in the first ECO
-  round with the trunk wires unchanged and was not traced further; the ECO's lane trim only delays a clk_qtr that
-  leads.
-- The memory clock pins hang one buffer below a clk_half leaf and come latest in clk_half (598.0 ps against 410.7
+- Release 1.1 is not signed off. Its fifth build passes `signoff` at both levels, and the own checks on it miss skew within
+  clk_half and tclk, the reset window at SS and the coefficient net trace (`signoff/pending`). The fifth build
+  is worse than the fourth on setup margin, clk_half and tclk skew, clk_smp skew, coefficient port hold and the
+  coefficient net count (Status).
+- The memory clock pins hang one buffer below a clk_half leaf and come latest in clk_half (586.4 ps against 396.3
   ps for the earliest register at SS), so skew within clk_half and tclk stays over 100 ps.
-- The reset window: on the fourth build the path from the rst_n pin through two wire buffers to the synchronizer's
-  clear takes 383 ps at SS, and a fall up to 69 ps before an edge may be taken on the next one.
+- The reset window at SS: the path from the rst_n pin through two buffers and the AND with scan_mode to the
+  synchronizer's clear reaches the first retiming register 374.5 ps after the pin, and a fall less than 2.0 ps
+  before an edge may be taken one edge late.
+- The coefficient nets: the ECO rounds' full routes take six port nets up to y = 49.7 um in the east margin.
+- The bench with seeds equal to 6 modulo 13 (seed 45, say) fails reset_window and reset_functional once each:
+  Verilator 5.046 applied an rst_n fall 10 ps before a clk_smp edge to the synchronizer's clear only with the edge
+  (`runs/release_1.1.rst`, Level request and first reads after a reset). The seeds of the design file are not
+  among them, and the sources before the mend fail the same way.
 - In shift mode OpenSTA passes no rising tclk edge through a lane clock gate while scan_en is held at 1, so the flat
   shift-mode timing does not check the 32,056 registers behind those gates (`signoff/pending` shift-gated-timing).
 - Release 1.0: mode-change cases reset_after and zeros_reset_after with SDF fail at SS and FF on the finished top of the release
@@ -222,12 +234,12 @@ check.
   reset synchronizer's clear 757.6 ps after the pin at SS (472.0 ps at FF), so clk_half, clk_qtr and clk_half_out
   rise once more on that edge, where the interface specification has them stopped. Release 1.1 retimes the reset
   before the divider (design review F12); its mode cases with SDF have not run (`signoff/pending` mode_change).
-- Cell counts are over the plan: 31,128 per lane at K = 5 (the nearest K to 24,000) and 49,882 in the routed 1.1
+- Cell counts are over the plan: 31,128 per lane at K = 5 (the nearest K to 24,000) and 49,697 in the routed 1.1
   top, where the two FMA pipes alone are about 13,700.
 - Mutant survivors that no input reaches are listed with their reasons in `runs/mutants.rst`.
 - ORFS redoes the top from the synthesized database on when the lane views' folder changes (it compares the LEF's
   date and path), so every top stage of one build must get the same `ELORN_LANE_VIEWS`.
-- The sign-off power figure (150.72 mW on the workload at TT) adds the memories' own Liberty power to the locked
+- The sign-off power figure (150.8 mW on the workload at TT) adds the memories' own Liberty power to the locked
   per-macro figures, so it may count the memories twice. No limit is judged on it.
 
 Each miss of a `signoff` check or of an own check stands in `signoff/pending`, with its reason.
