@@ -146,15 +146,15 @@ the two release runs, `runs/release_1.0.rst`), unless a row names another run.
 | Script | Checks | Last result |
 |---|---|---|
 | `scripts/scan/run.sh` | traces every chain in the netlist and shifts a pattern through it, with 100 ps of output delay on every flop in the simulation models | 1.1 top (fifth build) PASS (18 chains, 559 s of shift); lane PASS (2 chains) |
-| `scripts/xcheck/run.sh` | four-state simulation in Icarus, no unknown control output after reset and after shift, with presetn released 60 ns ahead of rst_n | RTL PASS both (1.1 sources too), with a window write and read after reset and after shift; 1.1 top (fifth build) routed netlist PASS; lane routed FAIL (pessimism, `signoff/pending`) |
+| `scripts/xcheck/run.sh` | four-state simulation in Icarus, no unknown control output after reset and after shift, with presetn released 60 ns ahead of rst_n | RTL PASS both (1.1 sources of `44e8f65` too), with a window write and read after reset and after shift; 1.1 top (fifth build) routed netlist PASS; lane routed FAIL (pessimism, `signoff/pending`) |
 | `scripts/timing/run_flat.sh` | flat timing in sta with both netlists and each lane's SPEF, both modes, SS and FF; clock insertion and skew at lane registers (`lane_clocks.tcl`), skew within clk_half, pclk and tclk (`domain_skew.tcl`) and the reset window (`reset_lead.tcl`), one corner per session | 1.1 top (fifth build) FAIL: flat timing PASS in both modes at SS and FF; `lane_clocks.tcl` PASS (clk_smp 96.0 ps, clk_qtr 81.7 ps, clk_smp against clk_qtr at most 83.6 ps at SS); `domain_skew.tcl` FAIL (clk_half 164.5 ps at SS, tclk 257.5 ps); `reset_lead.tcl` FAIL at SS (window -2.0 to 188.3 ps) |
 | `scripts/timing/path_report.tcl` | every path group between clk_smp, clk_half and clk_qtr with launch and capture edges, each multicycle with its reason and proof, no false path between them; each corner in a session of its own, failing on a negative slack | 1.1 top (fifth build) PASS; coefficient port +531.6 ps setup at SS and +69.8 ps hold at FF |
 | `scripts/check_floorplan.tcl` | utilization, outline, pin sides and order, channels, macro orientation, chains, layers in the settings | 1.1 top PASS (utilization 60.1%); lane PASS (59.6%) |
 | `scripts/check_targets.tcl` | SLVT share of the block | 1.1 top PASS |
 | `scripts/handoff/crossings.sh` | setup and hold of the lane hand-off and read-out in every lane at SS and FF, at the edges each multicycle selects and at the coincident edges, with each multicycle's reason and assertion | 1.1 top (fifth build) PASS (`runs/crossings.rst`): worst hold at FF at the selected edges +1003.9 ps (hand-off, lane 5) and +2076.2 ps (read-out, lane 4); at the coincident edges the hand-off would still meet hold at FF by 3.9 ps, and its multicycle and the handoff_phase assertion cover it |
-| `scripts/mode/run.sh` | directed bench of func, shift, func at the top, with rst_n around the fall of scan_mode, on the RTL or a routed netlist, with or without SDF | 1.1 RTL (`358c11c`) PASS, 11 of 11 cases; 1.0: finished top's routed netlist, zero delay: 11 of 11 PASS; with SDF: SS 8 of 10 and FF 6 of 8 cases run pass, reset_after and zeros_reset_after FAIL at both (`runs/release_1.0.rst`) |
+| `scripts/mode/run.sh` | directed bench of func, shift, func at the top, with rst_n around the fall of scan_mode, on the RTL or a routed netlist, with or without SDF | 1.1 RTL (`44e8f65`) PASS, 11 of 11 cases; 1.0: finished top's routed netlist, zero delay: 11 of 11 PASS; with SDF: SS 8 of 10 and FF 6 of 8 cases run pass, reset_after and zeros_reset_after FAIL at both (`runs/release_1.0.rst`) |
 | `scripts/timing/reset_lead.tcl` | the window after a clk_smp edge at the pins in which an rst_n fall may be taken on either of two edges, against the specified 0 to 0.3 ns, that only the second retiming register reads the first, and the first one's settle time, at SS and FF (run by `run_flat.sh`) | 1.1 top (fifth build) FAIL: window -2.0 to 188.3 ps at SS (21.0 to 143.7 ps at FF passes); the first register has 596.9 ps to settle at SS and only smp_run_n reads it |
-| `scripts/reset/run.sh` | reset sweep at the top: rst_n falls over one clk_smp period, short pulses and resets in a burst, checking the stop edge, last pulses, coef_valid, edge 0 and, on the RTL, that no memory is enabled on edge 0; a pulse under 0.3 ns may instead be ignored with every divided clock edge in place; on the RTL or a routed netlist with SDF | 1.1 RTL (`358c11c`) PASS (250 of 250); 1.1 top (fifth build) with SDF PASS at SS and FF (246 of 246 each) |
+| `scripts/reset/run.sh` | reset sweep at the top: rst_n falls over one clk_smp period, short pulses and resets in a burst, checking the stop edge, last pulses, coef_valid, edge 0 and, on the RTL, that no memory is enabled on edge 0; a pulse under 0.3 ns may instead be ignored with every divided clock edge in place; on the RTL or a routed netlist with SDF | 1.1 RTL (`44e8f65`) PASS (250 of 250); 1.1 top (fifth build) with SDF PASS at SS and FF (246 of 246 each) |
 | `scripts/handoff/coef_nets.tcl` | every coefficient pin traced back to its registers, with cells, routed length and whether the route leaves the south strip | 1.1 top FAIL: 71 of 73 in the strip, coef_data[6] and [45] routed up to 50.2 um in the east margin; 1.0 rebuild's first route FAIL (71 pins) |
 | `scripts/mode/lane_sdf.sh` | SDF of the routed lane annotated in Icarus the way `run.sh --sdf` does it, a flop's clock-to-output against its SDF entry | lane routed PASS at SS (80 and 82 ps) and FF (37 and 36 ps), every cell and path placed (`runs/mode_sdf.rst`) |
 
