@@ -46,8 +46,8 @@ and the crossing step included. No earlier 1.1 layout is kept.
   clk_half (164.5 against 159.9 ps) and tclk (257.5 against 256.0 ps), clk_smp skew (96.0 against 93.3 ps, within
   the limit), coefficient port hold (+69.8 against +84.5 ps) and the coefficient nets (6 against 2 ports out of the
   strip) are worse.
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on `c0fc599` in 1,226 s and on `a790330` in 1,227 s;
-  the later commits change only records and documents.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on `c0fc599` in 1,226 s, on `a790330` in 1,227 s
+  and on `8787d5d` in 1,242 s; the later commits change only records and documents.
 
 | Target | Limit | Measured (release 1.1, fifth build) | Run | State |
 |---|---|---|---|---|
